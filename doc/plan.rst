@@ -1,0 +1,526 @@
+KEDAH-ESH design specification
+==============================
+
+KEDAH-ESH is the per-tunnel egress shaper of one 800 Gb/s egress pipe of the
+VXLAN gateway. It keeps every backlogged tunnel in a pipelined binary min-heap
+keyed on the time at which the tunnel may send its next packet, and grants the
+earliest eligible tunnel to the egress scheduler. Two heap banks share the
+4,094 tunnels by ID parity (even IDs in bank 0). Each bank starts one heap
+operation every two cycles and the banks take turns, so the block grants one
+tunnel per cycle. The block is one flat level, ``kedah_esh``, on ASAP7 at
+1.15 GHz (869 ps).
+
+What is seen at the ports and registers, and the numbers that verification
+checks, are given in the interface specification. This document explains how
+the block is built and why its sizes are what they are. Figures not yet
+measured are marked as planned. Figures that rest on the typical-only SRAM
+views are estimates.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 8 44
+
+   * - Unit
+     - Module
+     - Per
+     - Job
+   * - heap levels 0 to 6
+     - ``esh_heap_flop_level``
+     - bank
+     - nodes in flops, one clock gate per node
+   * - heap levels 7 to 10
+     - ``esh_heap_ram_level``
+     - bank
+     - sibling pairs in two-port SRAMs, both-candidate reads, forwarding
+   * - heap
+     - ``esh_heap``
+     - bank
+     - the levels, operation issue, root output
+   * - tunnel state
+     - ``esh_tunnel_state``
+     - bank
+     - 2048x39 SRAM frame schedule, root prefetch, init sweep
+   * - grant table
+     - ``esh_grant_table``
+     - bank
+     - 32 grants waiting for their feedback
+   * - eligibility
+     - ``esh_eligibility``
+     - bank
+     - profile read, pipelined 16 x 16 multiply, wrapping add
+   * - event input
+     - ``esh_event_in``
+     - bank
+     - backlog and feedback port registers and ready
+   * - bank
+     - ``esh_bank``
+     - bank
+     - the units above and the profile SRAM
+   * - root merge
+     - ``esh_root_merge``
+     - block
+     - picks the earlier eligible root, output FIFO, ``gnt`` port
+   * - timer
+     - ``esh_timer``
+     - block
+     - tick synchronizer, 32-bit time, hold while a root lags
+   * - ring node
+     - ``esh_ring_node``
+     - block
+     - byte-wide ring packets on ``ring_clk``
+   * - config agent
+     - ``esh_config``
+     - block
+     - handshake from the ring node, registers, counters, SRAM access
+   * - wrappers
+     - ``esh_ram_*``, ``esh_clock_gate``, ``esh_sync``, ``esh_reset_sync``
+     - 
+     - every macro, clock gate and synchronizer
+
+The sizing parameter is ``BANKS``, 2 as planned and 1 as the accepted
+fallback. The RTL derives every level count and width from it. With one bank
+the heap has 12 levels, the top 8 in flops and the deepest 4 in fifteen
+128x64 macros, the node carries a 12-bit index, the tunnel state takes two
+2048x39 macros, and the grant rate halves. Levels 8 and 9 then keep their
+subtree occupancies in flops (2,560 of them), because their SRAM words would
+need 68 and 66 bits.
+
+Heap bank
+---------
+
+A bank has 11 levels and 2,047 nodes, and level k holds 2^k nodes. A node is
+a tunnel entry of 29 bits (key 18, index 11, the ID without its parity bit)
+and the occupancy of its own subtree, which lets an insert walk towards a
+child with room. Holes only move down, so an empty node always has an empty
+subtree, and a node is valid when its occupancy is not zero. The deepest
+level needs only a valid bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 36
+
+   * - Level
+     - Storage
+     - Word
+   * - 0 to 6
+     - flops, 127 nodes
+     - node and 11 - k occupancy bits
+   * - 7
+     - words 0 to 63 of the shared ``fakeregfile_128x64``
+     - 2 x 29 bits, the 4-bit occupancies are flops at level 6
+   * - 8
+     - even pairs in ``fakeregfile_64x64``, odd pairs in words 64 to 127 of
+       the shared macro
+     - 2 x (29 + 3) = 64 bits
+   * - 9
+     - 2 x ``fakeregfile_128x64``, pairs split by address bit 0
+     - 2 x (29 + 2) = 62 bits
+   * - 10
+     - 4 x ``fakeregfile_128x64``, pairs split by address bit 0
+     - 2 x (29 + 1) = 60 bits
+
+The flop levels hold about 4,400 flops per bank, and the level 7 occupancies
+another 512.
+
+Operations
+~~~~~~~~~~
+
+A bank starts at most one operation every two cycles at the root:
+
+* insert, when a backlog event or a feedback puts a tunnel in the heap,
+* replace-top, when a grant re-keys the root tunnel,
+* remove-top, when the root tunnel has gone empty or is still waiting for its
+  feedback.
+
+An operation steps down one level per cycle. At level k on node n it compares
+the entry it carries with the children pair n of level k + 1, decides node k
+and carries the larger entry on. An insert compares only the occupancies and
+the key, and swaps when the carried key is earlier. Because operations start
+two cycles apart, operations in flight are always an even number of levels
+apart, and no two touch adjacent levels in one cycle.
+
+Both-candidate reads
+~~~~~~~~~~~~~~~~~~~~
+
+An SRAM read never waits on a compare. While an operation is at level k - 1
+on node m, it reads both pairs 2m and 2m + 1 of level k + 1, which are the
+children pairs of both nodes it can move to at level k. The split by address
+bit 0 puts the two candidates in different macros, and at level 8 the even
+pair comes from the 64x64 and the odd pair from the shared macro. Level 7 is
+read once, with its address taken from the level 5 compare, which works on
+flops and leaves time for the address setup.
+
+For an operation that is at the root in cycle c, the accesses are as follows.
+
+=====  ======  ====================================  ======  =====
+Level  Read    Read address                          Data    Write
+=====  ======  ====================================  ======  =====
+7      c + 5   one pair, from the level 5 compare    c + 6   c + 8
+8      c + 6   both pairs under the level 6 node     c + 7   c + 9
+9      c + 7   both pairs under the level 7 node     c + 8   c + 10
+10     c + 8   both pairs under the level 8 node     c + 9   c + 11
+=====  ======  ====================================  ======  =====
+
+The shared macro sees at most one read and one write per cycle, because its
+level 7 access and its level 8 access in one cycle would come from operations
+that started an odd number of cycles apart. Each level registers its decision
+and writes it one cycle later on the write port, which is free every other
+cycle.
+
+Forwarding
+~~~~~~~~~~
+
+The SRAM models give an unknown value when one address is read and written
+in the same cycle. Each SRAM level therefore forwards both writes still in
+flight (the registered decision and the word on the write port) into the
+pairs it reads. The flop levels read their children through muxes in the
+cycle of use and need no forwarding. The back-to-back testbench runs cover
+the forwarding paths.
+
+Root, grant and tunnel state
+----------------------------
+
+The tunnel-state word is 39 bits: ``next`` (18), ``length`` (14), ``profile``
+(6) and ``in_heap`` (1). While ``in_heap`` is 0 the length field holds
+``next[31:18]``, so a ``next`` left from long ago is told from a live one.
+Idle-time checks in free frames keep every idle ``next`` within 2^30 of the
+time.
+
+Frames
+~~~~~~
+
+The state SRAM is single-port, so each bank gives it a fixed frame of two
+cycles, slot A (read) and slot B (write). Every heap operation uses exactly one
+read and one write.
+
+=================  ==========================  ========================================
+Operation          Read (slot A)               Write (slot B)
+=================  ==========================  ========================================
+replace-top        root prefetch               a feedback, later
+remove-top         root prefetch               ``in_heap`` cleared, idle epoch stored
+insert             next backlog event          new state after the multiply
+no heap operation  backlog event, config       config write or idle-time correction
+                   read or idle-time check
+=================  ==========================  ========================================
+
+After an insert no prefetch is needed, because the new root is either the old
+root, whose state is held, or the inserted tunnel, whose state was just
+computed. Feedback writes go first among writes. At the full grant rate every
+frame carries a replace-top, so backlog reads and configuration accesses would
+never get a slot. A request that has waited 8 frames therefore takes the next
+frame ahead of a grant, which costs at most one grant in 9 frames while such
+requests are waiting. The init sweep writes in both slots and covers the 2,048
+words in 2,048 cycles.
+
+Every write of a tunnel's state also updates the held root word when the
+tunnel is the root. A short list per bank of read-modify-writes in flight lets
+a later read of the same tunnel take the newer value, so events for one tunnel
+take effect in arrival order.
+
+Grant loop
+~~~~~~~~~~
+
+The grant loop of one bank closes in two cycles.
+
+=====  ===============================================================
+Cycle  Step
+=====  ===============================================================
+c      the bank steps its root (level 0 of an operation)
+c + 1  the new root R is registered and its state read in slot A,
+       the root merge chooses among the banks that can start in c + 2
+c + 2  R's state arrives. If R is backlogged, eligible and has no
+       outstanding grant, a replace-top starts with key ``next`` and
+       the grant is pushed. Otherwise a remove-top starts.
+c + 3  ``gnt_valid`` can rise
+=====  ===============================================================
+
+The other bank runs the same loop one cycle later, which gives one grant per
+cycle. A waiting insert takes the frame ahead of a grant. A root that still
+waits for its own feedback is removed rather than held, because holding it
+would stop the bank for a whole feedback round trip. Its feedback inserts it
+again.
+
+The grant table keeps, for each grant not yet answered, the tunnel index, the
+key given as a 32-bit time, the profile and whether the tunnel has been
+removed since. Feedback arrives in grant order per bank, so the table is a
+FIFO with a lookup on the root's index. A configuration write of a tunnel's
+profile updates the table entry and any feedback in the eligibility pipeline,
+so feedback never restores an old profile.
+
+Grants leave through the output FIFO. The merge starts a grant only when the
+FIFO has room for every grant already in flight, so ``gnt_ready`` can fall in
+any cycle. When one place is left, it is reserved for the bank with the
+earlier eligible root, which keeps one bank from taking every grant when the
+scheduler takes one grant every two cycles.
+
+Eligibility and the key window
+------------------------------
+
+A charge is ``ceil(L x cost / 2^12)`` ticks, saturated below 2^15, with the
+16-bit event length ``L`` and the u4.12 ``cost`` of the profile. The multiply
+is 16 x 16 bits in two pipeline stages, after the read of the profile SRAM.
+
+For example, take a profile with ``cost`` 0x0200 (one eighth of a tick per
+byte) and ``burst`` 64, and an idle tunnel with ``next`` 1,000 when a backlog
+event of 1,500 bytes arrives at time 5,000. The tunnel is inserted with key
+later(1,000, 4,936) = 4,936, which is eligible at once, and ``next`` becomes
+4,936 + 188 = 5,124. At its grant the tunnel is re-keyed to 5,124. A feedback
+of 1,500 bytes at time 5,010 gives later(5,124, 4,946) + 188 = 5,312, so the
+tunnel sends 1,500 bytes every 187.5 ticks, as its profile asks.
+
+Keys are 18 bits and compare by wrapping difference, which is exact only
+while every live key lies within 2^17 of every other. We keep every live key
+between ``now - 2^15`` and ``now + 2^16``, a span of 3 x 2^15.
+
+* Lead. A new key is a base no later than ``now`` plus one charge, and the
+  ``next`` stored with it adds at most one more charge. A key can therefore
+  lead ``now`` by less than 2 x 2^15 = 2^16.
+* Lag. Every re-key starts from ``later(key, time - burst)``, so a fresh key
+  trails ``now`` by at most the burst (4,095 ticks). It then waits at most
+  one pass of its bank, 2,047 grants at one every two cycles, which is about
+  1,000 ticks at one tick per four cycles. A bank that keeps pace therefore
+  stays within about 2^13 ticks behind ``now``.
+* Overload. When the scheduler holds grants back, or the tunnels ask for more
+  than the bank can grant, the lag grows without bound. The timer stops
+  ``now`` while either root lags by 2^15 or more and counts the ticks that it
+  drops. The root is the earliest key of its bank, so every key then trails
+  by at most 2^15.
+
+Charges are saturated below 2^15 so that two of them stay below 2^16. The
+grant table keeps the key given as 32-bit time, so a feedback after a long
+stall compares it with the full time and restarts from ``time - burst``
+instead of taking an old 18-bit key for a future one.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs at 1.15 GHz and ``ring_clk`` at 250 MHz, asynchronous to each
+other. Setup uncertainty is 25 ps and hold uncertainty 8 ps. Configuration
+accesses cross between the clocks by a four-phase request and acknowledge
+handshake with held data. ``tick`` is a toggle that enters through a
+two-flop synchronizer, at most one toggle per four core cycles.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each goes through
+``esh_reset_sync`` (two synchronizer flops and an output register) and acts
+as a synchronous reset, because the scan flops have no asynchronous reset.
+The minimum length of 8 cycles of the reset's own clock covers the three
+edges that the reset needs to take effect, one more for a late synchronizer
+resolution, and four cycles with the reset asserted. One cycle of reset
+clears every control register. The ring side of the configuration handshake
+leaves reset waiting for the acknowledge to fall. The core side leaves reset
+with its acknowledge low, so it serves a request still pending from before
+the reset once the sweep has ended. A core reset clears the
+heaps and then sweeps every SRAM, and no port is ready until the sweep ends.
+A ring reset alone clears the ring node and leaves grants running.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz, ``scan_en`` is 1, and every clock gate passes the clock through its
+test enable. Scan uses ``SDFHx1`` flops, whose only output is QN, so a chain
+inverts at every flop. There are 16 chains on ``clk`` and one on
+``ring_clk``. The scan flops are swapped in after the floorplan and stitched
+by location after the first global placement. With about 15,000 core flops
+(planned), each core chain holds about 950 flops. Every clock gate is an
+``ICGx1`` behind ``esh_clock_gate``, with ``scan_en`` on its test enable.
+
+Memories
+--------
+
+Every macro sits behind an ``esh_ram_*`` wrapper with our own model, because
+the kit ships none with the right ports. All pins are on one long edge (M4),
+obstructions cover M1 to M4, and the Liberty views are typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 8 8 48
+
+   * - Macro
+     - Size (um)
+     - Per bank
+     - Block
+     - Use
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 1
+     - 2
+     - level 8 even pairs
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 7
+     - 14
+     - level 7 with level 8 odd pairs, levels 9 and 10
+   * - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - 1
+     - 2
+     - tunnel state, placed a quarter turn
+   * - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - 1
+     - 2
+     - profiles
+
+The twenty macros cover 11,350 um2. The views give a clock-to-output delay
+of 218 ps and an output transition of up to 227 ps, and a setup of 50 ps on
+every input. We budget 227 ps plus 10% (250 ps) for the read data, as a
+margin for the typical-only views.
+
+Timing budgets
+--------------
+
+Level step
+~~~~~~~~~~
+
+The longest step in a bank runs from SRAM read data through the candidate and
+forwarding muxes and the three-way wrapping compare to the registered
+decision. The planned figures below are estimates, because they rest on the
+typical-only SRAM views.
+
+=============================================  ==========
+Item                                           ps
+=============================================  ==========
+SRAM clock to output, 227 + 10%                250
+candidate pair and forwarding muxes            90
+wire across the level channel (about 70 um)    30
+three-way compare, two 18-bit subtractions     200
+decision and carried-entry select              60
+flop setup                                     25
+total path                                     655
+=============================================  ==========
+
+Against it stand the 869 ps period less 25 ps uncertainty, 30 ps of planned
+clock skew and a 5% derate on the 655 ps path (33 ps), which leaves 781 ps.
+The step has 126 ps of planned slack, more than the 70 ps guard band after
+placement.
+
+Stage guard bands
+~~~~~~~~~~~~~~~~~
+
+Each checkpoint closes setup with a guard band that covers what the later
+stages are still expected to take.
+
+=======================  ==========  ===============================================
+Checkpoint               Guard (ps)  What it covers
+=======================  ==========  ===============================================
+after placement          70          clock skew and insertion variation, detours
+                                     of routing, coupling, RC correlation
+after clock tree         45          detours of routing, coupling, RC correlation
+after global routing     25          difference between global-route and extracted
+                                     parasitics
+sign-off                 0           
+=======================  ==========  ===============================================
+
+The 25 ps after global routing matches the movement that the worst 1,000
+endpoints may show between that checkpoint and sign-off. The per-layer R and
+C for the stages before routing are correlated to extraction so that this
+holds.
+
+Grant table depth
+~~~~~~~~~~~~~~~~~
+
+A bank starts a grant every two cycles at most. An entry lives from the grant
+start, one cycle to the port, the feedback round trip outside the block of up
+to 60 cycles, and about 3 cycles to apply the feedback, which is 64 cycles.
+That is 32 grants, so the table has 32 entries. A longer round trip lowers
+the grant rate but loses nothing, because a full table stops the bank's
+grants.
+
+Output FIFO depth
+~~~~~~~~~~~~~~~~~
+
+The merge decides in c + 1 for a grant that reaches the FIFO head in c + 3, so
+two grants are always between the decision and the FIFO. ``gnt_ready`` is
+registered at the port, so the merge sees a pop one cycle late and must keep
+one place for it. One more place holds the grant on offer at the head. Full
+rate with ``gnt_ready`` high thus needs 2 + 1 + 1 = 4 places.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the delay outside the block, so the path inside from the pin
+to the first register, or from the last register to the pin, has the rest.
+
+=================  ======  ==============  ====================================
+Interface          Budget  Inside (ps)     Path inside
+=================  ======  ==============  ====================================
+backlog            390 ps  454             pin to ``esh_event_in`` register
+feedback           350 ps  494             pin to ``esh_event_in`` register
+grants             430 ps  414             FIFO head register to pin
+ring               1.6 ns  2,375           pin to ring node register, both ways
+=================  ======  ==============  ====================================
+
+The inside figures are the 869 ps (or 4 ns) period less the budget and 25 ps
+of uncertainty. Port registers sit beside the south-edge pins and are fed
+from one branch of the clock tree, so their skew stays small against the
+budget, which counts from the mean clock arrival at the port registers.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long edge south. At 62% utilization,
+with about 10,000 um2 of synthesized cells (planned, about 80,000 cells) and
+11,350 um2 of macros, the core needs 21,350 / 0.62 = 34,440 um2. A 2:1 core
+of that area is 262 x 131 um, which rounds up to a die of about 265 x 132 um.
+A 166.6 um macro can't stand upright in 132 um, so each tunnel-state SRAM lies
+east to west.
+
+::
+
+   y=132 +-----------------------------------------------------------+  ring, tick, clocks, resets
+         | 10 10 10 10 9 9 8e 7+8o      | 7+8o 8e 9 9 10 10 10 10     |  heap macros
+         |   bank 0 levels 7-9 logic    |   bank 1 levels 7-9 logic    |
+         |   bank 0 levels 3-6 flops    |   ring node, config agent,   |
+         |                              |   bank 1 levels 3-6 flops    |
+   y~62  |                   [ bank 1 tunnel state, pins south ]       |
+         | elig0 prof0  root0  merge  root1  elig1 prof1 grant tables  |
+   y~20  | [ bank 0 tunnel state, pins north ]                         |
+   y=0   +-----------------------------------------------------------+  bl0 bl1 fb0 fb1 gnt
+
+Data flows from the south edge to the roots, and the heap levels climb north,
+with bank 1 a mirror image of bank 0. Both tunnel-state SRAMs face the root
+strip with their read-data end nearest their own root, because the root
+prefetch is on the grant loop. The sixteen heap macros stand in one north row
+(16 x 8.36 = 134 um wide) in back-to-back pairs, so that each pin edge faces a
+channel of level logic and each bank's levels 8 to 10 sit within about 70 um
+of each other. The profile SRAMs sit beside their eligibility units.
+
+The wide ports form one central group on the south edge. From west to east
+the groups are ``bl0``, ``bl1``, ``fb0``, ``fb1`` and ``gnt``, in the pin order
+of the queue manager and the egress scheduler. Ring, tick, clock and reset
+pins are on the north edge, scan inputs on the west edge and scan outputs on
+the east edge.
+
+The first placement and routing trial must show that the router reaches every
+pin of a turned 2048x39 and that the grid reaches its supply stripes.
+
+Power grid
+----------
+
+The supply is 0.70 V at the typical corner. The grid has M1 and M2 rails
+along the cell rows, M5 and M6 straps over the core and over every macro, and
+an M8 and M9 mesh for power only. M7 carries signals. For a turned macro the
+M4 supply stripes run north to south, so M6 crosses them with stacked vias.
+The block is fed at the gateway's bump sites, taken as a feed point on each
+rail every 50 um, and those points are the sources for the sign-off IR
+analysis.
+
+Static drop must stay within 3% per rail (21 mV). The estimated power at the
+workload is below.
+
+===================================  =====  ===========
+Source                               Count  mW
+===================================  =====  ===========
+two-port macros at 1.5 mW            16     24.0
+``fakeram7_2048x39`` at 3 mW         2      6.0
+``fakeram7_64x28`` at 0.5 mW         2      1.0
+logic and clock tree (planned)              20
+total                                       51
+===================================  =====  ===========
+
+That is about 73 mA per rail, shared by about 18 feed points, or 4 mA each.
+The tunnel-state macros draw the most current in one place (4.3 mA each), so
+their straps are the first place to look when the drop is measured. The
+macro figures are estimates and the logic figure is planned, until the
+workload's activity gives a measured power.
