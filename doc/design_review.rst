@@ -1,0 +1,148 @@
+KEDAH-ESH design review
+=======================
+
+The plan was reviewed before design work by working concrete cases through it:
+budgets, corner cases of the heap and the tunnel state, and mode and reset
+changes. Each row is a fault that was shown with a failing case, and every
+fix is now part of the design specification or the interface specification.
+Rows 1 to 11 come from the first review and rows 12 to 17 from a second
+review of the corrected plan. The last column names the testbench run or the
+flow stage that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 42 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - 1,024 tunnels asking for twice the bank's rate fall behind by half a
+       tick per tick. After 2^18 ticks the root compares as later than
+       ``now`` and the bank stops with every tunnel eligible. Holding
+       ``gnt_ready`` low for 2^16 ticks does the same, and the first window
+       test was too weak to catch it.
+     - high
+     - Key window ``now - 2^15`` to ``now + 2^16``. Every re-key starts from
+       ``later(key, now - burst)``, the timer holds while a root lags 2^15,
+       and charges saturate below 2^15.
+     - ``test=overload``, ``test=stall``, ``test=lengths``
+   * - 2
+     - A tunnel idle for 2^17 + 1,000 ticks keeps an 18-bit ``next`` that
+       now looks later than ``now - burst``, so it waits about 130,000 ticks.
+     - high
+     - An idle tunnel keeps ``next[31:18]`` in its length field, taken from a
+       32-bit time.
+     - ``test=idle``
+   * - 3
+     - Feedback writes fill slot B of the state SRAM at full rate, so backlog
+       events get half their rate, the grant table fills and grants fall to
+       0.5 per cycle. A sweep in one slot takes 4,096 cycles.
+     - high
+     - One read and one write per heap operation, no prefetch after an
+       insert, feedback writes first, the sweep in both slots.
+     - ``test=workload``, ``test=burst``, ``test=reset_core``
+   * - 4
+     - With one grant register, ``gnt_ready`` falling lets bank 1's grant
+       overwrite bank 0's. The lost tunnel never gets feedback and its bank
+       stops when it reaches the root.
+     - high
+     - Four-entry output FIFO, and a grant starts only with room for every
+       grant in flight.
+     - ``test=stall``
+   * - 5
+     - A root waiting to become eligible keeps the state word read before its
+       feedback, so it is granted twice for one charge, or while empty.
+     - high
+     - Every state write of the root's tunnel also updates the held root
+       word.
+     - ``test=same_tunnel``
+   * - 6
+     - A backlog event for an empty tunnel near the root and its remove-top
+       both write whole words. The tunnel ends marked in the heap when it is
+       not, or empty with a packet queued, and is never granted again.
+     - high
+     - A per-bank list of read-modify-writes in flight, so events for one
+       tunnel take effect in arrival order.
+     - ``test=same_tunnel``
+   * - 7
+     - A root that waits for its own feedback blocks its bank. One fast
+       tunnel among slow ones gets one grant per round trip and the bank
+       gives about 0.1 grants per cycle.
+     - medium
+     - A root with an outstanding grant is removed, and its feedback inserts
+       it again.
+     - ``test=fast``
+   * - 8
+     - The deep level step had two more long paths: the node write (SRAM
+       data, compare, select, SRAM write setup) and the level 6 compare into
+       a single level 8 read.
+     - medium
+     - Both-candidate reads at every SRAM level, the level 8 split between
+       the 64x64 and the shared macro, node writes registered first.
+     - placement, ``test=workload``
+   * - 9
+     - With one bank the level 8 and 9 SRAM words need 68 and 66 bits.
+     - medium
+     - With one bank those occupancies are flops (2,560).
+     - trial synthesis with ``BANKS`` = 1
+   * - 10
+     - A 16-bit event length met a 14-bit field and multiply. A length of
+       16,384 was stored as 0 and stranded the tunnel, and 20,000 was charged
+       as 3,616.
+     - medium
+     - 16 x 16 multiply on the event length, stored length saturated at
+       16,383, length 0 and wrong parity dropped and counted.
+     - ``test=lengths``
+   * - 11
+     - After a core reset alone, feedback held by the queue manager meets an
+       empty grant table.
+     - low
+     - Feedback that matches no outstanding grant is dropped and counted.
+     - ``test=reset_core``
+   * - 12
+     - At full grant rate every frame carries a replace-top, so backlog
+       events and configuration accesses never get a state read.
+     - high
+     - A request that has waited 8 frames takes the next frame ahead of a
+       grant.
+     - ``test=config``, ``test=burst``
+   * - 13
+     - A backlog event that overtakes its tunnel's feedback finds the length
+       from before the grant and is dropped as a duplicate. The feedback,
+       sent before the new packet arrived, reports length 0, and the tunnel
+       stays empty with a packet queued.
+     - high
+     - The backlog event is held until the feedback of the outstanding grant
+       has been applied.
+     - ``test=same_tunnel``
+   * - 14
+     - A 2,048th tunnel in one bank wraps the 11-bit root occupancy, and the
+       heap loses every entry.
+     - high
+     - Legal IDs are 0 to 4093. IDs 4094 and 4095 are dropped and counted.
+     - ``test=lengths``
+   * - 15
+     - A profile write for a tunnel with an outstanding grant is undone when
+       the feedback writes the profile held in the grant table.
+     - medium
+     - A profile write also updates the grant table entry and any feedback in
+       the eligibility pipeline.
+     - ``test=config``
+   * - 16
+     - With ``gnt_ready`` high every second cycle the FIFO stays nearly full,
+       and the bank whose turn comes first after each pop takes every grant.
+     - high
+     - The last free FIFO place is reserved for the bank with the earlier
+       eligible root.
+     - ``test=stall``
+   * - 17
+     - After a long scheduler stall the 18-bit key given is more than 2^17
+       behind ``now``, so the re-key takes it for a future time and the
+       tunnel waits up to 2^18 ticks.
+     - medium
+     - The grant table keeps the key given as a 32-bit time, so the re-key
+       starts from ``now - burst``.
+     - ``test=stall``
