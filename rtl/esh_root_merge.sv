@@ -1,0 +1,142 @@
+// Root merge and grant output FIFO.
+// The banks take turns at the heap: bank 0 starts its operations in even cycles
+// and bank 1 in odd ones. In the cycle before a bank's frame we decide whether it
+// may start a grant, and we allow one only while the four-entry FIFO has room for
+// every grant already allowed, so gnt_ready can fall in any cycle without loss.
+// When exactly one place is left it goes to the bank whose eligible root is earlier.
+module esh_root_merge #(
+  parameter int BANKS = 2
+) (
+  input  logic                               clk,
+  input  logic                               rst,
+  input  logic                               enable,
+
+  // Bank side
+  output logic [BANKS-1:0]                   frame,
+  input  logic [BANKS-1:0]                   cand_valid,
+  input  logic [BANKS-1:0][esh_pkg::KEY_BITS-1:0] cand_key,
+  output logic [BANKS-1:0]                   grant_allow,
+  input  logic [BANKS-1:0]                   grant_push,
+  input  logic [BANKS-1:0][esh_pkg::ID_BITS-1:0]  grant_id,
+
+  // Grant port
+  output logic                               gnt_valid,
+  output logic [esh_pkg::ID_BITS-1:0]        gnt_id,
+  input  logic                               gnt_ready
+);
+
+  localparam int DEPTH = esh_pkg::GRANT_FIFO_DEPTH;
+
+  // Frame phase
+  logic phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= !phase;
+    end
+  end
+
+  // FIFO state
+  logic [DEPTH-1:0][esh_pkg::ID_BITS-1:0] entries;
+  logic [1:0]                             write_pointer;
+  logic [1:0]                             read_pointer;
+  logic [2:0]                             count;
+  logic                                   not_empty;
+
+  // Places left after the FIFO contents and the allowance now in its frame
+  logic       allow_in_frame;
+  logic [2:0] free_places;
+
+  assign allow_in_frame = |grant_allow;
+  assign free_places = 3'(DEPTH) - count - {2'b0, allow_in_frame};
+
+  // Allowance for the bank whose frame comes next
+  logic [BANKS-1:0] allow_next;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_decide
+    logic deciding;
+    logic other_claims;
+    logic room;
+
+    if (BANKS == 2) begin : g_pair
+      // The other bank is in its frame now, and its key is stale when it is being granted
+      assign deciding = frame[1 - bank];
+      assign other_claims = cand_valid[1 - bank]
+                          && !grant_allow[1 - bank]
+                          && esh_pkg::key_earlier(cand_key[1 - bank], cand_key[bank]);
+    end else begin : g_single
+      assign deciding = !frame[bank];
+      assign other_claims = 1'b0;
+    end
+
+    assign room = (free_places >= 3'd2) || (free_places == 3'd1 && !other_claims);
+    assign allow_next[bank] = enable && deciding && cand_valid[bank] && room;
+  end
+
+  if (BANKS == 2) begin : g_frame_pair
+    assign frame[0] = !phase;
+    assign frame[1] = phase;
+  end else begin : g_frame_single
+    assign frame[0] = !phase;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_allow <= '0;
+    end else begin
+      grant_allow <= allow_next;
+    end
+  end
+
+  // Grant FIFO
+  logic                       push;
+  logic                       pop;
+  logic [esh_pkg::ID_BITS-1:0] push_id;
+
+  assign push = |grant_push;
+  assign pop = not_empty && gnt_ready;
+
+  always_comb begin
+    push_id = grant_id[0];
+    for (int bank = 1; bank < BANKS; bank++) begin
+      if (grant_push[bank]) begin
+        push_id = grant_id[bank];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= push_id;
+    end
+  end
+
+  logic [2:0] count_next;
+
+  assign count_next = count + {2'b0, push} - {2'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      not_empty <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= count_next;
+      not_empty <= (count_next != 3'd0);
+    end
+  end
+
+  // The valid flop clears one cycle into reset, so the reset term keeps the port closed from the first cycle
+  assign gnt_valid = not_empty && !rst;
+  assign gnt_id = entries[read_pointer];
+
+endmodule
