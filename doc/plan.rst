@@ -35,10 +35,18 @@ Units
      - ``esh_heap_ram_level``
      - bank
      - sibling pairs in two-port SRAMs, both-candidate reads, forwarding
+   * - heap step
+     - ``esh_heap_step``
+     - level
+     - the node decision of one level for insert, replace-top and remove-top
+   * - heap SRAM group
+     - ``esh_heap_ram_group``
+     - level
+     - 128x64 macros of one pair group, split by the top address bits
    * - heap
      - ``esh_heap``
      - bank
-     - the levels, operation issue, root output
+     - the levels, operation issue, root output, SRAM sweep
    * - tunnel state
      - ``esh_tunnel_state``
      - bank
@@ -168,7 +176,8 @@ The shared macro sees at most one read and one write per cycle, because its
 level 7 access and its level 8 access in one cycle would come from operations
 that started an odd number of cycles apart. Each level registers its decision
 and writes it one cycle later on the write port, which is free every other
-cycle.
+cycle. The write goes through a half-word mask, so only the decided node of
+the pair changes.
 
 Forwarding
 ~~~~~~~~~~
@@ -193,11 +202,11 @@ Frames
 ~~~~~~
 
 The state SRAM is single-port, so each bank gives it a fixed frame of two
-cycles, slot A (read) and slot B (write). Every heap operation uses exactly one
-read and one write.
+cycles. Slot A, in the cycle where the bank may start a heap operation, writes,
+and slot B reads. Every heap operation uses exactly one read and one write.
 
 =================  ==========================  ========================================
-Operation          Read (slot A)               Write (slot B)
+Operation          Read (slot B)               Write (slot A)
 =================  ==========================  ========================================
 replace-top        root prefetch               a feedback, later
 remove-top         root prefetch               ``in_heap`` cleared, idle epoch stored
@@ -216,9 +225,12 @@ requests are waiting. The init sweep writes in both slots and covers the 2,048
 words in 2,048 cycles.
 
 Every write of a tunnel's state also updates the held root word when the
-tunnel is the root. A short list per bank of read-modify-writes in flight lets
-a later read of the same tunnel take the newer value, so events for one tunnel
-take effect in arrival order.
+tunnel is the root. States that are computed but not yet written wait in a
+write buffer of 8 entries, one per tunnel, and every read takes its word from
+the buffer before the SRAM. A later event for the same tunnel therefore sees
+the newer value, and events for one tunnel take effect in arrival order.
+Feedback keeps two buffer places and one insert place of its own, so backlog,
+configuration and idle work never hold it back.
 
 Grant loop
 ~~~~~~~~~~
