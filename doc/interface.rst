@@ -17,7 +17,8 @@ are 0 to 4093, so each bank holds at most 2,047 tunnels.
 This specification describes the block as built, with two banks
 (``BANKS`` = 2). With one bank the ports and rules stay the same, the single
 bank serves both port pairs, feedback on both ``fb`` ports must follow the
-order of all grants, and the grant rate is one every two cycles.
+order of all grants, the grant rate is one every two cycles, and the registers
+of bank 1 answer with an error.
 
 Ports
 -----
