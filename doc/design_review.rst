@@ -145,4 +145,4 @@ flow stage that shows the fix.
      - medium
      - The grant table keeps the key given as a 32-bit time, so the re-key
        starts from ``now - burst``.
-     - ``test=stall``
+     - ``test=idle``, ``test=stall``
