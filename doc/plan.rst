@@ -388,24 +388,24 @@ Level step
 The longest step in a bank runs from SRAM read data through the candidate and
 forwarding muxes and the three-way wrapping compare to the registered
 decision. The planned figures below are estimates, because they rest on the
-typical-only SRAM views.
+typical-only SRAM views. The constraints derate the SRAM cells by 10% and all
+other cells and nets by 5%, at the slow corner.
 
-=============================================  ==========
-Item                                           ps
-=============================================  ==========
-SRAM clock to output, 227 + 10%                250
-candidate pair and forwarding muxes            90
-wire across the level channel (about 70 um)    30
-three-way compare, two 18-bit subtractions     200
-decision and carried-entry select              60
-flop setup                                     25
-total path                                     655
-=============================================  ==========
+=============================================  ============  ============
+Item                                           Nominal (ps)  Derated (ps)
+=============================================  ============  ============
+SRAM clock to output                           227           250
+candidate pair and forwarding muxes            90            95
+wire across the level channel (about 70 um)    30            32
+three-way compare, two 18-bit subtractions     200           210
+decision and carried-entry select              60            63
+flop setup                                     25            25
+total path                                     632           675
+=============================================  ============  ============
 
-Against it stand the 869 ps period less 25 ps uncertainty, 30 ps of planned
-clock skew and a 5% derate on the 655 ps path (33 ps), which leaves 781 ps.
-The step has 126 ps of planned slack, more than the 70 ps guard band after
-placement.
+Against it stand the 869 ps period less 25 ps uncertainty and 30 ps of
+planned clock skew, which leaves 814 ps. The step has 139 ps of planned
+slack, about twice the 70 ps guard band after placement.
 
 Stage guard bands
 ~~~~~~~~~~~~~~~~~
