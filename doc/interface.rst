@@ -12,7 +12,9 @@ configuration ring.
 Tunnels are split between two banks by the parity of their ID. Bank 0 serves
 the even IDs on ``bl0`` and ``fb0``, bank 1 the odd IDs on ``bl1`` and ``fb1``.
 Inside a bank a tunnel is known by its index, ``id[11:1]``. Legal tunnel IDs
-are 0 to 4093, so each bank holds at most 2,047 tunnels.
+are 0 to 4093, so each bank holds at most 2,047 tunnels. A bank can start a
+heap operation every second cycle, bank 0 in even cycles and bank 1 in odd
+ones, and these two-cycle periods are the frames of the bank.
 
 This specification describes the block as built, with two banks
 (``BANKS`` = 2). With one bank the ports and rules stay the same, the single
