@@ -290,6 +290,7 @@ module esh_bank
   logic [27:0] profile_read_data;
   logic [15:0] charge_length;
   logic [31:0] charge_reference;
+  logic        charge_key_only;
   logic [31:0] result_base;
   logic [31:0] result_next;
 
@@ -305,6 +306,7 @@ module esh_bank
     .profile_read_data (profile_read_data),
     .start_length      (charge_length),
     .start_reference   (charge_reference),
+    .start_key_only    (charge_key_only),
     .result_base       (result_base),
     .result_next       (result_next)
   );
@@ -334,16 +336,29 @@ module esh_bank
 
   // A tunnel is busy while a job for it has not yet written its new state,
   // or while its insert waits in the queue.
-  function automatic logic tunnel_busy(logic [INDEX_BITS-1:0] index);
-    logic busy;
-    busy = 1'b0;
+  localparam int BUSY_ENTRIES = STAGES + INSERT_DEPTH;
+
+  logic [BUSY_ENTRIES-1:0]                 busy_valid;
+  logic [BUSY_ENTRIES-1:0][INDEX_BITS-1:0] busy_index;
+
+  always_comb begin
     for (int s = 1; s <= STAGES; s++) begin
-      if (stage[s].valid && stage[s].index == index) begin
-        busy = 1'b1;
-      end
+      busy_valid[s-1] = stage[s].valid;
+      busy_index[s-1] = stage[s].index;
     end
     for (int q = 0; q < INSERT_DEPTH; q++) begin
-      if (insert_valid[q] && insert_queue_index[q] == index) begin
+      busy_valid[STAGES+q] = insert_valid[q];
+      busy_index[STAGES+q] = insert_queue_index[q];
+    end
+  end
+
+  function automatic logic tunnel_busy(logic [INDEX_BITS-1:0] index,
+                                       logic [BUSY_ENTRIES-1:0] valid,
+                                       logic [BUSY_ENTRIES-1:0][INDEX_BITS-1:0] entries);
+    logic busy;
+    busy = 1'b0;
+    for (int e = 0; e < BUSY_ENTRIES; e++) begin
+      if (valid[e] && entries[e] == index) begin
         busy = 1'b1;
       end
     end
@@ -447,7 +462,7 @@ module esh_bank
       if (!cfg_needs_read) begin
         cfg_ready_to_issue = 1'b1;
       end else begin
-        cfg_ready_to_issue = read_slot && !tunnel_busy(cfg_tunnel) && write_room_other;
+        cfg_ready_to_issue = read_slot && !tunnel_busy(cfg_tunnel, busy_valid, busy_index) && write_room_other;
       end
     end
   end
@@ -455,13 +470,13 @@ module esh_bank
   assign cfg_issue = cfg_ready_to_issue;
 
   assign bl_issue = !frame && !cfg_issue && bl_legal && !bl_outstanding && read_slot
-                    && !tunnel_busy(bl_index) && write_room_other && insert_room_backlog;
+                    && !tunnel_busy(bl_index, busy_valid, busy_index) && write_room_other && insert_room_backlog;
 
   // Idle checks take a free slot B, and one is due every 2^14 cycles so
   // that every tunnel is checked even at the full grant rate.
   assign idle_issue = !frame && !cfg_issue && !bl_issue && read_slot
                       && (idle_due || (!bl_event_valid && !cfg_valid && writes_reserved <= 5'd2))
-                      && !tunnel_busy(idle_index) && write_room_other;
+                      && !tunnel_busy(idle_index, busy_valid, busy_index) && write_room_other;
 
   assign idle_taken = idle_issue;
   assign bl_take = bl_drop || bl_issue;
@@ -566,6 +581,7 @@ module esh_bank
     duplicate = 1'b0;
     charge_length = stage[1].length;
     charge_reference = feedback_reference_1;
+    charge_key_only = 1'b0;
     profile_enable = 1'b0;
     profile_write = 1'b0;
     profile_address = stage[1].word.profile;
@@ -586,7 +602,8 @@ module esh_bank
         if (!job_word.in_heap) begin
           charge_reference = {job_word.length, job_word.next};
         end else begin
-          charge_reference = full_time(job_word.next, time32);
+          charge_reference = {14'd0, job_word.next};
+          charge_key_only = 1'b1;
           stage2_next.insert = 1'b0;
           if (job_word.length != '0) begin
             duplicate = stage[1].valid;
@@ -674,7 +691,7 @@ module esh_bank
 
   // Feedback waiting at the input for the root tunnel holds the decision,
   // so the decision never races the removal of the root's table entry.
-  assign root_blocked = tunnel_busy(root_index)
+  assign root_blocked = tunnel_busy(root_index, busy_valid, busy_index)
                         || (fb_event_valid && id_parity_ok(fb_id) && fb_index == root_index);
 
   assign insert_from_stage = result_insert && frame && insert_count == '0;

@@ -19,6 +19,7 @@ module esh_eligibility (
   // Charge operands, in the start cycle
   input  logic [15:0] start_length,
   input  logic [31:0] start_reference,
+  input  logic        start_key_only,
 
   // Results
   output logic [31:0] result_base,
@@ -68,11 +69,20 @@ module esh_eligibility (
   // Stage 1: operands wait for the profile word
   logic [15:0] length_1;
   logic [31:0] reference_1;
+  logic        key_only_1;
 
   always_ff @(posedge clk) begin
     length_1 <= start_length;
     reference_1 <= start_reference;
+    key_only_1 <= start_key_only;
   end
+
+  // A reference given as an 18-bit key lies within 2^17 of time32
+  logic [17:0] key_offset;
+  logic [31:0] reference_full;
+
+  assign key_offset = reference_1[17:0] - time32[17:0];
+  assign reference_full = key_only_1 ? time32 + {{14{key_offset[17]}}, key_offset} : reference_1;
 
   // Stage 2: two 16 x 8 partial products, start time floor
   logic [15:0] cost;
@@ -89,7 +99,7 @@ module esh_eligibility (
     product_low_2 <= length_1 * cost[7:0];
     product_high_2 <= length_1 * cost[15:8];
     floor_2 <= time32 - {20'd0, burst};
-    reference_2 <= reference_1;
+    reference_2 <= reference_full;
   end
 
   // Stage 3: product sum rounded up, saturated charge, later of the two start times
