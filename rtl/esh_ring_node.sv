@@ -1,0 +1,255 @@
+// Configuration ring node on ring_clk.
+// Every byte passes two registers, and the kind of a packet is decided when its
+// opcode sits behind its hop byte: a request with hop 0 is taken off the ring, any
+// other request goes on with its hop decremented, and everything else goes on as it
+// came. A taken request crosses to the core by a four-phase req/ack handshake with
+// held data, and its response packet is sent in the next gap of the forwarded stream.
+module esh_ring_node (
+  input  logic        ring_clk,
+  input  logic        ring_rst,
+
+  // Ring
+  input  logic        ring_in_valid,
+  input  logic [7:0]  ring_in_data,
+  output logic        ring_out_valid,
+  output logic [7:0]  ring_out_data,
+
+  // Handshake to the core, data held while ring_req is high
+  output logic        ring_req,
+  output logic        ring_req_write,
+  output logic [15:0] ring_req_address,
+  output logic [31:0] ring_req_wdata,
+  output logic [31:0] ring_req_drops,
+  input  logic        ring_ack,
+  input  logic        ring_ack_error,
+  input  logic [31:0] ring_ack_rdata
+);
+
+  localparam logic [7:0] OPCODE_WRITE = 8'h01;
+  localparam logic [7:0] OPCODE_READ  = 8'h02;
+  localparam logic [7:0] OPCODE_WRITE_DONE = 8'h81;
+  localparam logic [7:0] OPCODE_READ_DATA  = 8'h82;
+  localparam logic [7:0] OPCODE_ERROR      = 8'h83;
+
+  typedef enum logic [1:0] {
+    KIND_PASS    = 2'd0,
+    KIND_FORWARD = 2'd1,
+    KIND_TAKE    = 2'd2,
+    KIND_DROP    = 2'd3
+  } packet_kind_e;
+
+  // Input register. A byte is taken when it starts a packet after an idle cycle or
+  // follows a taken byte, so a packet already running when reset ends is ignored in full.
+  logic       in_valid;
+  logic [7:0] in_data;
+  logic [2:0] in_position;
+  logic       line_valid;
+
+  always_ff @(posedge ring_clk) begin
+    in_data <= ring_in_data;
+    line_valid <= ring_in_valid;
+    if (ring_rst) begin
+      in_valid <= 1'b0;
+      in_position <= '0;
+    end else begin
+      in_valid <= ring_in_valid && (in_valid || !line_valid);
+      in_position <= (ring_in_valid && in_valid) ? in_position + 3'd1 : 3'd0;
+    end
+  end
+
+  // Hold register, one byte behind
+  logic       hold_valid;
+  logic [7:0] hold_data;
+  logic [2:0] hold_position;
+
+  always_ff @(posedge ring_clk) begin
+    hold_data <= in_data;
+    hold_position <= in_position;
+    if (ring_rst) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= in_valid;
+    end
+  end
+
+  // Packet kind, decided on the hop byte with the opcode one register behind
+  logic         serving;
+  logic         emitting;
+  logic         is_request;
+  logic         at_first_byte;
+  packet_kind_e first_kind;
+  packet_kind_e packet_kind;
+  packet_kind_e kind;
+
+  assign is_request = in_valid
+                   && in_position == 3'd1
+                   && (in_data == OPCODE_WRITE || in_data == OPCODE_READ);
+  assign at_first_byte = hold_valid && hold_position == 3'd0;
+
+  always_comb begin
+    if (emitting) begin
+      first_kind = KIND_DROP;
+    end else if (is_request && hold_data == 8'd0) begin
+      first_kind = serving ? KIND_DROP : KIND_TAKE;
+    end else if (is_request) begin
+      first_kind = KIND_FORWARD;
+    end else begin
+      first_kind = KIND_PASS;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      packet_kind <= KIND_PASS;
+    end else if (at_first_byte) begin
+      packet_kind <= first_kind;
+    end
+  end
+
+  assign kind = at_first_byte ? first_kind : packet_kind;
+
+  // Busy drops
+  logic [31:0] drops;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      drops <= '0;
+    end else if (at_first_byte && first_kind == KIND_DROP) begin
+      drops <= drops + 32'd1;
+    end
+  end
+
+  // Taken request fields
+  logic taking;
+  logic taken;
+
+  assign taking = hold_valid && kind == KIND_TAKE;
+  assign taken = taking && hold_position == 3'd7;
+
+  always_ff @(posedge ring_clk) begin
+    if (taking) begin
+      case (hold_position)
+        3'd1: ring_req_write <= (hold_data == OPCODE_WRITE);
+        3'd2: ring_req_address[15:8] <= hold_data;
+        3'd3: ring_req_address[7:0] <= hold_data;
+        3'd4: ring_req_wdata[31:24] <= hold_data;
+        3'd5: ring_req_wdata[23:16] <= hold_data;
+        3'd6: ring_req_wdata[15:8] <= hold_data;
+        3'd7: ring_req_wdata[7:0] <= hold_data;
+        default: ;
+      endcase
+    end
+  end
+
+  // Handshake
+  logic ack_synced;
+
+  esh_sync #(.WIDTH(1)) u_ack_sync (
+    .clk      (ring_clk),
+    .async_in (ring_ack),
+    .sync_out (ack_synced)
+  );
+
+  // A new request waits for ack low, which also covers a core still finishing
+  // the transfer that a ring reset cut short.
+  logic request_pending;
+  logic response_ready;
+  logic        response_error;
+  logic [31:0] response_data;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      request_pending <= 1'b0;
+      ring_req <= 1'b0;
+    end else if (taken) begin
+      request_pending <= 1'b1;
+    end else if (request_pending && !ack_synced) begin
+      request_pending <= 1'b0;
+      ring_req <= 1'b1;
+    end else if (ring_req && ack_synced) begin
+      ring_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (request_pending && !ack_synced) begin
+      ring_req_drops <= drops;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_req && ack_synced) begin
+      response_error <= ring_ack_error;
+      response_data <= ring_ack_rdata;
+    end
+  end
+
+  // Response packet
+  logic       out_valid;
+  logic       emit_start;
+  logic [3:0] emit_index;
+  logic [7:0] emit_byte;
+
+  assign serving = request_pending || ring_req || response_ready;
+  assign emit_start = response_ready && !emitting && !in_valid && !hold_valid && !out_valid;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      response_ready <= 1'b0;
+      emitting <= 1'b0;
+      emit_index <= '0;
+    end else begin
+      if (ring_req && ack_synced) begin
+        response_ready <= 1'b1;
+      end
+      if (emit_start) begin
+        emitting <= 1'b1;
+        emit_index <= '0;
+      end else if (emitting) begin
+        emit_index <= emit_index + 4'd1;
+        // The last step sends nothing and keeps the gap before a forwarded packet
+        if (emit_index == 4'd8) begin
+          emitting <= 1'b0;
+          response_ready <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    case (emit_index)
+      4'd0: emit_byte = 8'd0;
+      4'd1: emit_byte = response_error ? OPCODE_ERROR : (ring_req_write ? OPCODE_WRITE_DONE : OPCODE_READ_DATA);
+      4'd2: emit_byte = ring_req_address[15:8];
+      4'd3: emit_byte = ring_req_address[7:0];
+      4'd4: emit_byte = response_data[31:24];
+      4'd5: emit_byte = response_data[23:16];
+      4'd6: emit_byte = response_data[15:8];
+      default: emit_byte = response_data[7:0];
+    endcase
+  end
+
+  // Output register
+  logic forwarding;
+
+  assign forwarding = hold_valid && (kind == KIND_PASS || kind == KIND_FORWARD);
+
+  always_ff @(posedge ring_clk) begin
+    if (emitting) begin
+      ring_out_data <= emit_byte;
+    end else if (at_first_byte && kind == KIND_FORWARD) begin
+      ring_out_data <= hold_data - 8'd1;
+    end else begin
+      ring_out_data <= hold_data;
+    end
+    if (ring_rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= emitting ? (emit_index != 4'd8) : forwarding;
+    end
+  end
+
+  // The valid flop clears one cycle into reset, so the reset term closes the port from the first cycle
+  assign ring_out_valid = out_valid && !ring_rst;
+
+endmodule
