@@ -1,9 +1,9 @@
 // Root merge and grant output FIFO.
 // The banks take turns at the heap: bank 0 starts its operations in even cycles
-// and bank 1 in odd ones. In the cycle before a bank's frame we decide whether it
-// may start a grant, and we allow one only while the four-entry FIFO has room for
-// every grant already allowed, so gnt_ready can fall in any cycle without loss.
-// When exactly one place is left it goes to the bank whose eligible root is earlier.
+// and bank 1 in odd ones. In the cycle before a bank's frame, grant_allow tells it
+// whether it may start a grant, and we allow one only while the four-entry FIFO has
+// room for every grant already allowed, so gnt_ready can fall in any cycle without
+// loss. When exactly one place is left it goes to the bank whose root is earlier.
 module esh_root_merge #(
   parameter int BANKS = 2
 ) (
@@ -45,34 +45,36 @@ module esh_root_merge #(
   logic [2:0]                             count;
   logic                                   not_empty;
 
-  // Places left after the FIFO contents and the allowance now in its frame
-  logic       allow_in_frame;
+  // Allowance in its frame now, and the candidates of the cycle before
+  logic [BANKS-1:0]                        allowed;
+  logic [BANKS-1:0]                        waiting;
+  logic [BANKS-1:0][esh_pkg::KEY_BITS-1:0] waiting_key;
+
+  // Places left after the FIFO contents and the allowance in its frame
   logic [2:0] free_places;
 
-  assign allow_in_frame = |grant_allow;
-  assign free_places = 3'(DEPTH) - count - {2'b0, allow_in_frame};
+  assign free_places = 3'(DEPTH) - count - {2'b0, |allowed};
 
   // Allowance for the bank whose frame comes next
-  logic [BANKS-1:0] allow_next;
-
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_decide
     logic deciding;
     logic other_claims;
     logic room;
 
     if (BANKS == 2) begin : g_pair
-      // The other bank is in its frame now, and its key is stale when it is being granted
+      // A bank shows its candidate only before its own frame, so the other bank's
+      // claim is the candidate it showed a cycle ago and was refused for.
       assign deciding = frame[1 - bank];
-      assign other_claims = cand_valid[1 - bank]
-                          && !grant_allow[1 - bank]
-                          && esh_pkg::key_earlier(cand_key[1 - bank], cand_key[bank]);
+      assign other_claims = waiting[1 - bank]
+                          && !allowed[1 - bank]
+                          && esh_pkg::key_earlier(waiting_key[1 - bank], cand_key[bank]);
     end else begin : g_single
       assign deciding = !frame[bank];
       assign other_claims = 1'b0;
     end
 
     assign room = (free_places >= 3'd2) || (free_places == 3'd1 && !other_claims);
-    assign allow_next[bank] = enable && deciding && cand_valid[bank] && room;
+    assign grant_allow[bank] = enable && deciding && cand_valid[bank] && room;
   end
 
   if (BANKS == 2) begin : g_frame_pair
@@ -83,10 +85,13 @@ module esh_root_merge #(
   end
 
   always_ff @(posedge clk) begin
+    waiting_key <= cand_key;
     if (rst) begin
-      grant_allow <= '0;
+      allowed <= '0;
+      waiting <= '0;
     end else begin
-      grant_allow <= allow_next;
+      allowed <= grant_allow;
+      waiting <= cand_valid;
     end
   end
 

@@ -44,17 +44,32 @@ module esh_root_merge_tb;
   int  cand_percent = 100;
   int  cycle = 0;
 
-  // Bank models: an eligible root whose key moves on by a charge at every grant
+  // Bank models as the contract has them: a bank shows its candidate in the cycle
+  // before its frame, registers grant_allow there, and pushes in the frame. Its root
+  // key moves on by a charge at every grant.
   logic [BANKS-1:0][esh_pkg::KEY_BITS-1:0] root_key = '0;
+  logic [BANKS-1:0]                        allow_sampled = '0;
   int unsigned sequence_number [BANKS];
   int unsigned grants_out [BANKS];
+
+  always @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (!frame[bank]) begin
+        allow_sampled[bank] <= grant_allow[bank];
+      end
+      if (grant_allow[bank] && (frame[bank] || !cand_valid[bank])) begin
+        $error("grant_allow outside the cycle before the frame");
+        errors++;
+      end
+    end
+  end
 
   always @(negedge clk) begin
     grant_push <= '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      cand_valid[bank] <= !rst && ($urandom_range(99) < cand_percent);
+      cand_valid[bank] <= !rst && !frame[bank] && ($urandom_range(99) < cand_percent);
       cand_key[bank] <= root_key[bank];
-      if (frame[bank] && grant_allow[bank] && ($urandom_range(99) < push_percent)) begin
+      if (frame[bank] && allow_sampled[bank] && ($urandom_range(99) < push_percent)) begin
         grant_push[bank] <= 1'b1;
         grant_id[bank] <= esh_pkg::ID_BITS'({sequence_number[bank], 1'(bank)});
         sequence_number[bank] = sequence_number[bank] + 1;
@@ -160,7 +175,7 @@ module esh_root_merge_tb;
 
     // Every second cycle: the spare place must not go to one bank for good
     run_phase("ready every second cycle", 3, 4000, bank0, bank1);
-    if (bank0 < 600 || bank1 < 600) begin
+    if (bank0 * 10 < (bank0 + bank1) * 4 || bank1 * 10 < (bank0 + bank1) * 4 || bank0 + bank1 < 1990) begin
       $error("a bank starves with ready every second cycle");
       errors++;
     end
