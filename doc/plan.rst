@@ -518,6 +518,19 @@ The block is fed at the gateway's bump sites, taken as a feed point on each
 rail every 50 um, and those points are the sources for the sign-off IR
 analysis.
 
+=======  ================================  ===========  ==========
+Layer    Use                               Width (um)   Pitch (um)
+=======  ================================  ===========  ==========
+M1, M2   rails along every row boundary    0.018        0.54
+M5       vertical straps                   0.12         5.4
+M6       horizontal straps                 0.288        5.4
+M8, M9   mesh, power only                  1.6          10.8
+=======  ================================  ===========  ==========
+
+The strap pitch of 5.4 um is 20 cell rows, which keeps every thin rail
+segment between two straps short. The mesh reaches the M5 straps by stacked
+vias where an M8 strap crosses them, because M7 is kept for signals.
+
 Static drop must stay within 3% per rail (21 mV). The estimated power at the
 workload is below.
 
