@@ -442,11 +442,14 @@ grants.
 Output FIFO depth
 ~~~~~~~~~~~~~~~~~
 
-The merge decides in c + 1 for a grant that reaches the FIFO head in c + 3, so
-two grants are always between the decision and the FIFO. ``gnt_ready`` is
-registered at the port, so the merge sees a pop one cycle late and must keep
-one place for it. One more place holds the grant on offer at the head. Full
-rate with ``gnt_ready`` high thus needs 2 + 1 + 1 = 4 places.
+The merge allows a bank's grant in the cycle before the bank's frame. It then
+counts the registered FIFO occupancy, which does not yet see a pop in the same
+cycle, and the grant it allowed a cycle earlier, which is not pushed yet. At
+the full rate with ``gnt_ready`` high that is one entry on offer at the head
+and one grant on its way, so the new grant takes a third place. The fourth
+place stays free in that state, so the rule that reserves the last place only
+comes into play once the scheduler falls behind. A deeper FIFO would only
+hold grants longer before the scheduler sees them.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -459,7 +462,7 @@ Interface          Budget  Inside (ps)     Path inside
 =================  ======  ==============  ====================================
 backlog            390 ps  454             pin to ``esh_event_in`` register
 feedback           350 ps  494             pin to ``esh_event_in`` register
-grants             430 ps  414             FIFO head register to pin
+grants             430 ps  414             FIFO head to pin, pin to FIFO pop
 ring               1.6 ns  2,375           pin to ring node register, both ways
 =================  ======  ==============  ====================================
 
@@ -475,6 +478,8 @@ The outline is a 2:1 rectangle with the long edge south. At 62% utilization,
 with about 10,000 um2 of synthesized cells (planned, about 80,000 cells) and
 11,350 um2 of macros, the core needs 21,350 / 0.62 = 34,440 um2. A 2:1 core
 of that area is 262 x 131 um, which rounds up to a die of about 265 x 132 um.
+The floorplan script repeats this sum on the synthesized netlist, counting
+every flop at the size of its scan flop, so the die follows the real cell area.
 A 166.6 um macro can't stand upright in 132 um, so each tunnel-state SRAM lies
 east to west.
 
@@ -527,8 +532,8 @@ M6       horizontal straps                 0.288        5.4
 M8, M9   mesh, power only                  1.6          10.8
 =======  ================================  ===========  ==========
 
-The strap pitch of 5.4 um is 20 cell rows, which keeps every thin rail
-segment between two straps short. The mesh reaches the M5 straps by stacked
+The strap pitch of 5.4 um (20 cell rows) keeps every segment of the thin M1
+and M2 rails between two M5 straps short. The mesh reaches the M5 straps by stacked
 vias where an M8 strap crosses them, because M7 is kept for signals.
 
 Static drop must stay within 3% per rail (21 mV). The estimated power at the
