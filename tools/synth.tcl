@@ -1,0 +1,56 @@
+# gatesyn script for kedah_esh, run from the repository root:
+#   gatesyn tools/synth.tcl OUT_DIR BANKS THREADS
+
+lassign $argv out_dir banks threads
+if {$out_dir eq ""} { set out_dir build/synth }
+if {$banks eq ""} { set banks 2 }
+if {$threads eq ""} { set threads 4 }
+file mkdir $out_dir
+set_thread_count $threads
+
+# Libraries: slow corner, macros last
+source build/tech/files.tcl
+source build/tech/cells.tcl
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+source build/tech/rc.tcl
+
+# SLVT is left to timing repair in the layout. The clock gate cell is barred
+# for new logic but stays where esh_clock_gate instantiates it.
+set_dont_use [concat $tech_dont_use $tech_slvt_cells]
+unset_dont_use ICGx1_ASAP7_75t_R
+set_tie_cells -high $tech_tie_high -low $tech_tie_low -per_port
+
+# Registers keep their names and polarity, so that the register-by-register
+# checks against the RTL can pair every one of them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_macros
+set_reset_inputs {rst_n ring_rst_n}
+
+# RTL without the macro models, whose cells come from Liberty
+set sources [lsort [glob rtl/*.sv]]
+set package [lsearch -inline $sources */esh_pkg.sv]
+set sources [concat [list $package] [lsearch -all -inline -not $sources */esh_pkg.sv]]
+read_rtl -top kedah_esh -parameter BANKS=$banks {*}$sources
+
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# Clock gates are instantiated through esh_clock_gate only
+set_dont_touch [get_cells -hierarchical *u_icg]
+
+synthesize -stages $out_dir/stages
+
+write_netlist $out_dir/kedah_esh.v
+report_results > $out_dir/kedah_esh.results.txt
+report_cell_usage -flat > $out_dir/kedah_esh.stat.txt
+report_design_area >> $out_dir/kedah_esh.stat.txt
+report_checks -path_count 20 -format end > $out_dir/kedah_esh.ends.txt
+report_checks > $out_dir/kedah_esh.path.txt
+report_estimate -path_count 4 > $out_dir/kedah_esh.estimate.txt
+report_results
