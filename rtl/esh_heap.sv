@@ -29,12 +29,14 @@ module esh_heap
 
   localparam int ENTRY_BITS = KEY_BITS + INDEX_BITS;
   localparam int NODE_BITS = LEVELS - 1;
+  localparam int SELECT_BITS = 2 ** (FLOP_LEVELS - 1);
 
   // Operation entering each level
   logic                  stage_active    [LEVELS+1];
   heap_op_e              stage_kind      [LEVELS+1];
   logic [ENTRY_BITS-1:0] stage_carried   [LEVELS+1];
   logic [NODE_BITS-1:0]  stage_node      [LEVELS+1];
+  logic [SELECT_BITS-1:0] stage_select   [FLOP_LEVELS+1];
   logic [ENTRY_BITS-1:0] stage_entry     [LEVELS+1];
   logic [LEVELS-1:0]     stage_occupancy [LEVELS+1];
   logic [ENTRY_BITS-1:0] stage_sibling_entry     [LEVELS+1];
@@ -76,6 +78,7 @@ module esh_heap
   assign stage_kind[0]      = op_kind;
   assign stage_carried[0]   = {op_key, op_index};
   assign stage_node[0]      = '0;
+  assign stage_select[0]    = SELECT_BITS'(1);
   assign stage_entry[0]     = '0;
   assign stage_occupancy[0] = '0;
   assign stage_sibling_entry[0]     = '0;
@@ -98,14 +101,21 @@ module esh_heap
     end
 
     if (k < FLOP_LEVELS) begin : g_flop
-      logic [ENTRY_BITS-1:0] first_entry;
-      logic [LEVELS-1:0]     first_occupancy;
+      logic [ENTRY_BITS-1:0]  first_entry;
+      logic [LEVELS-1:0]      first_occupancy;
+      logic [SELECT_BITS-1:0] pair_select;
+
+      if (k == 0) begin : g_top_select
+        assign pair_select = '0;
+      end else begin : g_select
+        assign pair_select = stage_select[k-1];
+      end
 
       esh_heap_flop_level #(
-        .LEVEL         (k),
-        .LEVELS        (LEVELS),
-        .INDEX_BITS    (INDEX_BITS),
-        .CARRY_SIBLING (k == FLOP_LEVELS - 1)
+        .LEVEL       (k),
+        .LEVELS      (LEVELS),
+        .FLOP_LEVELS (FLOP_LEVELS),
+        .INDEX_BITS  (INDEX_BITS)
       ) u_level (
         .clk             (clk),
         .rst             (rst),
@@ -114,6 +124,7 @@ module esh_heap
         .in_kind         (stage_kind[k]),
         .in_carried      (stage_carried[k]),
         .in_node         (stage_node[k]),
+        .in_select       (stage_select[k]),
         .in_entry        (stage_entry[k]),
         .in_occupancy    (stage_occupancy[k]),
         .child_entry     (pair_entry[k+1]),
@@ -122,12 +133,13 @@ module esh_heap
         .out_kind        (stage_kind[k+1]),
         .out_carried     (stage_carried[k+1]),
         .out_node        (stage_node[k+1]),
+        .out_select      (stage_select[k+1]),
         .out_entry       (stage_entry[k+1]),
         .out_occupancy   (stage_occupancy[k+1]),
         .out_sibling_entry     (stage_sibling_entry[k+1]),
         .out_sibling_occupancy (stage_sibling_occupancy[k+1]),
         .next_node       (next_node[k]),
-        .pair_node       (pair_node),
+        .pair_select     (pair_select),
         .pair_entry      (pair_entry[k]),
         .pair_occupancy  (pair_occupancy[k]),
         .first_entry     (first_entry),
@@ -185,6 +197,7 @@ module esh_heap
         .next_node            (next_node[k]),
         .read_valid           (stage_active[k-2]),
         .read_node            (read_node),
+        .upper_node           (stage_node[k-2]),
         .pair_node            (pair_node),
         .pair_entry           (pair_entry[k]),
         .pair_occupancy       (pair_occupancy[k]),

@@ -1,14 +1,15 @@
 // One heap level held in flops, with its step and the pipeline register to the level below.
 // Each node has its own clock gate, opened only in the cycle in which the operation writes
 // that node (and during reset, to clear the occupancy). The level above reads a sibling pair
-// through a mux on its own registered node index, in the cycle in which it uses the pair.
+// through an AND-OR mux in the cycle in which it uses the pair. The operation carries its node
+// as a one-hot select next to the index, so neither the mux nor the gates wait on a decoder.
 module esh_heap_flop_level
   import esh_pkg::*;
 #(
   parameter int LEVEL         = 1,
   parameter int LEVELS        = 11,
-  parameter int INDEX_BITS    = 11,
-  parameter bit CARRY_SIBLING = 1'b0
+  parameter int FLOP_LEVELS   = 7,
+  parameter int INDEX_BITS    = 11
 ) (
   input  logic clk,
   input  logic rst,
@@ -19,6 +20,7 @@ module esh_heap_flop_level
   input  heap_op_e                             in_kind,
   input  logic [KEY_BITS+INDEX_BITS-1:0]       in_carried,
   input  logic [LEVELS-2:0]                    in_node,
+  input  logic [2**(FLOP_LEVELS-1)-1:0]        in_select,
   input  logic [KEY_BITS+INDEX_BITS-1:0]       in_entry,
   input  logic [LEVELS-1:0]                    in_occupancy,
 
@@ -31,14 +33,15 @@ module esh_heap_flop_level
   output heap_op_e                             out_kind,
   output logic [KEY_BITS+INDEX_BITS-1:0]       out_carried,
   output logic [LEVELS-2:0]                    out_node,
+  output logic [2**(FLOP_LEVELS-1)-1:0]        out_select,
   output logic [KEY_BITS+INDEX_BITS-1:0]       out_entry,
   output logic [LEVELS-1:0]                    out_occupancy,
   output logic [KEY_BITS+INDEX_BITS-1:0]       out_sibling_entry,
   output logic [LEVELS-1:0]                    out_sibling_occupancy,
   output logic [LEVELS-2:0]                    next_node,
 
-  // Pair read by the level above
-  input  logic [LEVELS-2:0]                    pair_node,
+  // Pair read by the level above, selected by its one-hot node
+  input  logic [2**(FLOP_LEVELS-1)-1:0]        pair_select,
   output logic [1:0][KEY_BITS+INDEX_BITS-1:0]  pair_entry,
   output logic [1:0][LEVELS-1:0]               pair_occupancy,
 
@@ -51,6 +54,8 @@ module esh_heap_flop_level
   localparam int NODE_BITS = LEVELS - 1;
   localparam int NODES = 2 ** LEVEL;
   localparam int OCCUPANCY_BITS = LEVELS - LEVEL;
+  localparam int SELECT_BITS = 2 ** (FLOP_LEVELS - 1);
+  localparam bit LAST_FLOP = (LEVEL == FLOP_LEVELS - 1);
 
   logic [NODES-1:0][ENTRY_BITS-1:0]     node_entry;
   logic [NODES-1:0][OCCUPANCY_BITS-1:0] node_occupancy;
@@ -67,9 +72,7 @@ module esh_heap_flop_level
   end else begin : g_node
     assign current_entry     = in_entry;
     assign current_occupancy = in_occupancy;
-    for (genvar n = 0; n < NODES; n++) begin : g_select
-      assign node_select[n] = (in_node[LEVEL-1:0] == LEVEL'(n));
-    end
+    assign node_select       = in_select[NODES-1:0];
   end
 
   // Decision
@@ -156,12 +159,24 @@ module esh_heap_flop_level
   end
 
   // The first SRAM level writes whole pair words, so it also takes the sibling
-  if (CARRY_SIBLING) begin : g_sibling
+  if (LAST_FLOP) begin : g_sibling
     always_ff @(posedge clk) begin
       out_sibling_entry     <= sibling_entry;
       out_sibling_occupancy <= sibling_occupancy;
     end
-  end else begin : g_no_sibling
+
+    assign out_select = '0;
+  end else begin : g_next_select
+    logic [2*NODES-1:0] next_select;
+
+    for (genvar n = 0; n < 2 * NODES; n++) begin : g_child
+      assign next_select[n] = node_select[n/2] & (direction == n[0]);
+    end
+
+    always_ff @(posedge clk) begin
+      out_select <= SELECT_BITS'(next_select);
+    end
+
     assign out_sibling_entry     = '0;
     assign out_sibling_occupancy = '0;
   end
@@ -173,20 +188,20 @@ module esh_heap_flop_level
   end
 
   // Pair port
-  if (LEVEL == 1) begin : g_pair_root
-    assign pair_entry     = node_entry;
-    assign pair_occupancy = {LEVELS'(node_occupancy[1]), LEVELS'(node_occupancy[0])};
-  end else if (LEVEL > 1) begin : g_pair
-    logic [LEVEL-2:0] pair_index;
-
-    assign pair_index        = pair_node[LEVEL-2:0];
-    assign pair_entry[0]     = node_entry[{pair_index, 1'b0}];
-    assign pair_entry[1]     = node_entry[{pair_index, 1'b1}];
-    assign pair_occupancy[0] = LEVELS'(node_occupancy[{pair_index, 1'b0}]);
-    assign pair_occupancy[1] = LEVELS'(node_occupancy[{pair_index, 1'b1}]);
-  end else begin : g_no_pair
+  if (LEVEL == 0) begin : g_no_pair
     assign pair_entry     = '0;
     assign pair_occupancy = '0;
+  end else begin : g_pair
+    always_comb begin
+      pair_entry     = '0;
+      pair_occupancy = '0;
+      for (int p = 0; p < NODES / 2; p++) begin
+        pair_entry[0]     = pair_entry[0] | ({ENTRY_BITS{pair_select[p]}} & node_entry[2*p]);
+        pair_entry[1]     = pair_entry[1] | ({ENTRY_BITS{pair_select[p]}} & node_entry[2*p+1]);
+        pair_occupancy[0] = pair_occupancy[0] | ({LEVELS{pair_select[p]}} & LEVELS'(node_occupancy[2*p]));
+        pair_occupancy[1] = pair_occupancy[1] | ({LEVELS{pair_select[p]}} & LEVELS'(node_occupancy[2*p+1]));
+      end
+    end
   end
 
   assign first_entry     = node_entry[0];

@@ -45,6 +45,7 @@ module esh_heap_ram_level
   // Pair read, issued two levels up and used one level up
   input  logic                                 read_valid,
   input  logic [LEVELS-2:0]                    read_node,
+  input  logic [LEVELS-2:0]                    upper_node,
   input  logic [LEVELS-2:0]                    pair_node,
   output logic [1:0][KEY_BITS+INDEX_BITS-1:0]  pair_entry,
   output logic [1:0][LEVELS-1:0]               pair_occupancy,
@@ -214,8 +215,23 @@ module esh_heap_ram_level
     assign read_word = memory_read_data[0];
   end
 
-  assign port_hit  = port_valid_q & (port_pair_q == pair);
-  assign write_hit = write_valid_q & (write_pair_q == pair);
+  // All pair bits but bit 0 are compared a cycle early, against the node of the operation
+  // two levels up, so only a one-bit compare stays in front of the forwarding mux.
+  logic port_upper_q;
+  logic write_upper_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_upper_q  <= 1'b0;
+      write_upper_q <= 1'b0;
+    end else begin
+      port_upper_q  <= write_valid_q & (write_pair_q[PAIR_BITS-1:1] == upper_node[PAIR_BITS-2:0]);
+      write_upper_q <= write & (node[LEVEL-1:2] == upper_node[PAIR_BITS-2:0]);
+    end
+  end
+
+  assign port_hit  = port_upper_q & (port_pair_q[0] == pair[0]);
+  assign write_hit = write_upper_q & (write_pair_q[0] == pair[0]);
 
   always_comb begin
     forward_word = read_word;

@@ -1,12 +1,15 @@
 // Unit testbench of one heap bank against a behavioural priority queue
 `timescale 1ns / 1ps
 
-module esh_heap_tb;
+module esh_heap_tb
   import esh_pkg::*;
+#(
+  parameter int BANKS = 2
+);
 
-  localparam int LEVELS      = 11;
-  localparam int FLOP_LEVELS = 7;
-  localparam int INDEX_BITS  = 11;
+  localparam int LEVELS      = heap_levels(BANKS);
+  localparam int FLOP_LEVELS = flop_levels(BANKS);
+  localparam int INDEX_BITS  = index_bits(BANKS);
   localparam int CAPACITY    = 2 ** LEVELS - 1;
   localparam int TUNNELS     = 2 ** INDEX_BITS;
   localparam int SWEEP_CYCLES = 128;
@@ -106,11 +109,12 @@ module esh_heap_tb;
     end
   end
 
+  // The first SRAM level and the odd pairs of the next share one macro with two banks
   logic shared_reads;
   logic shared_writes;
 
-  assign shared_reads  = dut.memory_read_enable[FLOP_LEVELS][0] & dut.memory_read_enable[FLOP_LEVELS+1][1];
-  assign shared_writes = dut.memory_write_enable[FLOP_LEVELS][0] & dut.memory_write_enable[FLOP_LEVELS+1][1];
+  assign shared_reads  = (BANKS == 2) & dut.memory_read_enable[FLOP_LEVELS][0] & dut.memory_read_enable[FLOP_LEVELS+1][1];
+  assign shared_writes = (BANKS == 2) & dut.memory_write_enable[FLOP_LEVELS][0] & dut.memory_write_enable[FLOP_LEVELS+1][1];
 
   always @(posedge clk) begin
     if (!rst && (shared_reads || shared_writes)) begin
