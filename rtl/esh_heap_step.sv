@@ -2,7 +2,8 @@
 // The node content arrives with the operation, the children pair from the level below.
 // Insert keeps the earlier of the carried entry and the node, and sends the other one to
 // the first child with room. Remove moves the earlier valid child up and the hole down.
-// Replace writes the carried entry where neither child is earlier, else moves that child up.
+// Replace moves the earlier child up unless the carried entry is strictly earlier, so a
+// re-keyed tunnel goes behind tunnels of an equal key and equal keys are served in turn.
 module esh_heap_step
   import esh_pkg::*;
 #(
@@ -66,26 +67,26 @@ module esh_heap_step
 
   // Three-way wrap compare
   logic right_before_left;
-  logic left_before_carried;
-  logic right_before_carried;
+  logic carried_before_left;
+  logic carried_before_right;
   logic carried_before_node;
 
   assign right_before_left    = key_earlier(right_key, left_key);
-  assign left_before_carried  = key_earlier(left_key, carried_key);
-  assign right_before_carried = key_earlier(right_key, carried_key);
+  assign carried_before_left  = key_earlier(carried_key, left_key);
+  assign carried_before_right = key_earlier(carried_key, right_key);
   assign carried_before_node  = key_earlier(carried_key, node_key);
 
   // Earlier valid child
   logic pick_right;
   logic any_child;
-  logic child_before_carried;
+  logic carried_before_child;
   logic sink;
   logic [ENTRY_BITS-1:0] earlier_child;
 
   assign pick_right           = right_valid & (~left_valid | right_before_left);
   assign any_child            = left_valid | right_valid;
-  assign child_before_carried = pick_right ? right_before_carried : left_before_carried;
-  assign sink                 = any_child & child_before_carried;
+  assign carried_before_child = pick_right ? carried_before_right : carried_before_left;
+  assign sink                 = any_child & ~carried_before_child;
   assign earlier_child        = pick_right ? child_entry[1] : child_entry[0];
 
   // Node update

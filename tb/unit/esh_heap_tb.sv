@@ -122,7 +122,14 @@ module esh_heap_tb
     end
   end
 
+  // A re-keyed root goes behind every entry of an equal or earlier key
+  int behind_index = -1;
+
   task automatic check_root();
+    if (behind_index >= 0 && root_index === INDEX_BITS'(behind_index)) begin
+      $fatal(1, "cycle %0d: re-keyed tunnel %h stays at the root ahead of an equal key", cycle, behind_index);
+    end
+    behind_index = -1;
     if (empty !== (count == 0) || full !== (count == CAPACITY) || root_valid !== (count != 0)) begin
       $fatal(1, "cycle %0d: count %0d, root_valid %b empty %b full %b", cycle, count, root_valid, empty, full);
     end
@@ -178,6 +185,11 @@ module esh_heap_tb
       OP_REPLACE: begin
         index = root_index;
         queue_key[index] = key;
+        for (int i = 0; i < TUNNELS; i++) begin
+          if (in_queue[i] && i != index && !key_earlier(key, queue_key[i])) begin
+            behind_index = index;
+          end
+        end
       end
       default: begin
         index = root_index;
