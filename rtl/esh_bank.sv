@@ -196,6 +196,7 @@ module esh_bank
   logic [INDEX_BITS-1:0] write1_index;
   tunnel_state_t         write1_word;
   logic [$clog2(BUFFER_DEPTH):0] buffer_count;
+  logic                  root_write_pending;
   logic [INDEX_BITS-1:0] idle_index;
   logic                  idle_due;
   logic                  idle_taken;
@@ -229,6 +230,7 @@ module esh_bank
     .write1_index   (write1_index),
     .write1_word    (write1_word),
     .buffer_count   (buffer_count),
+    .root_write_pending (root_write_pending),
     .idle_index     (idle_index),
     .idle_due       (idle_due),
     .idle_taken     (idle_taken)
@@ -691,7 +693,7 @@ module esh_bank
 
   // Feedback waiting at the input for the root tunnel holds the decision,
   // so the decision never races the removal of the root's table entry.
-  assign root_blocked = tunnel_busy(root_index, busy_valid, busy_index)
+  assign root_blocked = tunnel_busy(root_index, busy_valid, busy_index) || root_write_pending
                         || (fb_event_valid && id_parity_ok(fb_id) && fb_index == root_index);
 
   assign insert_from_stage = result_insert && frame && insert_count == '0;

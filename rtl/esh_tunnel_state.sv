@@ -2,10 +2,11 @@
 // The single port works in a fixed frame of two cycles: slot A (frame high)
 // writes the oldest entry of a small write buffer, slot B reads either the new
 // root after a replace-top or remove-top, or one tunnel for a backlog event, a
-// configuration access or an idle check. The write buffer holds every state
-// already computed but not yet written, one entry per tunnel, and both reads
-// take their word from it before the SRAM. The held root word follows every
-// write of the root's tunnel, so the root decision never sees a stale state.
+// configuration access or an idle check. New states pass a write register and
+// then a small buffer, one entry per tunnel, until they are written, and both
+// reads take their word from the register or the buffer before the SRAM. The
+// held root word follows every write of the root's tunnel, so the root decision
+// never sees a stale state.
 module esh_tunnel_state #(
   parameter int INDEX_BITS = 11,
   parameter int BUFFER_DEPTH = 8,
@@ -43,6 +44,7 @@ module esh_tunnel_state #(
   input  logic [INDEX_BITS-1:0] write1_index,
   input  logic [38:0]           write1_word,
   output logic [$clog2(BUFFER_DEPTH):0] buffer_count,
+  output logic                  root_write_pending,
 
   // Idle check sweep
   output logic [INDEX_BITS-1:0] idle_index,
@@ -72,12 +74,39 @@ module esh_tunnel_state #(
     end
   end
 
+  // Write register. The result stage is too late in the cycle for the buffer
+  // compares, so every write waits here one cycle and the lookups below see it.
+  logic                  write0_q;
+  logic [INDEX_BITS-1:0] write0_index_q;
+  logic [38:0]           write0_word_q;
+  logic                  write1_q;
+  logic [INDEX_BITS-1:0] write1_index_q;
+  logic [38:0]           write1_word_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write0_q <= 1'b0;
+      write1_q <= 1'b0;
+    end else begin
+      write0_q <= write0;
+      write1_q <= write1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write0_index_q <= write0_index;
+    write0_word_q <= write0_word;
+    write1_index_q <= write1_index;
+    write1_word_q <= write1_word;
+  end
+
   // Write buffer
   logic [BUFFER_DEPTH-1:0] entry_valid;
   logic [INDEX_BITS-1:0]   entry_index [BUFFER_DEPTH];
   logic [38:0]             entry_word [BUFFER_DEPTH];
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;
+  logic [$clog2(BUFFER_DEPTH):0] entry_count;
 
   logic                    drain;
   logic [BUFFER_DEPTH-1:0] match0;
@@ -94,13 +123,13 @@ module esh_tunnel_state #(
   // of one tunnel.
   always_comb begin
     for (int i = 0; i < BUFFER_DEPTH; i++) begin
-      match0[i] = entry_valid[i] && entry_index[i] == write0_index && !(drain && i == int'(head));
-      match1[i] = entry_valid[i] && entry_index[i] == write1_index && !(drain && i == int'(head));
+      match0[i] = entry_valid[i] && entry_index[i] == write0_index_q && !(drain && i == int'(head));
+      match1[i] = entry_valid[i] && entry_index[i] == write1_index_q && !(drain && i == int'(head));
     end
   end
 
-  assign append0 = write0 && match0 == '0;
-  assign append1 = write1 && match1 == '0;
+  assign append0 = write0_q && match0 == '0;
+  assign append1 = write1_q && match1 == '0;
   assign slot0 = tail;
   assign slot1 = append0 ? tail + 1'b1 : tail;
 
@@ -109,7 +138,7 @@ module esh_tunnel_state #(
       entry_valid <= '0;
       head <= '0;
       tail <= '0;
-      buffer_count <= '0;
+      entry_count <= '0;
     end else begin
       if (drain) begin
         entry_valid[head] <= 1'b0;
@@ -122,26 +151,29 @@ module esh_tunnel_state #(
         entry_valid[slot1] <= 1'b1;
       end
       tail <= tail + POINTER_BITS'(append0) + POINTER_BITS'(append1);
-      buffer_count <= buffer_count + ($clog2(BUFFER_DEPTH)+1)'(append0) + ($clog2(BUFFER_DEPTH)+1)'(append1) - ($clog2(BUFFER_DEPTH)+1)'(drain);
+      entry_count <= entry_count + ($clog2(BUFFER_DEPTH)+1)'(append0) + ($clog2(BUFFER_DEPTH)+1)'(append1) - ($clog2(BUFFER_DEPTH)+1)'(drain);
     end
   end
 
+  // Writes in the register count as buffer places
+  assign buffer_count = entry_count + ($clog2(BUFFER_DEPTH)+1)'(write0_q) + ($clog2(BUFFER_DEPTH)+1)'(write1_q);
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < BUFFER_DEPTH; i++) begin
-      if (write0 && match0[i]) begin
-        entry_word[i] <= write0_word;
+      if (write0_q && match0[i]) begin
+        entry_word[i] <= write0_word_q;
       end
-      if (write1 && match1[i]) begin
-        entry_word[i] <= write1_word;
+      if (write1_q && match1[i]) begin
+        entry_word[i] <= write1_word_q;
       end
     end
     if (append0) begin
-      entry_index[slot0] <= write0_index;
-      entry_word[slot0] <= write0_word;
+      entry_index[slot0] <= write0_index_q;
+      entry_word[slot0] <= write0_word_q;
     end
     if (append1) begin
-      entry_index[slot1] <= write1_index;
-      entry_word[slot1] <= write1_word;
+      entry_index[slot1] <= write1_index_q;
+      entry_word[slot1] <= write1_word_q;
     end
   end
 
@@ -257,6 +289,7 @@ module esh_tunnel_state #(
   logic        root_hit;
   logic [38:0] root_buffer_word;
 
+  // The write register is newer than the buffer, and write1 newer than write0
   always_comb begin
     job_hit = 1'b0;
     job_buffer_word = '0;
@@ -272,6 +305,22 @@ module esh_tunnel_state #(
         root_buffer_word = root_buffer_word | entry_word[i];
       end
     end
+    if (write0_q && write0_index_q == job_index_q) begin
+      job_hit = 1'b1;
+      job_buffer_word = write0_word_q;
+    end
+    if (write1_q && write1_index_q == job_index_q) begin
+      job_hit = 1'b1;
+      job_buffer_word = write1_word_q;
+    end
+    if (write0_q && write0_index_q == root_index) begin
+      root_hit = 1'b1;
+      root_buffer_word = write0_word_q;
+    end
+    if (write1_q && write1_index_q == root_index) begin
+      root_hit = 1'b1;
+      root_buffer_word = write1_word_q;
+    end
   end
 
   assign read_word = job_hit ? job_buffer_word : ram_read_data;
@@ -284,6 +333,8 @@ module esh_tunnel_state #(
   logic [38:0]           insert_word_q;
 
   logic                  insert_is_root;
+  logic                  root_write0;
+  logic                  root_write1;
 
   assign prefetch_word = root_hit ? root_buffer_word : ram_read_data;
   assign insert_is_root = insert_check && insert_index_q == root_index;
@@ -313,11 +364,18 @@ module esh_tunnel_state #(
     end
   end
 
+  // The held word takes a root write from the register, one cycle after the
+  // result stage. Where the root word comes from the held word in that cycle,
+  // the bank holds its root decision, because the held word is one write behind.
+  assign root_write0 = write0_q && write0_index_q == root_index;
+  assign root_write1 = write1_q && write1_index_q == root_index;
+  assign root_write_pending = (root_write0 || root_write1) && !prefetch_q && !insert_is_root;
+
   always_ff @(posedge clk) begin
-    if (write1 && write1_index == root_index) begin
-      held_word <= write1_word;
-    end else if (write0 && write0_index == root_index) begin
-      held_word <= write0_word;
+    if (root_write1) begin
+      held_word <= write1_word_q;
+    end else if (root_write0) begin
+      held_word <= write0_word_q;
     end else if (prefetch_q) begin
       held_word <= prefetch_word;
     end else if (insert_is_root) begin
