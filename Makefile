@@ -1,0 +1,80 @@
+# kedah_esh build
+
+PNR_THREADS := 6
+include tools/tools.mk
+
+LAYOUT_DIR ?= build/layout
+NETLIST ?= $(SYNTH_NETLIST)
+SDC ?= constraints/func.sdc
+LAYOUT_HOOKS ?=
+export TECH_DIR LAYOUT_DIR NETLIST SDC LAYOUT_HOOKS
+
+.PHONY: all floorplan pdn scan place layout-picture check-floorplan check-floorplan-selftest clean-layout FORCE
+
+all: place
+
+# Layout stages
+# Every stage keeps a signature of its inputs by content. A stage runs again
+# only when its signature changes, so a script edit or a new netlist restarts
+# the flow from the first stage that reads it, and an upstream rerun that gives
+# the same database stops there.
+LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl $(TECH_FILES) $(LAYOUT_HOOKS)
+
+floorplan_inputs := flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON) $(NETLIST)
+pdn_inputs := flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorplan.odb
+scan_swap_inputs := flow/scan_swap.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/pdn.odb
+global_place_inputs := flow/global_place.tcl $(LAYOUT_COMMON) $(SDC) $(LAYOUT_DIR)/scan_swap.odb
+scan_stitch_inputs := flow/scan_stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/global_place.odb
+place_repair_inputs := flow/place_repair.tcl $(LAYOUT_COMMON) $(SDC) $(LAYOUT_DIR)/scan_stitch.odb
+
+LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch place_repair
+
+define layout_stage
+$(LAYOUT_DIR)/$(1).signature: $$($(1)_inputs) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$$(PNR) $$(PNR_THREADS)"; sha256sum $$($(1)_inputs); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).signature
+	@echo "layout stage $(1)"
+	@start=$$$$(date +%s); \
+	  $$(call pnr_stage,flow/$(1).tcl,$(LAYOUT_DIR)/$(1).log) \
+	  || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }; \
+	  echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(LAYOUT_DIR)/reports/$(1).runtime
+	@test $$@ -nt $$<
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+pdn: $(LAYOUT_DIR)/pdn.odb
+scan: $(LAYOUT_DIR)/scan_stitch.odb
+place: $(LAYOUT_DIR)/place_repair.odb
+	@cat $(LAYOUT_DIR)/reports/place_repair.summary.rpt
+
+# Picture of the placed design
+doc/images/placement.png: $(LAYOUT_DIR)/place_repair.odb flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(LAYOUT_DIR)/place_repair.def PICTURE_PNG=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+layout-picture: doc/images/placement.png
+
+# Floorplan and scan targets
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --layers $(TECH_DIR)/layers.tcl \
+  --lef $(TECH_DIR)/lef/*.lef
+
+check-floorplan: $(LAYOUT_DIR)/place_repair.odb
+	$(CHECK_FLOORPLAN) --floorplan $(LAYOUT_DIR)/scan_swap.def --placed $(LAYOUT_DIR)/place_repair.def
+
+# The checker must reject a floorplan of our own with known faults.
+check-floorplan-selftest: $(TECH_FILES)
+	@if $(CHECK_FLOORPLAN) --floorplan tests/cases/bad_floorplan.def --placed tests/cases/bad_floorplan.def \
+	    > $(LAYOUT_DIR)/bad_floorplan.txt 2>&1; then \
+	  echo "check_floorplan.py passed tests/cases/bad_floorplan.def"; exit 1; \
+	else \
+	  cat $(LAYOUT_DIR)/bad_floorplan.txt; echo "check_floorplan.py rejected the bad floorplan, as it must"; \
+	fi
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)

@@ -1,0 +1,267 @@
+# Floorplan: outline, macros, rows, taps and pins
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design kedah_esh
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set db [ord::get_db]
+
+# Area to fit
+# Flops are counted at the size of their scan twin, because the swap follows
+# right after this stage and the core must hold them at the target utilization.
+set scan_master [$db findMaster $scan_flop_master]
+set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match DFFHQN* [$master getName]]} {
+    set cell_area [expr {$cell_area + $scan_area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+
+# Outline
+# The die is exactly 2:1. With a margin m on every side, (a*h - 2m)(h - 2m)
+# equals the core area, and h is rounded up to whole rows.
+foreach lib [$db getLibs] {
+  set found [$lib findSite $place_site]
+  if {$found ne "NULL"} {
+    set site $found
+  }
+}
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set m $core_margin
+set a $die_aspect
+set quad_b [expr {-2.0 * $m * ($a + 1.0)}]
+set quad_c [expr {4.0 * $m * $m - $core_target}]
+set die_height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $a * $quad_c)) / (2.0 * $a)}]
+set row_count [expr {int(ceil(($die_height - 2.0 * $m) / $row_height))}]
+set die_height [expr {$row_count * $row_height + 2.0 * $m}]
+set die_width [expr {$a * $die_height}]
+set site_count [expr {int(floor(($die_width - 2.0 * $m) / $site_width))}]
+set core_x1 [expr {$m + $site_count * $site_width}]
+set core_y1 [expr {$m + $row_count * $row_height}]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $m $m $core_x1 $core_y1] -site $place_site
+
+set core_area [expr {($core_x1 - $m) * ($core_y1 - $m)}]
+puts [format "floorplan: die %.3f x %.3f um, core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+  $die_width $die_height $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# Tracks
+make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+# M2 follows the seven pin tracks of a 0.27 um cell row.
+foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+  make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
+}
+make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
+make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
+make_tracks M8 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+
+# Macro helpers
+# A macro is moved by less than one track after it is placed, so that its M4
+# pins sit on M4 tracks and under M5 tracks, which the router needs for clean
+# access to pins of 24 nm.
+proc snap_up {value offset pitch} {
+  expr {$offset + $pitch * ceil(($value - $offset) / double($pitch) - 1e-9)}
+}
+
+proc place_macro_aligned {inst x y orient} {
+  global dbu
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set pin_box ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin_box [$iterm getBBox]
+      break
+    }
+  }
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set shift_x [expr {[snap_up $pin_x 0.012 0.048] - $pin_x}]
+  set shift_y [expr {[snap_up $pin_y 0.012 0.048] - $pin_y}]
+  $inst setLocation [expr {round(($x + $shift_x) * $dbu)}] [expr {round(($y + $shift_y) * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+proc macro_size {inst} {
+  global dbu
+  set master [$inst getMaster]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+proc heap_level {name} {
+  global heap_level_patterns
+  set name [string map {\\ {}} $name]
+  foreach {pattern level} $heap_level_patterns {
+    if {[string match $pattern $name]} {
+      return $level
+    }
+  }
+  error "no heap level for macro $name"
+}
+
+proc mirror_orient {orient} {
+  dict get {R0 MY MY R0 R90 MXR90 R270 MYR90} $orient
+}
+
+# Heap macros
+# Sixteen macros stand in one row along the north edge, bank 0 west and bank 1
+# its mirror image east. Each bank runs from its deepest level at the outer end
+# to its level 7 macro next to the centre, in back-to-back pairs whose
+# pin edges face a channel. The two macros of a pair stand two tracks apart,
+# because the pin alignment below may move each of them by up to one track.
+set heap_insts [find_insts_of $heap_ram_masters]
+set bank_index 0
+foreach pattern $bank_patterns {
+  set members {}
+  foreach inst $heap_insts {
+    if {[string match $pattern [$inst getName]]} {
+      lappend members [list [heap_level [$inst getName]] [$inst getName] $inst]
+    }
+  }
+  foreach {level count} $heap_level_counts {
+    set found [llength [lsearch -all -index 0 $members $level]]
+    if {$found != $count} {
+      error "bank $bank_index has $found heap macros of level $level, expected $count"
+    }
+  }
+  set members [lsort -index 1 $members]
+  set members [lsort -integer -decreasing -index 0 $members]
+  dict set heap_banks $bank_index [lmap member $members {lindex $member 2}]
+  incr bank_index
+}
+
+set centre_x [expr {$die_width / 2.0}]
+set heap_top $core_y1
+set x [expr {$centre_x - $heap_center_gap / 2.0}]
+set slots {}
+foreach inst [lreverse [dict get $heap_banks 0]] position [lreverse {0 1 0 1 0 1 0 1}] {
+  lassign [macro_size $inst] width height
+  set x [expr {$x - $width}]
+  set orient [expr {$position == 0 ? "R0" : "MY"}]
+  lappend slots [list $x $width $height $orient]
+  set x [expr {$x - ($position == 0 ? $heap_channel : $heap_pair_gap)}]
+}
+set slots [lreverse $slots]
+
+foreach inst [dict get $heap_banks 0] slot $slots {
+  lassign $slot x width height orient
+  place_macro_aligned $inst $x [expr {$heap_top - $height}] $orient
+}
+foreach inst [dict get $heap_banks 1] slot $slots {
+  lassign $slot x width height orient
+  set x [expr {$die_width - $x - $width}]
+  place_macro_aligned $inst $x [expr {$heap_top - $height}] [mirror_orient $orient]
+}
+
+# Tunnel-state macros
+# Each lies east-west, a quarter turn from its LEF, with its pin edge facing the
+# root strip. Read data leaves from the pin end nearest the LEF origin, which
+# the turn puts at the west end of bank 0's macro (R270) and the east end of
+# bank 1's (R90). Bank 0's macro is therefore placed against the east side and
+# bank 1's against the west side, so that both read ends meet at the centre
+# where the roots and the merge sit.
+set state_insts [find_insts_of [list $state_ram_master]]
+if {[llength $state_insts] != 2} {
+  error "expected 2 $state_ram_master, found [llength $state_insts]"
+}
+foreach pattern $bank_patterns orient $state_ram_orient {
+  foreach inst $state_insts {
+    if {[string match $pattern [$inst getName]]} {
+      dict set state_by_bank $orient $inst
+    }
+  }
+}
+set core_height [expr {$core_y1 - $m}]
+lassign [macro_size [dict get $state_by_bank R270]] state_width state_length
+place_macro_aligned [dict get $state_by_bank R270] \
+  [expr {$core_x1 - $state_length}] $m R270
+place_macro_aligned [dict get $state_by_bank R90] \
+  $m [expr {$m + $state_ram_1_bottom * $core_height}] R90
+
+# Profile macros
+# Each profile RAM feeds the multiply whose result is written into the tunnel
+# state, so it is placed in the root strip opposite the middle of its tunnel
+# state's write-data pins, pin edge toward them.
+set profile_insts [find_insts_of [list $profile_ram_master]]
+if {[llength $profile_insts] != 2} {
+  error "expected 2 $profile_ram_master, found [llength $profile_insts]"
+}
+foreach pattern $bank_patterns orient $state_ram_orient {
+  set state [dict get $state_by_bank $orient]
+  foreach inst $profile_insts {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set pin_x {}
+    foreach iterm [$state getITerms] {
+      if {[string match wd_in* [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+    set pin_centre [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2.0}]
+    lassign [macro_size $inst] width height
+    set state_box [$state getBBox]
+    if {$orient eq "R270"} {
+      set y [expr {[$state_box yMax] / double($dbu) + $profile_gap}]
+      place_macro_aligned $inst [expr {$pin_centre - $width / 2.0}] $y R0
+    } else {
+      set y [expr {[$state_box yMin] / double($dbu) - $profile_gap - $height}]
+      place_macro_aligned $inst [expr {$pin_centre - $width / 2.0}] $y MY
+    }
+  }
+}
+
+# Keep-outs
+# Every macro gets a halo, which also cuts the rows around it. The channels
+# between facing pin edges of the heap row are kept free of cells in global
+# placement for the routes that leave the pins. That blockage is soft, because
+# the end caps of the short rows in a channel lie under it.
+foreach inst [find_insts_of [concat $heap_ram_masters $state_ram_master $profile_ram_master]] {
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+foreach bank {0 1} {
+  set insts [dict get $heap_banks $bank]
+  if {$bank == 1} {
+    set insts [lreverse $insts]
+  }
+  foreach {left right} [lrange $insts 1 end-1] {
+    set left_box [$left getBBox]
+    set right_box [$right getBBox]
+    set blockage [odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
+    $blockage setSoft
+  }
+}
+
+# Rows and taps
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -tapcell_master $tech_tap_cell -endcap_master $tech_tap_cell -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+source $flow_dir/pins.tcl
+
+save_stage floorplan
