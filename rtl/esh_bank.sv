@@ -86,11 +86,42 @@ module esh_bank
   localparam int CFG_TUNNEL_STATUS = 2;
   localparam int CFG_TUNNEL_NEXT = 3;
 
-  // 32-bit time of a live 18-bit key, which lies within 2^17 of now
+  // 32-bit time of a live 18-bit key, which lies within 2^17 of now. The key
+  // keeps its 18 bits, and the upper bits of the reference step by at most one
+  // where the key lies across a wrap of the low bits.
+  function automatic logic [13:0] step_up(logic [13:0] value);
+    logic [13:0] result;
+    logic        carry;
+    carry = 1'b1;
+    for (int i = 0; i < 14; i++) begin
+      result[i] = value[i] ^ carry;
+      carry = carry & value[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [13:0] step_down(logic [13:0] value);
+    logic [13:0] result;
+    logic        borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < 14; i++) begin
+      result[i] = value[i] ^ borrow;
+      borrow = borrow & !value[i];
+    end
+    return result;
+  endfunction
+
   function automatic logic [31:0] full_time(logic [17:0] key, logic [31:0] reference);
-    logic [17:0] offset;
-    offset = key - reference[17:0];
-    return reference + {{14{offset[17]}}, offset};
+    logic [18:0] offset;
+    logic [13:0] high;
+    offset = {1'b0, key} - {1'b0, reference[17:0]};
+    high = reference[31:18];
+    if (!offset[17] && offset[18]) begin
+      high = step_up(reference[31:18]);
+    end else if (offset[17] && !offset[18]) begin
+      high = step_down(reference[31:18]);
+    end
+    return {high, key};
   endfunction
 
   function automatic logic [13:0] stored_length(logic [15:0] length);

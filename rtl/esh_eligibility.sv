@@ -30,6 +30,30 @@ module esh_eligibility (
   localparam logic [32:0] ROUND_UP = 33'd4095;
   localparam logic [14:0] CHARGE_LIMIT = 15'h7fff;
 
+  // Increment and decrement written as carry chains of gates, so that
+  // synthesis does not share one adder between them behind a late select
+  function automatic logic [19:0] step_up(logic [19:0] value);
+    logic [19:0] result;
+    logic        carry;
+    carry = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      result[i] = value[i] ^ carry;
+      carry = carry & value[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [19:0] step_down(logic [19:0] value);
+    logic [19:0] result;
+    logic        borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      result[i] = value[i] ^ borrow;
+      borrow = borrow & !value[i];
+    end
+    return result;
+  endfunction
+
   // Profile SRAM sweep after reset
   logic       sweeping;
   logic [5:0] sweep_address;
@@ -86,17 +110,21 @@ module esh_eligibility (
   // keeps its 18 bits and takes the upper bits of time32, one up or one down
   // where the key lies across a wrap of the low bits.
   logic [18:0] key_offset;
+  logic [19:0] time_high_up;
+  logic [19:0] time_high_down;
   logic [13:0] reference_high;
   logic [31:0] reference_full;
 
   assign key_offset = {1'b0, reference_1[17:0]} - {1'b0, time32[17:0]};
+  assign time_high_up = step_up(20'(time32[31:18]));
+  assign time_high_down = step_down(20'(time32[31:18]));
 
   always_comb begin
     reference_high = time32[31:18];
     if (!key_offset[17] && key_offset[18]) begin
-      reference_high = time32[31:18] + 1'b1;
+      reference_high = time_high_up[13:0];
     end else if (key_offset[17] && !key_offset[18]) begin
-      reference_high = time32[31:18] - 1'b1;
+      reference_high = time_high_down[13:0];
     end
   end
 
@@ -168,7 +196,7 @@ module esh_eligibility (
   logic [31:0] reference_2;
 
   assign floor_low = {1'b0, time32[11:0]} - {1'b0, burst};
-  assign time_high_less = time32[31:12] - 1'b1;
+  assign time_high_less = step_down(time32[31:12]);
 
   // Stage 2: carry-save product, start time floor
   always_ff @(posedge clk) begin
@@ -200,10 +228,17 @@ module esh_eligibility (
     end
   end
 
-  // Stage 4: next time
+  // Stage 4: next time, with the charge added to the low 15 bits and the
+  // carry selecting an increment of the upper bits
+  logic [15:0] next_low;
+  logic [19:0] base_high_up;
+
+  assign next_low = {1'b0, base_3[14:0]} + {1'b0, charge_3};
+  assign base_high_up = step_up(20'(base_3[31:15]));
+
   always_ff @(posedge clk) begin
     result_base <= base_3;
-    result_next <= base_3 + {17'd0, charge_3};
+    result_next <= {next_low[15] ? base_high_up[16:0] : base_3[31:15], next_low[14:0]};
   end
 
 endmodule
