@@ -118,7 +118,7 @@ level needs only a valid bit.
      - node and 11 - k occupancy bits
    * - 7
      - words 0 to 63 of the shared ``fakeregfile_128x64``
-     - 2 x 29 bits, the 4-bit occupancies are flops at level 6
+     - 2 x 29 bits, the 4-bit occupancies are flops beside the level
    * - 8
      - even pairs in ``fakeregfile_64x64``, odd pairs in words 64 to 127 of
        the shared macro
@@ -147,8 +147,14 @@ An operation steps down one level per cycle. At level k on node n it compares
 the entry it carries with the children pair n of level k + 1, decides node k
 and carries the larger entry on. An insert compares only the occupancies and
 the key, and swaps when the carried key is earlier. Because operations start
-two cycles apart, operations in flight are always an even number of levels
-apart, and no two touch adjacent levels in one cycle.
+at least two cycles apart, operations in flight are at least two levels apart,
+and no two touch adjacent levels in one cycle.
+
+Equal keys are served in turn. A replace-top sinks the re-keyed entry below
+children of an equal key, and an insert places the new entry below equal keys.
+Without that rule a granted tunnel whose charge rounds to a few ticks comes
+straight back to the root while its feedback is outstanding, and the bank
+spends the frame on a remove-top.
 
 Both-candidate reads
 ~~~~~~~~~~~~~~~~~~~~
@@ -174,10 +180,12 @@ Level  Read    Read address                          Data    Write
 
 The shared macro sees at most one read and one write per cycle, because its
 level 7 access and its level 8 access in one cycle would come from operations
-that started an odd number of cycles apart. Each level registers its decision
-and writes it one cycle later on the write port, which is free every other
-cycle. The write goes through a half-word mask, so only the decided node of
-the pair changes.
+that started one cycle apart. Each level registers its decision and writes it
+one cycle later on the write port, which is free every other cycle. The write
+covers the whole pair word, because the operation carries the sibling down with
+it. We don't use the half-word mask: the macro model makes the whole word
+unknown when one address is read and written on the same edge, and a
+half-word write would leave the forwarded sibling unknown.
 
 Forwarding
 ~~~~~~~~~~
@@ -195,8 +203,9 @@ Root, grant and tunnel state
 The tunnel-state word is 39 bits: ``next`` (18), ``length`` (14), ``profile``
 (6) and ``in_heap`` (1). While ``in_heap`` is 0 the length field holds
 ``next[31:18]``, so a ``next`` left from long ago is told from a live one.
-Idle-time checks in free frames keep every idle ``next`` within 2^30 of the
-time.
+Idle-time checks keep every idle ``next`` within 2^30 of the time. They use
+free read slots, and one check every 2^14 cycles is forced and then waits like
+any other request.
 
 Frames
 ~~~~~~
@@ -217,7 +226,7 @@ no heap operation  backlog event, config       config write or idle-time correct
 
 After an insert no prefetch is needed, because the new root is either the old
 root, whose state is held, or the inserted tunnel, whose state was just
-computed. Feedback writes go first among writes. At the full grant rate every
+computed. At the full grant rate every
 frame carries a replace-top, so backlog reads and configuration accesses would
 never get a slot. A request that has waited 8 frames therefore takes the next
 frame ahead of a grant, which costs at most one grant in 9 frames while such
@@ -225,9 +234,10 @@ requests are waiting. The init sweep writes in both slots and covers the 2,048
 words in 2,048 cycles.
 
 Every write of a tunnel's state also updates the held root word when the
-tunnel is the root. States that are computed but not yet written wait in a
-write buffer of 8 entries, one per tunnel, and every read takes its word from
-the buffer before the SRAM. A later event for the same tunnel therefore sees
+tunnel is the root. States that are computed but not yet written pass a
+one-cycle write register and then wait in a write buffer of 8 entries, one per
+tunnel, and are written in arrival order. Every read takes its word from the
+register or the buffer before the SRAM. A later event for the same tunnel therefore sees
 the newer value, and events for one tunnel take effect in arrival order.
 Feedback keeps two buffer places and one insert place of its own, so backlog,
 configuration and idle work never hold it back.
