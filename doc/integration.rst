@@ -73,6 +73,9 @@ The block relies on the queue manager for the following.
   manager that waits for ``bl_ready`` before sending feedback deadlocks.
 * A backlog event only when a tunnel's queue goes from empty to not empty,
   and tunnel IDs from 0 to 4093.
+* Every packet announced once. A feedback reports the queue as it was when
+  the granted packet left it, so a packet already announced by a backlog event
+  that waits at the port is not reported again.
 * Feedback within 60 cycles of its grant to keep the full grant rate.
 * After a core reset of the block, no feedback for grants made before it.
   Such feedback is dropped and counted as unmatched, but it would be taken

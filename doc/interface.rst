@@ -273,6 +273,14 @@ the tunnel has gone empty. Feedback of one bank must come in the order of that
 bank's grants, in any cycle after the grant's transfer. The queue manager must
 never make feedback wait on a backlog transfer.
 
+Every packet must be announced exactly once, by a backlog event or by a
+feedback. A feedback reports the queue as it was when the granted packet left
+it, and a packet that arrived at an empty queue after that is announced by its
+backlog event only. For example, when a backlog event for T still waits at the
+``bl`` port as T's feedback is formed, the feedback reports length 0.
+Otherwise the packet is announced twice and the tunnel gets a grant for a
+packet that is no longer queued.
+
 The bank keeps up to 32 outstanding grants in its grant table. Each entry
 holds the tunnel, the key given at the grant as a full 32-bit time
 (``key_given``), the profile number and whether the tunnel has been removed
