@@ -136,6 +136,16 @@ module esh_bank
     return !SPLIT || id[0] == BANK[0];
   endfunction
 
+  // The frame alternates every cycle once reset ends, so the bank keeps its
+  // own copy. This takes the block's frame flop, which fans out to both banks
+  // and the merge, off the root decision. The copy differs only in the first
+  // cycle after reset, inside the sweep.
+  logic bank_frame;
+
+  always_ff @(posedge clk) begin
+    bank_frame <= !frame;
+  end
+
   logic [17:0] now;
 
   assign now = time32[17:0];
@@ -185,7 +195,7 @@ module esh_bank
     .clk         (clk),
     .rst         (rst),
     .enable      (init_done),
-    .accept_next (!frame),
+    .accept_next (!bank_frame),
     .in_valid    (bl_valid),
     .in_data     (bl_data),
     .in_ready    (bl_ready),
@@ -198,7 +208,7 @@ module esh_bank
     .clk         (clk),
     .rst         (rst),
     .enable      (init_done),
-    .accept_next (frame),
+    .accept_next (bank_frame),
     .in_valid    (fb_valid),
     .in_data     (fb_data),
     .in_ready    (fb_ready),
@@ -238,7 +248,7 @@ module esh_bank
   ) u_tunnel_state (
     .clk            (clk),
     .rst            (rst),
-    .frame          (frame),
+    .frame          (bank_frame),
     .sweep_done     (state_sweep_done),
     .read_request   (read_request),
     .read           (read_issue),
@@ -483,7 +493,7 @@ module esh_bank
   assign bl_zero_length = bl_length == '0;
   assign bl_wrong_parity = !bl_zero_length && !id_parity_ok(bl_id);
   assign bl_bad_id = !bl_zero_length && !bl_wrong_parity && bl_id >= 12'(TUNNELS);
-  assign bl_drop = bl_event_valid && !frame && (bl_zero_length || bl_wrong_parity || bl_bad_id);
+  assign bl_drop = bl_event_valid && !bank_frame && (bl_zero_length || bl_wrong_parity || bl_bad_id);
   assign bl_legal = bl_event_valid && !bl_zero_length && !bl_wrong_parity && !bl_bad_id;
 
   assign cfg_tunnel = INDEX_BITS'(cfg_index);
@@ -491,7 +501,7 @@ module esh_bank
 
   always_comb begin
     cfg_ready_to_issue = 1'b0;
-    if (cfg_valid && !frame) begin
+    if (cfg_valid && !bank_frame) begin
       if (!cfg_needs_read) begin
         cfg_ready_to_issue = 1'b1;
       end else begin
@@ -502,12 +512,12 @@ module esh_bank
 
   assign cfg_issue = cfg_ready_to_issue;
 
-  assign bl_issue = !frame && !cfg_issue && bl_legal && !bl_outstanding && read_slot
+  assign bl_issue = !bank_frame && !cfg_issue && bl_legal && !bl_outstanding && read_slot
                     && !tunnel_busy(bl_index, busy_valid, busy_index) && write_room_other && insert_room_backlog;
 
   // Idle checks take a free slot B, and one is due every 2^14 cycles so
   // that every tunnel is checked even at the full grant rate.
-  assign idle_issue = !frame && !cfg_issue && !bl_issue && read_slot
+  assign idle_issue = !bank_frame && !cfg_issue && !bl_issue && read_slot
                       && (idle_due || (!bl_event_valid && !cfg_valid && writes_reserved <= 5'd2))
                       && !tunnel_busy(idle_index, busy_valid, busy_index) && write_room_other;
 
@@ -548,8 +558,8 @@ module esh_bank
   assign fb_index = id_index(fb_id);
   assign fb_match = head_valid && id_parity_ok(fb_id) && fb_id < 12'(TUNNELS) && head_index == fb_index;
   assign fb_reinsert = head_removed && fb_length != '0;
-  assign fb_unmatched = fb_event_valid && frame && !fb_match;
-  assign fb_issue = fb_event_valid && frame && fb_match && write_room_feedback
+  assign fb_unmatched = fb_event_valid && bank_frame && !fb_match;
+  assign fb_issue = fb_event_valid && bank_frame && fb_match && write_room_feedback
                     && (!fb_reinsert || insert_room_feedback);
   assign fb_take = fb_issue || fb_unmatched;
   assign table_pop = fb_issue;
@@ -727,8 +737,8 @@ module esh_bank
   assign root_blocked = tunnel_busy(root_index, busy_valid, busy_index) || root_write_pending
                         || (fb_event_valid && id_parity_ok(fb_id) && fb_index == root_index);
 
-  assign insert_from_stage = result_insert && frame && insert_count == '0;
-  assign do_insert = frame && init_done && (insert_count != '0 || insert_from_stage);
+  assign insert_from_stage = result_insert && bank_frame && insert_count == '0;
+  assign do_insert = bank_frame && init_done && (insert_count != '0 || insert_from_stage);
 
   always_comb begin
     if (insert_count != '0) begin
@@ -749,7 +759,7 @@ module esh_bank
   always_comb begin
     do_replace = 1'b0;
     do_remove = 1'b0;
-    if (frame && init_done && !do_insert && !force_frame && root_valid && !root_blocked) begin
+    if (bank_frame && init_done && !do_insert && !force_frame && root_valid && !root_blocked) begin
       if (!root_outstanding && root_word.length != '0) begin
         do_replace = root_eligible && allow_q && !table_full && !root_backlog_waiting;
       end else begin
@@ -786,14 +796,14 @@ module esh_bank
     end else begin
       replace_q <= do_replace;
       remove_q <= do_remove;
-      if (!frame) begin
+      if (!bank_frame) begin
         allow_q <= grant_allow;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (frame) begin
+    if (bank_frame) begin
       outstanding_q <= root_outstanding;
       decision_index_q <= root_index;
       decision_word_q <= root_word;
@@ -923,7 +933,7 @@ module esh_bank
   assign table_count_next = table_count + 6'(table_push);
 
   always_comb begin
-    cand_valid = !frame && init_done && root_valid && root_eligible && !outstanding_now
+    cand_valid = !bank_frame && init_done && root_valid && root_eligible && !outstanding_now
                  && table_count_next < 6'(GRANT_TABLE_DEPTH) && insert_count == '0
                  && !result_insert && !(stage[STAGES-1].valid && stage[STAGES-1].insert)
                  && !force_frame && !root_blocked && !root_backlog_waiting
