@@ -490,6 +490,8 @@ with about 10,000 um2 of synthesized cells (planned, about 80,000 cells) and
 of that area is 262 x 131 um, which rounds up to a die of about 265 x 132 um.
 The floorplan script repeats this sum on the synthesized netlist, counting
 every flop at the size of its scan flop, so the die follows the real cell area.
+The first floorplan of the full netlist measured 13,088 um2 of cells on that
+count, 31% over the planned figure, and gave a die of 284.0 x 142.0 um.
 A 166.6 um macro can't stand upright in 132 um, so each tunnel-state SRAM lies
 east to west.
 
