@@ -33,7 +33,9 @@ leave on the east edge, chain 16 on ``ring_clk`` and the rest on ``clk``.
 Placement
 ---------
 
-The block is a 2:1 rectangle of about 265 x 132 um with the long edge south.
+The block is a 2:1 rectangle with the long edge south, planned at about
+265 x 132 um and 284 x 142 um on the first floorplan of the full netlist. The
+outline is fixed when the RTL is frozen.
 The south edge abuts the queue manager and the egress scheduler and carries
 every wide port, in the groups ``bl0``, ``bl1``, ``fb0``, ``fb1`` and ``gnt``
 from west to east, which is the pin order of those blocks. The port budgets
