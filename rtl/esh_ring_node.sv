@@ -1,5 +1,5 @@
 // Configuration ring node on ring_clk.
-// Every byte passes two registers, and the kind of a packet is decided when its
+// Every byte passes three registers, and the kind of a packet is decided when its
 // opcode sits behind its hop byte: a request with hop 0 is taken off the ring, any
 // other request goes on with its hop decremented, and everything else goes on as it
 // came. A taken request crosses to the core by a four-phase req/ack handshake with
@@ -38,38 +38,32 @@ module esh_ring_node (
     KIND_DROP    = 2'd3
   } packet_kind_e;
 
-  // Input register. A byte is taken when it starts a packet after an idle cycle or
-  // follows a taken byte, so a packet already running when reset ends is ignored in full.
+  // Input, middle and hold registers. They run in reset too, and the decision at the
+  // hold register comes three edges after a byte arrives, so a packet that starts as
+  // the reset pin rises is decided on after the synchronized reset has ended. A byte
+  // is taken when it starts a packet after an idle cycle or follows a taken byte.
   logic       in_valid;
   logic [7:0] in_data;
   logic [2:0] in_position;
   logic       line_valid;
-
-  always_ff @(posedge ring_clk) begin
-    in_data <= ring_in_data;
-    line_valid <= ring_in_valid;
-    if (ring_rst) begin
-      in_valid <= 1'b0;
-      in_position <= '0;
-    end else begin
-      in_valid <= ring_in_valid && (in_valid || !line_valid);
-      in_position <= (ring_in_valid && in_valid) ? in_position + 3'd1 : 3'd0;
-    end
-  end
-
-  // Hold register, one byte behind
+  logic       middle_valid;
+  logic [7:0] middle_data;
+  logic [2:0] middle_position;
   logic       hold_valid;
   logic [7:0] hold_data;
   logic [2:0] hold_position;
 
   always_ff @(posedge ring_clk) begin
-    hold_data <= in_data;
-    hold_position <= in_position;
-    if (ring_rst) begin
-      hold_valid <= 1'b0;
-    end else begin
-      hold_valid <= in_valid;
-    end
+    in_data <= ring_in_data;
+    line_valid <= ring_in_valid;
+    in_valid <= ring_in_valid && (in_valid || !line_valid);
+    in_position <= (ring_in_valid && in_valid) ? in_position + 3'd1 : 3'd0;
+    middle_data <= in_data;
+    middle_position <= in_position;
+    middle_valid <= in_valid;
+    hold_data <= middle_data;
+    hold_position <= middle_position;
+    hold_valid <= middle_valid;
   end
 
   // Packet kind, decided on the hop byte with the opcode one register behind
@@ -81,9 +75,9 @@ module esh_ring_node (
   packet_kind_e packet_kind;
   packet_kind_e kind;
 
-  assign is_request = in_valid
-                   && in_position == 3'd1
-                   && (in_data == OPCODE_WRITE || in_data == OPCODE_READ);
+  assign is_request = middle_valid
+                   && middle_position == 3'd1
+                   && (middle_data == OPCODE_WRITE || middle_data == OPCODE_READ);
   assign at_first_byte = hold_valid && hold_position == 3'd0;
 
   always_comb begin
@@ -98,9 +92,10 @@ module esh_ring_node (
     end
   end
 
+  // A packet that began in reset is ignored in full
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      packet_kind <= KIND_PASS;
+      packet_kind <= KIND_DROP;
     end else if (at_first_byte) begin
       packet_kind <= first_kind;
     end
@@ -191,7 +186,7 @@ module esh_ring_node (
   logic [7:0] emit_byte;
 
   assign serving = request_pending || ring_req || response_ready;
-  assign emit_start = response_ready && !emitting && !in_valid && !hold_valid && !out_valid;
+  assign emit_start = response_ready && !emitting && !in_valid && !middle_valid && !hold_valid && !out_valid;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin

@@ -6,7 +6,7 @@ module esh_ring_tb;
   localparam int BANKS        = 2;
   localparam int INDEX_BITS   = 11;
   localparam int SWEEP_CYCLES = 300;
-  localparam int FORWARD_LATENCY = 3;
+  localparam int FORWARD_LATENCY = 4;
   localparam int RESET_CYCLES = 8;
 
   localparam logic [7:0] OPCODE_WRITE      = 8'h01;
@@ -396,7 +396,7 @@ module esh_ring_tb;
       while (received.size() == 0) @(posedge ring_clk);
       latency = received_cycle[0] - send_cycle;
       $display("register read round trip %0d ring cycles", latency);
-      if (latency < 15 || latency > 17) begin
+      if (latency < 16 || latency > 18) begin
         fail("register read round trip out of range");
       end
     end
@@ -609,22 +609,26 @@ module esh_ring_tb;
     end
   endtask
 
-  // Packets at the first cycles after a ring reset: ignored in full or taken whole
+  // Packets that start around the end of a ring reset: ignored in full or taken whole
   task automatic test_ring_reset_release;
-    int taken_from = -1;
-    for (int delay = 0; delay < 6; delay++) begin
-      pulse_ring_reset();
-      repeat (delay) @(negedge ring_clk);
+    int taken_from = 99;
+    for (int start = RESET_CYCLES - 4; start < RESET_CYCLES + 4; start++) begin
       received.delete();
-      send_packet(make_packet(8'd0, OPCODE_READ, 16'h0000, 32'd0));
+      fork
+        pulse_ring_reset();
+        begin
+          repeat (start) @(negedge ring_clk);
+          send_packet(make_packet(8'd0, OPCODE_READ, 16'h0000, 32'd0));
+        end
+      join
       wait_packet(300, packet, timed_out);
       if (timed_out) begin
-        if (taken_from >= 0) begin
-          fail($sformatf("request %0d cycles after reset lost", delay));
+        if (taken_from < start) begin
+          fail($sformatf("request %0d cycles into the reset lost", start));
         end
       end else begin
-        if (taken_from < 0) begin
-          taken_from = delay;
+        if (taken_from > start) begin
+          taken_from = start;
         end
         if (packet != make_packet(8'd0, OPCODE_READ_DATA, 16'h0000, 32'h4B45_0001)) begin
           fail($sformatf("response %h after ring reset", packet));
@@ -635,8 +639,8 @@ module esh_ring_tb;
         fail("stray packet after ring reset");
       end
     end
-    $display("first request taken %0d ring cycles after the reset pin rises", taken_from + 1);
-    if (taken_from != 2) begin
+    $display("first request taken when it starts %0d ring cycles after the reset pin rises", taken_from - RESET_CYCLES);
+    if (taken_from != RESET_CYCLES) begin
       fail("request acceptance after ring reset moved");
     end
   endtask
