@@ -237,8 +237,9 @@ Every write of a tunnel's state also updates the held root word when the
 tunnel is the root. States that are computed but not yet written pass a
 one-cycle write register and then wait in a write buffer of 8 entries, one per
 tunnel, and are written in arrival order. Every read takes its word from the
-register or the buffer before the SRAM. A later event for the same tunnel therefore sees
-the newer value, and events for one tunnel take effect in arrival order.
+register or the buffer before the SRAM. A later event for the same tunnel
+therefore sees the newer value, and events for one tunnel take effect in
+arrival order.
 Feedback keeps two buffer places and one insert place of its own, so backlog,
 configuration and idle work never hold it back.
 
@@ -251,7 +252,7 @@ The grant loop of one bank closes in two cycles.
 Cycle  Step
 =====  ===============================================================
 c      the bank steps its root (level 0 of an operation)
-c + 1  the new root R is registered and its state read in slot A,
+c + 1  the new root R is registered and its state read in slot B,
        the root merge chooses among the banks that can start in c + 2
 c + 2  R's state arrives. If R is backlogged, eligible and has no
        outstanding grant, a replace-top starts with key ``next`` and
@@ -291,7 +292,8 @@ event of 1,500 bytes arrives at time 5,000. The tunnel is inserted with key
 later(1,000, 4,936) = 4,936, which is eligible at once, and ``next`` becomes
 4,936 + 188 = 5,124. At its grant the tunnel is re-keyed to 5,124. A feedback
 of 1,500 bytes at time 5,010 gives later(5,124, 4,946) + 188 = 5,312, so the
-tunnel sends 1,500 bytes every 187.5 ticks, as its profile asks.
+tunnel sends 1,500 bytes every 188 ticks, the 187.5 of its profile rounded
+up.
 
 Keys are 18 bits and compare by wrapping difference, which is exact only
 while every live key lies within 2^17 of every other. We keep every live key
