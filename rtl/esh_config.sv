@@ -183,8 +183,12 @@ module esh_config #(
     if (hit_ring_drops) begin
       register_rdata = request_drops;
     end
-    if (hit_counter) begin
-      register_rdata = counters[counter_bank][counter_number];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int number = 0; number < COUNTERS; number++) begin
+        if (hit_counter && counter_bank == bank && counter_number == number) begin
+          register_rdata = counters[bank][number];
+        end
+      end
     end
   end
 

@@ -29,8 +29,16 @@ module esh_timer #(
 
   assign tick_seen = tick_synced ^ tick_last;
 
+  // The lag flags come from both roots, so they are registered here before they steer the counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= 1'b0;
+    end else begin
+      held <= |root_lags;
+    end
+  end
+
   // Time and dropped ticks
-  assign held = |root_lags;
 
   always_ff @(posedge clk) begin
     if (rst) begin
