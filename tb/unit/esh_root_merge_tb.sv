@@ -44,7 +44,7 @@ module esh_root_merge_tb;
   int  cand_percent = 100;
   int  cycle = 0;
 
-  // Bank models as the contract has them: a bank shows its candidate in the cycle
+  // Bank models with the bank timing: a bank shows its candidate in the cycle
   // before its frame, registers grant_allow there, and pushes in the frame. Its root
   // key moves on by a charge at every grant.
   logic [BANKS-1:0][esh_pkg::KEY_BITS-1:0] root_key = '0;
