@@ -44,7 +44,9 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Clock gates are instantiated through esh_clock_gate only
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-synthesize -stages $out_dir/stages
+# High effort costs about a minute and is needed, since the deep heap levels
+# miss the clock at the slow corner without it.
+synthesize -effort high -stages $out_dir/stages
 
 write_netlist $out_dir/kedah_esh.v
 report_results > $out_dir/kedah_esh.results.txt
