@@ -17,10 +17,10 @@ heap operation every second cycle, bank 0 in even cycles and bank 1 in odd
 ones, and these two-cycle periods are the frames of the bank.
 
 This specification describes the block as built, with two banks
-(``BANKS`` = 2). With one bank the ports and rules stay the same, the single
-bank serves both port pairs, feedback on both ``fb`` ports must follow the
-order of all grants, the grant rate is one every two cycles, and the registers
-of bank 1 answer with an error.
+(``BANKS`` = 2). With one bank, ``bl0`` and ``fb0`` carry every tunnel and
+no parity check is made, ``bl1_ready`` and ``fb1_ready`` stay low, the grant
+rate is one every two cycles, and the registers of bank 1 answer with an
+error.
 
 Ports
 -----
@@ -162,9 +162,10 @@ place at a rising edge where both valid and ready are high. Once the sender
 asserts valid it must keep valid high and the data stable until the transfer.
 Ready can be low in any cycle.
 
-A ``bl`` or ``fb`` port never takes two transfers in consecutive cycles, so
-after a transfer its ready is low for at least the next cycle. This gives each
-bank at most one backlog event and one feedback event every two cycles.
+A ``bl`` or ``fb`` port offers ready at most in every second cycle, and a
+bank's ``bl`` and ``fb`` ports offer it in alternate cycles, so the four
+readies are never high together. This gives each bank at most one backlog
+event and one feedback event every two cycles.
 
 Backlog and feedback events use one 28-bit word.
 
@@ -193,7 +194,8 @@ eligible when its key is not later than ``now``. Keys are kept in a window
 from ``now - 2^15`` to ``now + 2^16``. While either bank's root key lags
 ``now`` by 2^15 or more, that is ``(now - key) mod 2^18`` lies from 2^15 to
 2^17 - 1, the timer stops: ticks are counted in ``DROPPED_TICKS`` instead of
-``time32``, and ``STATUS`` bit 1 is set.
+``time32``, and ``STATUS`` bit 1 is set. The hold follows a change of the
+roots within two cycles, so a tick seen in those cycles may go either way.
 
 Full 32-bit times compare in the same way on 32 bits. ``later(a, b)`` is ``a``
 unless ``b`` is later than ``a``. A tunnel that stays idle for very long is
@@ -376,8 +378,8 @@ Opcode      Meaning
 A request (0x01 or 0x02) with hop count 0 is taken by this node. A request
 with a larger hop count is forwarded with the count decreased by one.
 Responses and every other opcode are forwarded unchanged. Forwarding has a
-fixed latency of at most 4 ``ring_clk`` cycles and keeps the bytes of a packet
-on consecutive cycles.
+fixed latency of 4 ``ring_clk`` cycles and keeps the bytes of a packet on
+consecutive cycles.
 
 A taken request is answered with one response packet of hop count 0 and the
 request's address, sent once the access in the core has finished. The
@@ -388,7 +390,8 @@ access to a bank's SRAM waits at most 8 frames of that bank.
 
 The master keeps one request in flight. A request that reaches the node while
 it still serves one is dropped without a response and counted in
-``RING_BUSY_DROPS``.
+``RING_BUSY_DROPS``. So is any packet that arrives while the node sends its
+own response, which takes 9 cycles with its trailing idle cycle.
 
 Register map
 ------------
@@ -497,18 +500,20 @@ writes all tunnel states idle with ``next`` 0 and profile 0, and all profile
 words to 0. It takes 2,048 cycles. From three edges after ``rst_n`` falls until
 the sweep ends, ``bl0_ready``, ``bl1_ready``, ``fb0_ready``, ``fb1_ready`` and
 ``gnt_valid`` are low. Events accepted in the cycles before the reset takes
-effect are lost, and so are grants still in the FIFO. The first transfer can
-take place 2,048 to 2,060 cycles after ``rst_n`` rises. Ring requests wait
-until the sweep ends and are then served. A request that had passed to the
+effect are lost, and so are grants still in the FIFO. Each port's ready
+first rises 2,048 to 2,060 cycles after ``rst_n`` rises. Ring requests wait
+until the sweep ends, and their response starts within 64 ``ring_clk`` cycles
+of its end. A request that had passed to the
 core when the reset began is served after the sweep, so a write may take
 effect twice, which has the same result as once. A core reset alone leaves the
 ring node forwarding packets.
 
 A ring reset clears the ring node and ``RING_BUSY_DROPS``. From three
 ``ring_clk`` edges after ``ring_rst_n`` falls until the reset ends,
-``ring_out_valid`` is low and incoming packets are lost. The node takes
-packets from the first cycle after the reset ends, and ignores a packet that
-was already under way at that time. A request whose response was not sent
+``ring_out_valid`` is low and incoming packets are lost. The node takes a
+packet whose first byte is sampled at the first rising ``ring_clk`` edge at
+which ``ring_rst_n`` is high, or later, and ignores in full a packet that
+started earlier. A request whose response was not sent
 when the reset began may or may not have been performed, and gets no
 response. A ring reset alone leaves the core running, with grants and
 feedback unaffected.
