@@ -568,3 +568,11 @@ The tunnel-state macros draw the most current in one place (4.3 mA each), so
 their straps are the first place to look when the drop is measured. The
 macro figures are estimates and the logic figure is planned, until the
 workload's activity gives a measured power.
+
+Measured so far
+---------------
+
+The die size above is the only layout figure measured so far. The level step
+budget, the guard bands, the port budgets and the power and IR figures stay
+planned until the run records give the measured values, and the SRAM-based
+figures among them remain estimates even then.
