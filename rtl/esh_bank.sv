@@ -230,6 +230,7 @@ module esh_bank
   tunnel_state_t         root_word;
   logic                  prefetch_busy;
   logic                  force_frame;
+  logic                  force_next;
   logic                  write0;
   logic [INDEX_BITS-1:0] write0_index;
   tunnel_state_t         write0_word;
@@ -264,6 +265,7 @@ module esh_bank
     .root_word      (root_word),
     .prefetch_busy  (prefetch_busy),
     .force_frame    (force_frame),
+    .force_next     (force_next),
     .write0         (write0),
     .write0_index   (write0_index),
     .write0_word    (write0_word),
@@ -515,8 +517,10 @@ module esh_bank
   assign bl_issue = !bank_frame && !cfg_issue && bl_legal && !bl_outstanding && read_slot
                     && !tunnel_busy(bl_index, busy_valid, busy_index) && write_room_other && insert_room_backlog;
 
-  // Idle checks take a free slot B, and one is due every 2^14 cycles so
-  // that every tunnel is checked even at the full grant rate.
+  // Idle checks take a free slot B, and one is due every 2^20 cycles so
+  // that every tunnel is checked even at the full grant rate. A sweep then
+  // takes 2^31 cycles, well inside the 2^32 cycles that an idle next needs
+  // to fall from 2^30 to 2^31 ticks behind at one tick per four cycles.
   assign idle_issue = !bank_frame && !cfg_issue && !bl_issue && read_slot
                       && (idle_due || (!bl_event_valid && !cfg_valid && writes_reserved <= 5'd2))
                       && !tunnel_busy(idle_index, busy_valid, busy_index) && write_room_other;
@@ -936,7 +940,7 @@ module esh_bank
     cand_valid = !bank_frame && init_done && root_valid && root_eligible && !outstanding_now
                  && table_count_next < 6'(GRANT_TABLE_DEPTH) && insert_count == '0
                  && !result_insert && !(stage[STAGES-1].valid && stage[STAGES-1].insert)
-                 && !force_frame && !root_blocked && !root_backlog_waiting
+                 && !force_next && !root_blocked && !root_backlog_waiting
                  && (prefetch_busy || root_word.length != '0);
   end
 

@@ -26,6 +26,8 @@ module esh_root_merge #(
 );
 
   localparam int DEPTH = esh_pkg::GRANT_FIFO_DEPTH;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   // Frame phase
   logic phase;
@@ -40,9 +42,9 @@ module esh_root_merge #(
 
   // FIFO state
   logic [DEPTH-1:0][esh_pkg::ID_BITS-1:0] entries;
-  logic [1:0]                             write_pointer;
-  logic [1:0]                             read_pointer;
-  logic [2:0]                             count;
+  logic [POINTER_BITS-1:0]                write_pointer;
+  logic [POINTER_BITS-1:0]                read_pointer;
+  logic [COUNT_BITS-1:0]                  count;
   logic                                   not_empty;
 
   // Allowance in its frame now, and the candidates of the cycle before
@@ -51,9 +53,9 @@ module esh_root_merge #(
   logic [BANKS-1:0][esh_pkg::KEY_BITS-1:0] waiting_key;
 
   // Places left after the FIFO contents and the allowance in its frame
-  logic [2:0] free_places;
+  logic [COUNT_BITS-1:0] free_places;
 
-  assign free_places = 3'(DEPTH) - count - {2'b0, |allowed};
+  assign free_places = COUNT_BITS'(DEPTH) - count - COUNT_BITS'(|allowed);
 
   // Allowance for the bank whose frame comes next
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_decide
@@ -73,7 +75,7 @@ module esh_root_merge #(
       assign other_claims = 1'b0;
     end
 
-    assign room = (free_places >= 3'd2) || (free_places == 3'd1 && !other_claims);
+    assign room = (free_places >= COUNT_BITS'(2)) || (free_places == COUNT_BITS'(1) && !other_claims);
     assign grant_allow[bank] = enable && deciding && cand_valid[bank] && room;
   end
 
@@ -118,9 +120,9 @@ module esh_root_merge #(
     end
   end
 
-  logic [2:0] count_next;
+  logic [COUNT_BITS-1:0] count_next;
 
-  assign count_next = count + {2'b0, push} - {2'b0, pop};
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,13 +132,13 @@ module esh_root_merge #(
       not_empty <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
       count <= count_next;
-      not_empty <= (count_next != 3'd0);
+      not_empty <= (count_next != '0);
     end
   end
 

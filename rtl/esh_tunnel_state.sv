@@ -11,7 +11,7 @@ module esh_tunnel_state #(
   parameter int INDEX_BITS = 11,
   parameter int BUFFER_DEPTH = 8,
   parameter int WAIT_FRAMES = 8,
-  parameter int IDLE_PERIOD_BITS = 14
+  parameter int IDLE_PERIOD_BITS = 20
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -35,6 +35,7 @@ module esh_tunnel_state #(
   output logic [38:0]           root_word,
   output logic                  prefetch_busy,
   output logic                  force_frame,
+  output logic                  force_next,
 
   // State writes
   input  logic                  write0,
@@ -387,20 +388,32 @@ module esh_tunnel_state #(
   // the root prefetch, and keep the next slot A free of replace-top and
   // remove-top once the count reaches its limit.
   logic [$clog2(WAIT_FRAMES):0] wait_count;
+  logic [$clog2(WAIT_FRAMES):0] wait_count_next;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wait_count <= '0;
-    end else if (!frame) begin
+  always_comb begin
+    wait_count_next = wait_count;
+    if (!frame) begin
       if (!read_request || job_read) begin
-        wait_count <= '0;
+        wait_count_next = '0;
       end else if (prefetch && !force_frame) begin
-        wait_count <= wait_count + 1'b1;
+        wait_count_next = wait_count + 1'b1;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_count <= '0;
+    end else begin
+      wait_count <= wait_count_next;
+    end
+  end
+
   assign force_frame = wait_count >= ($clog2(WAIT_FRAMES)+1)'(WAIT_FRAMES - 1);
+
+  // The candidate shown before a frame must see the force of that frame,
+  // not the one just served, or a second frame is lost.
+  assign force_next = wait_count_next >= ($clog2(WAIT_FRAMES)+1)'(WAIT_FRAMES - 1);
 
   // Idle check sweep
   logic [IDLE_PERIOD_BITS-1:0] idle_timer;
