@@ -204,7 +204,7 @@ The tunnel-state word is 39 bits: ``next`` (18), ``length`` (14), ``profile``
 (6) and ``in_heap`` (1). While ``in_heap`` is 0 the length field holds
 ``next[31:18]``, so a ``next`` left from long ago is told from a live one.
 Idle-time checks keep every idle ``next`` within 2^30 of the time. They use
-free read slots, and one check every 2^14 cycles is forced and then waits like
+free read slots, and one check every 2^20 cycles is forced and then waits like
 any other request.
 
 Frames
