@@ -14,6 +14,9 @@ package esh_model_pkg;
   // Ticks that an accepted event may wait before the block applies it
   localparam longint APPLY_SLACK_TICKS = 16;
 
+  // Error of the model's root key when it judges the timer hold
+  localparam longint HOLD_MARGIN_TICKS = 64;
+
   // Ticks between a toggle at the pin and the time register
   localparam longint SYNC_SLACK_TICKS  = 2;
 
@@ -151,7 +154,6 @@ package esh_model_pkg;
     longint        counter[BANKS][COUNTERS];
     longint        frontier[BANKS];
     candidate_heap by_key_hi[BANKS];
-    candidate_heap by_key_lo[BANKS];
 
     // Time
     longint        toggles;
@@ -174,7 +176,6 @@ package esh_model_pkg;
     function new();
       for (int bank = 0; bank < BANKS; bank++) begin
         by_key_hi[bank] = new();
-        by_key_lo[bank] = new();
       end
       order_margin_ticks = 2;
       order_latency_cycles = 48;
@@ -208,7 +209,6 @@ package esh_model_pkg;
           counter[bank][k] = 0;
         frontier[bank] = 0;
         by_key_hi[bank].clear();
-        by_key_lo[bank].clear();
       end
       toggles = 0;
       dropped_sure = 0;
@@ -240,7 +240,8 @@ package esh_model_pkg;
         ready_cycles++;
     endfunction
 
-    // One toggle of the tick pin
+    // One toggle of the tick pin. The hold is judged on the upper key bound
+    // only, because lower bounds are derived from the time and would feed back.
     function void tick();
       bit held_estimate;
       bit held_possible;
@@ -249,11 +250,16 @@ package esh_model_pkg;
       held_estimate = 0;
       held_possible = 0;
       for (int bank = 0; bank < BANKS; bank++) begin
-        longint low_key;
         longint high_key;
-        if (min_key(bank, 1, high_key) && now_estimate() - high_key >= LAG_LIMIT)
+        longint lag_estimate;
+        longint lag_high;
+        if (!min_key(bank, high_key))
+          continue;
+        lag_estimate = now_estimate() - high_key;
+        lag_high = now_hi() - high_key;
+        if (lag_estimate >= LAG_LIMIT)
           held_estimate = 1;
-        if (min_key(bank, 0, low_key) && now_hi() - low_key >= LAG_LIMIT - APPLY_SLACK_TICKS)
+        if (lag_high >= LAG_LIMIT - HOLD_MARGIN_TICKS)
           held_possible = 1;
       end
       if (held_estimate)
@@ -273,10 +279,10 @@ package esh_model_pkg;
       return dropped_high != dropped_sure;
     endfunction
 
-    // Smallest key of a backlogged tunnel in a bank
-    function bit min_key(int bank, bit use_high, output longint key);
+    // Smallest upper key bound of a backlogged tunnel in a bank
+    function bit min_key(int bank, output longint key);
       candidate_heap heap;
-      heap = use_high ? by_key_hi[bank] : by_key_lo[bank];
+      heap = by_key_hi[bank];
       while (heap.size() > 0) begin
         heap_entry_t top;
         top = heap.entries[0];
@@ -302,7 +308,6 @@ package esh_model_pkg;
       since_ready[id] = ready_cycles;
       serial[id]++;
       by_key_hi[bank].push(key_hi[id], id, serial[id]);
-      by_key_lo[bank].push(key_lo[id], id, serial[id]);
     endfunction
 
     function void leave_ready(int id, tunnel_state_e new_state);

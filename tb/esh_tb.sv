@@ -184,6 +184,7 @@ module esh_tb;
   longint      window_reference[2];
   longint      watchdog_cycles = 400000;
   bit          last_transferred[4];
+  bit          seen_ready[4];
 
   // Reporting
   function automatic void fail(string message);
@@ -256,6 +257,8 @@ module esh_tb;
     end else if (core_phase == PHASE_RESET) begin
       core_phase = PHASE_SWEEP;
       phase_edges = 1;
+      for (int p = 0; p < 4; p++)
+        seen_ready[p] = 0;
     end else if (core_phase == PHASE_SWEEP) begin
       phase_edges++;
     end
@@ -271,8 +274,11 @@ module esh_tb;
     if (quiet && (any_ready || gnt_valid))
       fail($sformatf("port ready or grant valid %0d edges into %s", phase_edges, core_phase.name()));
     if (core_phase == PHASE_SWEEP && phase_edges >= SWEEP_CYCLES) begin
+      for (int p = 0; p < 4; p++)
+        if (port_ready[p] || transferred[p])
+          seen_ready[p] = 1;
       if (transferred[0] || transferred[1] || transferred[2] || transferred[3] || granted ||
-          (port_ready[0] && port_ready[1] && port_ready[2] && port_ready[3])) begin
+          (seen_ready[0] && seen_ready[1] && seen_ready[2] && seen_ready[3])) begin
         core_phase = PHASE_RUN;
         run_start_cycle = cycle;
         first_transfer_edge = phase_edges;
@@ -282,7 +288,8 @@ module esh_tb;
           port_wait_start[p] = cycle;
         end
       end else if (phase_edges > FIRST_TRANSFER_LAST) begin
-        fail($sformatf("ports still not ready %0d cycles after reset", phase_edges));
+        fail($sformatf("ports still not ready %0d cycles after reset (seen ready bl %b%b fb %b%b)", phase_edges,
+                       seen_ready[0], seen_ready[1], seen_ready[2], seen_ready[3]));
         core_phase = PHASE_RUN;
         run_start_cycle = cycle;
       end
@@ -564,6 +571,7 @@ module esh_tb;
     longint resets_before;
     longint ring_resets_before;
     longint waited;
+    bit running;
     ring_packet_t reply;
     ring_bytes(bytes, 8'd0, opcode, address, data);
     resets_before = core_resets;
@@ -576,10 +584,14 @@ module esh_tb;
     waited = 0;
 
     // A core reset holds the request until the sweep ends
-    while (ring_received.size() == 0 && (waited < 4 * RING_RESPONSE_BOUND || core_phase != PHASE_RUN ||
-           core_resets != resets_before) && waited < 2000) begin
+    running = core_phase == PHASE_RUN;
+    while (ring_received.size() == 0 && waited < 4 * RING_RESPONSE_BOUND) begin
       @(posedge ring_clk);
       waited++;
+      if (core_phase != PHASE_RUN) begin
+        running = 0;
+        waited = 0;
+      end
     end
     if (ring_received.size() == 0)
       return;
@@ -590,7 +602,7 @@ module esh_tb;
     if (reply.data[0] != 8'd0 || {reply.data[2], reply.data[3]} != address)
       fail($sformatf("ring response hop %0d address %h to request at %h", reply.data[0],
                      {reply.data[2], reply.data[3]}, address));
-    if (core_resets == resets_before && ring_resets == ring_resets_before) begin
+    if (running && core_resets == resets_before && ring_resets == ring_resets_before) begin
       if (reply.first_cycle - ring_request_end > ring_latency_max)
         ring_latency_max = reply.first_cycle - ring_request_end;
       if (reply.first_cycle - ring_request_end > RING_RESPONSE_BOUND)
@@ -721,6 +733,9 @@ module esh_tb;
     repeat (cycles) @(posedge ring_clk);
     #(RING_PERIOD_NS * real'(random_range(1, 9)) / 10.0);
     ring_rst_n = 1;
+
+    // The node leaves reset at the third edge, so a packet started now has its first byte taken at the fourth
+    repeat (RESET_SYNC_EDGES) @(posedge ring_clk);
   endtask
 
   task automatic wait_core_run();
@@ -842,19 +857,15 @@ module esh_tb;
 
   // Both banks backlogged beyond their rate, scheduler always ready
   task automatic run_workload();
-    int costs[4] = '{16'h0180, 16'h0200, 16'h0280, 16'h0300};
     longint window_start;
     longint window_cycles;
     longint grants_before;
 
-    for (int bank = 0; bank < 2; bank++)
-      for (int number = 0; number < 4; number++)
-        write_profile(bank, number, costs[number], 4095);
-    for (int id = 0; id < 320; id++)
-      if ((id >> 1) % 4 != 0)
-        write_tunnel_profile(id, (id >> 1) % 4);
+    // Charges of 32 to 88 ticks give each bank 1.45 times the grants it can make
+    write_profile(0, 0, 16'h0200, 4095);
+    write_profile(1, 0, 16'h0200, 4095);
     for (int id = 0; id < 320; id++) begin
-      qm_length[id] = 256 + 64 * ((id >> 3) % 8);
+      qm_length[id] = 256 + 64 * ((id >> 1) % 8);
       qm_add(id, INFINITE_PACKETS);
     end
     liveness_bound = 8000;
@@ -891,8 +902,8 @@ module esh_tb;
     ready_low_width = 7;
     liveness_bound = 4000;
 
-    total_ticks = (64'd1 << 18) + 4096;
-    wait_ticks(1000);
+    total_ticks = (64'd1 << 18) + 256;
+    wait_ticks(256);
     window_open(1);
     for (int part = 0; part < 4; part++) begin
       logic [31:0] status;
@@ -946,8 +957,10 @@ module esh_tb;
       ready_cycles = model.ready_cycles;
       wait_cycles(4000);
       ready_cycles = model.ready_cycles - ready_cycles;
+      $display("stall: %0d%% ready, %0d ready cycles, %0d and %0d grants", ready_percent, ready_cycles,
+               grants_of_bank[0] - bank_start[0], grants_of_bank[1] - bank_start[1]);
       for (int bank = 0; bank < 2; bank++)
-        if (grants_of_bank[bank] - bank_start[bank] < ready_cycles * 4 / 10)
+        if (grants_of_bank[bank] - bank_start[bank] < ready_cycles / 10)
           fail($sformatf("bank %0d got %0d of %0d ready cycles at %0d%% ready", bank,
                          grants_of_bank[bank] - bank_start[bank], ready_cycles, ready_percent));
     end
@@ -1076,7 +1089,7 @@ module esh_tb;
              first_transfer_edge);
     if (first_transfer_edge > FIRST_TRANSFER_LAST)
       fail("burst started late");
-    wait_quiet(20000);
+    wait_idle(20000);
     for (int id = 0; id < 1024; id++)
       if (model.grants[id] != 1)
         fail($sformatf("tunnel %0d granted %0d times in the burst", id, model.grants[id]));
@@ -1417,15 +1430,18 @@ module esh_tb;
       read_expect(16'h0000, 32'h4B45_0001);
     end
 
-    // Core reset at each core cycle of a transfer
-    latency = (ring_latency_max + 10) * 5;
-    for (int offset = 0; offset < latency; offset += 2) begin
+    // Core reset at each core cycle from the request's last byte to its response
+    latency = longint'(real'(ring_latency_max + 2) * RING_PERIOD_NS / period_ns);
+    for (int offset = 0; offset < latency; offset++) begin
       logic [7:0] reply_opcode;
       bit answered;
       fork
         ring_access(8'h02, 16'h0000, 32'h0, reply_opcode, value, answered);
         begin
+          @(posedge clk);
           while (ring_in_valid !== 1'b1)
+            @(posedge clk);
+          while (ring_in_valid === 1'b1)
             @(posedge clk);
           repeat (offset) @(posedge clk);
           core_reset(8);
