@@ -1,0 +1,104 @@
+Technology setup
+================
+
+The block uses the ASAP7 kit as installed, never a copy kept in the
+repository. ``flow/tech_setup.py`` (``make tech``) reads the platform folder
+and writes everything the flow needs into ``build/tech``: run-time copies of
+the LEF and Liberty, the production cell lists, the routing layers and the
+unit wire RC for the stages before extraction. It only tightens what the kit
+allows. It adds bars and picks cells from the kit's own lists, and it stops
+with an error if a cell it names is missing from the Liberty or the LEF.
+
+Libraries
+---------
+
+The flow reads the RVT, LVT and SLVT libraries of the five cell groups (AO,
+OA, SIMPLE, INVBUF, SEQ) at three corners, and the four macros. Synthesis and
+the layout read the slow corner (SS, 0.63 V, 100 C) with the macros last,
+since the first file sets the units (ps, fF, kohm). The macros have a typical
+view only, so the same file stands in every corner folder and the constraints
+give those cells a 10% derate instead of the 5% of the rest.
+
+Cell lists
+----------
+
+================  ===============================================  =============================================
+List              Cells                                            Reason
+================  ===============================================  =============================================
+Don't use         the platform's bars (``*x1p*``, ``*xp*``,        The platform bars weak cells that crowd
+                  ``SDF*``, ``ICG*``)                              the pins, and leaves scan flops and clock
+                                                                   gates to the steps that place them.
+Don't use         ``DFFHQx4``                                      It has no scan twin. Every register must map
+                                                                   to ``DFFHQN``, which ``SDFH`` replaces.
+Don't use         ``DFFLQ*``, ``DFFASRHQN*``, ``DHL*``, ``DLL*``   Every register is rising edge, none has an
+                                                                   asynchronous set or reset, and the design
+                                                                   has no latches.
+SLVT              every ``*_ASAP7_75t_SL`` cell                    Free only in timing repair (see below).
+Clock tree        ``BUFx4``, ``BUFx8``, ``BUFx12`` (LVT),          LVT keeps the insertion delay, and with it
+                  root ``BUFx12``, inverters ``CKINVDCx5p33``,     the derated part of the skew, short.
+                  ``x8``, ``x10``
+Hold              ``BUFx2``, ``HB1xp67`` to ``HB4xp67`` (RVT)      The delay cells fall under ``*xp*``, so hold
+                                                                   repair frees them for its own step.
+Tie               ``TIEHIx1``, ``TIELOx1`` (RVT)
+Filler            ``FILLERxp5``, ``FILLER``, ``DECAPx1`` to
+                  ``DECAPx10`` in each threshold
+Tap               ``TAPCELL`` (RVT)
+================  ===============================================  =============================================
+
+The instantiated ``ICGx1`` clock gates and the ``SDFH`` scan flops are placed
+by the RTL and by the scan swap, so the bars on their names only keep
+synthesis and repair from adding more.
+
+SLVT share
+----------
+
+The gateway's leakage budget allows SLVT on at most 35% of the instances.
+Synthesis, the floorplan and placement bar every SLVT cell, so the netlist
+starts with none. Timing repair after the clock tree and after routing may use
+them, and ``scripts/check_vt.py`` counts the shares in a netlist or DEF after
+each such step and fails above 35%. Fill, decap and tap cells are left out of
+the count, which makes the share a little stricter. The check fails on
+``tests/cases/check_vt_over_cap.v``, whose logic is 60% SLVT.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 and reach M1 only for pin access. The clock routes
+on M4 to M7. M8 and M9 carry the power mesh only, so no signal layer setting
+names them.
+
+Unit RC before extraction
+-------------------------
+
+Placement, the clock tree and global routing estimate wires from a unit R and
+C for each layer, kept as a table in ``flow/layer_rc.tsv`` and turned into
+``set_layer_rc`` commands. Signal wires are estimated as the mean of M2 to M5
+and clock wires as M5, where the clock trunks run.
+
+The starting values come from the kit's extraction rules, so that estimates
+and sign-off extraction share one source. R is the rules' value at minimum
+width. C is the mean of two neighbourhoods on the layer's own pitch, over the
+layer below and under the layer above: both neighbours at minimum spacing, and
+both one track away. For M4 that gives 0.224 and 0.107 fF/um, so 0.166 fF/um.
+Via resistances come from the platform's RC script, because the rules hold
+none. ``tech_setup.py --rules-table`` prints the derived values, and
+``build/tech/rc_against_rules.tsv`` lists the table beside them, so that a
+correlated value shows how far it has moved from the rules.
+
+================  ====================  =====================
+Layer             R (kohm/um)           C (fF/um)
+================  ====================  =====================
+M1                0.0313                0.153
+M2                0.0297                0.135
+M3                0.0313                0.141
+M4                0.0180                0.166
+M5                0.0190                0.167
+M6                0.0119                0.180
+M7                0.0125                0.202
+M8                0.0084                0.165
+M9                0.0089                0.165
+================  ====================  =====================
+
+These are starting values. Once the block routes, each layer's C is fitted
+from global-route against extracted capacitance of this block's own nets, and
+the table row takes the fitted value.
