@@ -67,14 +67,14 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tc
 check-floorplan: $(LAYOUT_DIR)/place_repair.odb
 	$(CHECK_FLOORPLAN) --floorplan $(LAYOUT_DIR)/scan_swap.def --placed $(LAYOUT_DIR)/place_repair.def
 
-# The checker must reject a floorplan of our own with known faults.
+# The checker must reject a floorplan of our own with known faults, by
+# finding them (exit 1) rather than by failing to read it (exit 2).
 check-floorplan-selftest: $(TECH_FILES)
-	@if $(CHECK_FLOORPLAN) --floorplan tests/cases/bad_floorplan.def --placed tests/cases/bad_floorplan.def \
-	    > $(LAYOUT_DIR)/bad_floorplan.txt 2>&1; then \
-	  echo "check_floorplan.py passed tests/cases/bad_floorplan.def"; exit 1; \
-	else \
-	  cat $(LAYOUT_DIR)/bad_floorplan.txt; echo "check_floorplan.py rejected the bad floorplan, as it must"; \
-	fi
+	@mkdir -p $(LAYOUT_DIR)
+	@$(CHECK_FLOORPLAN) --floorplan tests/cases/bad_floorplan.def --placed tests/cases/bad_floorplan.def \
+	  > $(LAYOUT_DIR)/bad_floorplan.txt 2>&1; status=$$?; cat $(LAYOUT_DIR)/bad_floorplan.txt; \
+	  if [ $$status -eq 1 ]; then echo "bad floorplan rejected"; \
+	  else echo "bad floorplan not rejected (exit $$status)"; exit 1; fi
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

@@ -8,8 +8,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# Cells and macros only, without the grid over them
+save_image -width $::env(PICTURE_WIDTH) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)

@@ -1,0 +1,422 @@
+#!/usr/bin/env python3
+"""Hold a floorplan and placed DEF of kedah_esh to its floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+
+SOUTH_ORDER = [
+    "bl0_valid", "bl0_data", "bl0_ready",
+    "bl1_valid", "bl1_data", "bl1_ready",
+    "fb0_valid", "fb0_data", "fb0_ready",
+    "fb1_valid", "fb1_data", "fb1_ready",
+    "gnt_valid", "gnt_id", "gnt_ready",
+]
+NORTH_PORTS = ("ring_in_valid", "ring_in_data", "ring_out_valid", "ring_out_data",
+               "tick", "clk", "ring_clk", "rst_n", "ring_rst_n")
+WEST_PORTS = ("scan_en", "scan_in")
+EAST_PORTS = ("scan_out",)
+UPRIGHT = {"N", "FN"}
+TURNED = {"E": "R270", "W": "R90"}
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+
+class ParseError(Exception):
+    pass
+
+
+def read_settings(path):
+    settings = {}
+    text = open(path).read()
+    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^{}\n]*\}|\S+)\s*$", text, re.MULTILINE):
+        value = match.group(2)
+        if value.startswith("{"):
+            value = value[1:-1].split()
+        settings[match.group(1)] = value
+    needed = ["core_utilization", "die_aspect", "macro_halo", "scan_flop_master", "state_ram_master",
+              "heap_ram_masters", "profile_ram_master", "scan_chains_clk", "scan_chains_ring_clk",
+              "async_input_ports"]
+    missing = [name for name in needed if name not in settings]
+    if missing:
+        raise ParseError(f"{path}: no setting {', '.join(missing)}")
+    return settings
+
+
+def read_signal_layers(path):
+    text = open(path).read()
+    match = re.search(r"set_routing_layers\s+.*-signal\s+(M\d)-(M\d)", text)
+    if not match:
+        raise ParseError(f"{path}: no set_routing_layers -signal")
+    return match.group(1), match.group(2)
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    classes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif macro and words[0] == "CLASS":
+                classes[macro] = " ".join(words[1:]).rstrip(" ;")
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    if not sizes:
+        raise ParseError("no MACRO sizes in the LEF files")
+    return sizes, classes
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"path": path}
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.MULTILINE)
+    if not units or not die:
+        raise ParseError(f"{path}: no UNITS or rectangular DIEAREA")
+    scale = float(units.group(1))
+    design["die"] = [int(value) / scale for value in die.groups()]
+
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.MULTILINE)
+    if not rows:
+        raise ParseError(f"{path}: no ROW statements")
+    row_height = None
+    boxes = []
+    for x, y, count_x, count_y, step_x, step_y in rows:
+        x, y = int(x) / scale, int(y) / scale
+        boxes.append((x, y, x + int(count_x) * int(step_x) / scale))
+    row_height = min(b[1] for b in boxes)
+    design["rows"] = boxes
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL)
+    if not section:
+        raise ParseError(f"{path}: no COMPONENTS")
+    components = {}
+    for entry in section.group(1).split(";"):
+        words = entry.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise ParseError(f"{path}: cannot read component {' '.join(words[:4])}")
+        name, master = plain(words[1]), words[2]
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", entry)
+        components[name] = {
+            "master": master,
+            "status": placed.group(1) if placed else "UNPLACED",
+            "x": int(placed.group(2)) / scale if placed else None,
+            "y": int(placed.group(3)) / scale if placed else None,
+            "orient": placed.group(4) if placed else None,
+            "halo": [int(value) / scale for value in halo.groups()] if halo else None,
+        }
+    design["components"] = components
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.MULTILINE | re.DOTALL)
+    if not section:
+        raise ParseError(f"{path}: no PINS")
+    pins = {}
+    for entry in section.group(1).split(";\n"):
+        words = entry.split()
+        if not words:
+            continue
+        if "+ SPECIAL" in entry:
+            continue
+        placed = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        pins[plain(words[1])] = {
+            "x": int(placed.group(2)) / scale if placed else None,
+            "y": int(placed.group(3)) / scale if placed else None,
+            "layer": layer.group(1) if layer else None,
+        }
+    design["pins"] = pins
+
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.MULTILINE | re.DOTALL)
+    design["placement_blockages"] = section.group(1).count("- PLACEMENT") if section else 0
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.MULTILINE | re.DOTALL)
+    if not section:
+        raise ParseError(f"{path}: no NETS")
+    nets = {}
+    for entry in section.group(1).split(";\n"):
+        words = entry.split()
+        if not words:
+            continue
+        nets[plain(words[1])] = [(plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry)]
+    design["nets"] = nets
+    return design
+
+
+class Checker:
+    def __init__(self):
+        self.misses = []
+        self.passes = []
+
+    def expect(self, condition, what):
+        (self.passes if condition else self.misses).append(what)
+
+
+def core_box(design):
+    rows = design["rows"]
+    return (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[2] for r in rows), max(r[1] for r in rows))
+
+
+def check_outline(check, design, settings, sizes, classes):
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    aspect = float(settings["die_aspect"])
+    check.expect(abs(width / height - aspect) <= 0.005 * aspect,
+                 f"die {width:.2f} x {height:.2f} um is {aspect:g}:1")
+
+    core = design["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for name, component in design["components"].items():
+        if component["master"] not in sizes:
+            raise ParseError(f"no LEF size for {component['master']}")
+        if classes.get(component["master"], "").startswith("CORE SPACER"):
+            continue
+        w, h = sizes[component["master"]]
+        used += w * h
+    target = 100.0 * float(settings["core_utilization"])
+    utilization = 100.0 * used / core_area
+    check.expect(abs(utilization - target) <= 1.5,
+                 f"utilization at the floorplan {utilization:.1f}% is within 1.5 points of {target:.0f}%")
+
+
+def check_macros(check, design, settings, sizes):
+    components = design["components"]
+    core = design["core"]
+    heap_masters = settings["heap_ram_masters"]
+    state_master = settings["state_ram_master"]
+    profile_master = settings["profile_ram_master"]
+    macro_masters = list(heap_masters) + [state_master, profile_master]
+    macros = {name: c for name, c in components.items() if c["master"] in macro_masters}
+    check.expect(len(macros) == 20, f"20 macros found ({len(macros)})")
+    for name, macro in macros.items():
+        check.expect(macro["status"] in ("FIXED", "FIRM"), f"macro {name} is fixed")
+        halo = macro["halo"]
+        check.expect(halo is not None and min(halo) >= float(settings["macro_halo"]) - 1e-6,
+                     f"macro {name} has a halo")
+    check.expect(design["placement_blockages"] > 0, "placement keep-outs are present")
+
+    # Heap row
+    heap = {name: c for name, c in macros.items() if c["master"] in heap_masters}
+    check.expect(len(heap) == 16, f"16 heap macros ({len(heap)})")
+    spans = []
+    for name, macro in heap.items():
+        w, h = sizes[macro["master"]]
+        check.expect(macro["orient"] in UPRIGHT, f"heap macro {name} stands upright ({macro['orient']})")
+        check.expect(abs(macro["y"] + h - core[3]) <= 1.0, f"heap macro {name} is in the north row")
+        spans.append((macro["x"], macro["x"] + w, name, macro["orient"]))
+    spans.sort()
+    for index, (left, right, name, orient) in enumerate(spans):
+        # N has its pins on the west edge, FN on the east edge
+        back = index + 1 if orient == "N" else index - 1
+        front = index - 1 if orient == "N" else index + 1
+        if 0 <= back < len(spans):
+            gap = spans[back][0] - right if orient == "N" else left - spans[back][1]
+            check.expect(gap <= 0.5, f"heap macro {name} stands back to back with its neighbour")
+        else:
+            check.misses.append(f"heap macro {name} has no neighbour behind it")
+        if 0 <= front < len(spans):
+            gap = left - spans[front][1] if orient == "N" else spans[front][0] - right
+            check.expect(gap >= 2.0, f"pin edge of heap macro {name} faces a channel")
+
+    # Tunnel-state macros
+    state = sorted((c["y"], name, c) for name, c in macros.items() if c["master"] == state_master)
+    check.expect(len(state) == 2, f"2 {state_master} ({len(state)})")
+    for _, name, macro in state:
+        check.expect(macro["orient"] in TURNED, f"{name} is turned a quarter ({macro['orient']})")
+    if len(state) == 2:
+        lower, upper = state[0][2], state[1][2]
+        check.expect(lower["orient"] == "E", f"lower {state_master} is R270, pins north ({lower['orient']})")
+        check.expect(upper["orient"] == "W", f"upper {state_master} is R90, pins south ({upper['orient']})")
+        lower_top = lower["y"] + sizes[state_master][0]
+        check.expect(lower_top < upper["y"], f"a root strip lies between the two {state_master}")
+    profiles = [c for c in macros.values() if c["master"] == profile_master]
+    check.expect(len(profiles) == 2, f"2 {profile_master} ({len(profiles)})")
+
+
+def check_pins(check, design):
+    x0, y0, x1, y1 = design["die"]
+    edges = {"south": [], "north": [], "west": [], "east": []}
+    for name, pin in design["pins"].items():
+        if pin["x"] is None:
+            check.misses.append(f"pin {name} is placed")
+            continue
+        distances = {"south": pin["y"] - y0, "north": y1 - pin["y"], "west": pin["x"] - x0, "east": x1 - pin["x"]}
+        edge = min(distances, key=distances.get)
+        edges[edge].append((pin["x"] if edge in ("south", "north") else pin["y"], name))
+
+    def base(name):
+        return re.sub(r"\[\d+\]$", "", name)
+
+    def index(name):
+        match = re.search(r"\[(\d+)\]$", name)
+        return int(match.group(1)) if match else -1
+
+    for edge, allowed in (("north", NORTH_PORTS), ("west", WEST_PORTS), ("east", EAST_PORTS)):
+        strays = [name for _, name in edges[edge] if base(name) not in allowed]
+        check.expect(not strays, f"{edge} edge holds only its own ports {strays[:4]}")
+        for port in allowed:
+            found = [name for _, name in edges[edge] if base(name) == port]
+            check.expect(bool(found), f"{port} is on the {edge} edge")
+
+    south = [name for _, name in sorted(edges["south"])]
+    keys = []
+    for name in south:
+        if base(name) not in SOUTH_ORDER:
+            check.misses.append(f"south edge holds only the wide interfaces ({name})")
+            continue
+        keys.append((SOUTH_ORDER.index(base(name)), index(name)))
+    check.expect(keys == sorted(keys) and len(set(keys)) == len(keys),
+                 "south pins run west to east as bl0, bl1, fb0, fb1, gnt, bits ascending")
+    groups = {SOUTH_ORDER[key[0]] for key in keys}
+    check.expect(groups == set(SOUTH_ORDER), "every wide interface is on the south edge")
+    if edges["south"]:
+        positions = [position for position, _ in edges["south"]]
+        middle = (min(positions) + max(positions)) / 2.0
+        centre = (x0 + x1) / 2.0
+        check.expect(abs(middle - centre) <= 0.1 * (x1 - x0), "south pins form a central group")
+
+
+def check_layers(check, signal_layers):
+    low, high = signal_layers
+    check.expect(high == "M7", f"signals end at M7 ({high})")
+    check.expect(LAYER_ORDER.index(low) <= LAYER_ORDER.index(high), f"signal layers {low}-{high} are in order")
+
+
+def check_scan(check, design, settings):
+    components = design["components"]
+    scan_master = settings["scan_flop_master"]
+    flops = {name for name, c in components.items() if c["master"] == scan_master}
+    check.expect(len(flops) > 0, f"scan flops {scan_master} are present")
+    pin_net = {}
+    net_of_port = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                net_of_port[pin] = net
+            else:
+                pin_net[(inst, pin)] = net
+
+    def is_buffer(inst):
+        # Repair puts buffers and inverter pairs on scan links
+        return inst in components and components[inst]["master"].startswith(("BUF", "INV"))
+
+    def ports_ahead(net, depth=0):
+        # Ports that this net reaches through buffers
+        found = [pin for inst, pin in design["nets"].get(net, []) if inst == "PIN"]
+        if depth < 32:
+            for inst, pin in design["nets"].get(net, []):
+                if is_buffer(inst) and pin == "A":
+                    found += ports_ahead(pin_net.get((inst, "Y")), depth + 1)
+        return found
+
+    def port_source(net):
+        # Port that drives this net through buffers
+        for _ in range(32):
+            connections = design["nets"].get(net, [])
+            ports = [pin for inst, pin in connections if inst == "PIN"]
+            if ports:
+                return ports[0]
+            drivers = [inst for inst, pin in connections if pin == "Y" and is_buffer(inst)]
+            if not drivers:
+                return None
+            net = pin_net.get((drivers[0], "A"))
+        return None
+
+    reader_memo = {}
+
+    def si_readers(net):
+        # Scan inputs on this net, through repair buffers and inverter pairs
+        if net not in reader_memo:
+            reader_memo[net] = []
+            found = [inst for inst, pin in design["nets"].get(net, []) if pin == "SI" and inst in flops]
+            for inst, pin in design["nets"].get(net, []):
+                if is_buffer(inst) and pin == "A":
+                    found += si_readers(pin_net.get((inst, "Y")))
+            reader_memo[net] = found
+        return reader_memo[net]
+
+    asynchronous = set(settings["async_input_ports"])
+    total = int(settings["scan_chains_clk"]) + int(settings["scan_chains_ring_clk"])
+    seen = set()
+    lengths = []
+    for chain in range(total):
+        start = net_of_port.get(f"scan_in[{chain}]")
+        if start is None:
+            check.misses.append(f"scan_in[{chain}] drives a chain")
+            continue
+        net = start
+        length = 0
+        last = None
+        while True:
+            readers = si_readers(net)
+            if len(readers) != 1 or readers[0] in seen:
+                break
+            last = readers[0]
+            seen.add(last)
+            length += 1
+            net = pin_net.get((last, "QN"))
+            if net is None:
+                break
+        ends = ports_ahead(net) if net else []
+        check.expect(ends == [f"scan_out[{chain}]"], f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}]")
+        if last is not None:
+            source = port_source(pin_net.get((last, "D"), ""))
+            check.expect(source not in asynchronous, f"chain {chain} does not end on a synchronizer's first stage")
+        lengths.append(length)
+    check.expect(len(seen) == len(flops), f"every scan flop is in a chain ({len(seen)} of {len(flops)})")
+    clock_chains = sorted(lengths)[-int(settings["scan_chains_clk"]):]
+    if clock_chains:
+        spread = max(clock_chains) - min(clock_chains)
+        check.expect(spread <= max(4, 0.01 * max(clock_chains)),
+                     f"the {len(clock_chains)} core-clock chains are balanced ({min(clock_chains)} to {max(clock_chains)})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--layers", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
+    parser.add_argument("--placed", required=True, help="DEF after placement and repair")
+    args = parser.parse_args()
+
+    try:
+        settings = read_settings(args.settings)
+        signal_layers = read_signal_layers(args.layers)
+        sizes, classes = read_lef_sizes(args.lef)
+        floorplan = read_def(args.floorplan)
+        placed = floorplan if args.placed == args.floorplan else read_def(args.placed)
+        for design in (floorplan, placed):
+            design["core"] = core_box(design)
+        check = Checker()
+        check_outline(check, floorplan, settings, sizes, classes)
+        check_macros(check, placed, settings, sizes)
+        check_pins(check, placed)
+        check_layers(check, signal_layers)
+        check_scan(check, placed, settings)
+    except (ParseError, OSError, ValueError, KeyError) as error:
+        print(f"check_floorplan: cannot check: {error}")
+        return 2
+
+    for line in check.misses:
+        print(f"MISS {line}")
+    print(f"check_floorplan: {len(check.passes)} held, {len(check.misses)} missed")
+    return 1 if check.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
