@@ -497,25 +497,38 @@ count, 31% over the planned figure, and gave a die of 284.0 x 142.0 um.
 A 166.6 um macro can't stand upright in 132 um, so each tunnel-state SRAM lies
 east to west.
 
+The drawing shows the first floorplan, with the height of each macro row in
+um.
+
 ::
 
-   y=132 +-----------------------------------------------------------+  ring, tick, clocks, resets
-         | 10 10 10 10 9 9 8e 7+8o      | 7+8o 8e 9 9 10 10 10 10     |  heap macros
-         |   bank 0 levels 7-9 logic    |   bank 1 levels 7-9 logic    |
-         |   bank 0 levels 3-6 flops    |   ring node, config agent,   |
-         |                              |   bank 1 levels 3-6 flops    |
-   y~62  |                   [ bank 1 tunnel state, pins south ]       |
-         | elig0 prof0  root0  merge  root1  elig1 prof1 grant tables  |
-   y~20  | [ bank 0 tunnel state, pins north ]                         |
-   y=0   +-----------------------------------------------------------+  bl0 bl1 fb0 fb1 gnt
+   y=142 +----------------------------------------------------------------+  ring, tick, clocks, resets
+         |        10 10 10 10 9 9 8e 7+8o  7+8o 8e 9 9 10 10 10 10        |  heap macros
+         |          bank 0 deep levels        bank 1 deep levels          |
+   y~70  |[ bank 1 tunnel state, pins south    ]                          |
+         |              prof1     flop levels, roots, merge,              |
+         |                        grant tables, eligibility,              |
+         |                        ring node, config agent   prof0         |
+   y~10  |                          [ bank 0 tunnel state, pins north    ]|
+   y=0   +----------------------------------------------------------------+  bl0 bl1 fb0 fb1 gnt
 
-Data flows from the south edge to the roots, and the heap levels climb north,
-with bank 1 a mirror image of bank 0. Both tunnel-state SRAMs face the root
-strip with their read-data end nearest their own root, because the root
-prefetch is on the grant loop. The sixteen heap macros stand in one north row
-(16 x 8.36 = 134 um wide) in back-to-back pairs, so that each pin edge faces a
-channel of level logic and each bank's levels 8 to 10 sit within about 70 um
-of each other. The profile SRAMs sit beside their eligibility units.
+Data flows from the south edge to the roots in the middle strip, and the heap
+levels climb north, with bank 1 a mirror image of bank 0 about the centre line.
+The sixteen heap macros stand in one north row (16 x 8.36 = 134 um wide) in
+back-to-back pairs, each bank running from its deepest level at the outer end
+to the shared level 7 macro next to the centre. Each pin edge faces a channel
+of level logic, and each bank's levels 8 to 10 sit within about 70 um of each
+other.
+
+The root prefetch is on the grant loop, so both tunnel-state SRAMs put their
+read-data end at the centre, where the roots and the merge sit. A quarter turn
+brings the read-data pins to the west end of bank 0's macro (R270) and to the
+east end of bank 1's (R90). Bank 0's macro therefore lies along the south edge
+against the east side with its pins north, and bank 1's lies at 42% of the
+core height against the west side with its pins south, so both pin edges face
+the root strip between them. Each profile SRAM sits in that strip opposite the
+middle of its tunnel state's write-data pins, because the multiply that it
+feeds writes there.
 
 The wide ports form one central group on the south edge. From west to east
 the groups are ``bl0``, ``bl1``, ``fb0``, ``fb1`` and ``gnt``, in the pin order
