@@ -344,8 +344,11 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz, ``scan_en`` is 1, and every clock gate passes the clock through its
 test enable. Scan uses ``SDFHx1`` flops, whose only output is QN, so a chain
 inverts at every flop. There are 16 chains on ``clk`` and one on
-``ring_clk``. The scan flops are swapped in after the floorplan and stitched
-by location after the first global placement. With about 15,000 core flops
+``ring_clk``, and chain k uses ``scan_in[k]`` and ``scan_out[k]``. The scan
+flops are swapped in after the floorplan and stitched by location after the
+first global placement. In a chain every synchronizer's first stage is
+followed by its own second stage, so the first stage drives nothing outside
+its synchronizer, also in shift mode. With about 15,000 core flops
 (planned), each core chain holds about 950 flops. Every clock gate is an
 ``ICGx1`` behind ``esh_clock_gate``, with ``scan_en`` on its test enable.
 
