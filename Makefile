@@ -9,7 +9,7 @@ SDC ?= constraints/func.sdc
 LAYOUT_HOOKS ?=
 export TECH_DIR LAYOUT_DIR NETLIST SDC LAYOUT_HOOKS
 
-.PHONY: all floorplan pdn scan place layout-picture check-floorplan check-floorplan-selftest clean-layout FORCE
+.PHONY: all floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest clean-layout FORCE
 
 all: place
 
@@ -50,6 +50,12 @@ pdn: $(LAYOUT_DIR)/pdn.odb
 scan: $(LAYOUT_DIR)/scan_stitch.odb
 place: $(LAYOUT_DIR)/place_repair.odb
 	@cat $(LAYOUT_DIR)/reports/place_repair.summary.rpt
+
+# Routing trial on the placed design: pins of the turned macros and the grid
+route-trial: $(LAYOUT_DIR)/place_repair.odb
+	$(call pnr_stage,flow/route_trial.tcl,$(LAYOUT_DIR)/route_trial.log) \
+	  || { tail -20 $(LAYOUT_DIR)/route_trial.log; exit 1; }
+	cat $(LAYOUT_DIR)/reports/route_trial.rpt
 
 # Picture of the placed design
 doc/images/placement.png: $(LAYOUT_DIR)/place_repair.odb flow/picture.tcl
