@@ -228,6 +228,13 @@ module esh_tb;
       transferred[p] = port_valid[p] && port_ready[p];
     granted = gnt_valid && gnt_ready;
 
+    // Nothing is judged before the first reset has reached the logic
+    if (core_resets == 0) begin
+      for (int p = 0; p < 4; p++)
+        transferred[p] = 0;
+      granted = 0;
+    end
+
     check_quiet_ports(transferred, granted);
     for (int p = 0; p < 4; p++) begin
       if (last_transferred[p] && port_ready[p])
@@ -1596,6 +1603,8 @@ module esh_tb;
     for (int p = 0; p < 4; p++) begin
       port_valid[p] = 0;
       port_data[p] = 0;
+      last_transferred[p] = 0;
+      seen_ready[p] = 0;
       port_hold[p] = 0;
       port_last_transfer[p] = 0;
       port_wait_start[p] = 0;
@@ -1672,7 +1681,7 @@ module esh_tb;
                                      gnt_valid && gnt_ready |-> tunnel_backlogged[gnt_id])
     else fail($sformatf("grant of tunnel %0d that the model has not backlogged", gnt_id));
 
-  quiet_in_reset: assert property (@(posedge clk)
+  quiet_in_reset: assert property (@(posedge clk) disable iff (core_resets == 0 && phase_edges <= RESET_SYNC_EDGES)
                                    (core_phase == PHASE_RESET && phase_edges > RESET_SYNC_EDGES) ||
                                    (core_phase == PHASE_SWEEP && phase_edges < SWEEP_CYCLES)
                                    |-> !bl0_ready && !bl1_ready && !fb0_ready && !fb1_ready && !gnt_valid)
@@ -1685,11 +1694,11 @@ module esh_tb;
   ring_quiet_in_reset: assert property (@(posedge ring_clk) ring_reset_edges > RESET_SYNC_EDGES |-> !ring_out_valid)
     else fail("ring output valid during ring reset");
 
-  backlog_gap: assert property (@(posedge clk) (port_valid[PORT_BL0] && bl0_ready) || (port_valid[PORT_BL1] && bl1_ready)
+  backlog_gap: assert property (@(posedge clk) disable iff (core_resets == 0) (port_valid[PORT_BL0] && bl0_ready) || (port_valid[PORT_BL1] && bl1_ready)
                                 |=> !(last_transferred[PORT_BL0] && bl0_ready) && !(last_transferred[PORT_BL1] && bl1_ready))
     else fail("backlog port ready in the cycle after a transfer");
 
-  feedback_gap: assert property (@(posedge clk) (port_valid[PORT_FB0] && fb0_ready) || (port_valid[PORT_FB1] && fb1_ready)
+  feedback_gap: assert property (@(posedge clk) disable iff (core_resets == 0) (port_valid[PORT_FB0] && fb0_ready) || (port_valid[PORT_FB1] && fb1_ready)
                                  |=> !(last_transferred[PORT_FB0] && fb0_ready) && !(last_transferred[PORT_FB1] && fb1_ready))
     else fail("feedback port ready in the cycle after a transfer");
 
