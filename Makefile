@@ -6,7 +6,7 @@ include tools/tools.mk
 LAYOUT_DIR ?= build/layout
 NETLIST ?= $(SYNTH_NETLIST)
 SDC ?= constraints/func.sdc
-LAYOUT_HOOKS ?=
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 export TECH_DIR LAYOUT_DIR NETLIST SDC LAYOUT_HOOKS
 
 .PHONY: all floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest clean-layout FORCE

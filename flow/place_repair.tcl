@@ -28,7 +28,7 @@ check_placement -verbose
 
 # Reports, slow corner with the SDC's derates and uncertainty
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/place_repair.paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/place_repair.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_repair.drv.rpt
@@ -36,7 +36,7 @@ set summary [open $report_dir/place_repair.summary.rpt w]
 puts $summary "wns_ps [sta::worst_slack -max]"
 puts $summary "tns_ps [sta::total_negative_slack -max]"
 puts $summary "hold_wns_ps [sta::worst_slack -min]"
-puts $summary "design_area_um2 [rsz::design_area]"
+puts $summary "design_area_um2 [format %.1f [expr {[rsz::design_area] * 1e12}]]"
 puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
 close $summary
 report_design_area

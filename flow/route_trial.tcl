@@ -5,6 +5,7 @@ load_stage place_repair
 
 set block [ord::get_db_block]
 set report [open $report_dir/route_trial.rpt w]
+set unreached 0
 
 # Pin access of every instance
 # The access step alone finds no way into the 24 nm pins of a turned macro,
@@ -51,13 +52,19 @@ foreach inst [find_insts_of [list $state_ram_master]] {
   puts $report "[$inst getName] [$inst getOrient]: $reached of $pins signal pins reached by the router"
   if {$missed ne ""} {
     puts $report "  not reached: $missed"
+    incr unreached [llength $missed]
   }
 }
 
 # Detailed route of the macro nets
 detailed_route -output_drc $report_dir/route_trial.drc.rpt -verbose 0
-set wiring_faults [check_wiring -verbose]
-puts $report "wiring faults after detailed route: $wiring_faults"
+# The metal tracer comes from the tool hooks. Without it the wiring goes
+# untraced here, and the report says so.
+if {[llength [info procs wiring_faults]]} {
+  puts $report "wiring faults after detailed route: [wiring_faults]"
+} else {
+  puts $report "wiring faults after detailed route: not traced"
+}
 
 # Supply
 # check_power_grid stops with an error on the first net that is cut off.
@@ -66,3 +73,7 @@ foreach net {VDD VSS} {
   puts $report "$net: every shape and supply pin joins the grid"
 }
 close $report
+
+if {$unreached > 0} {
+  error "$unreached pins of the turned macros have no route guide"
+}
