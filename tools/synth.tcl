@@ -1,10 +1,11 @@
 # gatesyn script for kedah_esh, run from the repository root:
-#   gatesyn tools/synth.tcl OUT_DIR BANKS THREADS
+#   gatesyn tools/synth.tcl OUT_DIR BANKS THREADS SLVT
 
-lassign $argv out_dir banks threads
+lassign $argv out_dir banks threads slvt
 if {$out_dir eq ""} { set out_dir build/synth }
 if {$banks eq ""} { set banks 2 }
 if {$threads eq ""} { set threads 4 }
+if {$slvt eq ""} { set slvt 0 }
 file mkdir $out_dir
 set_thread_count $threads
 
@@ -20,9 +21,14 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 source build/tech/rc.tcl
 
-# SLVT is left to timing repair in the layout. The clock gate cell is barred
-# for new logic but stays where esh_clock_gate instantiates it.
-set_dont_use [concat $tech_dont_use $tech_slvt_cells]
+# SLVT is left to timing repair in the layout unless SLVT is 1, and the share
+# is checked on the netlist either way. The clock gate cell is barred for new
+# logic but stays where esh_clock_gate instantiates it.
+if {$slvt} {
+  set_dont_use $tech_dont_use
+} else {
+  set_dont_use [concat $tech_dont_use $tech_slvt_cells]
+}
 unset_dont_use ICGx1_ASAP7_75t_R
 set_tie_cells -high $tech_tie_high -low $tech_tie_low -per_port
 

@@ -3,6 +3,7 @@
 # TECH_DIR        technology setup folder (build/tech); rule `tech`
 # SYNTH           synthesis command; SYNTH_THREADS its threads
 # BANKS           heap banks to synthesize (2 planned, 1 accepted)
+# SYNTH_SLVT      1 lets synthesis use SLVT cells (0: left to timing repair)
 # SYNTH_DIR       synthesis output folder (build/synth, build/synth_banks1 for BANKS=1)
 # SYNTH_NETLIST   synthesized netlist $(SYNTH_DIR)/kedah_esh.v; rule `synth`
 # RTL_FILES       RTL for synthesis and simulation, package first, macro models left out
@@ -18,6 +19,7 @@ TECH_FILES := $(TECH_DIR)/files.tcl $(TECH_DIR)/files.mk $(TECH_DIR)/cells.tcl $
 SYNTH ?= gatesyn
 SYNTH_THREADS ?= 4
 BANKS ?= 2
+SYNTH_SLVT ?= 0
 SYNTH_DIR ?= $(if $(filter 2,$(BANKS)),build/synth,build/synth_banks$(BANKS))
 SYNTH_NETLIST := $(SYNTH_DIR)/kedah_esh.v
 RTL_FILES := rtl/esh_pkg.sv $(filter-out rtl/esh_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -41,7 +43,7 @@ PNR ?= laypnr
 PNR_THREADS ?= 4
 pnr_stage = $(PNR) -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1
 
-.PHONY: tech synth sim sim-gates eqcheck
+.PHONY: tech synth synth-options sim sim-gates eqcheck
 
 # Technology setup
 tech: $(TECH_FILES)
@@ -52,11 +54,19 @@ $(TECH_FILES) &: flow/tech_setup.py flow/layer_rc.tsv
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(TECH_FILES)
+# The options file changes only when BANKS or SYNTH_SLVT do, which then
+# rebuilds the netlist.
+$(SYNTH_DIR)/options: synth-options
+	@mkdir -p $(@D)
+	@echo "BANKS=$(BANKS) SYNTH_SLVT=$(SYNTH_SLVT)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(TECH_FILES) $(SYNTH_DIR)/options
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(BANKS) $(SYNTH_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(BANKS) $(SYNTH_THREADS) $(SYNTH_SLVT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]|^cells|^area" $(SYNTH_DIR)/synth.log
+	python3 scripts/check_vt.py $@
 
 # Simulation
 sim:
