@@ -179,6 +179,9 @@ def main():
     macro_lefs = [copy_plain(need(PLATFORM / "lef" / f"{macro}.lef"), out / "lef" / f"{macro}.lef")
                   for macro in MACROS]
 
+    # Extraction rules, for the RC correlation
+    rcx_rules = copy_plain(rules, out / "rcx_patterns.rules")
+
     # Liberty by corner, macros last
     libs = {}
     for folder, corner in CORNERS.items():
@@ -277,8 +280,12 @@ def main():
     for layer in WIRE_RC_SIGNAL + WIRE_RC_CLOCK:
         if layer not in table:
             fail(f"{RC_TABLE.name} has no row for {layer}")
-    rc_lines.append(f"set_wire_rc -signal -layers {tcl_list(WIRE_RC_SIGNAL)}")
-    rc_lines.append(f"set_wire_rc -clock -layers {tcl_list(WIRE_RC_CLOCK)}")
+    for role, layers in (("signal", WIRE_RC_SIGNAL), ("clock", WIRE_RC_CLOCK)):
+        # -layers needs both directions among its layers, so one layer goes by -layer
+        if len(layers) == 1:
+            rc_lines.append(f"set_wire_rc -{role} -layer {layers[0]}")
+        else:
+            rc_lines.append(f"set_wire_rc -{role} -layers {tcl_list(layers)}")
     (out / "rc.tcl").write_text("\n".join(rc_lines) + "\n")
     (out / "rc_against_rules.tsv").write_text("\n".join(compare) + "\n")
 
@@ -294,6 +301,7 @@ def main():
         "fast_libs": libs["fast"],
         "typical_libs": libs["typical"],
         "macro_libs": macro_libs,
+        "rcx_rules": [rcx_rules],
     }
     (out / "files.tcl").write_text("".join(
         f"set {name} {tcl_list(relative(paths))}\n" for name, paths in variables.items()))
