@@ -131,6 +131,9 @@ module esh_tb;
   longint      port_wait_start[4];
   longint      port_transfers[4];
   longint      held_release_cycle[2];
+  int          last_backlog_id[2];
+  longint      last_backlog_cycle[2];
+  int          late_hold_id[2];
 
   // Queue manager
   longint      qm_packets[4096];
@@ -307,6 +310,10 @@ module esh_tb;
   task automatic apply_core_reset();
     model.reset_core();
     core_resets++;
+    for (int bank = 0; bank < 2; bank++) begin
+      last_backlog_id[bank] = -1;
+      late_hold_id[bank] = -1;
+    end
     for (int id = 0; id < 4096; id++) begin
       tunnel_backlogged[id] <= 0;
       qm_active[id] = 0;
@@ -344,8 +351,10 @@ module esh_tb;
       model.feedback(bank, word);
       if (model.last_error != "")
         fail(model.last_error);
-      if (was_held && !model.held[bank].valid)
+      if ((was_held && !model.held[bank].valid) || late_hold_id[bank] == int'(word[11:0])) begin
         held_release_cycle[bank] = cycle;
+        late_hold_id[bank] = -1;
+      end
       tunnel_backlogged[word[11:0]] <= model.backlogged(int'(word[11:0]));
     end
   endtask
@@ -364,6 +373,8 @@ module esh_tb;
       model.backlog(bank, word);
       if (model.last_error != "")
         fail(model.last_error);
+      last_backlog_id[bank] = int'(word[11:0]);
+      last_backlog_cycle[bank] = cycle;
       tunnel_backlogged[word[11:0]] <= model.backlogged(int'(word[11:0]));
     end
   endtask
@@ -378,6 +389,10 @@ module esh_tb;
       fail(model.last_error);
     grants_total++;
     grants_of_bank[bank]++;
+
+    // A grant that started before the block read the state for a just-accepted event holds that event
+    if (last_backlog_id[bank] == id && cycle - last_backlog_cycle[bank] <= 24)
+      late_hold_id[bank] = id;
     last_grant_cycle[id] = cycle;
     tunnel_backlogged[id] <= 0;
     qm_on_grant(id);
@@ -397,7 +412,7 @@ module esh_tb;
       from = run_start_cycle;
     if (p < 2 && held_release_cycle[bank] + 2 * BACKLOG_READY_BOUND > from)
       from = held_release_cycle[bank] + 2 * BACKLOG_READY_BOUND;
-    if (p < 2 && model.held[bank].valid)
+    if (p < 2 && (model.held[bank].valid || late_hold_id[bank] >= 0))
       return;
     if (cycle - from > bound) begin
       fail($sformatf("port %0d event waited %0d cycles (bound %0d)", p, cycle - from, bound));
@@ -1100,6 +1115,20 @@ module esh_tb;
     for (int id = 0; id < 1024; id++)
       if (model.grants[id] != 1)
         fail($sformatf("tunnel %0d granted %0d times in the burst", id, model.grants[id]));
+
+    // A burst of events that need a state read while every frame could carry a grant
+    write_profile(0, 0, 16'h0100, 4095);
+    write_profile(1, 0, 16'h0100, 4095);
+    start_tunnels(0, 256, 1, 256, INFINITE_PACKETS);
+    wait_cycles(2000);
+    first = cycle;
+    for (int k = 0; k < 512; k++)
+      push_event(PORT_BL0 + (k & 1), {16'd100, 12'(k % 256)}, 0);
+    while (port_queue[PORT_BL0].size() != 0 || port_queue[PORT_BL1].size() != 0)
+      @(posedge clk);
+    $display("burst: 512 events for backlogged tunnels in %0d cycles at full grant rate, %0d duplicates",
+             cycle - first, model.counter[0][COUNT_DUPLICATE] + model.counter[1][COUNT_DUPLICATE]);
+    check_counters();
   endtask
 
   // One tunnel with a tiny cost among 100 slow ones
@@ -1621,8 +1650,12 @@ module esh_tb;
     end
     grants_of_bank[0] = 0;
     grants_of_bank[1] = 0;
-    held_release_cycle[0] = 0;
-    held_release_cycle[1] = 0;
+    for (int bank = 0; bank < 2; bank++) begin
+      held_release_cycle[bank] = 0;
+      last_backlog_id[bank] = -1;
+      last_backlog_cycle[bank] = 0;
+      late_hold_id[bank] = -1;
+    end
     window_reference[0] = 0;
     window_reference[1] = 0;
     model = new();
