@@ -79,8 +79,11 @@ make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
 
 # Macro helpers
 # A macro is moved by less than one track after it is placed, so that its M4
-# pins sit on M4 tracks and under M5 tracks, which the router needs for clean
-# access to pins of 24 nm.
+# pins of 24 nm sit on M4 tracks. An upright macro's pins are then put midway
+# between M5 tracks, because a via dropped onto such a pin overhangs it into the
+# macro's M4 obstruction, and the router must enter them along M4 instead. A
+# turned macro's pins face north or south and can only be reached from M5, so
+# they stay under M5 tracks.
 proc snap_up {value offset pitch} {
   expr {$offset + $pitch * ceil(($value - $offset) / double($pitch) - 1e-9)}
 }
@@ -98,7 +101,11 @@ proc place_macro_aligned {inst x y orient} {
   }
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-  set shift_x [expr {[snap_up $pin_x 0.012 0.048] - $pin_x}]
+  if {$orient in {R0 MY}} {
+    set shift_x [expr {[snap_up $pin_x 0.036 0.048] - $pin_x}]
+  } else {
+    set shift_x [expr {[snap_up $pin_x 0.012 0.048] - $pin_x}]
+  }
   set shift_y [expr {[snap_up $pin_y 0.012 0.048] - $pin_y}]
   $inst setLocation [expr {round(($x + $shift_x) * $dbu)}] [expr {round(($y + $shift_y) * $dbu)}]
   $inst setPlacementStatus FIRM
