@@ -2,7 +2,7 @@ KEDAH-ESH interface specification
 =================================
 
 KEDAH-ESH shapes the egress of one 800 Gb/s pipe, tunnel by tunnel. The queue
-manager tells the block when a tunnel becomes backlogged and, after every grant,
+manager tells the block when a tunnel becomes backlogged and, after each grant,
 the length of the tunnel's new head packet. The block keeps each backlogged
 tunnel in a heap keyed on the time at which it may send next, and grants the
 earliest eligible tunnel to the egress scheduler, up to one grant per cycle.
@@ -17,7 +17,7 @@ heap operation every second cycle, bank 0 in even cycles and bank 1 in odd
 ones, and these two-cycle periods are the frames of the bank.
 
 This specification describes the block as built, with two banks
-(``BANKS`` = 2). With one bank, ``bl0`` and ``fb0`` carry every tunnel and
+(``BANKS`` = 2). With one bank, ``bl0`` and ``fb0`` carry all tunnels and
 no parity check is made, ``bl1_ready`` and ``fb1_ready`` stay low, the grant
 rate is one every two cycles, and the registers of bank 1 answer with an
 error.
@@ -28,7 +28,7 @@ Ports
 The budget of a core port is the delay spent outside the block, measured from
 the mean clock arrival at the port registers. It applies to both directions of
 the interface. ``bl``, ``fb`` and ``gnt`` outputs are driven from registers and
-never depend on a same-cycle input.
+do not depend on a same-cycle input.
 
 .. list-table::
    :header-rows: 1
@@ -157,14 +157,14 @@ mode. Scan chain 16 runs on ``ring_clk``, chains 0 to 15 on ``clk``.
 Handshakes and event words
 --------------------------
 
-Every core interface is a valid/ready handshake on ``clk``. A transfer takes
+Each core interface is a valid/ready handshake on ``clk``. A transfer takes
 place at a rising edge where both valid and ready are high. Once the sender
 asserts valid it must keep valid high and the data stable until the transfer.
 Ready can be low in any cycle.
 
 A ``bl`` or ``fb`` port offers ready at most in every second cycle, and a
 bank's ``bl`` and ``fb`` ports offer it in alternate cycles, so the four
-readies are never high together. This gives each bank at most one backlog
+readies are not all high together. This gives each bank at most one backlog
 event and one feedback event every two cycles.
 
 Backlog and feedback events use one 28-bit word.
@@ -182,7 +182,7 @@ Time and eligibility
 --------------------
 
 The timer keeps a 32-bit time (``time32``) in ticks. ``tick`` is an
-asynchronous toggle: every change of its level, in either direction, is one
+asynchronous toggle: each change of its level, in either direction, is one
 tick. It may change at most once in four ``clk`` cycles. A tick is seen in
 ``time32`` within four cycles of the toggle. ``now`` is ``time32[17:0]``. The
 level of ``tick`` when the core reset ends is the starting level, so no tick is
@@ -224,8 +224,8 @@ The state of a tunnel is ``next`` (the key the tunnel takes at its next grant),
 the stored ``length`` of its head packet, its ``profile`` number and
 ``in_heap``. The stored length is ``min(L, 16383)`` and is 0 when the tunnel is
 empty. While a tunnel is idle (``in_heap`` = 0) the length field holds
-``next[31:18]``, so the block keeps ``next`` as a full 32-bit time. Every
-update below uses ``time32`` of some cycle between the event's transfer and
+``next[31:18]``, so the block keeps ``next`` as a full 32-bit time. The
+updates below use ``time32`` of some cycle between the event's transfer and
 the write of the new state.
 
 Backlog events
@@ -273,7 +273,7 @@ For every grant the queue manager sends exactly one feedback event on the
 bank's ``fb`` port, with the length of the tunnel's new head packet, or 0 when
 the tunnel has gone empty. Feedback of one bank must come in the order of that
 bank's grants, in any cycle after the grant's transfer. The queue manager must
-never make feedback wait on a backlog transfer.
+not make feedback wait on a backlog transfer.
 
 Every packet must be announced exactly once, by a backlog event or by a
 feedback. A feedback reports the queue as it was when the granted packet left
@@ -306,8 +306,8 @@ removed                0            idle, ``next = base``
 =====================  ===========  ===========================================
 
 Because ``key_given`` is a 32-bit time, a feedback that arrives after a long
-stall of the scheduler starts the next charge from ``time32 - burst`` and never
-takes an old key for a future time.
+stall of the scheduler starts the next charge from ``time32 - burst`` and can't
+take an old key for a future time.
 
 Outside reset and the sweep, a ``fb`` port accepts a waiting event within
 8 cycles of the previous transfer, whatever the backlog port and ``gnt_ready``
@@ -331,7 +331,7 @@ A bank starts no grant while its grant table holds 32 entries.
 
 ``gnt_valid`` and ``gnt_id`` come from the head of the output FIFO and stay
 stable until the transfer. ``gnt_ready`` can fall in any cycle and no grant is
-lost, because a bank starts a grant only when the FIFO has room for every grant
+lost, because a bank starts a grant only when the FIFO has room for all grants
 already in flight. When room is left for exactly one more grant, the place is
 reserved for the bank whose eligible root is earlier, and the other bank skips
 its turn. With ``gnt_ready`` high every second cycle and both banks backlogged
@@ -339,14 +339,14 @@ with the same number of tunnels of one profile, each bank therefore gets
 between 40% and 60% of the grants over any 1,000 cycles.
 
 Grants of one bank leave in the order in which the bank started them. A
-tunnel is never granted while it has an outstanding grant, and every granted
+tunnel is not granted while it has an outstanding grant, and each granted
 tunnel had a stored length other than 0 and an eligible key when the bank
 started the grant.
 
 With both banks backlogged, ``gnt_ready`` high, each feedback returned within
 60 cycles of its grant and no root waiting for its own feedback, the block
-gives one grant per cycle. The workload run measures 1,000 grants in every
-1,000 cycles once the pipeline is full, and reports the figure
+gives one grant per cycle. The workload run measures 1,000 grants in each
+window of 1,000 cycles once the pipeline is full, and reports the figure
 ``grants_per_kcycle``.
 
 Configuration ring
@@ -354,7 +354,7 @@ Configuration ring
 
 The ring runs on ``ring_clk`` with an 8-bit data path. A packet is 8 bytes on
 8 consecutive cycles with ``ring_in_valid`` high, and at least one idle cycle
-separates two packets. The master must send every packet whole.
+separates two packets. The master must send each packet whole.
 
 ======  ===========================================================
 Byte    Content
@@ -377,13 +377,13 @@ Opcode      Meaning
 
 A request (0x01 or 0x02) with hop count 0 is taken by this node. A request
 with a larger hop count is forwarded with the count decreased by one.
-Responses and every other opcode are forwarded unchanged. Forwarding has a
+Responses and all other opcodes are forwarded unchanged. Forwarding has a
 fixed latency of 4 ``ring_clk`` cycles and keeps the bytes of a packet on
 consecutive cycles.
 
 A taken request is answered with one response packet of hop count 0 and the
 request's address, sent once the access in the core has finished. The
-response never overlaps a forwarded packet. Outside a core reset and the
+response does not overlap a forwarded packet. Outside a core reset and the
 sweep, the response starts within 64 ``ring_clk`` cycles of the request's
 last byte, also while grants run at the full rate, because a configuration
 access to a bank's SRAM waits at most 8 frames of that bank.
@@ -396,7 +396,7 @@ own response, which takes 9 cycles with its trailing idle cycle.
 Register map
 ------------
 
-Addresses are 16-bit word addresses and every register is 32 bits wide.
+Addresses are 16-bit word addresses and all registers are 32 bits wide.
 Unused bits read as 0 and are ignored on a write. A read or write of any
 address not in the table, a tunnel ID of 4094 or 4095, or a write to a
 read-only register, gets an error response.
@@ -479,8 +479,8 @@ k    Counter               Counts
 bit 0 reads 1 whenever a request can be served, because requests wait for the
 end of the sweep.
 
-A write to a profile word is used by every charge whose profile read comes
-after the write, and by every event accepted after the write's response. A
+A write to a profile word is used by each charge whose profile read comes
+after the write, and by all events accepted after the write's response. A
 write to a tunnel's profile number also updates that tunnel's entries in the
 grant table and any feedback for it that is being computed, so the next
 feedback stores the new number. It changes no ``next`` already computed.
@@ -495,7 +495,7 @@ three clock edges after the pin changes. ``rst_n`` must stay low for at least
 other clock may be running or stopped.
 
 A core reset clears the heaps, grant tables, output FIFO, timer, ``DROPPED_TICKS``
-and the bank counters. When it ends, the block sweeps every SRAM. The sweep
+and the bank counters. When it ends, the block sweeps all SRAMs. The sweep
 writes all tunnel states idle with ``next`` 0 and profile 0, and all profile
 words to 0. It takes 2,048 cycles. From three edges after ``rst_n`` falls until
 the sweep ends, ``bl0_ready``, ``bl1_ready``, ``fb0_ready``, ``fb1_ready`` and
@@ -519,7 +519,7 @@ response. A ring reset alone leaves the core running, with grants and
 feedback unaffected.
 
 After a core reset alone, the queue manager may still send feedback for
-grants made before the reset. Every such event finds an empty grant table and
+grants made before the reset. Each such event finds an empty grant table and
 is dropped and counted as unmatched.
 
 Cases where requests meet
@@ -552,8 +552,8 @@ Cases where requests meet
      - The write updates the grant table entry, so the feedback keeps the new
        profile. The charge of that feedback uses the new profile.
    * - Profile word write against a charge in progress
-     - The order is free. A charge uses the old or the new word, and every
-       event accepted after the write's response uses the new one.
+     - The order is free. A charge uses the old or the new word, and all
+       events accepted after the write's response uses the new one.
    * - Configuration access while grants run at full rate
      - The access waits at most 8 frames of the bank, then takes a frame
        ahead of a grant.
@@ -570,7 +570,7 @@ Cases where requests meet
      - The next charge starts from ``later(key_given, time32 - burst)`` on
        32-bit time, so it starts from ``time32 - burst``.
    * - Two heap operations of one bank on one SRAM
-     - Never meet: the bank starts one operation every two cycles and
-       forwards every write still in flight into its reads.
+     - They do not meet: the bank starts one operation every two cycles
+       and forwards all writes still in flight into its reads.
    * - Tick toggle during the timer hold
      - The tick is counted in ``DROPPED_TICKS`` and ``time32`` is unchanged.

@@ -2,7 +2,7 @@ KEDAH-ESH design specification
 ==============================
 
 KEDAH-ESH is the per-tunnel egress shaper of one 800 Gb/s egress pipe of the
-VXLAN gateway. It keeps every backlogged tunnel in a pipelined binary min-heap
+VXLAN gateway. It keeps each backlogged tunnel in a pipelined binary min-heap
 keyed on the time at which the tunnel may send its next packet, and grants the
 earliest eligible tunnel to the egress scheduler. Two heap banks share the
 4,094 tunnels by ID parity (even IDs in bank 0). Each bank starts one heap
@@ -86,10 +86,10 @@ Units
    * - wrappers
      - ``esh_ram_*``, ``esh_clock_gate``, ``esh_sync``, ``esh_reset_sync``
      - 
-     - every macro, clock gate and synchronizer
+     - all macros, clock gates and synchronizers
 
 The sizing parameter is ``BANKS``, 2 as planned and 1 as the accepted
-fallback. The RTL derives every level count and width from it. With one bank
+fallback. The RTL derives all level counts and widths from it. With one bank
 the heap has 12 levels, the top 8 in flops and the deepest 4 in fifteen
 128x64 macros, the node carries a 12-bit index, the tunnel state takes two
 2048x39 macros, and the grant rate halves. Levels 8 and 9 then keep their
@@ -159,7 +159,7 @@ spends the frame on a remove-top.
 Both-candidate reads
 ~~~~~~~~~~~~~~~~~~~~
 
-An SRAM read never waits on a compare. While an operation is at level k - 1
+No SRAM read waits on a compare. While an operation is at level k - 1
 on node m, it reads both pairs 2m and 2m + 1 of level k + 1, which are the
 children pairs of both nodes it can move to at level k. The split by address
 bit 0 puts the two candidates in different macros, and at level 8 the even
@@ -203,7 +203,7 @@ Root, grant and tunnel state
 The tunnel-state word is 39 bits: ``next`` (18), ``length`` (14), ``profile``
 (6) and ``in_heap`` (1). While ``in_heap`` is 0 the length field holds
 ``next[31:18]``, so a ``next`` left from long ago is told from a live one.
-Idle-time checks keep every idle ``next`` within 2^30 of the time. They use
+Idle-time checks keep each idle ``next`` within 2^30 of the time. They use
 free read slots, and one check every 2^20 cycles is forced and then waits like
 any other request.
 
@@ -212,7 +212,7 @@ Frames
 
 The state SRAM is single-port, so each bank gives it a fixed frame of two
 cycles. Slot A, in the cycle where the bank may start a heap operation, writes,
-and slot B reads. Every heap operation uses exactly one read and one write.
+and slot B reads. Each heap operation uses one read and one write.
 
 =================  ==========================  ========================================
 Operation          Read (slot B)               Write (slot A)
@@ -233,15 +233,15 @@ frame ahead of a grant, which costs at most one grant in 9 frames while such
 requests are waiting. The init sweep writes in both slots and covers the 2,048
 words in 2,048 cycles.
 
-Every write of a tunnel's state also updates the held root word when the
+A write of a tunnel's state also updates the held root word when the
 tunnel is the root. States that are computed but not yet written pass a
 one-cycle write register and then wait in a write buffer of 8 entries, one per
-tunnel, and are written in arrival order. Every read takes its word from the
+tunnel, and are written in arrival order. Reads take their word from the
 register or the buffer before the SRAM. A later event for the same tunnel
 therefore sees the newer value, and events for one tunnel take effect in
 arrival order.
 Feedback keeps two buffer places and one insert place of its own, so backlog,
-configuration and idle work never hold it back.
+configuration and idle work can't hold it back.
 
 Grant loop
 ~~~~~~~~~~
@@ -271,12 +271,12 @@ key given as a 32-bit time, the profile and whether the tunnel has been
 removed since. Feedback arrives in grant order per bank, so the table is a
 FIFO with a lookup on the root's index. A configuration write of a tunnel's
 profile updates the table entry and any feedback in the eligibility pipeline,
-so feedback never restores an old profile.
+so a feedback can't restore an old profile.
 
 Grants leave through the output FIFO. The merge starts a grant only when the
-FIFO has room for every grant already in flight, so ``gnt_ready`` can fall in
+FIFO has room for all grants already in flight, so ``gnt_ready`` can fall in
 any cycle. When one place is left, it is reserved for the bank with the
-earlier eligible root, which keeps one bank from taking every grant when the
+earlier eligible root, which keeps one bank from taking all grants when the
 scheduler takes one grant every two cycles.
 
 Eligibility and the key window
@@ -296,13 +296,13 @@ tunnel sends 1,500 bytes every 188 ticks, the 187.5 of its profile rounded
 up.
 
 Keys are 18 bits and compare by wrapping difference, which is exact only
-while every live key lies within 2^17 of every other. We keep every live key
+while all live keys lie within 2^17 of each other. We keep all live keys
 between ``now - 2^15`` and ``now + 2^16``, a span of 3 x 2^15.
 
 * Lead. A new key is a base no later than ``now`` plus one charge, and the
   ``next`` stored with it adds at most one more charge. A key can therefore
   lead ``now`` by less than 2 x 2^15 = 2^16.
-* Lag. Every re-key starts from ``later(key, time - burst)``, so a fresh key
+* Lag. Each re-key starts from ``later(key, time - burst)``, so a fresh key
   trails ``now`` by at most the burst (4,095 ticks). It then waits at most
   one pass of its bank, 2,047 grants at one every two cycles, which is about
   1,000 ticks at one tick per four cycles. A bank that keeps pace therefore
@@ -310,7 +310,7 @@ between ``now - 2^15`` and ``now + 2^16``, a span of 3 x 2^15.
 * Overload. When the scheduler holds grants back, or the tunnels ask for more
   than the bank can grant, the lag grows without bound. The timer stops
   ``now`` while either root lags by 2^15 or more and counts the ticks that it
-  drops. The root is the earliest key of its bank, so every key then trails
+  drops. The root is the earliest key of its bank, so all its keys then trail
   by at most 2^15.
 
 Charges are saturated below 2^15 so that two of them stay below 2^16. The
@@ -333,20 +333,20 @@ as a synchronous reset, because the scan flops have no asynchronous reset.
 The minimum length of 8 cycles of the reset's own clock covers the three
 edges that the reset needs to take effect, one more for a late synchronizer
 resolution, and four cycles with the reset asserted. One cycle of reset
-clears every control register. The ring side of the configuration handshake
+clears all control registers. The ring side of the configuration handshake
 leaves reset waiting for the acknowledge to fall. The core side leaves reset
 with its acknowledge low, so it serves a request still pending from before
 the reset once the sweep has ended. A core reset clears the
-heaps and then sweeps every SRAM, and no port is ready until the sweep ends.
+heaps and then sweeps all SRAMs, and no port is ready until the sweep ends.
 A ring reset alone clears the ring node and leaves grants running.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
-100 MHz, ``scan_en`` is 1, and every clock gate passes the clock through its
+100 MHz, ``scan_en`` is 1, and each clock gate passes the clock through its
 test enable. Scan uses ``SDFHx1`` flops, whose only output is QN, so a chain
-inverts at every flop. There are 16 chains on ``clk`` and one on
+inverts at each flop. There are 16 chains on ``clk`` and one on
 ``ring_clk``, and chain k uses ``scan_in[k]`` and ``scan_out[k]``. The scan
 flops are swapped in after the floorplan and stitched by location after the
-first global placement. In a chain every synchronizer's first stage is
+first global placement. In a chain, each synchronizer's first stage is
 followed by its own second stage, so the first stage drives nothing outside
 its synchronizer, also in shift mode. With about 15,000 core flops
 (planned), each core chain holds about 950 flops. Every clock gate is an
@@ -355,7 +355,7 @@ its synchronizer, also in shift mode. With about 15,000 core flops
 Memories
 --------
 
-Every macro sits behind an ``esh_ram_*`` wrapper with our own model, because
+Each macro sits behind an ``esh_ram_*`` wrapper with our own model, because
 the kit ships none with the right ports. All pins are on one long edge (M4),
 obstructions cover M1 to M4, and the Liberty views are typical only.
 
@@ -391,7 +391,7 @@ obstructions cover M1 to M4, and the Liberty views are typical only.
 
 The twenty macros cover 11,350 um2. The views give a clock-to-output delay
 of 218 ps and an output transition of up to 227 ps, and a setup of 50 ps on
-every input. We budget 227 ps plus 10% (250 ps) for the read data, as a
+all inputs. We budget 227 ps plus 10% (250 ps) for the read data, as a
 margin for the typical-only views.
 
 Timing budgets
@@ -494,7 +494,7 @@ with about 10,000 um2 of synthesized cells (planned, about 80,000 cells) and
 11,350 um2 of macros, the core needs 21,350 / 0.62 = 34,440 um2. A 2:1 core
 of that area is 262 x 131 um, which rounds up to a die of about 265 x 132 um.
 The floorplan script repeats this sum on the synthesized netlist, counting
-every flop at the size of its scan flop, so the die follows the real cell area.
+each flop at the size of its scan flop, so the die follows the real cell area.
 The first floorplan of the full netlist measured 13,088 um2 of cells on that
 count, 31% over the planned figure, and gave a die of 284.0 x 142.0 um.
 A 166.6 um macro can't stand upright in 132 um, so each tunnel-state SRAM lies
@@ -539,14 +539,14 @@ of the queue manager and the egress scheduler. Ring, tick, clock and reset
 pins are on the north edge, scan inputs on the west edge and scan outputs on
 the east edge.
 
-The first placement and routing trial must show that the router reaches every
-pin of a turned 2048x39 and that the grid reaches its supply stripes.
+The first placement and routing trial must show that the router reaches all
+pins of a turned 2048x39 and that the grid reaches its supply stripes.
 
 Power grid
 ----------
 
 The supply is 0.70 V at the typical corner. The grid has M1 and M2 rails
-along the cell rows, M5 and M6 straps over the core and over every macro, and
+along the cell rows, M5 and M6 straps over the core and over each macro, and
 an M8 and M9 mesh for power only. M7 carries signals. For a turned macro the
 M4 supply stripes run north to south, so M6 crosses them with stacked vias.
 The block is fed at the gateway's bump sites, taken as a feed point on each
@@ -556,13 +556,13 @@ analysis.
 =======  ================================  ===========  ==========
 Layer    Use                               Width (um)   Pitch (um)
 =======  ================================  ===========  ==========
-M1, M2   rails along every row boundary    0.018        0.54
+M1, M2   rails along the row boundaries    0.018        0.54
 M5       vertical straps                   0.12         5.4
 M6       horizontal straps                 0.288        5.4
 M8, M9   mesh, power only                  1.6          10.8
 =======  ================================  ===========  ==========
 
-The strap pitch of 5.4 um (20 cell rows) keeps every segment of the thin M1
+The strap pitch of 5.4 um (20 cell rows) keeps the segments of the thin M1
 and M2 rails between two M5 straps short. The mesh reaches the M5 straps by stacked
 vias where an M8 strap crosses them, because M7 is kept for signals.
 
