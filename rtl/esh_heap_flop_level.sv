@@ -78,6 +78,8 @@ module esh_heap_flop_level
   // Decision
   logic                  write;
   logic [ENTRY_BITS-1:0] write_entry;
+  logic [ENTRY_BITS-1:0] kept_entry;
+  logic                  take_child;
   logic [LEVELS-1:0]     write_occupancy;
   logic                  next_active;
   logic [ENTRY_BITS-1:0] next_carried;
@@ -101,6 +103,8 @@ module esh_heap_flop_level
     .child_occupancy   (child_occupancy),
     .write             (write),
     .write_entry       (write_entry),
+    .kept_entry        (kept_entry),
+    .take_child        (take_child),
     .write_occupancy   (write_occupancy),
     .next_active       (next_active),
     .next_carried      (next_carried),
@@ -111,12 +115,54 @@ module esh_heap_flop_level
     .sibling_occupancy (sibling_occupancy)
   );
 
+  // Node write, at once or one cycle later
+  logic                  node_write;
+  logic [NODES-1:0]      node_write_select;
+  logic [ENTRY_BITS-1:0] node_write_entry;
+  logic [LEVELS-1:0]     node_write_occupancy;
+
+  if (LAST_FLOP) begin : g_deferred_write
+    logic                  pending_write_q;
+    logic [NODES-1:0]      pending_select_q;
+    logic [ENTRY_BITS-1:0] pending_kept_q;
+    logic [ENTRY_BITS-1:0] pending_child_q;
+    logic                  pending_take_child_q;
+    logic [LEVELS-1:0]     pending_occupancy_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pending_write_q <= 1'b0;
+      end else begin
+        pending_write_q <= write;
+      end
+    end
+
+    // The child that moves up is the one the operation follows down
+    always_ff @(posedge clk) begin
+      pending_select_q     <= node_select;
+      pending_kept_q       <= kept_entry;
+      pending_child_q      <= next_entry;
+      pending_take_child_q <= take_child;
+      pending_occupancy_q  <= write_occupancy;
+    end
+
+    assign node_write           = pending_write_q;
+    assign node_write_select    = pending_select_q;
+    assign node_write_entry     = pending_take_child_q ? pending_child_q : pending_kept_q;
+    assign node_write_occupancy = pending_occupancy_q;
+  end else begin : g_direct_write
+    assign node_write           = write;
+    assign node_write_select    = node_select;
+    assign node_write_entry     = write_entry;
+    assign node_write_occupancy = write_occupancy;
+  end
+
   // Node registers
   for (genvar n = 0; n < NODES; n++) begin : g_node_register
     logic node_enable;
     logic node_clk;
 
-    assign node_enable = rst | (write & node_select[n]);
+    assign node_enable = rst | (node_write & node_write_select[n]);
 
     esh_clock_gate u_clock_gate (
       .clk         (clk),
@@ -129,11 +175,11 @@ module esh_heap_flop_level
     logic [OCCUPANCY_BITS-1:0] occupancy_q;
 
     always_ff @(posedge node_clk) begin
-      entry_q <= write_entry;
+      entry_q <= node_write_entry;
       if (rst) begin
         occupancy_q <= '0;
       end else begin
-        occupancy_q <= write_occupancy[OCCUPANCY_BITS-1:0];
+        occupancy_q <= node_write_occupancy[OCCUPANCY_BITS-1:0];
       end
     end
 
@@ -192,15 +238,31 @@ module esh_heap_flop_level
     assign pair_entry     = '0;
     assign pair_occupancy = '0;
   end else begin : g_pair
+    logic [1:0][ENTRY_BITS-1:0] stored_entry;
+    logic [1:0][LEVELS-1:0]     stored_occupancy;
+    logic [1:0]                 pending_hit;
+
     always_comb begin
-      pair_entry     = '0;
-      pair_occupancy = '0;
+      stored_entry     = '0;
+      stored_occupancy = '0;
+      pending_hit      = '0;
       for (int p = 0; p < NODES / 2; p++) begin
-        pair_entry[0]     = pair_entry[0] | ({ENTRY_BITS{pair_select[p]}} & node_entry[2*p]);
-        pair_entry[1]     = pair_entry[1] | ({ENTRY_BITS{pair_select[p]}} & node_entry[2*p+1]);
-        pair_occupancy[0] = pair_occupancy[0] | ({LEVELS{pair_select[p]}} & LEVELS'(node_occupancy[2*p]));
-        pair_occupancy[1] = pair_occupancy[1] | ({LEVELS{pair_select[p]}} & LEVELS'(node_occupancy[2*p+1]));
+        stored_entry[0]     = stored_entry[0] | ({ENTRY_BITS{pair_select[p]}} & node_entry[2*p]);
+        stored_entry[1]     = stored_entry[1] | ({ENTRY_BITS{pair_select[p]}} & node_entry[2*p+1]);
+        stored_occupancy[0] = stored_occupancy[0] | ({LEVELS{pair_select[p]}} & LEVELS'(node_occupancy[2*p]));
+        stored_occupancy[1] = stored_occupancy[1] | ({LEVELS{pair_select[p]}} & LEVELS'(node_occupancy[2*p+1]));
+        if (LAST_FLOP) begin
+          pending_hit[0] = pending_hit[0] | (pair_select[p] & node_write_select[2*p]);
+          pending_hit[1] = pending_hit[1] | (pair_select[p] & node_write_select[2*p+1]);
+        end
       end
+      pending_hit = pending_hit & {2{node_write}};
+    end
+
+    // A node written a cycle late is taken from the pending write
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign pair_entry[h]     = pending_hit[h] ? node_write_entry : stored_entry[h];
+      assign pair_occupancy[h] = pending_hit[h] ? LEVELS'(node_write_occupancy[OCCUPANCY_BITS-1:0]) : stored_occupancy[h];
     end
   end
 

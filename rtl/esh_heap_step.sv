@@ -21,6 +21,8 @@ module esh_heap_step
 
   output logic                                write,
   output logic [KEY_BITS+INDEX_BITS-1:0]      write_entry,
+  output logic [KEY_BITS+INDEX_BITS-1:0]      kept_entry,
+  output logic                                take_child,
   output logic [LEVELS-1:0]                   write_occupancy,
   output logic                                next_active,
   output logic [KEY_BITS+INDEX_BITS-1:0]      next_carried,
@@ -90,13 +92,18 @@ module esh_heap_step
   assign earlier_child        = pick_right ? child_entry[1] : child_entry[0];
 
   // Node update
+  // The written entry is either the earlier child or one that is known from the
+  // registered inputs alone (kept_entry). take_child comes last, so levels that
+  // register their write can register the two parts and choose a cycle later.
   logic keep_carried;
 
   assign keep_carried = ~node_valid | carried_before_node;
+  assign kept_entry   = (kind == OP_INSERT && !keep_carried) ? node_entry : carried;
+  assign take_child   = (kind != OP_INSERT) & ((kind != OP_REPLACE) | sink);
+  assign write_entry  = take_child ? earlier_child : kept_entry;
 
   always_comb begin
     write = 1'b0;
-    write_entry = earlier_child;
     write_occupancy = '0;
     next_active = 1'b0;
     next_carried = carried;
@@ -104,7 +111,6 @@ module esh_heap_step
     case (kind)
       OP_INSERT: begin
         write = active;
-        write_entry = keep_carried ? carried : node_entry;
         write_occupancy[OCCUPANCY_BITS-1:0] = occupancy + 1'b1;
         next_active = active & node_valid;
         next_carried = carried_before_node ? node_entry : carried;
@@ -117,7 +123,6 @@ module esh_heap_step
       end
       OP_REPLACE: begin
         write = active & node_valid;
-        write_entry = sink ? earlier_child : carried;
         write_occupancy[OCCUPANCY_BITS-1:0] = occupancy;
         next_active = active & node_valid & sink;
       end
