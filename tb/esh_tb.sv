@@ -882,6 +882,7 @@ module esh_tb;
     longint window_start;
     longint window_cycles;
     longint grants_before;
+    longint fewest;
 
     // Charges of 32 to 88 ticks give each bank 1.45 times the grants it can make
     write_profile(0, 0, 16'h0200, 4095);
@@ -897,8 +898,20 @@ module esh_tb;
     window_cycles = 20000;
     window_start = cycle;
     grants_before = grants_total;
-    wait_cycles(window_cycles);
+    fewest = 1000;
+    for (int part = 0; part < window_cycles / 1000; part++) begin
+      longint part_grants;
+      part_grants = grants_total;
+      wait_cycles(1000);
+      part_grants = grants_total - part_grants;
+      if (part_grants < fewest)
+        fewest = part_grants;
+    end
     $display("FIGURE grants_per_kcycle %0d", (grants_total - grants_before) * 1000 / (cycle - window_start));
+
+    // Feedback returns within 42 cycles here, so the interface specification promises a grant in every cycle
+    if (fewest < 1000)
+      fail($sformatf("only %0d grants in one of the 1,000-cycle windows with both banks backlogged", fewest));
     window_check(0, 320, 1, 1, 64);
   endtask
 
