@@ -204,44 +204,63 @@ module esh_heap_ram_level
   end
 
   // Candidate pair with forwarding
-  logic [63:0] read_word;
   logic [63:0] forward_word;
   logic        port_hit;
   logic        write_hit;
 
-  if (BOTH_CANDIDATES) begin : g_candidate
-    assign read_word = memory_read_data[pair[0]];
-  end else begin : g_one
-    assign read_word = memory_read_data[0];
-  end
+  // Every hit is registered a cycle early, once for each value of pair bit 0,
+  // against the node of the operation two levels up. Only bit 0 itself, a
+  // register, then chooses, so the forwarding selects are settled before the
+  // SRAM data arrives.
+  logic [1:0] port_side_q;
+  logic [1:0] write_side_q;
+  logic [1:0] port_only_q;
+  logic       port_upper;
+  logic       write_upper;
 
-  // All pair bits but bit 0 are compared a cycle early, against the node of the operation
-  // two levels up, so only a one-bit compare stays in front of the forwarding mux.
-  logic port_upper_q;
-  logic write_upper_q;
+  assign port_upper  = write_valid_q & (write_pair_q[PAIR_BITS-1:1] == upper_node[PAIR_BITS-2:0]);
+  assign write_upper = write & (node[LEVEL-1:2] == upper_node[PAIR_BITS-2:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      port_upper_q  <= 1'b0;
-      write_upper_q <= 1'b0;
+      port_side_q  <= '0;
+      write_side_q <= '0;
+      port_only_q  <= '0;
     end else begin
-      port_upper_q  <= write_valid_q & (write_pair_q[PAIR_BITS-1:1] == upper_node[PAIR_BITS-2:0]);
-      write_upper_q <= write & (node[LEVEL-1:2] == upper_node[PAIR_BITS-2:0]);
+      for (int b = 0; b < 2; b++) begin
+        port_side_q[b]  <= port_upper & (write_pair_q[0] == 1'(b));
+        write_side_q[b] <= write_upper & (node[1] == 1'(b));
+        port_only_q[b]  <= port_upper & (write_pair_q[0] == 1'(b)) & ~(write_upper & (node[1] == 1'(b)));
+      end
     end
   end
 
-  assign port_hit  = port_upper_q & (port_pair_q[0] == pair[0]);
-  assign write_hit = write_upper_q & (write_pair_q[0] == pair[0]);
+  assign port_hit  = port_side_q[pair[0]];
+  assign write_hit = write_side_q[pair[0]];
 
-  always_comb begin
-    forward_word = read_word;
-    if (port_hit) begin
-      forward_word = port_word_q;
+  logic [1:0][63:0] side_word;
+
+  for (genvar b = 0; b < 2; b++) begin : g_side
+    logic [63:0] stored_word;
+
+    if (BOTH_CANDIDATES) begin : g_candidate
+      assign stored_word = memory_read_data[b];
+    end else begin : g_one
+      assign stored_word = memory_read_data[0];
     end
-    if (write_hit) begin
-      forward_word = write_word_q;
+
+    always_comb begin
+      side_word[b] = stored_word;
+      if (port_only_q[b]) begin
+        side_word[b] = port_word_q;
+      end
+      if (write_side_q[b]) begin
+        side_word[b] = write_word_q;
+      end
     end
   end
+
+  assign forward_word = side_word[pair[0]];
 
   for (genvar h = 0; h < 2; h++) begin : g_half_entry
     assign pair_entry[h] = forward_word[h*HALF_BITS +: ENTRY_BITS];
