@@ -193,9 +193,16 @@ Forwarding
 The SRAM models give an unknown value when one address is read and written
 in the same cycle. Each SRAM level therefore forwards both writes still in
 flight (the registered decision and the word on the write port) into the
-pairs it reads. The flop levels read their children through muxes in the
-cycle of use and need no forwarding. The back-to-back testbench runs cover
-the forwarding paths.
+pairs it reads. To keep the forwarding mux to one AND-OR level on the read
+data, each SRAM level registers its forwarding hits a cycle early, once for
+each value of pair bit 0.
+
+Levels 0 to 5 read their children through muxes in the cycle of use and need
+no forwarding. Level 6 decides on level 7 read data, which leaves no time to
+drive its entry to 64 node registers in the same cycle. It therefore registers
+its decision and writes the node one cycle later, like the SRAM levels, and
+forwards that pending write into the pair that level 5 reads. The back-to-back
+testbench runs cover all forwarding paths.
 
 Root, grant and tunnel state
 ----------------------------
@@ -348,8 +355,9 @@ inverts at each flop. There are 16 chains on ``clk`` and one on
 flops are swapped in after the floorplan and stitched by location after the
 first global placement. In a chain, each synchronizer's first stage is
 followed by its own second stage, so the first stage drives nothing outside
-its synchronizer, also in shift mode. With about 15,000 core flops
-(planned), each core chain holds about 950 flops. Every clock gate is an
+its synchronizer, also in shift mode. The first placement counted about
+21,000 registers, so a core chain holds about 1,300 of them and the ring chain
+207. Every clock gate is an
 ``ICGx1`` behind ``esh_clock_gate``, with ``scan_en`` on its test enable.
 
 Memories
@@ -539,8 +547,16 @@ of the queue manager and the egress scheduler. Ring, tick, clock and reset
 pins are on the north edge, scan inputs on the west edge and scan outputs on
 the east edge.
 
-The first placement and routing trial must show that the router reaches all
-pins of a turned 2048x39 and that the grid reaches its supply stripes.
+The turned 2048x39 macros were the open question of this floorplan. In the
+first routing trial the global router reached all their pins and the grid
+joined all their supply pins. Their pin edge faces north or south, so M4
+can't enter a pin along its own direction, and every access is a V4 via whose
+M4 enclosure overhangs into the macro's M4 obstruction. With the kit's LEF
+the detailed router leaves one such violation at each of their 184 signal
+pins. A run-time copy of the LEF whose M4 obstruction and supply stripes stop
+0.2 um short of the pin edge clears them, and belongs to the technology setup.
+The heap macros are placed with their M4 pins midway between M5 tracks, so
+that the router enters them along M4, and their channels are 8 um wide.
 
 Power grid
 ----------
@@ -588,7 +604,22 @@ workload's activity gives a measured power.
 Measured so far
 ---------------
 
-The die size above is the only layout figure measured so far. The level step
-budget, the guard bands, the port budgets and the power and IR figures stay
-planned until the run records give the measured values, and the SRAM-based
-figures among them remain estimates even then.
+The first placement and routing trial measured the figures below, with ideal
+clocks at the slow corner. Clock tree, hold repair, the fast corner and
+sign-off extraction were not run.
+
+==============================  ================  ====================
+Figure                          Planned           First trial
+==============================  ================  ====================
+die (um)                        265 x 132         284.04 x 142.02
+utilization at the floorplan    62%               61.9%, 64.3% after
+                                                  repair
+setup slack after placement     70 ps guard band  27 ps, SLVT barred
+global-route overflow           none              none, 14.8% usage
+==============================  ================  ====================
+
+The worst placed paths are the level step of the derivation above, from level
+7 read data (240 ps with the 10% derate) through about twenty gates into the
+level 6 node registers. They are still 43 ps short of the guard band. The port
+budgets, the power and the IR drop stay planned until the run records give
+measured values, and the SRAM-based figures remain estimates even then.
