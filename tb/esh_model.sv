@@ -51,7 +51,6 @@ package esh_model_pkg;
   typedef struct {
     bit          valid;
     logic [27:0] word;
-    longint      cycle;
   } held_event_t;
 
   function automatic longint later(longint a, longint b);
@@ -204,7 +203,6 @@ package esh_model_pkg;
         grant_table[bank].delete();
         held[bank].valid = 0;
         held[bank].word = '0;
-        held[bank].cycle = 0;
         for (int k = 0; k < COUNTERS; k++)
           counter[bank][k] = 0;
         frontier[bank] = 0;
@@ -362,7 +360,6 @@ package esh_model_pkg;
       if (state[id] == TUNNEL_GRANTED) begin
         held[bank].valid = 1;
         held[bank].word = word;
-        held[bank].cycle = cycle;
         return;
       end
       apply_backlog(id, event_length);
@@ -435,7 +432,7 @@ package esh_model_pkg;
       end
     endfunction
 
-    // Grant accepted on the grant port; returns 0 and sets last_error when illegal
+    // Grant accepted on the grant port, with 0 returned and last_error set when it is illegal
     function bit grant(int id);
       int bank;
       longint start_floor;

@@ -129,7 +129,6 @@ module esh_tb;
   bit          port_hold[4];
   longint      port_last_transfer[4];
   longint      port_wait_start[4];
-  longint      port_transfers[4];
   longint      held_release_cycle[2];
   int          last_backlog_id[2];
   longint      last_backlog_cycle[2];
@@ -158,7 +157,6 @@ module esh_tb;
   // Grant statistics
   longint      grants_total = 0;
   longint      grants_of_bank[2];
-  longint      last_grant_cycle[4096];
   bit          tunnel_backlogged[4096];
 
   // Liveness
@@ -306,7 +304,7 @@ module esh_tb;
     end
   endtask
 
-  // The block's reset takes effect at the third edge; the model and queue manager follow
+  // The block's reset takes effect at the third edge, and the model and queue manager follow it
   task automatic apply_core_reset();
     model.reset_core();
     core_resets++;
@@ -320,7 +318,7 @@ module esh_tb;
       qm_withhold[id] = 0;
     end
 
-    // A presented event must stay until its transfer; the rest of each queue is dropped
+    // A presented event must stay until its transfer, and the rest of each queue is dropped
     for (int p = 0; p < 4; p++) begin
       port_event_t head;
       if (port_valid[p] && port_queue[p].size() > 0) begin
@@ -345,7 +343,6 @@ module esh_tb;
       word = port_data[p];
       void'(port_queue[p].pop_front());
       port_last_transfer[p] = cycle;
-      port_transfers[p]++;
       was_held = model.held[bank].valid;
       model.last_error = "";
       model.feedback(bank, word);
@@ -368,7 +365,6 @@ module esh_tb;
       word = port_data[p];
       void'(port_queue[p].pop_front());
       port_last_transfer[p] = cycle;
-      port_transfers[p]++;
       model.last_error = "";
       model.backlog(bank, word);
       if (model.last_error != "")
@@ -393,7 +389,6 @@ module esh_tb;
     // A grant that started before the block read the state for a just-accepted event holds that event
     if (last_backlog_id[bank] == id && cycle - last_backlog_cycle[bank] <= 24)
       late_hold_id[bank] = id;
-    last_grant_cycle[id] = cycle;
     tunnel_backlogged[id] <= 0;
     qm_on_grant(id);
   endtask
@@ -863,7 +858,7 @@ module esh_tb;
     end
   endfunction
 
-  // Tunnels take one profile per bank unless told otherwise
+  // Starts a group of tunnels with packets of one length
   task automatic start_tunnels(int first, int count, int stride, int length, longint packets);
     for (int k = 0; k < count; k++) begin
       int id;
@@ -873,9 +868,7 @@ module esh_tb;
     end
   endtask
 
-  //--------------------------------------------------------------------------
   // Runs
-  //--------------------------------------------------------------------------
 
   // Both banks backlogged beyond their rate, scheduler always ready
   task automatic run_workload();
@@ -884,7 +877,7 @@ module esh_tb;
     longint grants_before;
     longint fewest;
 
-    // Charges of 32 to 88 ticks give each bank 1.45 times the grants it can make
+    // Charges of 32 to 88 ticks ask each bank for 1.45 times the grants it can make
     write_profile(0, 0, 16'h0200, 4095);
     write_profile(1, 0, 16'h0200, 4095);
     for (int id = 0; id < 320; id++) begin
@@ -1617,9 +1610,7 @@ module esh_tb;
     check_counters();
   endtask
 
-  //--------------------------------------------------------------------------
   // Run control
-  //--------------------------------------------------------------------------
 
   initial begin : watchdog
     longint limit;
@@ -1650,14 +1641,12 @@ module esh_tb;
       port_hold[p] = 0;
       port_last_transfer[p] = 0;
       port_wait_start[p] = 0;
-      port_transfers[p] = 0;
     end
     for (int id = 0; id < 4096; id++) begin
       qm_packets[id] = 0;
       qm_length[id] = 0;
       qm_active[id] = 0;
       qm_withhold[id] = 0;
-      last_grant_cycle[id] = 0;
       tunnel_backlogged[id] = 0;
       window_grants[id] = 0;
     end
@@ -1684,7 +1673,7 @@ module esh_tb;
     endcase
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
 
-    // Both resets, the core one at least as long as the ring one
+    // Both resets at power-up
     fork
       begin
         repeat (test_name == "resets_min" ? 8 : 16) @(posedge clk);
