@@ -619,9 +619,12 @@ module esh_bank
   assign idle_behind = time32 - {job_word.length, job_word.next};
   assign idle_floor = time32 - 32'h4000_0000;
 
-  // More than 2^30 behind, and not a next time that lies ahead of time32
-  assign idle_stale = !job_word.in_heap && idle_behind[31:30] != 2'b11
-                      && idle_behind > 32'h4000_0000;
+  // More than 2^30 behind, and not a next time that lies ahead of time32. The
+  // low bits of the difference are zero exactly when the low bits of the two
+  // times agree, which keeps a second carry chain off the word read.
+  assign idle_stale = !job_word.in_heap
+                      && (idle_behind[31:30] == 2'b10
+                          || (idle_behind[31:30] == 2'b01 && time32[29:0] != {job_word.length[11:0], job_word.next}));
 
   always_comb begin
     stage2_next = stage[1];
