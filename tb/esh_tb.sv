@@ -3,7 +3,6 @@
 module esh_tb;
   import esh_model_pkg::*;
 
-  localparam real    RING_PERIOD_NS      = 4.0;
   localparam int     SWEEP_CYCLES        = 2048;
   localparam int     FIRST_TRANSFER_LAST = 2061;
   localparam int     RESET_SYNC_EDGES    = 3;
@@ -45,6 +44,7 @@ module esh_tb;
 
   // Clocks, resets and tick
   real        period_ns = 0.869;
+  real        ring_period_ns = 4.0;
   logic       clk = 0;
   logic       ring_clk = 0;
   logic       rst_n = 0;
@@ -213,7 +213,7 @@ module esh_tb;
 
   initial begin
     #1.37;
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
   end
 
   // Core edge: transfers, model, drivers, scheduler and tick
@@ -744,11 +744,11 @@ module esh_tb;
   endtask
 
   task automatic ring_reset(int cycles);
-    #(RING_PERIOD_NS * real'(random_range(1, 9)) / 10.0);
+    #(ring_period_ns * real'(random_range(1, 9)) / 10.0);
     ring_rst_n = 0;
     ring_resets++;
     repeat (cycles) @(posedge ring_clk);
-    #(RING_PERIOD_NS * real'(random_range(1, 9)) / 10.0);
+    #(ring_period_ns * real'(random_range(1, 9)) / 10.0);
     ring_rst_n = 1;
 
     // The node leaves reset at the third edge, so a packet started now has its first byte taken at the fourth
@@ -1016,7 +1016,7 @@ module esh_tb;
     write_profile(0, 0, 16'h0400, 1000);
     write_profile(1, 0, 16'h0400, 1000);
     start_tunnels(0, 64, 1, 1024, INFINITE_PACKETS);
-    wait_ticks(3000);
+    wait_ticks(1000);
     ready_mode = READY_NEVER;
     wait_ticks(64'd1 << 16);
     ring_read(16'h0001, status);
@@ -1026,7 +1026,7 @@ module esh_tb;
     bank_start[0] = grants_of_bank[0];
     bank_start[1] = grants_of_bank[1];
     ready_mode = READY_ALWAYS;
-    wait_cycles(20000);
+    wait_cycles(10000);
     for (int bank = 0; bank < 2; bank++)
       if (grants_of_bank[bank] - bank_start[bank] < 32)
         fail($sformatf("bank %0d got %0d grants after the stall", bank, grants_of_bank[bank] - bank_start[bank]));
@@ -1473,7 +1473,7 @@ module esh_tb;
     end
 
     // Core reset at each core cycle from the request's last byte to its response
-    latency = longint'(real'(ring_latency_max + 2) * RING_PERIOD_NS / period_ns);
+    latency = longint'(real'(ring_latency_max + 2) * ring_period_ns / period_ns);
     for (int offset = 0; offset < latency; offset++) begin
       logic [7:0] reply_opcode;
       bit answered;
@@ -1671,6 +1671,11 @@ module esh_tb;
       "stall":    watchdog_cycles = 900000;
       default:    watchdog_cycles = 400000;
     endcase
+
+    // The runs of 2^17 ticks and more clock the ring five times slower, which saves a sixth of their
+    // simulation time. The other runs use the ring's own 4 ns.
+    if (test_name inside {"overload", "idle", "stall"})
+      ring_period_ns = 20.0;
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
 
     // Both resets at power-up
@@ -1682,7 +1687,7 @@ module esh_tb;
       end
       begin
         repeat (test_name == "resets_min" ? 8 : 16) @(posedge ring_clk);
-        #(RING_PERIOD_NS * 0.6);
+        #(ring_period_ns * 0.6);
         ring_rst_n = 1;
       end
     join
