@@ -10,8 +10,9 @@ file mkdir $out_dir
 set_thread_count $threads
 
 # Libraries: slow corner, macros last
-source build/tech/files.tcl
-source build/tech/cells.tcl
+set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
+source $tech_dir/files.tcl
+source $tech_dir/cells.tcl
 foreach lib $slow_libs {
   read_liberty $lib
 }
@@ -19,7 +20,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-source build/tech/rc.tcl
+source $tech_dir/rc.tcl
 
 # SLVT is left to timing repair in the layout unless SLVT is 1, and the share
 # is checked on the netlist either way. The clock gate cell is barred for new

@@ -63,7 +63,7 @@ $(SYNTH_DIR)/options: synth-options
 
 $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(TECH_FILES) $(SYNTH_DIR)/options
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(BANKS) $(SYNTH_THREADS) $(SYNTH_SLVT) > $(SYNTH_DIR)/synth.log 2>&1 \
+	TECH_DIR=$(TECH_DIR) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(BANKS) $(SYNTH_THREADS) $(SYNTH_SLVT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]|^cells|^area" $(SYNTH_DIR)/synth.log
 	python3 scripts/check_vt.py $@
