@@ -141,13 +141,13 @@ do not depend on a same-cycle input.
      - 1, 17
      - shift mode
      - west
-     - 
+     - 4 ns in shift mode
    * - ``scan_out``
      - out
      - 17
      - shift mode
      - east
-     - 
+     - 4 ns in shift mode
 
 The south edge carries the port groups from west to east in the order
 ``bl0``, ``bl1``, ``fb0``, ``fb1``, ``gnt``, which is the pin order of the

@@ -487,12 +487,15 @@ backlog            390 ps  454             pin to ``esh_event_in`` register
 feedback           350 ps  494             pin to ``esh_event_in`` register
 grants             430 ps  414             FIFO head to pin, pin to FIFO pop
 ring               1.6 ns  2,375           pin to ring node register, both ways
+scan, shift mode   4 ns    5,975           pin to the first and from the last
+                                           flop of a chain
 =================  ======  ==============  ====================================
 
-The inside figures are the 869 ps (or 4 ns) period less the budget and 25 ps
-of uncertainty. Port registers sit beside the south-edge pins and are fed
-from one branch of the clock tree, so their skew stays small against the
-budget, which counts from the mean clock arrival at the port registers.
+The inside figures are the period (869 ps, 4 ns for the ring and 10 ns in
+shift mode) less the budget and 25 ps of uncertainty. Port registers sit
+beside the south-edge pins and are fed from one branch of the clock tree, so
+their skew stays small against the budget, which counts from the mean clock
+arrival at the port registers.
 
 Floorplan
 ---------
