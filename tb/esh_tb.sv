@@ -7,7 +7,7 @@ module esh_tb;
   localparam int     FIRST_TRANSFER_LAST = 2061;
   localparam int     RESET_SYNC_EDGES    = 3;
   localparam int     RING_RESPONSE_BOUND = 64;
-  localparam int     RING_FORWARD_BOUND  = 4;
+  localparam int     RING_FORWARD_LATENCY = 4;
   localparam int     BACKLOG_READY_BOUND = 20;
   localparam int     FEEDBACK_READY_BOUND = 8;
   localparam longint NEVER               = 64'h7fff_ffff_ffff_ffff;
@@ -122,6 +122,7 @@ module esh_tb;
   longint      phase_edges = 0;
   longint      core_resets = 0;
   longint      run_start_cycle = 0;
+  longint      run_start_ring_cycle = 0;
   longint      first_transfer_edge = 0;
 
   // Drivers
@@ -174,6 +175,7 @@ module esh_tb;
   longint       ring_request_end = 0;
   longint       ring_latency_max = 0;
   longint       ring_last_first_in = 0;
+  int           release_misses = 0;
 
   // Run settings
   int          ready_percent_list[2] = '{30, 90};
@@ -186,6 +188,7 @@ module esh_tb;
   longint      watchdog_cycles = 400000;
   bit          last_transferred[4];
   bit          seen_ready[4];
+  bit          last_ready[4];
 
   // Reporting
   function automatic void fail(string message);
@@ -237,11 +240,19 @@ module esh_tb;
     end
 
     check_quiet_ports(transferred, granted);
-    for (int p = 0; p < 4; p++) begin
-      if (last_transferred[p] && port_ready[p])
-        fail($sformatf("port %0d ready in the cycle after a transfer", p));
-      last_transferred[p] = transferred[p];
+    // Each port offers ready at most every second cycle, and a bank's two ports in alternate cycles
+    if (core_resets != 0) begin
+      for (int p = 0; p < 4; p++) begin
+        if (last_ready[p] && port_ready[p])
+          fail($sformatf("port %0d ready in two cycles in a row", p));
+        last_ready[p] = port_ready[p];
+      end
+      for (int bank = 0; bank < 2; bank++)
+        if (port_ready[PORT_BL0 + bank] && port_ready[PORT_FB0 + bank])
+          fail($sformatf("bank %0d backlog and feedback ready in the same cycle", bank));
     end
+    for (int p = 0; p < 4; p++)
+      last_transferred[p] = transferred[p];
     observe_feedback(transferred);
     observe_backlog(transferred);
     if (granted)
@@ -289,6 +300,7 @@ module esh_tb;
           (seen_ready[0] && seen_ready[1] && seen_ready[2] && seen_ready[3])) begin
         core_phase = PHASE_RUN;
         run_start_cycle = cycle;
+        run_start_ring_cycle = ring_cycle;
         first_transfer_edge = phase_edges;
         last_toggle_cycle = cycle;
         for (int p = 0; p < 4; p++) begin
@@ -300,6 +312,7 @@ module esh_tb;
                        seen_ready[0], seen_ready[1], seen_ready[2], seen_ready[3]));
         core_phase = PHASE_RUN;
         run_start_cycle = cycle;
+        run_start_ring_cycle = ring_cycle;
       end
     end
   endtask
@@ -561,7 +574,7 @@ module esh_tb;
       ring_in_valid <= 1;
       ring_in_data <= bytes[k];
       if (k == 0)
-        ring_last_first_in = ring_cycle + 1;
+        ring_last_first_in = ring_cycle;
     end
     @(posedge ring_clk);
     ring_in_valid <= 0;
@@ -587,21 +600,28 @@ module esh_tb;
     logic [7:0] bytes[8];
     longint resets_before;
     longint ring_resets_before;
-    longint waited;
     bit running;
-    ring_packet_t reply;
     ring_bytes(bytes, 8'd0, opcode, address, data);
     resets_before = core_resets;
     ring_resets_before = ring_resets;
+    running = core_phase == PHASE_RUN;
     ring_received.delete();
     ring_send(bytes);
+    ring_await(address, resets_before, ring_resets_before, running, reply_opcode, reply_data, answered);
+  endtask
+
+  // Response to the request just sent. A request held by a core reset is answered within the bound
+  // counted from the end of the sweep.
+  task automatic ring_await(input logic [15:0] address, input longint resets_before, input longint ring_resets_before,
+                            input bit running, output logic [7:0] reply_opcode, output logic [31:0] reply_data,
+                            output bit answered);
+    longint waited;
+    longint from;
+    ring_packet_t reply;
     answered = 0;
     reply_opcode = 0;
     reply_data = 0;
     waited = 0;
-
-    // A core reset holds the request until the sweep ends
-    running = core_phase == PHASE_RUN;
     while (ring_received.size() == 0 && waited < 4 * RING_RESPONSE_BOUND) begin
       @(posedge ring_clk);
       waited++;
@@ -619,11 +639,19 @@ module esh_tb;
     if (reply.data[0] != 8'd0 || {reply.data[2], reply.data[3]} != address)
       fail($sformatf("ring response hop %0d address %h to request at %h", reply.data[0],
                      {reply.data[2], reply.data[3]}, address));
-    if (running && core_resets == resets_before && ring_resets == ring_resets_before) begin
-      if (reply.first_cycle - ring_request_end > ring_latency_max)
-        ring_latency_max = reply.first_cycle - ring_request_end;
-      if (reply.first_cycle - ring_request_end > RING_RESPONSE_BOUND)
-        fail($sformatf("ring response to %h after %0d ring cycles", address, reply.first_cycle - ring_request_end));
+    if (ring_resets == ring_resets_before) begin
+      from = ring_request_end;
+      if (!running || core_resets != resets_before) begin
+        if (run_start_ring_cycle > from)
+          from = run_start_ring_cycle;
+
+        // The sweep's end is seen here from the core's first ready, up to two ring cycles late
+        from -= 2;
+      end else if (reply.first_cycle - from > ring_latency_max) begin
+        ring_latency_max = reply.first_cycle - from;
+      end
+      if (reply.first_cycle - from > RING_RESPONSE_BOUND)
+        fail($sformatf("ring response to %h after %0d ring cycles", address, reply.first_cycle - from));
     end
 
     // One idle cycle at least between packets
@@ -750,9 +778,46 @@ module esh_tb;
     repeat (cycles) @(posedge ring_clk);
     #(ring_period_ns * real'(random_range(1, 9)) / 10.0);
     ring_rst_n = 1;
+  endtask
 
-    // The node leaves reset at the third edge, so a packet started now has its first byte taken at the fourth
-    repeat (RESET_SYNC_EDGES) @(posedge ring_clk);
+  // Ring reset whose release comes with the first byte of a read, so the byte is taken at the first edge
+  // that sees ring_rst_n high
+  task automatic ring_reset_then_read(int cycles, input logic [15:0] address, input logic [31:0] expected);
+    logic [7:0] bytes[8];
+    logic [7:0] reply_opcode;
+    logic [31:0] value;
+    bit answered;
+    longint resets_before;
+    ring_bytes(bytes, 8'd0, 8'h02, address, 32'h0);
+    #(ring_period_ns * real'(random_range(1, 9)) / 10.0);
+    ring_rst_n = 0;
+    ring_resets++;
+    repeat (cycles) @(posedge ring_clk);
+    ring_received.delete();
+    resets_before = core_resets;
+    ring_in_valid <= 1;
+    ring_in_data <= bytes[0];
+    ring_last_first_in = ring_cycle;
+    #(ring_period_ns * 0.3);
+    ring_rst_n = 1;
+    for (int k = 1; k < 8; k++) begin
+      @(posedge ring_clk);
+      ring_in_data <= bytes[k];
+    end
+    @(posedge ring_clk);
+    ring_in_valid <= 0;
+    ring_in_data <= 0;
+    ring_request_end = ring_cycle;
+    ring_await(address, resets_before, ring_resets, core_phase == PHASE_RUN, reply_opcode, value, answered);
+
+    // A miss is reported once per run and counted after that, and a second read shows the node works
+    if (!answered || reply_opcode != 8'h82 || value != expected) begin
+      if (release_misses == 0)
+        fail($sformatf("read of %h with the ring reset's release: answered %0d opcode %h data %h", address, answered,
+                       reply_opcode, value));
+      release_misses++;
+      read_expect(address, expected);
+    end
   endtask
 
   task automatic wait_core_run();
@@ -1389,13 +1454,9 @@ module esh_tb;
       end
       begin
         repeat (3) @(posedge ring_clk);
-        ring_reset(12);
+        ring_reset_then_read(12, 16'h0000, 32'h4B45_0001);
       end
     join
-    ring_received.delete();
-
-    // An access in the first cycle after the reset
-    read_expect(16'h0000, 32'h4B45_0001);
     read_expect(16'h0004, 32'd0);
     read_expect(16'h013f, 32'h0);
 
@@ -1441,8 +1502,7 @@ module esh_tb;
     wait_cycles(300 + random_below(700));
 
     // Ring alone
-    ring_reset(8);
-    read_expect(16'h0000, 32'h4B45_0001);
+    ring_reset_then_read(8, 16'h0000, 32'h4B45_0001);
     wait_cycles(random_below(500));
 
     // Both together, from random offsets
@@ -1467,9 +1527,7 @@ module esh_tb;
       ring_bytes(bytes, 8'd0, 8'h02, 16'h0001, 32'h0);
       ring_send(bytes);
       repeat (offset) @(posedge ring_clk);
-      ring_reset(8);
-      ring_received.delete();
-      read_expect(16'h0000, 32'h4B45_0001);
+      ring_reset_then_read(8, 16'h0000, 32'h4B45_0001);
     end
 
     // Core reset at each core cycle from the request's last byte to its response
@@ -1572,7 +1630,8 @@ module esh_tb;
         ring_packet_t out;
         out = ring_received.pop_front();
         bytes[0] = (forwarded_opcodes[k] inside {8'h01, 8'h02}) ? forwarded_hops[k] - 1 : forwarded_hops[k];
-        if (out.first_cycle - ring_last_first_in > RING_FORWARD_BOUND)
+        // Counted from the edge that puts a byte on ring_in to the edge at which the next node takes it
+        if (out.first_cycle - ring_last_first_in != RING_FORWARD_LATENCY)
           fail($sformatf("packet forwarded after %0d ring cycles", out.first_cycle - ring_last_first_in));
         for (int b = 0; b < 8; b++)
           if (out.data[b] != bytes[b])
@@ -1625,6 +1684,8 @@ module esh_tb;
     liveness_bound = 0;
     check_counters();
     check_time();
+    if (release_misses > 1)
+      $display("reads with the ring reset's release unanswered %0d times", release_misses);
     $display("run %s: %0d cycles, %0d grants, %0d errors", test_name, cycle, grants_total, errors);
     if (errors != 0)
       $fatal(1, "BENCH FAIL: %0d errors", errors);
@@ -1638,6 +1699,7 @@ module esh_tb;
       port_data[p] = 0;
       last_transferred[p] = 0;
       seen_ready[p] = 0;
+      last_ready[p] = 0;
       port_hold[p] = 0;
       port_last_transfer[p] = 0;
       port_wait_start[p] = 0;
