@@ -240,6 +240,7 @@ module esh_tb;
     end
 
     check_quiet_ports(transferred, granted);
+
     // Each port offers ready at most every second cycle, and a bank's two ports in alternate cycles
     if (core_resets != 0) begin
       for (int p = 0; p < 4; p++) begin
@@ -253,6 +254,7 @@ module esh_tb;
     end
     for (int p = 0; p < 4; p++)
       last_transferred[p] = transferred[p];
+
     observe_feedback(transferred);
     observe_backlog(transferred);
     if (granted)
