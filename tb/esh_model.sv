@@ -178,6 +178,7 @@ package esh_model_pkg;
       end
       order_margin_ticks = 2;
       order_latency_cycles = 48;
+      cycle = 0;
       reset_core();
     endfunction
 
