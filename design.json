@@ -72,7 +72,8 @@
       "+test=reset_ring",
       "+test=resets_min",
       "+test=config"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/esh_model.sv",
