@@ -22,7 +22,7 @@ set heap_level_patterns {
   *             7
 }
 set heap_level_counts  {10 4 9 2 8 1 7 1}
-set heap_channel       8.0
+set heap_channel       5.0
 set heap_pair_gap      0.096
 set heap_center_gap    24.0
 set state_ram_orient   {R270 R90}

@@ -13,7 +13,7 @@ Placement
 
 The outline came out at 284.04 x 142.02 um for a utilization of 61.9% at the
 floorplan, with flops counted at the size of their scan twins. After repair the
-rows hold 64.3%. Setup at the slow corner, with the SDC's derates and
+rows hold 64.3%. The figures below are from the run with 8 um channels. Setup at the slow corner, with the SDC's derates and
 uncertainty and ideal clocks, has positive slack everywhere, but repair did not
 reach the 70 ps guard band of this checkpoint.
 
@@ -44,8 +44,9 @@ Detailed routing left violations in two places. In the first run they sat along
 every pin edge of the heap macros, where the router had dropped V4 vias onto
 the 24 nm pins and their M4 enclosure reached into the macro's obstruction.
 We now place upright macros with their pins midway between M5 tracks, which
-makes the router enter along M4, and widened the heap channels from 5 to 8 um.
-That cleared the heap row.
+makes the router enter along M4. That cleared the heap row. A run with 8 um
+channels showed that the wider channels were not needed, so they stay at 5 um,
+and each bank's levels 8 to 10 stay within about 74 um.
 
 The turned macros keep one violation at each of their 184 signal pins. Their
 pin edge faces north or south, so M4 cannot enter along its own direction, and
@@ -56,13 +57,18 @@ macros off the M5 track grid leaves those pins with no access at all
 stop 0.2 um short of the pin edge removed all of them. That copy belongs to the
 technology setup and is not part of this flow yet.
 
-=============================================  ===========  ============  =========
-Run                                            Violations   Heap row      Turned
-=============================================  ===========  ============  =========
-Pins on M5 tracks, 5 um channels               5,473        about 4,800   about 400
-Upright pins between M5 tracks, 8 um channels  422          25            397
-Same, with the trimmed 2048x39 LEF copy        3            3             0
-=============================================  ===========  ============  =========
+=============================================  ===========  ========  ======
+Run                                            Violations   Heap row  Turned
+=============================================  ===========  ========  ======
+Pins on M5 tracks, 5 um channels               5,473        5,076     397
+Upright pins between M5 tracks, 8 um channels  422          25        397
+Same, with the trimmed 2048x39 LEF copy        3            3         0
+Upright pins between M5 tracks, 5 um channels  411          14        397
+=============================================  ===========  ========  ======
+
+On the same netlist the 5 um channels also gave better setup slack after
+placement (45 ps against 27 ps with 8 um), because the heap macros sit closer to
+the level logic. The first run used an earlier netlist.
 
 Each detailed route stopped early, once the count fell too slowly (6 to 18
 rounds), so the figures are those of unfinished routes.
