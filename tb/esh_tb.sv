@@ -175,7 +175,6 @@ module esh_tb;
   longint       ring_request_end = 0;
   longint       ring_latency_max = 0;
   longint       ring_last_first_in = 0;
-  int           release_misses = 0;
 
   // Run settings
   int          ready_percent_list[2] = '{30, 90};
@@ -782,8 +781,19 @@ module esh_tb;
     ring_rst_n = 1;
   endtask
 
-  // Ring reset whose release comes with the first byte of a read, so the byte is taken at the first edge
-  // that sees ring_rst_n high
+  // Ring reset of the given length, left with ring_rst_n released 0.3 of a period after the last low edge.
+  // The reset ends at the second edge that sees ring_rst_n high.
+  task automatic ring_reset_release(int cycles);
+    #(ring_period_ns * real'(random_range(1, 9)) / 10.0);
+    ring_rst_n = 0;
+    ring_resets++;
+    repeat (cycles) @(posedge ring_clk);
+    ring_received.delete();
+    #(ring_period_ns * 0.3);
+    ring_rst_n = 1;
+  endtask
+
+  // A read whose first byte is sampled at the edge that ends the ring reset, so it must be answered
   task automatic ring_reset_then_read(int cycles, input logic [15:0] address, input logic [31:0] expected);
     logic [7:0] bytes[8];
     logic [7:0] reply_opcode;
@@ -791,15 +801,30 @@ module esh_tb;
     bit answered;
     longint resets_before;
     ring_bytes(bytes, 8'd0, 8'h02, address, 32'h0);
+    ring_reset_release(cycles);
+    resets_before = core_resets;
+    ring_send(bytes);
+    ring_await(address, resets_before, ring_resets, core_phase == PHASE_RUN, reply_opcode, value, answered);
+    if (!answered || reply_opcode != 8'h82 || value != expected)
+      fail($sformatf("read of %h at the end of a ring reset: answered %0d opcode %h data %h", address, answered,
+                     reply_opcode, value));
+  endtask
+
+  // A write whose first byte is sampled at the first edge with ring_rst_n high, one edge before the reset
+  // ends, so it must leave no trace: no packet out, no change to the profile word and no busy drop
+  task automatic ring_reset_then_early_write(int cycles, int bank, int number);
+    logic [7:0] bytes[8];
+    logic [15:0] address;
+    logic [31:0] value;
+    address = 16'h0100 + 16'(64 * bank + number);
+    ring_bytes(bytes, 8'd0, 8'h01, address, {4'h0, ~model.profile_word[bank][number]});
     #(ring_period_ns * real'(random_range(1, 9)) / 10.0);
     ring_rst_n = 0;
     ring_resets++;
     repeat (cycles) @(posedge ring_clk);
     ring_received.delete();
-    resets_before = core_resets;
     ring_in_valid <= 1;
     ring_in_data <= bytes[0];
-    ring_last_first_in = ring_cycle;
     #(ring_period_ns * 0.3);
     ring_rst_n = 1;
     for (int k = 1; k < 8; k++) begin
@@ -809,17 +834,13 @@ module esh_tb;
     @(posedge ring_clk);
     ring_in_valid <= 0;
     ring_in_data <= 0;
-    ring_request_end = ring_cycle;
-    ring_await(address, resets_before, ring_resets, core_phase == PHASE_RUN, reply_opcode, value, answered);
-
-    // A miss is reported once per run and counted after that, and a second read shows the node works
-    if (!answered || reply_opcode != 8'h82 || value != expected) begin
-      if (release_misses == 0)
-        fail($sformatf("read of %h with the ring reset's release: answered %0d opcode %h data %h", address, answered,
-                       reply_opcode, value));
-      release_misses++;
-      read_expect(address, expected);
-    end
+    repeat (RING_RESPONSE_BOUND + 8) @(posedge ring_clk);
+    if (ring_received.size() != 0)
+      fail($sformatf("%0d packets out for a write that started before the ring reset ended (opcode %h)",
+                     ring_received.size(), ring_received[0].data[1]));
+    ring_received.delete();
+    read_expect(address, {4'h0, model.profile_word[bank][number]});
+    read_expect(16'h0004, 32'd0);
   endtask
 
   task automatic wait_core_run();
@@ -1462,6 +1483,9 @@ module esh_tb;
     read_expect(16'h0004, 32'd0);
     read_expect(16'h013f, 32'h0);
 
+    // A packet that starts one edge before the reset ends
+    ring_reset_then_early_write(12, 0, 5);
+
     // Reset while a response is on its way out
     ring_bytes(bytes, 8'd0, 8'h02, 16'h0002, 32'h0);
     ring_received.delete();
@@ -1503,7 +1527,8 @@ module esh_tb;
     qm_announce_all();
     wait_cycles(300 + random_below(700));
 
-    // Ring alone
+    // Ring alone, with the first packet one edge early and then on the edge that ends the reset
+    ring_reset_then_early_write(8, 1, 9);
     ring_reset_then_read(8, 16'h0000, 32'h4B45_0001);
     wait_cycles(random_below(500));
 
@@ -1686,8 +1711,6 @@ module esh_tb;
     liveness_bound = 0;
     check_counters();
     check_time();
-    if (release_misses > 1)
-      $display("reads with the ring reset's release unanswered %0d times", release_misses);
     $display("run %s: %0d cycles, %0d grants, %0d errors", test_name, cycle, grants_total, errors);
     if (errors != 0)
       $fatal(1, "BENCH FAIL: %0d errors", errors);
