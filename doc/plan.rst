@@ -559,7 +559,8 @@ the detailed router leaves one such violation at each of their 184 signal
 pins. A run-time copy of the LEF whose M4 obstruction and supply stripes stop
 0.2 um short of the pin edge clears them, and belongs to the technology setup.
 The heap macros are placed with their M4 pins midway between M5 tracks, so
-that the router enters them along M4, and their channels are 8 um wide.
+that the router enters them along M4. That alone cleared their pin edges, and
+their channels stay 5 um wide, which keeps the deep levels close.
 
 Power grid
 ----------
@@ -617,12 +618,12 @@ Figure                          Planned           First trial
 die (um)                        265 x 132         284.04 x 142.02
 utilization at the floorplan    62%               61.9%, 64.3% after
                                                   repair
-setup slack after placement     70 ps guard band  27 ps, SLVT barred
+setup slack after placement     70 ps guard band  45 ps, SLVT barred
 global-route overflow           none              none, 14.8% usage
 ==============================  ================  ====================
 
 The worst placed paths are the level step of the derivation above, from level
 7 read data (240 ps with the 10% derate) through about twenty gates into the
-level 6 node registers. They are still 43 ps short of the guard band. The port
+level 6 registers. They are still 25 ps short of the guard band. The port
 budgets, the power and the IR drop stay planned until the run records give
 measured values, and the SRAM-based figures remain estimates even then.
