@@ -531,7 +531,7 @@ levels climb north, with bank 1 a mirror image of bank 0 about the centre line.
 The sixteen heap macros stand in one north row (16 x 8.36 = 134 um wide) in
 back-to-back pairs, each bank running from its deepest level at the outer end
 to the shared level 7 macro next to the centre. Each pin edge faces a channel
-of level logic, and each bank's levels 8 to 10 sit within about 70 um of each
+of level logic, and each bank's levels 8 to 10 sit within about 74 um of each
 other.
 
 The root prefetch is on the grant loop, so both tunnel-state SRAMs put their
