@@ -9,9 +9,26 @@ SDC ?= constraints/func.sdc
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 export TECH_DIR LAYOUT_DIR NETLIST SDC LAYOUT_HOOKS
 
-.PHONY: all floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest clean-layout FORCE
+.PHONY: all ci tools-check floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest clean-layout FORCE
 
 all: place
+
+# Continuous integration
+# Every part runs even when an earlier one fails, and the target fails if any
+# of them did.
+SIGNOFF ?= signoff
+
+ci: tools-check
+	@status=0; \
+	  $(SIGNOFF) run signoff/kedah_esh.toml --only lock,design,bench || status=1; \
+	  $(MAKE) --no-print-directory place check-floorplan-selftest check-floorplan || status=1; \
+	  $(SIGNOFF) run signoff/kedah_esh.toml --early $(LAYOUT_DIR)/place_repair.def || status=1; \
+	  exit $$status
+
+tools-check:
+	@for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQCHECK)) $(SIGNOFF) openroad; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
 
 # Layout stages
 # Every stage keeps a signature of its inputs by content. A stage runs again
