@@ -153,6 +153,36 @@ def rules_unit_rc(rules_path):
     return result
 
 
+# The tunnel-state macro lies a quarter turn, so its M4 pins face north or south
+# and can only be reached by a via from M5. The kit's abstract covers M4 up to
+# the pin edge and starts the supply stripes 48 nm from it, so every such via
+# overlaps the obstruction. The run-time copy keeps M4 free for 0.2 um along
+# the pin edge, the access clearance that a production memory abstract gives.
+TURNED_MACRO = "fakeram7_2048x39"
+PIN_EDGE_CLEARANCE = 0.2
+
+
+def trim_pin_edge(lef, clearance):
+    lines = lef.read_text().splitlines(keepends=True)
+    result = []
+    layer = None
+    trimmed = 0
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        if layer == "M4" and words[:1] == ["RECT"] and float(words[1]) < clearance:
+            left, bottom, right, top = (float(value) for value in words[1:5])
+            if right > clearance:
+                indent = line[:len(line) - len(line.lstrip())]
+                line = f"{indent}RECT {clearance:.3f} {bottom:.3f} {right:.3f} {top:.3f} ;\n"
+                trimmed += 1
+        result.append(line)
+    if trimmed == 0:
+        sys.exit(f"tech_setup: no M4 shape of {lef.name} reaches its pin edge; the abstract has changed")
+    lef.write_text("".join(result))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", type=Path, help="output folder, normally build/tech")
@@ -178,6 +208,7 @@ def main():
                             out / "lef" / f"asap7sc7p5t_28_{vt}.lef") for vt in VTS]
     macro_lefs = [copy_plain(need(PLATFORM / "lef" / f"{macro}.lef"), out / "lef" / f"{macro}.lef")
                   for macro in MACROS]
+    trim_pin_edge(out / "lef" / f"{TURNED_MACRO}.lef", PIN_EDGE_CLEARANCE)
 
     # Extraction rules, for the RC correlation
     rcx_rules = copy_plain(rules, out / "rcx_patterns.rules")

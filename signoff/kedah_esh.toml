@@ -25,8 +25,10 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# The layout uses the abstract with M4 clear along the pin edge (technology setup).
 [[macro]]
 name = "fakeram7_2048x39"
+lef = "build/tech/lef/fakeram7_2048x39.lef"
 model = ["rtl/macros/fakeram7_2048x39.sv"]
 
 [[macro]]
