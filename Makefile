@@ -67,6 +67,7 @@ pdn: $(LAYOUT_DIR)/pdn.odb
 scan: $(LAYOUT_DIR)/scan_stitch.odb
 place: $(LAYOUT_DIR)/place_repair.odb
 	@cat $(LAYOUT_DIR)/reports/place_repair.summary.rpt
+	python3 scripts/check_vt.py $(LAYOUT_DIR)/place_repair.def
 
 # Routing trial on the placed design: pins of the turned macros and the grid
 route-trial: $(LAYOUT_DIR)/place_repair.odb
