@@ -93,7 +93,7 @@
   },
   "goal": {
     "figure": "grants_per_kcycle",
-    "claimed": 1000
+    "claimed": null
   },
   "lineage": {
     "kind": "own",
