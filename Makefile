@@ -9,21 +9,36 @@ SDC ?= constraints/func.sdc
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 export TECH_DIR LAYOUT_DIR NETLIST SDC LAYOUT_HOOKS
 
-.PHONY: all ci tools-check floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest clean-layout FORCE
+.PHONY: all ci ci-function ci-early xcheck tools-check floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest clean-layout FORCE
 
 all: place
 
 # Continuous integration
 # Every part runs even when an earlier one fails, and the target fails if any
-# of them did.
+# of them did. The last line counts the parts.
 SIGNOFF ?= signoff
+CI_PARTS := ci-function xcheck place check-floorplan-selftest check-floorplan ci-early
 
 ci: tools-check
-	@status=0; \
-	  $(SIGNOFF) run signoff/kedah_esh.toml --only lock,design,bench || status=1; \
-	  $(MAKE) --no-print-directory place check-floorplan-selftest check-floorplan || status=1; \
-	  $(SIGNOFF) run signoff/kedah_esh.toml --early $(LAYOUT_DIR)/place_repair.def || status=1; \
-	  exit $$status
+	@passed=0; failed=0; \
+	  for part in $(CI_PARTS); do \
+	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
+	  done; \
+	  echo "$$passed passed, $$failed failed"; \
+	  test $$failed -eq 0
+
+# Function checks of the sign-off command on the RTL and testbench
+ci-function:
+	$(SIGNOFF) run signoff/kedah_esh.toml --only lock,design,bench --out build/signoff/function
+
+# Constraints and taps of the placed design
+ci-early: $(LAYOUT_DIR)/place_repair.def
+	$(SIGNOFF) run signoff/kedah_esh.toml --early $(LAYOUT_DIR)/place_repair.def --out build/signoff/early
+
+# Four-state check that no control output is unknown after reset
+xcheck:
+	$(MAKE) --no-print-directory sim BENCH_TOP=esh_xcheck_tb BENCH_FILES=tb/esh_xcheck_tb.sv
 
 tools-check:
 	@for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQCHECK)) $(SIGNOFF) openroad; do \
