@@ -6,8 +6,9 @@ budgets, corner cases of the heap and the tunnel state, and mode and reset
 changes. Each row is a fault that was shown with a failing case, and every
 fix is now part of the design specification or the interface specification.
 Rows 1 to 11 come from the first review and rows 12 to 17 from a second
-review of the corrected plan. The last column names the testbench run or the
-flow stage that shows the fix.
+review of the corrected plan. Rows 18 and 19 were found later, by the first
+routing trial and by the workload run. The last column names the testbench run
+or the flow stage that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ flow stage that shows the fix.
      - high
      - An idle tunnel keeps ``next[31:18]`` in its length field, taken from a
        32-bit time.
-     - ``test=idle``
+     - ``test=overload``, ``test=idle``
    * - 3
      - Feedback writes fill slot B of the state SRAM at full rate, so backlog
        events get half their rate, the grant table fills and grants fall to
@@ -145,4 +146,22 @@ flow stage that shows the fix.
      - medium
      - The grant table keeps the key given as a 32-bit time, so the re-key
        starts from ``now - burst``.
-     - ``test=idle``, ``test=stall``
+     - ``test=overload``, ``test=stall``
+   * - 18
+     - Turned a quarter, every M4 pin of a ``fakeram7_2048x39`` needs a via
+       from M5 whose M4 enclosure overlaps the macro's M4 obstruction. The
+       first routing trial left 397 violations at these pins.
+     - high
+     - The technology setup writes a run-time abstract of the macro whose M4
+       obstruction and supply stripes stop 0.2 um short of the pin edge.
+       This assumes a pin access clearance that the production abstract must
+       confirm.
+     - routing trial
+   * - 19
+     - With many tunnels of equal charge in lockstep, the heap returns equal
+       keys out of arrival order, so a root often still waits for its
+       feedback and costs a remove-top and a re-insert. The workload gives
+       996 grants per 1,000 cycles, with a worst window of 965.
+     - medium
+     - None yet. The miss stands on the list of open sign-off items.
+     - ``test=workload``

@@ -472,7 +472,8 @@ the full rate with ``gnt_ready`` high that is one entry on offer at the head
 and one grant on its way, so the new grant takes a third place. The fourth
 place stays free in that state, so the rule that reserves the last place only
 comes into play once the scheduler falls behind. A deeper FIFO would only
-hold grants longer before the scheduler sees them.
+hold grants longer before the scheduler sees them. A trial with 8 places gave
+79.8% of the ready cycles a grant at 90% random ready, against 79.4% with 4.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -557,7 +558,9 @@ can't enter a pin along its own direction, and every access is a V4 via whose
 M4 enclosure overhangs into the macro's M4 obstruction. With the kit's LEF
 the detailed router leaves one such violation at each of their 184 signal
 pins. A run-time copy of the LEF whose M4 obstruction and supply stripes stop
-0.2 um short of the pin edge clears them, and belongs to the technology setup.
+0.2 um short of the pin edge clears them. The technology setup writes that
+copy and sign-off reads it. It assumes a pin access clearance that the
+production abstract of the macro must confirm.
 The heap macros are placed with their M4 pins midway between M5 tracks, so
 that the router enters them along M4. That alone cleared their pin edges, and
 their channels stay 5 um wide, which keeps the deep levels close.
@@ -618,12 +621,14 @@ Figure                          Planned           First trial
 die (um)                        265 x 132         284.04 x 142.02
 utilization at the floorplan    62%               61.9%, 64.3% after
                                                   repair
-setup slack after placement     70 ps guard band  45 ps, SLVT barred
+setup slack after placement     70 ps guard band  108 ps, 18% SLVT
 global-route overflow           none              none, 14.8% usage
 ==============================  ================  ====================
 
 The worst placed paths are the level step of the derivation above, from level
 7 read data (240 ps with the 10% derate) through about twenty gates into the
-level 6 registers. They are still 25 ps short of the guard band. The port
+level 6 registers. With SLVT cells barred they ended 25 ps short of the guard
+band, and placement repair now uses SLVT cells, 18% of the instances against
+the limit of 35%. The port
 budgets, the power and the IR drop stay planned until the run records give
 measured values, and the SRAM-based figures remain estimates even then.
