@@ -91,11 +91,14 @@ route-trial: $(LAYOUT_DIR)/place_repair.odb
 	cat $(LAYOUT_DIR)/reports/route_trial.rpt
 
 # Picture of the placed design
+# The viewer leaves out cells smaller than a pixel, so the picture is drawn
+# large and scaled down.
 doc/images/placement.png: $(LAYOUT_DIR)/place_repair.odb flow/picture.tcl
 	mkdir -p $(@D)
-	PICTURE_DEF=$(LAYOUT_DIR)/place_repair.def PICTURE_PNG=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	PICTURE_DEF=$(LAYOUT_DIR)/place_repair.def PICTURE_PNG=$(LAYOUT_DIR)/placement_full.png PICTURE_WIDTH=1600 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	convert $(LAYOUT_DIR)/placement_full.png -resize 640x $@
 
 layout-picture: doc/images/placement.png
 
