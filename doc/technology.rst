@@ -19,6 +19,21 @@ since the first file sets the units (ps, fF, kohm). The macros have a typical
 view only, so the same file stands in every corner folder and the constraints
 give those cells a 10% derate instead of the 5% of the rest.
 
+Macro abstracts
+---------------
+
+The macros' LEF views are copied as they are, but one. The tunnel-state macro
+(``fakeram7_2048x39``) lies a quarter turn, so its pins, 24 nm squares of M4 on
+the long edge, face north or south. M4 runs east to west, so the router can
+reach them only by a V4 via from M5, and the M4 enclosure of that via is wider
+than the pin. The kit's abstract covers M4 right up to the pin edge and starts
+its supply stripes 48 nm from it, so every such via touched the obstruction
+(one router violation at each of the 184 pins). The run-time copy keeps M4
+clear for 0.2 um along the pin edge, by starting the M4 obstruction and the
+stripes there. This is the pin access clearance that a production memory
+abstract is expected to give, and it has to be confirmed with the memory
+provider. The sign-off configuration names this copy as the macro's LEF.
+
 Cell lists
 ----------
 
@@ -53,9 +68,9 @@ SLVT share
 ----------
 
 The gateway's leakage budget allows SLVT on at most 35% of the instances.
-Synthesis, the floorplan and placement bar every SLVT cell, so the netlist
-starts with none. Timing repair after the clock tree and after routing may use
-them, and ``scripts/check_vt.py`` counts the shares in a netlist or DEF after
+Synthesis, the floorplan and global placement bar every SLVT cell, so the
+netlist starts with none. Setup repair at placement, after the clock tree and
+after routing may use them, and ``scripts/check_vt.py`` counts the shares in a netlist or DEF after
 each such step and fails above 35%. Fill, decap and tap cells are left out of
 the count, which makes the share a little stricter. The check fails on
 ``tests/cases/check_vt_over_cap.v``, whose logic is 60% SLVT.
