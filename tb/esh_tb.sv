@@ -996,42 +996,142 @@ module esh_tb;
     window_check(0, 320, 1, 1, 64);
   endtask
 
-  // Demand at twice the grant rate for over 2^18 ticks, grants limited by the scheduler
+  // Demand at twice the grant rate or more for over 2^18 ticks, grants limited by the scheduler. Bank 1 is
+  // overloaded for the first half only, and then carries a feedback held back for more than 2^17 ticks. Four
+  // tunnels sit idle for more than 2^17 and 2^18 ticks and come back near the end.
   task automatic run_overload();
-    longint total_ticks;
+    int returning[4] = '{10, 11, 12, 13};
+    longint least_idle[4];
+    longint first_tick;
+    longint late_grant_tick;
+    longint waited;
+    longint seen;
+    bit busy;
+
     write_profile(0, 0, 16'h0800, 1024);
     write_profile(1, 0, 16'h0800, 1024);
     write_profile(0, 1, 16'hffff, 100);
     write_profile(1, 1, 16'hffff, 100);
+    write_profile(0, 2, 16'h1000, 2000);
+    write_profile(1, 2, 16'h1000, 2000);
     write_tunnel_profile(200, 1);
     write_tunnel_profile(201, 1);
-    qm_length[200] = 65535;
-    qm_length[201] = 65535;
-    qm_add(200, INFINITE_PACKETS);
-    qm_add(201, INFINITE_PACKETS);
-    start_tunnels(0, 128, 1, 256, INFINITE_PACKETS);
+    foreach (returning[k])
+      write_tunnel_profile(returning[k], 2);
+    write_tunnel_profile(15, 2);
 
-    // One ready cycle in eight gives each bank about 0.25 grants per tick against a demand of 0.5
+    // One ready cycle in eight gives 0.25 grants per tick to each bank against a demand of 1 in bank 0 and
+    // 0.5 in bank 1, and bank 0 alone gets 0.5 once bank 1 is drained
     ready_mode = READY_PATTERN;
     ready_pattern_period = 8;
     ready_low_offset = 1;
     ready_low_width = 7;
     liveness_bound = 4000;
 
-    total_ticks = (64'd1 << 18) + 256;
+    first_tick = model.toggles;
+    qm_length[200] = 65535;
+    qm_length[201] = 65535;
+    qm_add(200, INFINITE_PACKETS);
+    qm_add(201, INFINITE_PACKETS);
+    start_tunnels(400, 128, 2, 256, INFINITE_PACKETS);
+    start_tunnels(401, 64, 2, 256, INFINITE_PACKETS);
+    start_tunnels(10, 2, 1, 100, 1);
     wait_ticks(256);
     window_open(1);
-    for (int part = 0; part < 4; part++) begin
-      logic [31:0] status;
-      wait_ticks(total_ticks / 4);
-      ring_read(16'h0001, status);
-      if (status[1])
-        fail("timer held under overload");
-      check_time();
+
+    wait_ticks(first_tick + (64'd1 << 16) - model.toggles);
+    check_timer_running();
+
+    // Bank 1 drains its overload, and then only two tunnels come back
+    wait_ticks(first_tick + (64'd1 << 17) - 6000 - model.toggles);
+    window_check_fair(401, 64, 2);
+    for (int id = 401; id < 529; id += 2)
+      if (qm_packets[id] > 1)
+        qm_packets[id] = 1;
+    waited = 0;
+    busy = 1;
+    while (busy && waited < 40000) begin
+      wait_cycles(256);
+      waited += 256;
+      busy = 0;
+      for (int id = 401; id < 529; id += 2)
+        if (model.state[id] inside {TUNNEL_READY, TUNNEL_GRANTED})
+          busy = 1;
     end
-    window_check_fair(0, 64, 2);
-    window_check_fair(1, 64, 2);
+    if (busy)
+      fail("bank 1 did not drain");
+    start_tunnels(12, 2, 1, 100, 1);
+    wait_ticks(1000);
+
+    // The feedback of tunnel 15 is held back, so its key given falls more than 2^17 + burst behind now
+    qm_withhold[15] = 1;
+    start_tunnels(15, 1, 1, 100, 3);
+    waited = 0;
+    while (model.grants[15] == 0 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.grants[15] == 0)
+      fail("tunnel 15 not granted in the drained bank");
+    late_grant_tick = model.toggles;
+    check_timer_running();
+    wait_ticks(late_grant_tick + (64'd1 << 17) + 1000 - model.toggles);
+    check_timer_running();
+    seen = model.grants[15];
+    qm_release(15, 4);
+    wait_cycles(400);
+    if (model.grants[15] - seen < 2)
+      fail($sformatf("tunnel 15 got %0d grants after its late feedback", model.grants[15] - seen));
+    check_tunnel(15);
+
+    // Idle times beyond 2^18 + 1,000 ticks (10, 11) and 2^17 + burst + 500 ticks (12, 13)
+    least_idle = '{(64'd1 << 18) + 1000, (64'd1 << 18) + 1000, (64'd1 << 17) + 2500, (64'd1 << 17) + 2500};
+    waited = 0;
+    busy = 1;
+    while (busy && waited < 40000) begin
+      busy = 0;
+      foreach (returning[k])
+        if (model.now_lo() - model.next_hi[returning[k]] <= least_idle[k])
+          busy = 1;
+      if (busy) begin
+        wait_cycles(64);
+        waited += 64;
+      end
+    end
+    foreach (returning[k]) begin
+      if (model.state[returning[k]] inside {TUNNEL_READY, TUNNEL_GRANTED})
+        fail($sformatf("tunnel %0d is %s before its return", returning[k], model.state[returning[k]].name()));
+      $display("overload: tunnel %0d returns after %0d ticks idle", returning[k],
+               model.now_lo() - model.next_hi[returning[k]]);
+      check_tunnel(returning[k]);
+    end
+
+    // Every returning tunnel starts from now - burst, which is ahead of every overloaded tunnel
+    foreach (returning[k])
+      start_tunnels(returning[k], 1, 1, 100, 2);
+    wait_cycles(600);
+    foreach (returning[k])
+      if (model.grants[returning[k]] < 3)
+        fail($sformatf("tunnel %0d has %0d grants after its return", returning[k], model.grants[returning[k]]));
+    wait_ticks(200);
+    foreach (returning[k])
+      check_tunnel(returning[k]);
+
+    if (model.toggles - first_tick <= (64'd1 << 18))
+      fail($sformatf("overload lasted only %0d ticks", model.toggles - first_tick));
+    check_timer_running();
+    window_check_fair(400, 128, 2);
+    $display("overload: %0d ticks, tunnels 200 and 201 granted %0d and %0d times", model.toggles - first_tick,
+             model.grants[200], model.grants[201]);
     ready_mode = READY_ALWAYS;
+  endtask
+
+  task automatic check_timer_running();
+    logic [31:0] status;
+    ring_read(16'h0001, status);
+    if (status[1])
+      fail("timer held under overload");
+    check_time();
   endtask
 
   // Scheduler stalls of every shape, then a long stall
@@ -1135,12 +1235,11 @@ module esh_tb;
     window_check(0, 64, 1, 0, 64);
   endtask
 
-  // Tunnels that come back after long idle times, and feedback after a long stall
+  // Tunnels that come back after idle times shorter and longer than their burst, and a late feedback
   task automatic run_idle();
-    longint start_tick;
-    longint stall_tick;
-    longint seen;
     int returning[4] = '{10, 11, 12, 13};
+    longint seen;
+    longint waited;
 
     write_profile(0, 0, 16'h1000, 500);
     write_profile(1, 0, 16'h1000, 500);
@@ -1148,20 +1247,35 @@ module esh_tb;
     // Background of eight slow tunnels
     start_tunnels(100, 8, 1, 4096, INFINITE_PACKETS);
     liveness_bound = 2000;
-
-    start_tick = model.toggles;
-    start_tunnels(10, 2, 1, 100, 1);
     wait_ticks(1000);
 
-    // Tunnel 15 keeps its feedback for 100,000 ticks
+    start_tunnels(10, 2, 1, 100, 1);
+    start_tunnels(12, 2, 1, 2000, 1);
+    wait_ticks(200);
+
+    // Back within the burst, so the old next is kept and lies 1,300 ticks ahead
+    start_tunnels(12, 2, 1, 2000, 2);
+    wait_cycles(40);
+    check_tunnel(12);
+    check_tunnel(13);
+    if (model.grants[12] != 1 || model.grants[13] != 1)
+      fail("tunnels 12 and 13 granted before their next");
+    wait_ticks(4000);
+    if (model.grants[12] != 3 || model.grants[13] != 3)
+      fail($sformatf("tunnels 12 and 13 granted %0d and %0d times after their return", model.grants[12],
+                     model.grants[13]));
+
+    // Tunnel 15 keeps its feedback for 5,000 ticks and stops its bank's feedback meanwhile
     qm_withhold[15] = 1;
     start_tunnels(15, 1, 1, 100, 3);
-    wait_ticks(1000);
-    stall_tick = model.toggles;
+    waited = 0;
+    while (model.grants[15] == 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_ticks(5000);
     check_tunnel(10);
     check_tunnel(11);
-
-    wait_ticks(100000 - (model.toggles - stall_tick));
     seen = model.grants[15];
     qm_release(15, 4);
     wait_cycles(400);
@@ -1169,18 +1283,12 @@ module esh_tb;
       fail($sformatf("tunnel 15 got %0d grants after its late feedback", model.grants[15] - seen));
     check_tunnel(15);
 
-    wait_ticks(start_tick + (64'd1 << 17) - model.toggles);
-    start_tunnels(12, 2, 1, 100, 1);
-    wait_ticks(start_tick + (64'd1 << 18) + 1000 - model.toggles);
-    foreach (returning[k])
-      check_tunnel(returning[k]);
-
-    // Every returning tunnel starts from now - burst, so it is granted at once
+    // Back long after the burst, so every returning tunnel starts from now - burst and is granted at once
     foreach (returning[k])
       start_tunnels(returning[k], 1, 1, 100, 2);
     wait_cycles(300);
     foreach (returning[k])
-      if (model.grants[returning[k]] < 3)
+      if (model.grants[returning[k]] < ((returning[k] < 12) ? 3 : 5))
         fail($sformatf("tunnel %0d has %0d grants after its return", returning[k], model.grants[returning[k]]));
     wait_ticks(200);
     foreach (returning[k])
@@ -1754,7 +1862,6 @@ module esh_tb;
     void'($urandom(seed));
     case (test_name)
       "overload": watchdog_cycles = 1400000;
-      "idle":     watchdog_cycles = 1300000;
       "stall":    watchdog_cycles = 900000;
       default:    watchdog_cycles = 400000;
     endcase
