@@ -4,18 +4,18 @@ Runs
 Slack at the slow corner with the SDC's derates and uncertainty, in ps. Hold
 at the slow corner unless noted. Area is that of cells and macros in um2.
 
-=========================  =======  =============================  ===============  =======  ========  =====  ========  =====  ======
-Run                        Commit   Command                        Stage reached    WNS      TNS       Hold   Overflow  DRC    Area
-=========================  =======  =============================  ===============  =======  ========  =====  ========  =====  ======
-synthesis, two banks       909c4d6  ``make synth``                 synthesis        -137     -156,000  n/a    n/a       n/a    22,676
-synthesis, one bank        909c4d6  ``make synth BANKS=1``         synthesis        n/r      n/r       n/a    n/a       n/a    19,868
-first placement            6af17d7+ ``make place``                 placement        -70.7    -202,326  +23.2  n/r       n/r    25,108
-placement, SLVT freed      6af17d7+ scratch repair script          placement        +42.7    0         +23.3  n/r       n/r    24,904
-routing trial              909c4d6  ``make place route-trial``     detailed route   +27.2    0         +24.9  0         411    n/r
-placement, level 6 fix     205fded  ``make place``                 placement        +22.3    0         +25.9  n/r       n/r    n/r
-placement, SLVT repair     b42f9c3  ``make place PNR_THREADS=4``   placement        +108.3   0         +23.3  n/r       n/r    24,777
-routing trial              b42f9c3  ``make route-trial``           detailed route   +108.3   0         +23.3  0         0      24,777
-=========================  =======  =============================  ===============  =======  ========  =====  ========  =====  ======
+=========================  ========  =============================  ===============  =======  ========  =====  ========  =====  ======
+Run                        Commit    Command                        Stage reached    WNS      TNS       Hold   Overflow  DRC    Area
+=========================  ========  =============================  ===============  =======  ========  =====  ========  =====  ======
+synthesis, two banks       909c4d6   ``make synth``                 synthesis        -137     -156,000  n/a    n/a       n/a    22,676
+synthesis, one bank        909c4d6   ``make synth BANKS=1``         synthesis        n/r      n/r       n/a    n/a       n/a    19,868
+first placement            6af17d7+  ``make place``                 placement        -70.7    -202,326  +23.2  n/r       n/r    25,108
+placement, SLVT freed      6af17d7+  scratch repair script          placement        +42.7    0         +23.3  n/r       n/r    24,904
+routing trial              909c4d6   ``make place route-trial``     detailed route   +27.2    0         +24.9  0         411    n/r
+placement, level 6 fix     205fded   ``make place``                 placement        +22.3    0         +25.9  n/r       n/r    n/r
+placement, SLVT repair     b42f9c3   ``make place PNR_THREADS=4``   placement        +108.3   0         +23.3  n/r       n/r    24,777
+routing trial              b42f9c3   ``make route-trial``           detailed route   +108.3   0         +23.3  0         0      24,777
+=========================  ========  =============================  ===============  =======  ========  =====  ========  =====  ======
 
 The synthesis slack is read without wires and with ideal clocks. The routing
 trials route the placed design without a clock tree, to check pin access and

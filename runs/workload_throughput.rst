@@ -26,12 +26,12 @@ equal keys. The heap does not return equal keys in arrival order, so a
 tunnel granted a few frames earlier can be back at the root before its
 feedback, and the bank spends a remove-top and later a re-insert on it.
 
-=============================================  ======================
+==============================================  =======================
 Run (commit 205fded RTL)                        Grants per 1,000
-=============================================  ======================
+==============================================  =======================
 Eight charges in lockstep, as in the testbench  996, worst window 965
 Distinct charge per tunnel (scratch copy)       1,000
-=============================================  ======================
+==============================================  =======================
 
 The testbench keeps its traffic, and the miss stands in the open items of the
 sign-off configuration. A deeper output FIFO (8 entries in a trial) did not
