@@ -1,0 +1,36 @@
+# Global route, and repair against the routed wires with this checkpoint's guard band
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/route_setup.tcl
+load_stage cts
+add_fast_corner
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_dont_use $tech_dont_use
+
+# Route
+# The router stops with an error on any overflow, since congestion is not
+# allowed here, so a saved stage has none.
+global_route -congestion_report_file $report_dir/global_route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "global route: wns [sta::worst_slack -max] hold [sta::worst_slack -min] before repair"
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_guard_band
+unset_dont_use $tech_hold_cells
+repair_timing -hold -hold_margin $route_hold_guard_band
+set_dont_use $tech_hold_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/global_route.congestion.rpt
+
+# Estimate for the RC correlation
+estimate_parasitics -global_routing -spef_file $report_dir/global_route.spef
+
+write_stage_paths global_route
+write_stage_summary global_route {overflow 0}
+save_stage global_route
+check_slvt_share global_route
