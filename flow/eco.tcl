@@ -1,0 +1,106 @@
+# Post-route repair on extracted wires, as a scripted ECO on the routed database
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/route_setup.tcl
+load_stage detailed_route
+add_fast_corner
+
+# The layer names are read again here, since load_stage keeps them in its own scope.
+source $tech_dir/layers.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_dont_use $tech_dont_use
+set block [ord::get_db_block]
+
+# Extracted wires
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+puts "eco: wns [sta::worst_slack -max] hold [sta::worst_slack -min] before repair"
+
+# Cells before the repair, by name and master
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_guard_band
+unset_dont_use $tech_hold_cells
+repair_timing -hold -hold_margin $eco_hold_guard_band
+set_dont_use $tech_hold_cells
+
+# Legalize only what changed
+# Unchanged cells are locked, so that only new and resized cells move and the
+# wiring of the rest stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Touched nets
+# Every net on a new, resized or moved cell loses its wiring and is routed
+# again, since its pins may have changed shape or place.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer $tech_min_signal_layer -top_routing_layer $tech_max_signal_layer \
+  -output_drc $report_dir/eco.drc.rpt -verbose 1
+
+proc count_violations {report} {
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^\s*violation type} $line]} {
+        incr count
+      }
+    }
+    close $file
+  }
+  return $count
+}
+set violations [count_violations $report_dir/eco.drc.rpt]
+set antennas [check_antennas -report_file $report_dir/eco.antenna.rpt]
+
+# Database first, since extraction below must not change what is saved
+save_stage eco
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+write_stage_paths eco
+write_stage_summary eco [list drc $violations antenna $antennas rerouted_nets [dict size $touched]]
+check_slvt_share eco
+
+if {$violations > 0 || $antennas > 0} {
+  error "$violations router violations and $antennas antenna violations left"
+}

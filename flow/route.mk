@@ -1,0 +1,74 @@
+# Layout stages from clock tree to GDS and hand-off views, included by the
+# Makefile after its own stage rules, whose layout_stage it reuses
+
+ifndef layout_stage
+$(error flow/route.mk must be included after the Makefile's layout_stage)
+endif
+
+.PHONY: cts global-route detailed-route eco fill final gds views layout-picture-routed
+
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/route_settings.tcl flow/route_setup.tcl
+
+cts_inputs := flow/cts.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/place_repair.odb
+global_route_inputs := flow/global_route.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/cts.odb
+detailed_route_inputs := flow/detailed_route.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/global_route.odb
+eco_inputs := flow/eco.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/detailed_route.odb
+fill_inputs := flow/fill.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/eco.odb
+final_inputs := flow/final.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/fill.odb
+
+ROUTE_STAGES := cts global_route detailed_route eco fill final
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call layout_stage,$(stage))))
+
+cts: $(LAYOUT_DIR)/cts.odb
+	@cat $(LAYOUT_DIR)/reports/cts.summary.rpt
+global-route: $(LAYOUT_DIR)/global_route.odb
+	@cat $(LAYOUT_DIR)/reports/global_route.summary.rpt
+detailed-route: $(LAYOUT_DIR)/detailed_route.odb
+	@cat $(LAYOUT_DIR)/reports/detailed_route.summary.rpt
+eco: $(LAYOUT_DIR)/eco.odb
+	@cat $(LAYOUT_DIR)/reports/eco.summary.rpt
+fill: $(LAYOUT_DIR)/fill.odb
+final: $(LAYOUT_DIR)/final.odb views
+	@cat $(LAYOUT_DIR)/reports/final.summary.rpt
+
+# Timing views
+# Each corner is written in a session of its own, since a session with
+# several corners loaded mixes their clock-to-output delays.
+HAND_OFF_CORNERS := slow fast typical
+HAND_OFF_VIEWS := $(foreach corner,$(HAND_OFF_CORNERS),$(LAYOUT_DIR)/kedah_esh_$(corner).lib)
+
+$(LAYOUT_DIR)/kedah_esh_%.lib: $(LAYOUT_DIR)/final.odb flow/timing_view.tcl $(SDC) $(LAYOUT_COMMON)
+	HAND_OFF_CORNER=$* $(call pnr_stage,flow/timing_view.tcl,$(LAYOUT_DIR)/timing_view_$*.log) \
+	  || { tail -20 $(LAYOUT_DIR)/timing_view_$*.log; exit 1; }
+
+views: $(HAND_OFF_VIEWS)
+
+# GDS
+# The merge reads the final DEF with the same LEF files as the layout, in
+# KLayout's Python module, and keeps its own content signature.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+gds_inputs := flow/merge_gds.py $(LAYOUT_DIR)/final.def $(TECH_FILES)
+
+$(LAYOUT_DIR)/gds.signature: $(gds_inputs) FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(KLAYOUT_PYTHON)"; sha256sum $(gds_inputs); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.signature
+	@echo "layout stage gds"
+	@start=$$(date +%s); \
+	  $(KLAYOUT_PYTHON) flow/merge_gds.py --tech-dir $(TECH_DIR) --def $(LAYOUT_DIR)/final.def --out $@ \
+	    > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }; \
+	  echo "gds $$(( $$(date +%s) - start )) s" > $(LAYOUT_DIR)/reports/gds.runtime
+	@test $@ -nt $<
+
+gds: $(LAYOUT_DIR)/final.gds
+
+# Picture of the routed design
+doc/images/layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_routed.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture_routed.log; exit 1; }
+
+layout-picture-routed: doc/images/layout.png
