@@ -1,4 +1,4 @@
-# Corners and reports shared by the stages from clock tree to final
+# Corners and reports used by every stage from clock tree to final
 
 
 source $flow_dir/route_settings.tcl
