@@ -28,7 +28,11 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/global_route.congestion.rpt
 
 # Estimate for the RC correlation
+# With two scenes the estimate is written once for each, with the scene's name
+# appended. Both carry the same wires and RC, so the slow one is kept.
 estimate_parasitics -global_routing -spef_file $report_dir/global_route.spef
+file rename -force $report_dir/global_route_slow.spef $report_dir/global_route.spef
+file delete $report_dir/global_route_fast.spef
 
 write_stage_paths global_route
 write_stage_summary global_route {overflow 0}
