@@ -77,6 +77,9 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).signature
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
+# Clock tree to GDS
+include flow/route.mk
+
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 scan: $(LAYOUT_DIR)/scan_stitch.odb
