@@ -9,7 +9,7 @@ SDC ?= constraints/func.sdc
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 export TECH_DIR LAYOUT_DIR NETLIST SDC LAYOUT_HOOKS
 
-.PHONY: all ci ci-function ci-early xcheck tools-check floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest clean-layout FORCE
+.PHONY: all ci ci-function ci-early ci-layout ci-eqcheck xcheck tools-check floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest clean-layout FORCE
 
 all: place
 
@@ -17,7 +17,8 @@ all: place
 # Every part runs even when an earlier one fails, and the target fails if any
 # of them did. The last line counts the parts.
 SIGNOFF ?= signoff
-CI_PARTS := ci-function xcheck place check-floorplan-selftest check-floorplan ci-early
+CI_PARTS := ci-function xcheck place check-floorplan-selftest check-floorplan ci-early \
+  final gds ci-layout ci-eqcheck
 
 ci: tools-check
 	@passed=0; failed=0; \
@@ -35,6 +36,17 @@ ci-function:
 # Constraints and taps of the placed design
 ci-early: $(LAYOUT_DIR)/place_repair.def
 	$(SIGNOFF) run signoff/kedah_esh.toml --early $(LAYOUT_DIR)/place_repair.def --out build/signoff/early
+
+# Layout checks of the sign-off command on the routed design: unconstrained
+# endpoints, constraints that match nothing, macros, supplies, routing and
+# router rules, and slack in both modes at every corner
+ci-layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	$(SIGNOFF) run signoff/kedah_esh.toml --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack \
+	  --out build/signoff/layout
+
+# The routed netlist against the RTL
+ci-eqcheck: $(LAYOUT_DIR)/final.odb
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(LAYOUT_DIR)/final.v
 
 # Four-state check that no control output is unknown after reset
 xcheck:
