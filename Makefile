@@ -9,7 +9,7 @@ SDC ?= constraints/func.sdc
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 export TECH_DIR LAYOUT_DIR NETLIST SDC LAYOUT_HOOKS
 
-.PHONY: all ci ci-function ci-early ci-layout ci-eqcheck xcheck tools-check floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest clean-layout FORCE
+.PHONY: all check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-eqcheck xcheck tools-check floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest clean-layout FORCE
 
 all: place
 
@@ -18,7 +18,7 @@ all: place
 # of them did. The last line counts the parts.
 SIGNOFF ?= signoff
 CI_PARTS := ci-function xcheck place check-floorplan-selftest check-floorplan ci-early \
-  final gds ci-layout ci-eqcheck
+  final gds check-guard-bands check-guard-bands-selftest ci-layout ci-eqcheck
 
 ci: tools-check
 	@passed=0; failed=0; \
@@ -47,6 +47,15 @@ ci-layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 # The routed netlist against the RTL
 ci-eqcheck: $(LAYOUT_DIR)/final.odb
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(LAYOUT_DIR)/final.v
+
+# Setup slack of every stage checkpoint against its guard band. The self-test
+# must see a short placement checkpoint and a missing summary rejected.
+check-guard-bands: $(LAYOUT_DIR)/final.odb
+	python3 scripts/check_guard_bands.py $(LAYOUT_DIR)/reports
+
+check-guard-bands-selftest:
+	@python3 scripts/check_guard_bands.py tests/cases/guard_bands_short; \
+	  test $$? -eq 1 || { echo "check_guard_bands: the short checkpoints were not rejected"; exit 1; }
 
 # Four-state check that no control output is unknown after reset
 xcheck:
