@@ -1868,7 +1868,7 @@ module esh_tb;
 
     // The runs of 2^17 ticks and more clock the ring five times slower, which saves a sixth of their
     // simulation time. The other runs use the ring's own 4 ns.
-    if (test_name inside {"overload", "idle", "stall"})
+    if (test_name inside {"overload", "stall"})
       ring_period_ns = 20.0;
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
 
