@@ -511,7 +511,7 @@ ring node forwarding packets.
 A ring reset clears the ring node and ``RING_BUSY_DROPS``. From three
 ``ring_clk`` edges after ``ring_rst_n`` falls until the reset ends,
 ``ring_out_valid`` is low and incoming packets are lost. The reset ends at
-the second rising ``ring_clk`` edge at which ``ring_rst_n`` is high. The node
+the first rising ``ring_clk`` edge at which ``ring_rst_n`` is high. The node
 takes a packet whose first byte is sampled at that edge or later, and ignores
 in full a packet that started earlier. A request whose response was not sent
 when the reset began may or may not have been performed, and gets no

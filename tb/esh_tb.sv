@@ -7,6 +7,10 @@ module esh_tb;
   localparam int     FIRST_TRANSFER_LAST = 2061;
   localparam int     RESET_SYNC_EDGES    = 3;
   localparam int     RING_RESPONSE_BOUND = 64;
+  // Ring inputs change a little after the edge, as they would behind a
+  // neighbouring node's output register, so no simulator orders them
+  // against the sampling edge.
+  localparam real    RING_DRIVE_DELAY_NS = 0.1;
   localparam int     RING_FORWARD_LATENCY = 4;
   localparam int     BACKLOG_READY_BOUND = 20;
   localparam int     FEEDBACK_READY_BOUND = 8;
@@ -572,14 +576,14 @@ module esh_tb;
   task automatic ring_send(input logic [7:0] bytes[8]);
     for (int k = 0; k < 8; k++) begin
       @(posedge ring_clk);
-      ring_in_valid <= 1;
-      ring_in_data <= bytes[k];
+      ring_in_valid <= #(RING_DRIVE_DELAY_NS) 1;
+      ring_in_data <= #(RING_DRIVE_DELAY_NS) bytes[k];
       if (k == 0)
         ring_last_first_in = ring_cycle;
     end
     @(posedge ring_clk);
-    ring_in_valid <= 0;
-    ring_in_data <= 0;
+    ring_in_valid <= #(RING_DRIVE_DELAY_NS) 0;
+    ring_in_data <= #(RING_DRIVE_DELAY_NS) 0;
     ring_request_end = ring_cycle;
   endtask
 
@@ -782,7 +786,7 @@ module esh_tb;
   endtask
 
   // Ring reset of the given length, left with ring_rst_n released 0.3 of a period after the last low edge.
-  // The reset ends at the second edge that sees ring_rst_n high.
+  // The reset ends at the first edge that sees ring_rst_n high.
   task automatic ring_reset_release(int cycles);
     #(ring_period_ns * real'(random_range(1, 9)) / 10.0);
     ring_rst_n = 0;
@@ -803,14 +807,24 @@ module esh_tb;
     ring_bytes(bytes, 8'd0, 8'h02, address, 32'h0);
     ring_reset_release(cycles);
     resets_before = core_resets;
-    ring_send(bytes);
+    ring_in_valid <= #(RING_DRIVE_DELAY_NS) 1;
+    ring_in_data <= #(RING_DRIVE_DELAY_NS) bytes[0];
+    ring_last_first_in = ring_cycle - 1;
+    for (int k = 1; k < 8; k++) begin
+      @(posedge ring_clk);
+      ring_in_data <= #(RING_DRIVE_DELAY_NS) bytes[k];
+    end
+    @(posedge ring_clk);
+    ring_in_valid <= #(RING_DRIVE_DELAY_NS) 0;
+    ring_in_data <= #(RING_DRIVE_DELAY_NS) 0;
+    ring_request_end = ring_cycle;
     ring_await(address, resets_before, ring_resets, core_phase == PHASE_RUN, reply_opcode, value, answered);
     if (!answered || reply_opcode != 8'h82 || value != expected)
       fail($sformatf("read of %h at the end of a ring reset: answered %0d opcode %h data %h", address, answered,
                      reply_opcode, value));
   endtask
 
-  // A write whose first byte is sampled at the first edge with ring_rst_n high, one edge before the reset
+  // A write whose first byte is sampled at the last edge with ring_rst_n low, one edge before the reset
   // ends, so it must leave no trace: no packet out, no change to the profile word and no busy drop
   task automatic ring_reset_then_early_write(int cycles, int bank, int number);
     logic [7:0] bytes[8];
@@ -821,19 +835,21 @@ module esh_tb;
     #(ring_period_ns * real'(random_range(1, 9)) / 10.0);
     ring_rst_n = 0;
     ring_resets++;
-    repeat (cycles) @(posedge ring_clk);
+    repeat (cycles - 1) @(posedge ring_clk);
     ring_received.delete();
-    ring_in_valid <= 1;
-    ring_in_data <= bytes[0];
+    ring_in_valid <= #(RING_DRIVE_DELAY_NS) 1;
+    ring_in_data <= #(RING_DRIVE_DELAY_NS) bytes[0];
+    @(posedge ring_clk);
+    ring_in_data <= #(RING_DRIVE_DELAY_NS) bytes[1];
     #(ring_period_ns * 0.3);
     ring_rst_n = 1;
-    for (int k = 1; k < 8; k++) begin
+    for (int k = 2; k < 8; k++) begin
       @(posedge ring_clk);
-      ring_in_data <= bytes[k];
+      ring_in_data <= #(RING_DRIVE_DELAY_NS) bytes[k];
     end
     @(posedge ring_clk);
-    ring_in_valid <= 0;
-    ring_in_data <= 0;
+    ring_in_valid <= #(RING_DRIVE_DELAY_NS) 0;
+    ring_in_data <= #(RING_DRIVE_DELAY_NS) 0;
     repeat (RING_RESPONSE_BOUND + 8) @(posedge ring_clk);
     if (ring_received.size() != 0)
       fail($sformatf("%0d packets out for a write that started before the ring reset ended (opcode %h)",
