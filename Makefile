@@ -18,7 +18,7 @@ all: place
 # of them did. The last line counts the parts.
 SIGNOFF ?= signoff
 CI_PARTS := ci-function xcheck place check-floorplan-selftest check-floorplan ci-early \
-  final gds check-guard-bands check-guard-bands-selftest ci-layout ci-eqcheck
+  final gds check-guard-bands check-guard-bands-selftest scan-shift scan-shift-selftest ci-layout ci-eqcheck
 
 ci: tools-check
 	@passed=0; failed=0; \
@@ -98,8 +98,9 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).signature
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-# Clock tree to GDS
+# Clock tree to GDS, and the scan shift check of the final netlist
 include flow/route.mk
+include flow/scan.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
