@@ -18,20 +18,6 @@ detailed_route -bottom_routing_layer $tech_min_signal_layer -top_routing_layer $
   -output_drc $report_dir/detailed_route.drc.rpt -verbose 1
 
 # Router violations and antennas
-proc count_violations {report} {
-  set count 0
-  if {[file exists $report]} {
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-      if {[regexp {^\s*violation type} $line]} {
-        incr count
-      }
-    }
-    close $file
-  }
-  return $count
-}
-
 set violations [count_violations $report_dir/detailed_route.drc.rpt]
 set antennas [check_antennas -report_file $report_dir/detailed_route.antenna.rpt]
 

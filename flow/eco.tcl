@@ -78,19 +78,6 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $tech_min_signal_layer -top_routing_layer $tech_max_signal_layer \
   -output_drc $report_dir/eco.drc.rpt -verbose 1
 
-proc count_violations {report} {
-  set count 0
-  if {[file exists $report]} {
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-      if {[regexp {^\s*violation type} $line]} {
-        incr count
-      }
-    }
-    close $file
-  }
-  return $count
-}
 set violations [count_violations $report_dir/eco.drc.rpt]
 set antennas [check_antennas -report_file $report_dir/eco.antenna.rpt]
 

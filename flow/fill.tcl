@@ -16,15 +16,18 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
+save_stage fill
+
+# Summary
+# Fillers change no timing, so the routed estimate serves for the figures.
 set filled 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} {
     incr filled
   }
 }
-set summary [open $report_dir/fill.summary.rpt w]
-puts $summary "filler_cells $filled"
-puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
-close $summary
-
-save_stage fill
+add_fast_corner
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
+write_stage_summary fill [list filler_cells $filled]

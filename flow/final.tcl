@@ -16,14 +16,7 @@ write_abstract_lef -bloat_occupied_layers $layout_dir/kedah_esh.lef
 
 # Router check of the finished layout, fillers included
 drt::check_drc -output_file $report_dir/final.drc.rpt
-set violations 0
-set file [open $report_dir/final.drc.rpt]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*violation type} $line]} {
-    incr violations
-  }
-}
-close $file
+set violations [count_violations $report_dir/final.drc.rpt]
 set antennas [check_antennas -report_file $report_dir/final.antenna.rpt]
 
 # Extracted parasitics

@@ -13,7 +13,7 @@ cts_inputs := flow/cts.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/place_repair.odb
 global_route_inputs := flow/global_route.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/cts.odb
 detailed_route_inputs := flow/detailed_route.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/global_route.odb
 eco_inputs := flow/eco.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/detailed_route.odb
-fill_inputs := flow/fill.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/eco.odb
+fill_inputs := flow/fill.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/eco.odb
 final_inputs := flow/final.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/fill.odb
 
 ROUTE_STAGES := cts global_route detailed_route eco fill final
@@ -28,6 +28,7 @@ detailed-route: $(LAYOUT_DIR)/detailed_route.odb
 eco: $(LAYOUT_DIR)/eco.odb
 	@cat $(LAYOUT_DIR)/reports/eco.summary.rpt
 fill: $(LAYOUT_DIR)/fill.odb
+	@cat $(LAYOUT_DIR)/reports/fill.summary.rpt
 final: $(LAYOUT_DIR)/final.odb views
 	@cat $(LAYOUT_DIR)/reports/final.summary.rpt
 

@@ -51,6 +51,23 @@ proc write_stage_paths {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.drv.rpt
 }
 
+# Router violations
+# A missing report counts as a failed check, never as a clean route.
+proc count_violations {report} {
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*violation type} $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
 # SLVT share
 # Every repair stage may spend SLVT cells, so each one ends with the cap
 # check on its own DEF and stops when the share is over.
