@@ -93,7 +93,7 @@
   },
   "goal": {
     "figure": "grants_per_kcycle",
-    "claimed": null
+    "claimed": 1000
   },
   "lineage": {
     "kind": "own",

@@ -1,9 +1,9 @@
 // Decision of one heap level for the operation standing on one of its nodes.
 // The node content arrives with the operation, the children pair from the level below.
+// Entries are ordered by key and, for equal keys, by tunnel index, so no two compare equal.
 // Insert keeps the earlier of the carried entry and the node, and sends the other one to
 // the first child with room. Remove moves the earlier valid child up and the hole down.
-// Replace moves the earlier child up unless the carried entry is strictly earlier, so a
-// re-keyed tunnel goes behind tunnels of an equal key and equal keys are served in turn.
+// Replace moves the earlier child up unless the carried entry is earlier.
 module esh_heap_step
   import esh_pkg::*;
 #(
@@ -39,17 +39,9 @@ module esh_heap_step
 
   logic [OCCUPANCY_BITS-1:0] occupancy;
   logic                      node_valid;
-  logic [KEY_BITS-1:0]       carried_key;
-  logic [KEY_BITS-1:0]       node_key;
-  logic [KEY_BITS-1:0]       left_key;
-  logic [KEY_BITS-1:0]       right_key;
 
   assign occupancy   = node_occupancy[OCCUPANCY_BITS-1:0];
   assign node_valid  = |occupancy;
-  assign carried_key = carried[ENTRY_BITS-1:INDEX_BITS];
-  assign node_key    = node_entry[ENTRY_BITS-1:INDEX_BITS];
-  assign left_key    = child_entry[0][ENTRY_BITS-1:INDEX_BITS];
-  assign right_key   = child_entry[1][ENTRY_BITS-1:INDEX_BITS];
 
   // Children state
   logic left_valid;
@@ -73,10 +65,19 @@ module esh_heap_step
   logic carried_before_right;
   logic carried_before_node;
 
-  assign right_before_left    = key_earlier(right_key, left_key);
-  assign carried_before_left  = key_earlier(carried_key, left_key);
-  assign carried_before_right = key_earlier(carried_key, right_key);
-  assign carried_before_node  = key_earlier(carried_key, node_key);
+  // Equal keys are ordered by tunnel index, so that tunnels of one charge
+  // moving in lockstep come out of the heap in a fixed turn.
+  function automatic logic entry_earlier(logic [ENTRY_BITS-1:0] a, logic [ENTRY_BITS-1:0] b);
+    logic same_key;
+    same_key = a[ENTRY_BITS-1:INDEX_BITS] == b[ENTRY_BITS-1:INDEX_BITS];
+    return key_earlier(a[ENTRY_BITS-1:INDEX_BITS], b[ENTRY_BITS-1:INDEX_BITS])
+           | (same_key & (a[INDEX_BITS-1:0] < b[INDEX_BITS-1:0]));
+  endfunction
+
+  assign right_before_left    = entry_earlier(child_entry[1], child_entry[0]);
+  assign carried_before_left  = entry_earlier(carried, child_entry[0]);
+  assign carried_before_right = entry_earlier(carried, child_entry[1]);
+  assign carried_before_node  = entry_earlier(carried, node_entry);
 
   // Earlier valid child
   logic pick_right;

@@ -57,6 +57,7 @@ module esh_heap_tb
   int                  count;
   logic [KEY_BITS-1:0] floor_key;
   logic [KEY_BITS-1:0] minimum_key;
+  int                  minimum_index;
 
   function automatic void model_clear();
     free_index.delete();
@@ -72,6 +73,7 @@ module esh_heap_tb
     for (int i = 0; i < TUNNELS; i++) begin
       if (in_queue[i] && (!found || key_earlier(queue_key[i], minimum_key))) begin
         minimum_key = queue_key[i];
+        minimum_index = i;
         found = 1'b1;
       end
     end
@@ -122,20 +124,15 @@ module esh_heap_tb
     end
   end
 
-  // A re-keyed root goes behind every entry of an equal or earlier key
-  int behind_index = -1;
-
+  // The root is the earliest key, and of equal keys the lowest tunnel index
   task automatic check_root();
-    if (behind_index >= 0 && root_index === INDEX_BITS'(behind_index)) begin
-      $fatal(1, "cycle %0d: re-keyed tunnel %h stays at the root ahead of an equal key", cycle, behind_index);
-    end
-    behind_index = -1;
     if (empty !== (count == 0) || full !== (count == CAPACITY) || root_valid !== (count != 0)) begin
       $fatal(1, "cycle %0d: count %0d, root_valid %b empty %b full %b", cycle, count, root_valid, empty, full);
     end
     if (count != 0) begin
-      if (root_key !== minimum_key) begin
-        $fatal(1, "cycle %0d: root key %h, expected %h", cycle, root_key, minimum_key);
+      if (root_key !== minimum_key || root_index !== INDEX_BITS'(minimum_index)) begin
+        $fatal(1, "cycle %0d: root tunnel %h key %h, expected tunnel %h key %h", cycle, root_index, root_key,
+               minimum_index, minimum_key);
       end
       if ($isunknown(root_index) || !in_queue[root_index] || queue_key[root_index] !== root_key) begin
         $fatal(1, "cycle %0d: root tunnel %h with key %h is not in the queue", cycle, root_index, root_key);
@@ -185,11 +182,6 @@ module esh_heap_tb
       OP_REPLACE: begin
         index = root_index;
         queue_key[index] = key;
-        for (int i = 0; i < TUNNELS; i++) begin
-          if (in_queue[i] && i != index && !key_earlier(key, queue_key[i])) begin
-            behind_index = index;
-          end
-        end
       end
       default: begin
         index = root_index;
