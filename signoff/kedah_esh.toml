@@ -59,3 +59,31 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["tick"]
+reason = "the timer tick is an asynchronous toggle from outside the block"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_req", "u_config.ring_ack"]
+reason = "request and acknowledge levels of the four-phase handshake between ring_clk and clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "resets are asynchronous at the pins and synchronized in their own domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_req_write", "u_ring_node.ring_req_address", "u_ring_node.ring_req_wdata", "u_ring_node.ring_req_drops"]
+gated_by = ["u_ring_node.ring_req"]
+reason = "request fields are held while the request level is high and taken after it is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.ring_ack_error", "u_config.ring_ack_rdata"]
+gated_by = ["u_config.ring_ack"]
+reason = "response fields are held while the acknowledge level is high and taken after it is synchronized"
