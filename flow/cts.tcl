@@ -93,8 +93,9 @@ repair_timing -setup -setup_margin $cts_setup_guard_band
 
 # Hold at the fast corner
 # The hold cells are barred by the production list and freed for this step.
+# Hold buffers may not take setup below the checkpoint's guard band.
 unset_dont_use $tech_hold_cells
-repair_timing -hold -hold_margin $hold_guard_band
+repair_timing -hold -hold_margin $hold_guard_band -setup_margin $cts_setup_guard_band
 set_dont_use $tech_hold_cells
 
 detailed_placement

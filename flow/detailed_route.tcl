@@ -28,6 +28,7 @@ write_stage_paths detailed_route
 write_stage_summary detailed_route [list drc $violations antenna $antennas]
 save_stage detailed_route
 
+# Violations left here are routed again by the ECO stage, which fails if any remain.
 if {$violations > 0 || $antennas > 0} {
-  error "$violations router violations and $antennas antenna violations left"
+  puts "detailed_route: $violations router violations and $antennas antenna violations left for the ECO stage"
 }

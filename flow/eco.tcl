@@ -28,7 +28,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_guard_band
 unset_dont_use $tech_hold_cells
-repair_timing -hold -hold_margin $eco_hold_guard_band
+repair_timing -hold -hold_margin $eco_hold_guard_band -setup_margin $eco_setup_guard_band
 set_dont_use $tech_hold_cells
 
 # Legalize only what changed
@@ -66,6 +66,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Nets that the router left with violations are routed again too
+set report [open $report_dir/detailed_route.drc.rpt]
+foreach name [regexp -all -inline {net:[^ \n]+} [read $report]] {
+  set net [$block findNet [string range $name 4 end]]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched [$net getName] $net
+  }
+}
+close $report
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -79,6 +90,28 @@ detailed_route -bottom_routing_layer $tech_min_signal_layer -top_routing_layer $
   -output_drc $report_dir/eco.drc.rpt -verbose 1
 
 set violations [count_violations $report_dir/eco.drc.rpt]
+
+# Cleanup rounds
+# The nets of any violation left lose their wiring and are routed again, up
+# to three times, since the router settles a few pin accesses only from a
+# fresh start.
+for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+  set report [open $report_dir/eco.drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
+  close $report
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: cleanup round $round reroutes [llength $names] nets"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $tech_min_signal_layer -top_routing_layer $tech_max_signal_layer \
+    -output_drc $report_dir/eco.drc.rpt -verbose 1
+  set violations [count_violations $report_dir/eco.drc.rpt]
+}
 set antennas [check_antennas -report_file $report_dir/eco.antenna.rpt]
 
 # Database first, since extraction below must not change what is saved

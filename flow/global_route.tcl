@@ -21,7 +21,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_guard_band
 unset_dont_use $tech_hold_cells
-repair_timing -hold -hold_margin $route_hold_guard_band
+repair_timing -hold -hold_margin $route_hold_guard_band -setup_margin $route_setup_guard_band
 set_dont_use $tech_hold_cells
 detailed_placement
 check_placement -verbose

@@ -24,8 +24,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The kit's default cut arrays break the V6 and V8 spacing rules, so the
-# cuts of both connections are spread to 114 nm.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# cuts of both connections are spread to 114 nm. The stacked M5 to M8 via
+# also leaves a pad on M6 as tall as the M8 strap is wide, over the 640 nm
+# that M6 allows across its direction, so it gets four rows of cuts at most.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
