@@ -163,5 +163,8 @@ or the flow stage that shows the fix.
        feedback and costs a remove-top and a re-insert. The workload gives
        996 grants per 1,000 cycles, with a worst window of 965.
      - medium
-     - None yet. The miss stands on the list of open sign-off items.
-     - ``test=workload``
+     - Equal keys are ordered by tunnel index in every heap compare, so
+       tunnels of one charge take their turns in a fixed order and none is
+       back at the root before its feedback. The workload now gives 1,000
+       grants in every 1,000-cycle window.
+     - ``test=workload``, heap unit testbench

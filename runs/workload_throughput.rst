@@ -27,13 +27,17 @@ tunnel granted a few frames earlier can be back at the root before its
 feedback, and the bank spends a remove-top and later a re-insert on it.
 
 ==============================================  =======================
-Run (commit 205fded RTL)                        Grants per 1,000
+Run                                             Grants per 1,000
 ==============================================  =======================
 Eight charges in lockstep, as in the testbench  996, worst window 965
 Distinct charge per tunnel (scratch copy)       1,000
+Lockstep, equal keys by index (df9a038)         1,000 in every window
 ==============================================  =======================
 
-The testbench keeps its traffic, and the miss stands in the open items of the
-sign-off configuration. A deeper output FIFO (8 entries in a trial) did not
+The testbench keeps its traffic. The fix went into the heap instead: every
+compare orders equal keys by tunnel index (commit df9a038), so the tunnels of
+one charge take their turns in a fixed order. The same run then gave 1,000
+grants in every 1,000-cycle window, all twelve runs passed, and the bank unit
+testbench's full-rate case rose from 1,736 to 2,000 grants in 2,000 frames. A deeper output FIFO (8 entries in a trial) did not
 change the rate at 90% random ready (79.4% against 79.8% of ready cycles), so
 the FIFO stays at four entries.
