@@ -316,8 +316,8 @@ do.
 Grants
 ------
 
-At its root each bank looks at the tunnel R with the earliest key. Ties
-between equal keys are broken in any order.
+At its root each bank looks at the tunnel R with the earliest key. Of
+tunnels with equal keys the one with the lowest ID comes first.
 
 * R is backlogged (length not 0), eligible and has no outstanding grant: the
   bank grants R and re-keys it to ``next``. The grant enters a four-entry

@@ -150,11 +150,14 @@ the key, and swaps when the carried key is earlier. Because operations start
 at least two cycles apart, operations in flight are at least two levels apart,
 and no two touch adjacent levels in one cycle.
 
-Equal keys are served in turn. A replace-top sinks the re-keyed entry below
-children of an equal key, and an insert places the new entry below equal keys.
-Without that rule a granted tunnel whose charge rounds to a few ticks comes
-straight back to the root while its feedback is outstanding, and the bank
-spends the frame on a remove-top.
+Entries are ordered by key and, for equal keys, by tunnel index, so no two
+entries of a bank ever compare equal. Tunnels of one charge that move in
+lockstep then take their turns in a fixed order, and a granted tunnel comes
+back to the root only after the others of its key. Without that order a
+granted tunnel could come straight back while its feedback is outstanding,
+and the bank spent the frame on a remove-top and later a re-insert. The index
+compare runs beside the wrap compare of the keys and adds one select to the
+level step.
 
 Both-candidate reads
 ~~~~~~~~~~~~~~~~~~~~
