@@ -72,7 +72,8 @@ check of sign-off then passed on the same windows:
    PASS  drc          3 of 3 items passed, 353 s
          note: 45472 markers lie in 13 rules that stock blocks break too, and are not judged
 
-The change belongs to the power grid script and is not in this run's layout.
+A second draw of 87 windows (``--seed 7``) passed as well. The change belongs
+to the power grid script and is not in this run's layout.
 
 The RC correlation on the detailed route gave 57.3% of 7,277 nets over 20 um
 within 10% of extraction (median +4.7%). The fit lowers M5 and M7 to 0.116 and
