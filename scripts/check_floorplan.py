@@ -298,8 +298,11 @@ def check_layers(check, signal_layers):
 
 def check_scan(check, design, settings):
     components = design["components"]
+    # Timing repair may resize a scan flop or move it to another threshold
+    # voltage, so every cell of the scan flop's family counts.
     scan_master = settings["scan_flop_master"]
-    flops = {name for name, c in components.items() if c["master"] == scan_master}
+    scan_family = scan_master.split("x")[0]
+    flops = {name for name, c in components.items() if c["master"].startswith(scan_family)}
     check.expect(len(flops) > 0, f"scan flops {scan_master} are present")
     pin_net = {}
     net_of_port = {}
@@ -312,7 +315,7 @@ def check_scan(check, design, settings):
 
     def is_buffer(inst):
         # Repair puts buffers and inverter pairs on scan links
-        return inst in components and components[inst]["master"].startswith(("BUF", "INV"))
+        return inst in components and components[inst]["master"].startswith(("BUF", "INV", "CKINV", "HB"))
 
     def ports_ahead(net, depth=0):
         # Ports that this net reaches through buffers

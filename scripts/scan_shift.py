@@ -10,7 +10,7 @@ CHAINS = 17
 RING_CHAINS = {16}
 SCAN_FLOP = re.compile(r"SDFHx\d+_ASAP7_75t_\w+$")
 PASS_CELL = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERT_CELL = re.compile(r"INV\w*_ASAP7_75t_\w+$")
+INVERT_CELL = re.compile(r"(CK)?INV\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_\w+$")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
