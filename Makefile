@@ -9,7 +9,7 @@ SDC ?= constraints/func.sdc
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 export TECH_DIR LAYOUT_DIR NETLIST SDC LAYOUT_HOOKS
 
-.PHONY: all check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-eqcheck xcheck tools-check floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest clean-layout FORCE
+.PHONY: all signoff signoff-run check-vt-final rc-correlation check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-eqcheck xcheck tools-check floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest clean-layout FORCE
 
 all: place
 
@@ -47,6 +47,37 @@ ci-layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 # The routed netlist against the RTL
 ci-eqcheck: $(LAYOUT_DIR)/final.odb
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(LAYOUT_DIR)/final.v
+
+# Whole sign-off
+# The sign-off command judges the routed layout, and the project's own checks
+# cover what it does not measure. Every part runs, and the target fails if
+# any part failed.
+SIGNOFF_CHECKS := signoff-run check-guard-bands scan-shift check-vt-final rc-correlation
+
+signoff: final gds
+	@passed=0; failed=0; \
+	  for part in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "signoff: $$part failed"; fi; \
+	  done; \
+	  echo "$$passed passed, $$failed failed"; \
+	  test $$failed -eq 0
+
+signoff-run: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	$(SIGNOFF) run signoff/kedah_esh.toml --out build/signoff/kedah_esh
+
+check-vt-final: $(LAYOUT_DIR)/final.def
+	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.def
+
+# Global-route capacitance against extraction of the routed layout, for nets
+# over 20 um
+rc-correlation: $(LAYOUT_DIR)/final.def
+	mkdir -p $(LAYOUT_DIR)/rc
+	RC_DEF=$(LAYOUT_DIR)/final.def RC_SPEF=$(LAYOUT_DIR)/rc/extracted.spef \
+	  openroad -no_init -no_splash -exit flow/rc_extract.tcl > $(LAYOUT_DIR)/rc/extract.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/rc/extract.log; exit 1; }
+	python3 scripts/rc_correlate.py --estimate $(LAYOUT_DIR)/reports/global_route.spef \
+	  --extracted $(LAYOUT_DIR)/rc/extracted.spef --def $(LAYOUT_DIR)/final.def --fit $(LAYOUT_DIR)/rc/fit.tsv
 
 # Setup slack of every stage checkpoint against its guard band. The self-test
 # must see a short placement checkpoint and a missing summary rejected.
