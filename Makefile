@@ -37,11 +37,12 @@ ci-function:
 ci-early: $(LAYOUT_DIR)/place_repair.def
 	$(SIGNOFF) run signoff/kedah_esh.toml --early $(LAYOUT_DIR)/place_repair.def --out build/signoff/early
 
-# Layout checks of the sign-off command on the routed design: unconstrained
-# endpoints, constraints that match nothing, macros, supplies, routing and
-# router rules, and slack in both modes at every corner
+# Layout checks of the sign-off command on the routed design: macros,
+# supplies, routing and router rules, and slack in both modes at every corner.
+# Unconstrained endpoints and constraints that match nothing are judged by the
+# early run on the placed design, which takes a tenth of the time.
 ci-layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-	$(SIGNOFF) run signoff/kedah_esh.toml --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack \
+	$(SIGNOFF) run signoff/kedah_esh.toml --only placement,macros,grid,routing,antenna,slack \
 	  --out build/signoff/layout
 
 # The routed netlist against the RTL
