@@ -15,9 +15,17 @@ routing trial              909c4d6   ``make place route-trial``     detailed rou
 placement, level 6 fix     205fded   ``make place``                 placement        +22.3    0         +25.9  n/r       n/r    n/r
 placement, SLVT repair     b42f9c3   ``make place PNR_THREADS=4``   placement        +108.3   0         +23.3  n/r       n/r    24,777
 routing trial              b42f9c3   ``make route-trial``           detailed route   +108.3   0         +23.3  0         0      24,777
+first routed layout        b42f9c3+  ``make final gds``             final            +70.0    0         +7.7   0         0      25,146
+index order, placement     015fa02   ``make final gds``             placement        +90.9    0         +20.6  n/a       n/a    24,911
+index order, clock tree    015fa02   same                           clock tree       +45.4    0         +3.2   n/a       n/a    n/r
+index order, global route  015fa02   same                           global route     +46.2    0         +6.1   0         n/a    25,494
+index order, routed        015fa02   same                           detailed route   +46.5    0         +6.1   0         6      25,494
+index order, final         015fa02   same                           final            +44.5    0         +7.0   0         0      25,533
 =========================  ========  =============================  ===============  =======  ========  =====  ========  =====  ======
 
-The synthesis slack is read without wires and with ideal clocks. The routing
+The synthesis slack is read without wires and with ideal clocks. From the
+clock tree on, hold is read at the fast corner, and the ECO and final figures
+use extraction with the kit's rules. The routing
 trials route the placed design without a clock tree, to check pin access and
 the grid, and their slack is that of placement. n/r: not recorded. A commit
 with + ran on a working tree with uncommitted flow edits after that commit.
@@ -29,3 +37,4 @@ Records
 - First placement and routing trial
 - Setup at the placement checkpoint
 - Grant rate in the sustained workload
+- First routed layout and whole sign-off
