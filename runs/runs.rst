@@ -30,6 +30,13 @@ trials route the placed design without a clock tree, to check pin access and
 the grid, and their slack is that of placement. n/r: not recorded. A commit
 with + ran on a working tree with uncommitted flow edits after that commit.
 
+``runs/signoff.csv`` holds the main figures of the whole sign-off run of
+commit 015fa02 and is written by ``signoff run signoff/kedah_esh.toml
+--record``. That run gave SIGNOFF FAIL with 26 checks passed and two failed:
+static IR drop (VDD 8.0%, VSS 11.3% against 3%, at 178 mW) and mutants (24 of
+30 caught against 26). Setup slack was +50.7 ps and hold +6.2 ps, and its
+report lines are kept in ``runs/signoff_excerpt.txt``.
+
 Records
 -------
 

@@ -8,42 +8,50 @@ tunnels by ID parity, each with seven heap levels in flops and four in
 two-port SRAMs, and the block grants one tunnel per cycle. It is one flat
 block, `kedah_esh`, on ASAP7 at 1.15 GHz with 20 SRAM macros.
 
-![Placed design](doc/images/placement.png)
+![Routed layout](doc/images/layout.png)
 
-The design is **not signed off**. The RTL, testbench and layout are at full
-size, the flow reaches placement with the guard band met and routes cleanly in
-a trial, and the open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The whole sign-off run on the routed layout
+fails on static IR drop and on the mutant score, and both stand in
+`signoff/pending` with their figures. Every other check of that run passed.
 
 ## Targets and results
 
-Each figure names the run that gave it: the commit and the command.
+Each figure names the run that gave it. "Sign-off" is
+`signoff run signoff/kedah_esh.toml --record` on the layout of commit 015fa02
+built by `make final gds`; excerpts of its report are in
+`runs/signoff_excerpt.txt`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 869 ps | placed WNS +108 ps, TNS 0 (ideal clocks) | b42f9c3, `make place PNR_THREADS=4` |
-| Placement guard band | +70 ps | +108 ps | same |
-| Clock tree and global route guard bands | +45 ps, +25 ps | not run yet | |
-| Hold at the fast corner | 0 ps | not run yet (+23 ps at SS after placement) | b42f9c3, `make place` |
-| Ring clock | 250 MHz, asynchronous | constrained, met at placement | same |
-| Port budgets | bl 390, fb 350, gnt 430, ring 1,600 ps | in the SDC; sdc, constrained and exceptions checks pass | b42f9c3, `make ci-early` |
-| Starting utilization | 62% | 61.8% at the floorplan, 64.3% placed | b42f9c3, `make place` |
-| SLVT share | at most 35% of instances | 18.0% after placement repair | b42f9c3, `make place` |
-| Signal layers | M1 to M7 | routing trial on M1 to M7, 0 router violations | b42f9c3, `make route-trial` |
-| Size | about 80,000 cells, 20 macros | 69,884 cells, 22,647 um2 with macros, 20 macros | 205fded, `make synth` |
-| Throughput | 1,000 grants per 1,000 cycles | 996 (worst 1,000-cycle window 965) | b42f9c3, `signoff run signoff/kedah_esh.toml --only lock,design,bench,goals` |
-| Static IR drop | 3% per rail | not run yet | |
-| Global-route against extracted capacitance (E2) | 90% of nets over 20 um within 10% | 57% on a trial route before the clock tree | 6af266f, `scripts/rc_correlate.py` |
-| Sign-off (E1) | SIGNOFF PASS | function checks OPEN, early checks PARTIAL; whole run not made yet | b42f9c3, `make ci` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, setup | 869 ps | worst slack +50.7 ps, all 36 slack items pass | sign-off |
+| Hold, also at FF | 0 ps | worst slack +6.2 ps | sign-off |
+| Ring clock | 250 MHz, asynchronous | met; crossings listed and checked | sign-off |
+| Uncertainty | setup 25 ps, hold 8 ps | in the SDC; sdc check passes | sign-off |
+| Port budgets | bl 390, fb 350, gnt 430, ring 1,600 ps | met at every corner | sign-off |
+| Modes | func and shift | both timed; scan shift through all 17 chains passes | sign-off, `make scan-shift` |
+| Guard bands | +70, +45, +25 ps after placement, clock tree, global route | +90.9, +45.4, +46.2 ps | 015fa02, `make final gds`, `make check-guard-bands` |
+| Starting utilization | 62% | 62.0% at the floorplan | 015fa02, `make floorplan` |
+| SLVT share | at most 35% of instances | 17.2% in the final layout | 015fa02, `make check-vt-final` |
+| Signal layers | M1 to M7, M8 and M9 power only | routing check passes, 0 router violations | sign-off |
+| Static IR drop | 3% per rail | VDD 8.0%, VSS 11.3% at 178 mW (open) | sign-off |
+| Throughput | 1,000 grants per 1,000 cycles | 1,000 | sign-off (bench figure) |
+| Size | about 80,000 cells, 20 macros | 71,642 cells synthesized, 20 macros | sign-off |
+| DRC and LVS | no class beyond a stock block's | pass | sign-off |
+| E2, capacitance | 90% of nets over 20 um within 10% | 57% on the first routed layout (open) | `make rc-correlation`, runs record "First routed layout and whole sign-off" |
+| E2, endpoint movement | worst 1,000 endpoints move under 25 ps | not measured yet | |
+| E3, checkpoints | every guard band met | met | 015fa02, `make check-guard-bands` |
 
 ## Open items
 
-- Throughput with many tunnels of equal charge moving in lockstep is 996, not
-  1,000. Equal keys leave the heap out of arrival order, so a bank's root is
-  then often a tunnel that still waits for its feedback, which costs a
-  remove-top and a re-insert. With distinct charges the same RTL gives 1,000.
-  The design review lists it with its case.
-- The clock tree, routing, GDS and the whole sign-off run are not part of the
-  flow yet.
+- Static IR drop is 8.0% on VDD and 11.3% on VSS at the workload's power,
+  against 3%. The grid ties M8 to the M5 straps only and has no M7 straps, so
+  the turned tunnel-state macros and the heap macro row sit far from the
+  feed points. The grid needs M7 straps and a denser M8/M9 mesh.
+- The testbench catches 24 of 30 drawn mutants against 26. The survivors are
+  listed in `build/signoff/kedah_esh/mutants/mutants.csv` after `make signoff`
+  and need better checks.
+- The RC table reaches 57% of nets within 10% of extraction, and the endpoint
+  movement between global route and sign-off is not measured yet.
 - The turned tunnel-state macro is routed with a run-time copy of its abstract
   whose M4 is clear for 0.2 um along the pin edge, as the technology setup
   document describes. The production memory abstract must give that clearance.
@@ -54,28 +62,32 @@ Each figure names the run that gave it: the commit and the command.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds our own models of the four SRAM macros |
-| `tb/` | top-level testbench (`esh_tb`), reference model, four-state reset check, unit testbenches |
+| `tb/` | top-level testbench (`esh_tb`), reference model, four-state reset check, scan shift testbench, unit testbenches |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | technology setup and one layout script per stage, each saving a database and a DEF |
 | `tools/` | the make include, synthesis script and hooks that name the tools, with their versions |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `scripts/` | own checks: floorplan and scan targets, SLVT share, RC correlation |
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table, integration notes, technology setup |
+| `scripts/` | own checks: floorplan and scan targets, SLVT share, guard bands, scan chains, RC correlation |
+| `doc/` | specification, interface, design review, integration notes, technology setup |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Building and testing
 
 The build needs the installed `signoff` command, which is the project's
-sign-off, and the tools named in `tools/README.rst`, with OpenROAD, Verilator
-and KLayout. `make` runs from a clean checkout: `make synth`, `make place`,
-`make route-trial`, `make eqcheck`, `make layout-picture` (needs ImageMagick).
-`build/` holds every result and is never committed.
+sign-off, and the tools named in `tools/README.rst`, with OpenROAD,
+Verilator, KLayout and ImageMagick (pictures only). `make` rebuilds every
+result from a clean checkout into `build/`, which is never committed:
+`make synth`, `make place`, `make final gds`, `make eqcheck`. `make signoff`
+rebuilds the layout to GDS and runs the whole sign-off and the project's own
+checks.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
 It runs the lock, design and testbench checks of the sign-off command, the
-four-state reset check, synthesis and placement at full size, the floorplan
-and scan check with its self-test, and the early sign-off run on the placed
-design, and ends with a count of the parts that passed and failed.
+four-state reset check, the full flow to GDS, the floorplan and scan check,
+the early sign-off run on the placed design, the guard band and scan shift
+checks with their self-tests, the layout and timing checks of the sign-off
+command on the routed design, and the equivalence of the routed netlist with
+the RTL. It ends with a count of the parts that passed and failed.
