@@ -29,9 +29,10 @@ ci: tools-check
 	  echo "$$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 
-# Function checks of the sign-off command on the RTL and testbench
+# Function checks of the sign-off command on the RTL and testbench, with
+# coverage and mutants from RTL freeze on
 ci-function:
-	$(SIGNOFF) run signoff/kedah_esh.toml --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) run signoff/kedah_esh.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps of the placed design
 ci-early: $(LAYOUT_DIR)/place_repair.def

@@ -57,6 +57,15 @@ built by `make final gds`; excerpts of its report are in
   document describes. The production memory abstract must give that clearance.
 - `BANKS` = 1 synthesizes (50,505 cells) but is not verified at the top level.
 
+## RTL freeze
+
+The RTL is frozen at commit 015fa02. At freeze, synthesis (`make synth`) gives
+71,642 cells (sign-off's count, buffers and ties aside) and 22,802.5 um2 with
+the macros, of which 11,350.2 um2 are the 20 macros and 11,452.3 um2 standard
+cells. The outline at 62% utilization follows from these figures. From here
+on an RTL change needs a reason from a report, a review or a failing test,
+recorded in `runs/`.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -85,7 +94,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock, design and testbench checks of the sign-off command, the
+It runs the lock, design, testbench, coverage and mutant checks of the
+sign-off command, the
 four-state reset check, the full flow to GDS, the floorplan and scan check,
 the early sign-off run on the placed design, the guard band and scan shift
 checks with their self-tests, the layout and timing checks of the sign-off
