@@ -13,21 +13,31 @@ export TECH_DIR LAYOUT_DIR NETLIST SDC LAYOUT_HOOKS
 
 all: place
 
+# $(call run_parts,NAME,TARGETS) makes every target, even after one fails,
+# ends with a count of those that passed and failed, and fails if any did.
+run_parts = passed=0; failed=0; \
+  for part in $(2); do \
+    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
+    else failed=$$((failed + 1)); echo "$(1): $$part failed"; fi; \
+  done; \
+  echo "$$passed passed, $$failed failed"; \
+  test $$failed -eq 0
+
+# $(call draw_picture,DEF,PNG,LOG) draws a layout large, since the viewer
+# leaves out cells smaller than a pixel, and scales it down.
+draw_picture = mkdir -p $(dir $(2)); \
+  PICTURE_DEF=$(1) PICTURE_PNG=$(3:.log=_full.png) PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+    openroad -no_init -no_splash -exit flow/picture.tcl > $(3) 2>&1 \
+    || { tail -20 $(3); exit 1; }; \
+  convert $(3:.log=_full.png) -resize 640x $(2)
+
 # Continuous integration
-# Every part runs even when an earlier one fails, and the target fails if any
-# of them did. The last line counts the parts.
 SIGNOFF ?= signoff
 CI_PARTS := ci-function xcheck place check-floorplan-selftest check-floorplan ci-early \
   final gds check-guard-bands check-guard-bands-selftest scan-shift scan-shift-selftest ci-layout ci-eqcheck
 
 ci: tools-check
-	@passed=0; failed=0; \
-	  for part in $(CI_PARTS); do \
-	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
-	  done; \
-	  echo "$$passed passed, $$failed failed"; \
-	  test $$failed -eq 0
+	@$(call run_parts,ci,$(CI_PARTS))
 
 # Function checks of the sign-off command on the RTL and testbench, with
 # coverage and mutants from RTL freeze on
@@ -57,13 +67,7 @@ ci-eqcheck: $(LAYOUT_DIR)/final.odb
 SIGNOFF_CHECKS := signoff-run check-guard-bands scan-shift check-vt-final rc-correlation
 
 signoff: final gds
-	@passed=0; failed=0; \
-	  for part in $(SIGNOFF_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "signoff: $$part failed"; fi; \
-	  done; \
-	  echo "$$passed passed, $$failed failed"; \
-	  test $$failed -eq 0
+	@$(call run_parts,signoff,$(SIGNOFF_CHECKS))
 
 signoff-run: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	$(SIGNOFF) run signoff/kedah_esh.toml --out build/signoff/kedah_esh
@@ -149,14 +153,8 @@ route-trial: $(LAYOUT_DIR)/place_repair.odb
 	cat $(LAYOUT_DIR)/reports/route_trial.rpt
 
 # Picture of the placed design
-# The viewer leaves out cells smaller than a pixel, so the picture is drawn
-# large and scaled down.
 doc/images/placement.png: $(LAYOUT_DIR)/place_repair.odb flow/picture.tcl
-	mkdir -p $(@D)
-	PICTURE_DEF=$(LAYOUT_DIR)/place_repair.def PICTURE_PNG=$(LAYOUT_DIR)/placement_full.png PICTURE_WIDTH=1600 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
-	convert $(LAYOUT_DIR)/placement_full.png -resize 640x $@
+	$(call draw_picture,$(LAYOUT_DIR)/place_repair.def,$@,$(LAYOUT_DIR)/picture.log)
 
 layout-picture: doc/images/placement.png
 

@@ -65,12 +65,8 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.signature
 
 gds: $(LAYOUT_DIR)/final.gds
 
-# Picture of the routed design, drawn large and scaled down as the placed one
+# Picture of the routed design
 doc/images/layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
-	mkdir -p $(@D)
-	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$(LAYOUT_DIR)/layout_full.png PICTURE_WIDTH=1600 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture_routed.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/picture_routed.log; exit 1; }
-	convert $(LAYOUT_DIR)/layout_full.png -resize 640x $@
+	$(call draw_picture,$(LAYOUT_DIR)/final.def,$@,$(LAYOUT_DIR)/picture_routed.log)
 
 layout-picture-routed: doc/images/layout.png
