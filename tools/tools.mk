@@ -9,7 +9,7 @@
 # RTL_FILES       RTL for synthesis and simulation, package first, macro models left out
 # SIM             simulator command; rules `sim` (top testbench) and `sim-gates` (SIM_NETLIST)
 # BENCH_TOP       top testbench module; BENCH_FILES its files; SIM_SEED, SIM_ARGS for a run
-# EQCHECK         equivalence checker; rule `eqcheck` proves EQ_NETLIST against the RTL in EQ_DIR
+# EQUIVALENCE     equivalence checker; rule `equivalence` proves EQ_NETLIST against the RTL in EQ_DIR
 # PNR             layout tool; PNR_THREADS its threads
 # pnr_stage       $(call pnr_stage,SCRIPT,LOG) runs one stage script in the layout tool
 
@@ -33,17 +33,17 @@ SIM_NETLIST ?= $(SYNTH_NETLIST)
 SIM_MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
 SIM_CLOCK_GATE_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-EQCHECK ?= eqcheck
+EQUIVALENCE ?= eqcheck
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_STAGES ?= $(SYNTH_DIR)/stages
-EQ_DIR ?= build/eqcheck
+EQ_DIR ?= build/equivalence
 EQ_THREADS ?= 4
 
 PNR ?= laypnr
 PNR_THREADS ?= 4
 pnr_stage = $(PNR) -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1
 
-.PHONY: tech synth synth-options sim sim-gates eqcheck
+.PHONY: tech synth synth-options sim sim-gates equivalence
 
 # Technology setup
 tech: $(TECH_FILES)
@@ -87,7 +87,7 @@ sim-gates: build/sim/cell_models.v
 # is held at 0 in the job.
 EQ_REAL = $(abspath $(shell mkdir -p $(EQ_DIR) && realpath $(EQ_DIR)))
 
-eqcheck: $(EQ_NETLIST) $(TECH_FILES)
+equivalence: $(EQ_NETLIST) $(TECH_FILES)
 	rm -rf $(EQ_REAL)/in $(EQ_REAL)/report.json
 	mkdir -p $(EQ_REAL)/in
 	$(SYNTH) ref --top kedah_esh -G BANKS=$(BANKS) --remove-port scan_out \
@@ -98,5 +98,5 @@ eqcheck: $(EQ_NETLIST) $(TECH_FILES)
 	if [ -d $(EQ_STAGES) ]; then cp -r $(EQ_STAGES) $(EQ_REAL)/in/stages; fi
 	python3 tools/eqcheck_job.py $(EQ_REAL) $(EQ_THREADS) \
 	  $(foreach lib,$(shell sed -n 's/^SLOW_LIBS := //p' $(TECH_DIR)/files.mk),$(realpath $(lib)))
-	cd $(EQ_REAL) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	cd $(EQ_REAL) && $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  tail -3 eqcheck.out; exit $$status
