@@ -9,7 +9,7 @@ SDC ?= constraints/func.sdc
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 export TECH_DIR LAYOUT_DIR NETLIST SDC LAYOUT_HOOKS
 
-.PHONY: all signoff signoff-run check-vt-final rc-correlation endpoint-movement endpoint-movement-selftest check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-eqcheck xcheck tools-check floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest power-sources check-power-sources check-power-sources-selftest clean-layout FORCE
+.PHONY: all signoff signoff-run check-vt-final check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-equivalence xcheck tools-check floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest power-sources check-power-sources check-power-sources-selftest clean-layout FORCE
 
 all: place
 
@@ -35,7 +35,7 @@ draw_picture = mkdir -p $(dir $(2)); \
 SIGNOFF ?= signoff
 CI_PARTS := ci-function xcheck place check-floorplan-selftest check-floorplan check-power-sources \
   check-power-sources-selftest ci-early \
-  final gds check-guard-bands check-guard-bands-selftest endpoint-movement-selftest scan-shift scan-shift-selftest ci-layout ci-eqcheck
+  final gds check-guard-bands check-guard-bands-selftest endpoint-movement-selftest scan-shift scan-shift-selftest ci-layout ci-equivalence
 
 ci: tools-check
 	@$(call run_parts,ci,$(CI_PARTS))
@@ -58,8 +58,8 @@ ci-layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	  --out build/signoff/layout
 
 # The routed netlist against the RTL
-ci-eqcheck: $(LAYOUT_DIR)/final.odb
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(LAYOUT_DIR)/final.v
+ci-equivalence: $(LAYOUT_DIR)/final.odb
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/final.v
 
 # Whole sign-off
 # The sign-off command judges the routed layout, and the project's own checks
@@ -80,42 +80,6 @@ signoff-run: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 check-vt-final: $(LAYOUT_DIR)/final.def
 	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.def
 
-# Global-route capacitance against extraction of the routed layout, for nets
-# over 20 um
-rc-correlation: $(LAYOUT_DIR)/final.def
-	mkdir -p $(LAYOUT_DIR)/rc
-	RC_DEF=$(LAYOUT_DIR)/final.def RC_SPEF=$(LAYOUT_DIR)/rc/extracted.spef \
-	  openroad -no_init -no_splash -exit flow/rc_extract.tcl > $(LAYOUT_DIR)/rc/extract.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/rc/extract.log; exit 1; }
-	RC_LAYER_DIR=$(LAYOUT_DIR)/rc $(call pnr_stage,flow/rc_layer_lengths.tcl,$(LAYOUT_DIR)/rc/layer_lengths.log) \
-	  || { tail -20 $(LAYOUT_DIR)/rc/layer_lengths.log; exit 1; }
-	python3 scripts/rc_correlate.py --estimate $(LAYOUT_DIR)/reports/global_route.spef \
-	  --extracted $(LAYOUT_DIR)/rc/extracted.spef --def $(LAYOUT_DIR)/final.def \
-	  --layer-lengths $(LAYOUT_DIR)/rc --fit $(LAYOUT_DIR)/rc/fit.tsv
-
-# Setup slack of the worst 1,000 global-route endpoints against the same
-# endpoints with the parasitics of the last sign-off run, at the slow corner.
-# The SPEF must be newer than the layout, so that it belongs to it.
-SIGNOFF_SPEF ?= build/signoff/kedah_esh/parasitics/SS.spef
-
-endpoint-movement: $(LAYOUT_DIR)/final.def
-	@test -f $(SIGNOFF_SPEF) || { echo "endpoint-movement: no sign-off SPEF $(SIGNOFF_SPEF)"; exit 1; }
-	@test $(SIGNOFF_SPEF) -nt $(LAYOUT_DIR)/final.def \
-	  || { echo "endpoint-movement: $(SIGNOFF_SPEF) is older than $(LAYOUT_DIR)/final.def"; exit 1; }
-	mkdir -p $(LAYOUT_DIR)/endpoints
-	SLACK_DEF=$(LAYOUT_DIR)/final.def SLACK_SPEF=$(SIGNOFF_SPEF) SLACK_OUT=$(LAYOUT_DIR)/endpoints/signoff.tsv \
-	  openroad -no_init -no_splash -exit flow/endpoint_slack.tcl > $(LAYOUT_DIR)/endpoints/slack.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/endpoints/slack.log; exit 1; }
-	python3 scripts/endpoint_movement.py --global-route $(LAYOUT_DIR)/reports/global_route.endpoints.tsv \
-	  --signoff $(LAYOUT_DIR)/endpoints/signoff.tsv
-
-# The check must reject a small case of our own with one endpoint that moved
-# 25.5 ps and one that is missing (exit 1), rather than fail to read it (exit 2).
-endpoint-movement-selftest:
-	@python3 scripts/endpoint_movement.py --count 4 --global-route tests/cases/endpoint_movement/global_route.tsv \
-	  --signoff tests/cases/endpoint_movement/signoff.tsv; \
-	  test $$? -eq 1 || { echo "endpoint_movement: the moved and missing endpoints were not rejected"; exit 1; }
-
 # Setup slack of every stage checkpoint against its guard band. The self-test
 # must see a short placement checkpoint and a missing summary rejected.
 check-guard-bands: $(LAYOUT_DIR)/final.odb
@@ -130,7 +94,7 @@ xcheck:
 	$(MAKE) --no-print-directory sim BENCH_TOP=esh_xcheck_tb BENCH_FILES=tb/esh_xcheck_tb.sv
 
 tools-check:
-	@for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQCHECK)) $(SIGNOFF) openroad; do \
+	@for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIVALENCE)) $(SIGNOFF) openroad; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
@@ -166,9 +130,14 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).signature
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-# Clock tree to GDS, and the scan shift check of the final netlist
+# Clock tree to GDS, the scan shift check of the final netlist, the RC
+# correlation, hand-off views and the production baseline, and the
+# measurements of the integration notes
 include flow/route.mk
 include flow/scan.mk
+include flow/correlation.mk
+include flow/handoff.mk
+include flow/integration.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb

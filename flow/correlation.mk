@@ -1,0 +1,40 @@
+# Global-route estimate against extraction (exit criterion E2), included by the
+# Makefile
+
+.PHONY: rc-correlation endpoint-movement endpoint-movement-selftest
+
+# Global-route capacitance against extraction of the routed layout, for nets
+# over 20 um
+rc-correlation: $(LAYOUT_DIR)/final.def
+	mkdir -p $(LAYOUT_DIR)/rc
+	RC_DEF=$(LAYOUT_DIR)/final.def RC_SPEF=$(LAYOUT_DIR)/rc/extracted.spef \
+	  openroad -no_init -no_splash -exit flow/rc_extract.tcl > $(LAYOUT_DIR)/rc/extract.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/rc/extract.log; exit 1; }
+	RC_LAYER_DIR=$(LAYOUT_DIR)/rc $(call pnr_stage,flow/rc_layer_lengths.tcl,$(LAYOUT_DIR)/rc/layer_lengths.log) \
+	  || { tail -20 $(LAYOUT_DIR)/rc/layer_lengths.log; exit 1; }
+	python3 scripts/rc_correlate.py --estimate $(LAYOUT_DIR)/reports/global_route.spef \
+	  --extracted $(LAYOUT_DIR)/rc/extracted.spef --def $(LAYOUT_DIR)/final.def \
+	  --layer-lengths $(LAYOUT_DIR)/rc --fit $(LAYOUT_DIR)/rc/fit.tsv
+
+# Setup slack of the worst 1,000 global-route endpoints against the same
+# endpoints with the parasitics of the last sign-off run, at the slow corner.
+# The SPEF must be newer than the layout, so that it belongs to it.
+SIGNOFF_SPEF ?= build/signoff/kedah_esh/parasitics/SS.spef
+
+endpoint-movement: $(LAYOUT_DIR)/final.def
+	@test -f $(SIGNOFF_SPEF) || { echo "endpoint-movement: no sign-off SPEF $(SIGNOFF_SPEF)"; exit 1; }
+	@test $(SIGNOFF_SPEF) -nt $(LAYOUT_DIR)/final.def \
+	  || { echo "endpoint-movement: $(SIGNOFF_SPEF) is older than $(LAYOUT_DIR)/final.def"; exit 1; }
+	mkdir -p $(LAYOUT_DIR)/endpoints
+	SLACK_DEF=$(LAYOUT_DIR)/final.def SLACK_SPEF=$(SIGNOFF_SPEF) SLACK_OUT=$(LAYOUT_DIR)/endpoints/signoff.tsv \
+	  openroad -no_init -no_splash -exit flow/endpoint_slack.tcl > $(LAYOUT_DIR)/endpoints/slack.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/endpoints/slack.log; exit 1; }
+	python3 scripts/endpoint_movement.py --global-route $(LAYOUT_DIR)/reports/global_route.endpoints.tsv \
+	  --signoff $(LAYOUT_DIR)/endpoints/signoff.tsv
+
+# The check must reject a small case of our own with one endpoint that moved
+# 25.5 ps and one that is missing (exit 1), rather than fail to read it (exit 2).
+endpoint-movement-selftest:
+	@python3 scripts/endpoint_movement.py --count 4 --global-route tests/cases/endpoint_movement/global_route.tsv \
+	  --signoff tests/cases/endpoint_movement/signoff.tsv; \
+	  test $$? -eq 1 || { echo "endpoint_movement: the moved and missing endpoints were not rejected"; exit 1; }

@@ -1,0 +1,1 @@
+# Hand-off views and the production baseline, included by the Makefile

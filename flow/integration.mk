@@ -1,0 +1,2 @@
+# Measurements of the routed block for the integration notes, included by the
+# Makefile

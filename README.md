@@ -114,7 +114,7 @@ The build needs the installed `signoff` command, which is the project's
 sign-off, and the tools named in `tools/README.rst`, with OpenROAD,
 Verilator, KLayout and ImageMagick (pictures only). `make` rebuilds every
 result from a clean checkout into `build/`, which is never committed:
-`make synth`, `make place`, `make final gds`, `make eqcheck`. `make signoff`
+`make synth`, `make place`, `make final gds`, `make equivalence`. `make signoff`
 rebuilds the layout to GDS and runs the whole sign-off and the project's own
 checks: guard bands, scan shift, SLVT share, RC correlation and endpoint
 movement. `make power-sources` writes the bump feed points of the sign-off
