@@ -78,3 +78,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_grants_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: 62% starting utilization of the frozen netlist on a
+# 2:1 die, 285.12 x 142.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 40650
