@@ -13,9 +13,30 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set db [ord::get_db]
 
-# Area to fit
+# Outline
+# The die and core are frozen settings, so a netlist change can't move them.
+# The core must still be whole rows and sites from its lower left corner.
+foreach lib [$db getLibs] {
+  set found [$lib findSite $place_site]
+  if {$found ne "NULL"} {
+    set site $found
+  }
+}
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+lassign $die_area die_x0 die_y0 die_width die_height
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set rows [expr {($core_y1 - $core_y0) / $row_height}]
+set sites [expr {($core_x1 - $core_x0) / $site_width}]
+if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+  error "core area $core_area is not whole rows and sites of $place_site"
+}
+
+initialize_floorplan -die_area $die_area -core_area $core_area -site $place_site
+
+# Utilization that results
 # Flops are counted at the size of their scan twin, because the swap follows
-# right after this stage and the core must hold them at the target utilization.
+# right after this stage.
 set scan_master [$db findMaster $scan_flop_master]
 set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
 set cell_area 0.0
@@ -31,37 +52,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-
-# Outline
-# The die is exactly 2:1. With a margin m on every side, (a*h - 2m)(h - 2m)
-# equals the core area, and h is rounded up to whole rows.
-foreach lib [$db getLibs] {
-  set found [$lib findSite $place_site]
-  if {$found ne "NULL"} {
-    set site $found
-  }
-}
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set m $core_margin
-set a $die_aspect
-set quad_b [expr {-2.0 * $m * ($a + 1.0)}]
-set quad_c [expr {4.0 * $m * $m - $core_target}]
-set die_height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $a * $quad_c)) / (2.0 * $a)}]
-set row_count [expr {int(ceil(($die_height - 2.0 * $m) / $row_height))}]
-set die_height [expr {$row_count * $row_height + 2.0 * $m}]
-set die_width [expr {$a * $die_height}]
-set site_count [expr {int(floor(($die_width - 2.0 * $m) / $site_width))}]
-set core_x1 [expr {$m + $site_count * $site_width}]
-set core_y1 [expr {$m + $row_count * $row_height}]
-
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $m $m $core_x1 $core_y1] -site $place_site
-
-set core_area [expr {($core_x1 - $m) * ($core_y1 - $m)}]
+set core_size [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 puts [format "floorplan: die %.3f x %.3f um, core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
-  $die_width $die_height $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  $die_width $die_height $core_size $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_size}]]
 
 # Tracks
 make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
@@ -200,12 +193,12 @@ foreach pattern $bank_patterns orient $state_ram_orient {
     }
   }
 }
-set core_height [expr {$core_y1 - $m}]
+set core_height [expr {$core_y1 - $core_y0}]
 lassign [macro_size [dict get $state_by_bank R270]] state_width state_length
 place_macro_aligned [dict get $state_by_bank R270] \
-  [expr {$core_x1 - $state_length}] $m R270
+  [expr {$core_x1 - $state_length}] $core_y0 R270
 place_macro_aligned [dict get $state_by_bank R90] \
-  $m [expr {$m + $state_ram_1_bottom * $core_height}] R90
+  $core_x0 [expr {$core_y0 + $state_ram_1_bottom * $core_height}] R90
 
 # Profile macros
 # Each profile RAM feeds the multiply whose result is written into the tunnel

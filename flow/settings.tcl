@@ -1,9 +1,11 @@
 # Layout settings for kedah_esh, by stage
 
 # Floorplan
+# Outline frozen at RTL freeze: 62% starting utilization of the frozen netlist
+# on a 2:1 die, with a 1.08 um margin to whole rows and sites
+set die_area           {0 0 285.120 142.560}
+set core_area          {1.08 1.08 284.04 141.48}
 set core_utilization   0.62
-set die_aspect         2.0
-set core_margin        1.08
 set place_site         asap7sc7p5t
 set tap_distance       25
 set scan_flop_master   SDFHx1_ASAP7_75t_R

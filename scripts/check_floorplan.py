@@ -33,7 +33,7 @@ def read_settings(path):
         if value.startswith("{"):
             value = value[1:-1].split()
         settings[match.group(1)] = value
-    needed = ["core_utilization", "die_aspect", "macro_halo", "scan_flop_master", "state_ram_master",
+    needed = ["die_area", "core_area", "core_utilization", "macro_halo", "scan_flop_master", "state_ram_master",
               "heap_ram_masters", "profile_ram_master", "scan_chains_clk", "scan_chains_ring_clk",
               "async_input_ports"]
     missing = [name for name in needed if name not in settings]
@@ -89,13 +89,15 @@ def read_def(path):
     rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.MULTILINE)
     if not rows:
         raise ParseError(f"{path}: no ROW statements")
-    row_height = None
     boxes = []
     for x, y, count_x, count_y, step_x, step_y in rows:
         x, y = int(x) / scale, int(y) / scale
         boxes.append((x, y, x + int(count_x) * int(step_x) / scale))
-    row_height = min(b[1] for b in boxes)
     design["rows"] = boxes
+    heights = sorted({round(b[1], 6) for b in boxes})
+    if len(heights) < 2:
+        raise ParseError(f"{path}: fewer than two rows")
+    design["row_height"] = min(upper - lower for lower, upper in zip(heights, heights[1:]))
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL)
     if not section:
@@ -167,17 +169,25 @@ class Checker:
 def core_box(design):
     rows = design["rows"]
     return (min(r[0] for r in rows), min(r[1] for r in rows),
-            max(r[2] for r in rows), max(r[1] for r in rows))
+            max(r[2] for r in rows), max(r[1] for r in rows) + design["row_height"])
 
 
 def check_outline(check, design, settings, sizes, classes):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
-    aspect = float(settings["die_aspect"])
-    check.expect(abs(width / height - aspect) <= 0.005 * aspect,
-                 f"die {width:.2f} x {height:.2f} um is {aspect:g}:1")
+    check.expect(abs(width / height - 2.0) <= 0.005 * 2.0,
+                 f"die {width:.2f} x {height:.2f} um is 2:1")
+    frozen_die = [float(value) for value in settings["die_area"]]
+    check.expect(all(abs(a - b) < 0.0005 for a, b in zip(design["die"], frozen_die)),
+                 f"die {x0:g} {y0:g} {x1:g} {y1:g} is the frozen outline {' '.join(settings['die_area'])}")
 
     core = design["core"]
+    frozen_core = [float(value) for value in settings["core_area"]]
+    check.expect(all(abs(a - b) < 0.0005 for a, b in zip(core, frozen_core)),
+                 f"core rows span {' '.join(f'{value:g}' for value in core)}, the frozen core "
+                 f"{' '.join(settings['core_area'])}")
+
+    # The outline is frozen, so the utilization is whatever the netlist gives.
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     for name, component in design["components"].items():
@@ -188,9 +198,8 @@ def check_outline(check, design, settings, sizes, classes):
         w, h = sizes[component["master"]]
         used += w * h
     target = 100.0 * float(settings["core_utilization"])
-    utilization = 100.0 * used / core_area
-    check.expect(abs(utilization - target) <= 1.5,
-                 f"utilization at the floorplan {utilization:.1f}% is within 1.5 points of {target:.0f}%")
+    print(f"check_floorplan: utilization at the floorplan {100.0 * used / core_area:.1f}% "
+          f"in the frozen outline ({target:.0f}% at RTL freeze)")
 
 
 def check_macros(check, design, settings, sizes):
