@@ -8,7 +8,7 @@ fix is now part of the design specification or the interface specification.
 Rows 1 to 11 come from the first review and rows 12 to 17 from a second
 review of the corrected plan. Rows 18 to 21 were found later, by the first
 routing trial, the workload run, the first whole sign-off run and the
-testbench. The last column names the testbench run
+testbench, and row 22 by the review at the close of the layout. The last column names the testbench run
 or the flow stage that shows the fix.
 
 .. list-table::
@@ -193,3 +193,17 @@ or the flow stage that shows the fix.
        frame the waiting read may take a write place that feedback keeps,
        while feedback waits for the lower limit.
      - ``test=burst``, run record "Write room and the bounded wait"
+   * - 22
+     - The native ``fakeram7_2048x39`` is taller than the die, so both
+       tunnel-state macros are placed a quarter turn from their LEF. A FinFET
+       memory keeps the direction of its gates, so a memory compiled in the
+       native aspect and turned in the layout would put its fins across the
+       block's own. The layout and its sign-off rest on the run-time
+       abstract of row 18.
+     - high
+     - The production tunnel-state memory must be compiled in the turned
+       aspect (167 um east to west by 20 um, pins on one long edge), with M4 kept clear for 0.2 um along the pin edge as the
+       run-time abstract assumes. The integration notes state this as a
+       requirement on the memory. Not closed until that memory's abstract
+       and timing views replace the run-time ones.
+     - integration notes (requirement on the tunnel-state memory)
