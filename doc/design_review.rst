@@ -202,8 +202,9 @@ or the flow stage that shows the fix.
        abstract of row 18.
      - high
      - The production tunnel-state memory must be compiled in the turned
-       aspect (167 um east to west by 20 um, pins on one long edge), with M4 kept clear for 0.2 um along the pin edge as the
-       run-time abstract assumes. The integration notes state this as a
+       aspect (167 um east to west by 20 um, pins on one long edge), with
+       M4 kept clear for 0.2 um along the pin edge as the run-time abstract
+       assumes. The integration notes state this as a
        requirement on the memory. Not closed until that memory's abstract
        and timing views replace the run-time ones.
      - integration notes (requirement on the tunnel-state memory)
