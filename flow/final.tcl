@@ -1,4 +1,4 @@
-# Final database, netlist, parasitics, abstract and reports
+# Final database, netlist, parasitics and reports
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/route_setup.tcl
@@ -12,7 +12,6 @@ read_sdc $::env(SDC)
 # Both are written ahead of extraction, which drops the router's patches.
 save_stage final
 write_verilog $layout_dir/final.v
-write_abstract_lef -bloat_occupied_layers $layout_dir/kedah_esh.lef
 
 # Router check of the finished layout, fillers included
 drt::check_drc -output_file $report_dir/final.drc.rpt

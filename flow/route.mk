@@ -1,11 +1,11 @@
-# Layout stages from clock tree to GDS and hand-off views, included by the
-# Makefile after its own stage rules, whose layout_stage it reuses
+# Layout stages from clock tree to GDS, included by the Makefile after its own
+# stage rules, whose layout_stage it reuses
 
 ifndef layout_stage
 $(error flow/route.mk must be included after the Makefile's layout_stage)
 endif
 
-.PHONY: cts global-route detailed-route eco fill final gds views layout-picture-routed
+.PHONY: cts global-route detailed-route eco fill final gds layout-picture-routed
 
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/route_settings.tcl flow/route_setup.tcl
 
@@ -31,18 +31,6 @@ fill: $(LAYOUT_DIR)/fill.odb
 	@cat $(LAYOUT_DIR)/reports/fill.summary.rpt
 final: $(LAYOUT_DIR)/final.odb views
 	@cat $(LAYOUT_DIR)/reports/final.summary.rpt
-
-# Timing views
-# Each corner is written in a session of its own, since a session with
-# several corners loaded mixes their clock-to-output delays.
-HAND_OFF_CORNERS := slow fast typical
-HAND_OFF_VIEWS := $(foreach corner,$(HAND_OFF_CORNERS),$(LAYOUT_DIR)/kedah_esh_$(corner).lib)
-
-$(LAYOUT_DIR)/kedah_esh_%.lib: $(LAYOUT_DIR)/final.odb flow/timing_view.tcl $(SDC) $(LAYOUT_COMMON)
-	HAND_OFF_CORNER=$* $(call pnr_stage,flow/timing_view.tcl,$(LAYOUT_DIR)/timing_view_$*.log) \
-	  || { tail -20 $(LAYOUT_DIR)/timing_view_$*.log; exit 1; }
-
-views: $(HAND_OFF_VIEWS)
 
 # GDS
 # The merge reads the final DEF with the same LEF files as the layout, in

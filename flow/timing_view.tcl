@@ -1,32 +1,22 @@
-# Liberty timing view of the block at one corner (HAND_OFF_CORNER)
+# Liberty timing view of the block at one corner
+# Inputs: VIEW_CORNER, VIEW_ODB, VIEW_SPEF, VIEW_SDC, VIEW_LIBERTY, TECH_DIR
 
-source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/route_setup.tcl
-load_stage final
+set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
+source $tech_dir/files.tcl
 
-set corner $::env(HAND_OFF_CORNER)
-set libs [dict get [dict create slow $slow_libs fast $fast_libs typical $typical_libs] $corner]
-if {$corner ne "slow"} {
-  foreach lib $libs {
-    read_liberty $lib
-  }
+# The session reads its own corner's libraries and no other. A fast view
+# written after the slow libraries had the same arcs here, but the typical
+# conditions (0.70 V, 25 C) in its header.
+set corner $::env(VIEW_CORNER)
+foreach lib [set ${corner}_libs] {
+  read_liberty $lib
 }
-define_scene $corner -liberty $libs
+read_db $::env(VIEW_ODB)
 
-# Constraints without the port drivers
-# A driving cell on the clock port would be counted into every arc of the
-# view, and the parent gives its own drivers anyway.
-set source [open $::env(SDC)]
-set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell}]
-close $source
-set view_sdc $layout_dir/timing_view_$corner.sdc
-set copy [open $view_sdc w]
-puts $copy [join $lines "\n"]
-close $copy
-
+# Parasitics ahead of the constraints, whose port budgets read the clock
+# arrivals as they are read
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
-read_sdc $view_sdc
-read_spef $layout_dir/final.spef
+read_sdc $::env(VIEW_SDC)
 
-write_timing_model -scene $corner -library_name kedah_esh_$corner -cell_name kedah_esh \
-  $layout_dir/kedah_esh_$corner.lib
+write_timing_model -library_name kedah_esh_$corner -cell_name kedah_esh $::env(VIEW_LIBERTY)
