@@ -1,4 +1,4 @@
-/* Liberty view of a small block, with a setup arc of a_in 5 ps over the block's timing and the hold arc of b_in left out */
+/* Liberty view of a small block against port_timing_fast.txt: the setup arc of a_in is 5 ps over the block, and the hold arc of b_in is left out */
 library (kedah_esh_fast) {
   time_unit : "1ps";
   capacitive_load_unit (1,fF);
