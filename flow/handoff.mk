@@ -1,8 +1,9 @@
 # Hand-off views and the production baseline, included by the Makefile
 
-.PHONY: views views-check views-check-selftest
+.PHONY: views views-check views-check-selftest baseline
 
 VIEWS_DIR ?= build/views
+BASELINE_DIR ?= build/baseline
 HAND_OFF_CORNERS := $(shell sed -n 's/^set hand_off_corners *{\(.*\)}.*/\1/p' flow/route_settings.tcl)
 HAND_OFF_MODES := func shift
 VIEW_WORK := $(VIEWS_DIR)/work
@@ -102,3 +103,10 @@ views-check-selftest:
 	  --port-timing tests/cases/check_views/port_timing_fast.txt \
 	  --lef tests/cases/check_views/bad.lef --def tests/cases/check_views/block.def; \
 	  test $$? -eq 1 || { echo "check_views: the bad views were not rejected"; exit 1; }
+
+# Production baseline
+# The technology setup, the stage margins and the correlation figures of the
+# layout in LAYOUT_DIR, whose correlation outputs must exist and be newer than
+# the layout.
+baseline: $(TECH_FILES)
+	python3 flow/baseline.py --tech-dir $(TECH_DIR) --layout-dir $(LAYOUT_DIR) --out $(BASELINE_DIR)
