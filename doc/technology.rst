@@ -5,9 +5,21 @@ The block uses the ASAP7 kit as installed, never a copy kept in the
 repository. ``flow/tech_setup.py`` (``make tech``) reads the platform folder
 and writes everything the flow needs into ``build/tech``: run-time copies of
 the LEF and Liberty, the production cell lists, the routing layers and the
-unit wire RC for the stages before extraction. It only tightens what the kit
-allows. It adds bars and picks cells from the kit's own lists, and it stops
-with an error if a cell it names is missing from the Liberty or the LEF.
+unit wire RC for the stages before extraction. ``make baseline`` gathers these
+with the stage margins and the correlation figures of the layout, as the
+starting point of the next blocks.
+
+The setup only tightens what the kit allows. Every cell list starts from the
+kit's own Liberty and the platform's own bars. The script adds bars and picks
+cells, and it never names a cell that the kit lacks. It stops with an error if
+a cell it names is missing from the Liberty or the LEF, or if a clock tree or
+tie cell it picks is also barred. The HB delay cells are the one case where a
+bar is lifted, and only inside hold repair. A newer kit can therefore only take
+cells away from the flow, and the flow never depends on a cell that sign-off
+does not know. The one kit file that is changed, a macro abstract, is described
+below. The unit RC table is not a kit file at all. It steers only
+the estimates of placement, clock tree and global routing, while sign-off and
+the hand-off views extract with the kit's rules as they are.
 
 Libraries
 ---------
@@ -64,6 +76,12 @@ The instantiated ``ICGx1`` clock gates and the ``SDFH`` scan flops are placed
 by the RTL and by the scan swap, so the bars on their names only keep
 synthesis and repair from adding more.
 
+The don't-use list is the platform's ``DONT_USE_CELLS``, read from its
+``config.mk``, followed by our own bars. The SLVT list is every cell of the
+slow Liberty whose name ends in ``_SL``. Filler, decap and tap names are built
+from the base names and checked against the cell LEF. The clock tree, hold and
+tie cells are named in the script and checked against the slow Liberty.
+
 SLVT share
 ----------
 
@@ -96,7 +114,8 @@ width. C is the mean of two neighbourhoods on the layer's own pitch, over the
 layer below and under the layer above: both neighbours at minimum spacing, and
 both one track away. For M4 that gives 0.224 and 0.107 fF/um, so 0.166 fF/um.
 Via resistances come from the platform's RC script, because the rules hold
-none. ``tech_setup.py --rules-table`` prints the derived values, and
+none. Sign-off sets the same values on the cut layers before it extracts, and
+so does the extraction of the hand-off views. ``tech_setup.py --rules-table`` prints the derived values, and
 ``build/tech/rc_against_rules.tsv`` lists the table beside them, so that a
 correlated value shows how far it has moved from the rules.
 
@@ -125,3 +144,98 @@ routed layout. With the fitted table, 62% of the nets over 20 um are within
 10% of extraction. The rest of the spread follows how many wires run beside
 each net, which global routing does not know (runs record "Global-route
 capacitance against extraction").
+
+Stage margins
+-------------
+
+Each repair stage closes setup with a margin that covers what the later
+stages are still expected to take, as derived in the design specification
+(section "Stage guard bands"). The values live in ``flow/settings.tcl`` and
+``flow/route_settings.tcl``, and ``make baseline`` reads them from there.
+
+=====================  ==========  =========  ==============================================
+Stage                  Setup (ps)  Hold (ps)  Covers
+=====================  ==========  =========  ==============================================
+placement              70          none       clock tree, routing detours, coupling and the
+                                              estimate's error
+clock tree             45          0          routing detours, coupling and the estimate's
+                                              error
+global route           25          5          the move from the estimate to extraction
+post-route repair      0           2          nothing, since it times the extracted layout
+=====================  ==========  =========  ==============================================
+
+Sign-off adds no margin of its own. The 25 ps after global route is the move
+that E2 allows the worst 1,000 endpoints between that stage and sign-off, so
+the last margin holds only while that part of E2 does.
+
+Correlation with extraction (E2)
+--------------------------------
+
+Exit criterion E2 asks that 90% of the nets over 20 um have a global-route
+capacitance within 10% of extraction, and that none of the worst 1,000 setup
+endpoints of the global-route stage moves 25 ps or more by sign-off.
+``make rc-correlation`` compares the global-route SPEF with an extraction of
+the routed layout by the kit's rules, and ``make endpoint-movement`` times the
+routed layout with the slow-corner SPEF of the last sign-off run and compares
+the same endpoints. The diagnosis, the fit of the table and the runs that were
+tried are in the runs record "Global-route capacitance against extraction".
+
+The figures below are those of the current layout, not yet of the release.
+The layout was built by ``make final gds`` at commit 099ee60, the endpoint
+movement used the SPEF of the whole sign-off run of ``make signoff`` at commit
+b433545, and ``make baseline`` printed both again from the outputs those
+targets left in the layout folder. The release figures replace them once the
+release layout has been through the same targets.
+
+===============================================  ==========================
+Figure (current layout, 099ee60)                 Value
+===============================================  ==========================
+Nets over 20 um compared                         7,374 (40 left out, pins
+                                                 changed after global route)
+Median error, estimate over extraction           -3.9%
+10th and 90th percentile error                   -15.9%, +11.8%
+Nets within 10%                                  60.9% (90% asked)
+Nets within 10%, 20 to 40 um                     56.6%
+Nets within 10%, 40 to 80 um                     66.3%
+Nets within 10%, 80 to 160 um                    63.5%
+Nets within 10% with the table refitted          64.3%
+Endpoint move, mean and range                    +3.6 ps, -8.5 to +25.3 ps
+Endpoints that move 25 ps or more                2 (none allowed)
+===============================================  ==========================
+
+Both parts still fail, and both stand in ``signoff/pending``. The spread
+follows the number of wires beside each net, which global routing does not
+know, so a unit C per layer cannot reach 90%. The two endpoints that move
+(``addr_in[9]`` of bank 0's turned tunnel-state macro, +25.3 ps, and a backlog
+register of bank 0, +25.2 ps) both gain slack at sign-off, behind long nets
+with few neighbours that the estimate puts high. A refit on this layout would
+move no layer by more than 13% (M2, 0.158 to 0.178 fF/um) and was not taken,
+because raising the estimate moves those endpoints further.
+
+Production baseline
+-------------------
+
+``make baseline`` writes the following into ``build/baseline``
+(``BASELINE_DIR``), with an ``index.txt`` that says what each file is. It
+fails if the technology setup, the stage margins or the outputs of
+``make rc-correlation`` and ``make endpoint-movement`` are missing, or if those
+outputs are older than the layout in ``LAYOUT_DIR``. A failing correlation is
+recorded with its verdict, not taken as an error.
+
+==========================  =============================================================
+File                        Contents
+==========================  =============================================================
+``tech/``                   the generated cell lists, ``cells.tcl`` with the SLVT cap,
+                            ``layers.tcl``, ``rc.tcl``, ``rc_against_rules.tsv`` and the
+                            trimmed tunnel-state macro abstract
+``layer_rc.tsv``            the unit RC table as it enters the technology setup
+``rc_crowding.tsv``         the crowding split of the unit C for the global-route
+                            estimate, where the flow has one
+``stage_margins.tsv``       the margins above, with the settings they come from
+``correlation/``            the printed figures of both E2 checks, the fitted unit C, and
+                            the layout they belong to
+==========================  =============================================================
+
+The kit's own LEF and Liberty copies are not gathered, since ``make tech``
+writes them again from the installed kit.
+
