@@ -8,7 +8,8 @@ which hides misses at the top. The late and early arcs are scaled here by the
 constraints' late and early derates, which must then be the same for cells and
 nets. The asynchronous inputs lose their setup and hold arcs, since their only
 bound is the mode's set_max_delay, which ignores the clock latency that such an
-arc would add.
+arc would add. The clock tree path arcs stay as written, without derates, as
+the nominal insertion delay that the chip's tree builder balances against.
 """
 
 import argparse

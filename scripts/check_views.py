@@ -498,7 +498,7 @@ def main():
         return 2
 
     summary = timing_summary(timing_rows, args.tolerance)
-    timing_table = format_rst(("Corner", "Check", "Arcs", "Worst (ps)", "At", "Over", "Unpaired"), summary)
+    timing_table = format_rst(("Corner", "Check", "Points", "Worst (ps)", "At", "Over", "Unpaired"), summary)
     exceptions = sorted({(port, clock) for _, kind, port, clock, *_ in timing_rows if kind == "exception"})
     unpaired = [row for row in timing_rows if row[-1] in ("no arc in the view", "no path in the block")]
     over = [row for row in timing_rows if row[-1] == "over"]
@@ -506,8 +506,11 @@ def main():
     abstract_bad = [row for row in abstract_rows if row[-1]]
     spef_bad = spef_note == "differs from the sign-off run's"
 
+    slews = sorted({row[5] for row in timing_rows if row[5] is not None})
     lines = [f"Liberty arcs against the routed block (view minus block, tolerance {args.tolerance:g} ps)", "",
-             timing_table, ""]
+             timing_table, "",
+             "Each point is one port, edge and input transition (" + ", ".join(f"{slew:g}" for slew in slews)
+             + " ps at the data and clock ports), at the output loads of the constraints.", ""]
     if exceptions:
         lines.append("Ports whose only path is bounded by an exception of the constraints, not by a clock, "
                      "and so have no arc to compare: " + ", ".join(sorted({port for port, _ in exceptions})) + ".")
