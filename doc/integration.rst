@@ -5,10 +5,99 @@ KEDAH-ESH is one hard block per egress pipe, so the gateway places four of
 them. Each sits between the queue manager and the egress scheduler of its
 pipe and joins the chip's configuration ring. Port behaviour, the register map
 and reset behaviour are given in the interface specification. These notes
-cover what the chip around the block must provide.
+cover what the chip around the block must provide and what it can rely on.
 
-Clocks and resets
------------------
+Every figure below comes from the layout that ``make final gds`` built at
+commit 099ee60, unless its table names another run. The measurements of these
+notes (``make clock-latency``, ``make supply-drop``, ``make bench-banks1``)
+were run with the scripts of commit 1ae6001, with ``INTEGRATION_DIR`` set to
+a build folder of their own.
+
+Outline and pins
+----------------
+
+The outline was frozen at RTL freeze and does not follow the cell area any
+more. The floorplan takes the die and the core from the layout settings.
+
+=================  ====================================================
+Item               Value
+=================  ====================================================
+die                285.12 x 142.56 um (40,646 um2), origin at (0, 0)
+core               (1.08, 1.08) to (284.04, 141.48) um
+signal layers      M1 to M7
+supply layers      M8 and M9, with the M9 straps as the supply pins
+=================  ====================================================
+
+The south edge abuts the queue manager and the egress scheduler and carries
+every wide port, in the pin order of those blocks. Ring, tick, clock and reset
+pins are on the north edge, towards the configuration fabric and the clock
+spine. Scan inputs and ``scan_en`` are on the west edge and scan outputs on
+the east edge. Each edge's pins are centred on it, on a whole number of
+tracks. The table below was generated from the final DEF by
+``python3 scripts/pin_table.py build/layout/final.def``. Positions are the pin
+centres along the edge, from the west end for the south and north edges and
+from the south end for the west and east edges. Bits run from low to high.
+
+=====  ======================  =====  ==========  =========  =======
+Edge   Pins                    Layer  Pitch (um)  From (um)  To (um)
+=====  ======================  =====  ==========  =========  =======
+south  ``bl0_valid``           M5     0.432       113.868    113.868
+south  ``bl0_data[0:27]``      M5     0.432       114.300    125.964
+south  ``bl0_ready``           M5     0.432       126.396    126.396
+south  ``bl1_valid``           M5     0.432       126.828    126.828
+south  ``bl1_data[0:27]``      M5     0.432       127.260    138.924
+south  ``bl1_ready``           M5     0.432       139.356    139.356
+south  ``fb0_valid``           M5     0.432       139.788    139.788
+south  ``fb0_data[0:27]``      M5     0.432       140.220    151.884
+south  ``fb0_ready``           M5     0.432       152.316    152.316
+south  ``fb1_valid``           M5     0.432       152.748    152.748
+south  ``fb1_data[0:27]``      M5     0.432       153.180    164.844
+south  ``fb1_ready``           M5     0.432       165.276    165.276
+south  ``gnt_valid``           M5     0.432       165.708    165.708
+south  ``gnt_id[0:11]``        M5     0.432       166.140    170.892
+south  ``gnt_ready``           M5     0.432       171.324    171.324
+north  ``ring_in_valid``       M5     0.864       133.068    133.068
+north  ``ring_in_data[0:7]``   M5     0.864       133.932    139.980
+north  ``ring_out_valid``      M5     0.864       140.844    140.844
+north  ``ring_out_data[0:7]``  M5     0.864       141.708    147.756
+north  ``tick``                M5     0.864       148.620    148.620
+north  ``clk``                 M5     0.864       149.484    149.484
+north  ``ring_clk``            M5     0.864       150.348    150.348
+north  ``rst_n``               M5     0.864       151.212    151.212
+north  ``ring_rst_n``          M5     0.864       152.076    152.076
+west   ``scan_en``             M4     0.864       63.948     63.948
+west   ``scan_in[0:16]``       M4     0.864       64.812     78.636
+east   ``scan_out[0:16]``      M4     0.864       64.380     78.204
+=====  ======================  =====  ==========  =========  =======
+
+Signal pins are 24 x 288 nm on M5 (south and north) and 288 x 24 nm on M4
+(west and east), at the die edge. The supply pins are the M9 straps, 2 um
+wide over the full height of the core, with VDD and VSS alternating every
+3 um.
+
+Port budgets
+------------
+
+A budget is the delay spent outside the block, measured from the mean clock
+arrival at the port registers. It applies to both directions of an interface,
+and the neighbours must drive and capture within it at the abutting edge, with
+no repeater stage between them.
+
+==================  ======================================  =========  ========
+Interface           Ports                                   Clock      Budget
+==================  ======================================  =========  ========
+backlog             ``bl0_*``, ``bl1_*``                    ``clk``    390 ps
+feedback            ``fb0_*``, ``fb1_*``                    ``clk``    350 ps
+grants              ``gnt_*``                               ``clk``    430 ps
+configuration ring  ``ring_in_*``, ``ring_out_*``           ring_clk   1.6 ns
+scan, shift mode    ``scan_in``, ``scan_out``, ``scan_en``  both       4 ns
+==================  ======================================  =========  ========
+
+The arcs of the hand-off timing views are set against these budgets by the
+view check, whose table will stand here.
+
+Clocks
+------
 
 ==============  =========================================================
 Signal          To provide
@@ -16,42 +105,152 @@ Signal          To provide
 ``clk``         1.15 GHz core clock of the pipe, shared with the queue
                 manager and egress scheduler ports
 ``ring_clk``    250 MHz configuration fabric clock, asynchronous to ``clk``
-``rst_n``       core reset, asserted low, at least 8 ``clk`` cycles
-``ring_rst_n``  ring reset, asserted low, at least 8 ``ring_clk`` cycles
 ``tick``        shaping time base as a toggle, at most one change per four
                 ``clk`` cycles, from any clock domain
 ``scan_en``     0 in the functional mode, 1 in scan shift
 ==============  =========================================================
 
-Both resets may be asserted and released at any time, alone or together,
-because each is synchronized inside the block. After ``rst_n`` rises the
-block sweeps its memories for 2,048 cycles and keeps its ports not ready
-until then, so the queue manager needs no timer of its own. In scan shift
-both clocks run at 100 MHz. The 17 scan chains enter on the west edge and
-leave on the east edge, chain 16 on ``ring_clk`` and the rest on ``clk``.
+Each clock has its own tree inside the block, rooted at its pin. The chip
+balances its own tree against the insertion delays below. A latency counts
+from the block's clock pin and includes the delay of the modelled driver (a
+``BUFx4`` of the constraints), which the last column gives as the arrival at
+the input of the tree's root. The constraints derate early and late delays by
+5% each way, so each sink's latency is taken midway between its early and late
+arrival. Skew is the spread between the earliest and the latest sink. The
+figures come from ``make clock-latency``, one session per corner on the final
+DEF with the router's extracted parasitics (``final.spef``), in the functional
+mode.
 
-Placement
----------
+==========  ======  ==========  ======  =====  =====  =====  ====  ======
+Clock       Corner  Sinks       Count   Min    Max    Mean   Skew  Driver
+==========  ======  ==========  ======  =====  =====  =====  ====  ======
+``clk``     slow    registers   20,850  297.5  324.5  309.8  27.0  24.3
+``clk``     slow    macros      36      296.8  324.1  309.6  27.2  24.3
+``clk``     fast    registers   20,850  168.1  190.7  179.4  22.7  13.2
+``clk``     fast    macros      36      173.7  191.3  179.9  17.6  13.2
+ring_clk    slow    registers   207     144.0  146.0  145.0  2.1   31.0
+ring_clk    fast    registers   207     80.8   83.8   82.2   3.0   16.4
+==========  ======  ==========  ======  =====  =====  =====  ====  ======
 
-The block is a 2:1 rectangle with the long edge south, planned at about
-265 x 132 um and 284 x 142 um on the first floorplan of the full netlist. The
-outline is fixed when the RTL is frozen.
-The south edge abuts the queue manager and the egress scheduler and carries
-every wide port, in the groups ``bl0``, ``bl1``, ``fb0``, ``fb1`` and ``gnt``
-from west to east, which is the pin order of those blocks. The port budgets
-(390 ps backlog, 350 ps feedback, 430 ps grants) assume that the neighbours
-drive and capture within those delays at the abutting edge, with no repeater
-stage between them. Ring, tick, clock and reset pins are on the north edge,
-towards the configuration fabric and the clock spine.
+(ps. The sinks are the clock pins of the registers and of the macros. Clock
+gates pass the clock on and are not counted.) Over all 20,886 sinks of
+``clk`` the skew is 27.7 ps at the slow corner and 23.3 ps at the fast one. The mean register latency agrees within 2 ps with the mean clock
+arrival of the whole sign-off run (308.2 and 180.0 ps for ``clk``, 144.4 and
+82.0 ps for ``ring_clk``), which uses parasitics of its own extraction.
 
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh. The
-chip's grid connects to the M9 mesh, with a bump site for each rail every
-50 um over the block (VDD at 12.5 + 50i um, VSS at 37.5 + 50j um from the
-block's origin in both axes). The block's analysis takes each bump's pad as
-16 um square and feeds every M9 strap of its net that lies wholly under it,
-so a chip with smaller pads, or pads that reach fewer straps, sees more drop.
-The block's static drop is 2.5% per rail at 178 mW on its own, so the chip
-must budget its share of the drop above the block separately.
+In scan shift both clocks run at 100 MHz through the same trees, and every
+clock gate passes the clock. The shift mode was not measured. With
+``scan_en`` at 1 the clock gate's Liberty leaves only its two conditional
+falling arcs, and the timer then carries no rising edge through the gate. So
+9,900 of the 21,077 clock pins that the timer takes as registers (the macros
+among them) get no rising arrival in that mode, and the shift-mode timing does
+not reach them.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted low and asynchronous at the pins.
+Each is synchronized in its own domain and acts as a synchronous reset three
+clock edges after the pin changes, so the chip can assert and release either
+at any time, alone or together, with the other clock running or stopped.
+
+==============  ===========================  ===========================================
+Reset           Minimum length               Alone, it
+==============  ===========================  ===========================================
+``rst_n``       8 ``clk`` cycles             clears the heaps, grant tables, grant FIFO,
+                                             timer and counters, then sweeps the SRAMs
+                                             for 2,048 cycles with every port not ready,
+                                             and leaves the ring node forwarding
+``ring_rst_n``  8 ``ring_clk`` cycles        clears the ring node and
+                                             ``RING_BUSY_DROPS``, drops packets while
+                                             asserted, and leaves grants and feedback
+                                             running
+==============  ===========================  ===========================================
+
+After ``rst_n`` rises, each port's ready first rises 2,048 to 2,060 cycles
+later, so the queue manager needs no timer of its own. Ring requests wait for
+the end of the sweep. A request whose response was not sent when a ring reset
+began gets no response and may or may not have been performed, so the ring
+master must not wait for that response and can read the register back.
+Feedback for grants made before a core reset is dropped and counted as
+unmatched. The interface specification gives the full behaviour in its
+section "Resets".
+
+Power
+-----
+
+The block draws 178.3 mW at the workload of the sign-off run, at the typical
+corner (0.70 V), which is 255 mA on each rail. The macros take 145.3 mW of
+it, the clock tree 8.6 mW, the other registers 18.3 mW and the logic 6.0 mW.
+The macro figure is each macro's Liberty power with the specification's
+estimate for the macro on top (31 mW for the twenty).
+
+The chip's grid reaches the block at the gateway's bump sites, one for each
+rail every 50 um (VDD at 12.5 + 50i um, VSS at 37.5 + 50j um from the block's
+origin in both axes, 18 VDD and 15 VSS bumps over the block). The block's
+analysis takes each bump's pad as 16 um square, landing on every M9 strap of
+its net that lies wholly under it, and feeds those straps every 2 um along the
+pad. With one feed point per bump instead, on the strap nearest the bump's
+centre, the drop rises above the specification's 3% limit. A chip whose pads
+are smaller, or reach fewer straps, must therefore re-run the analysis with
+its own feed.
+
+=====  ============================  ============================  ==================
+Rail   Pad feed (588 points)         Single feed (33 points)       Limit
+=====  ============================  ============================  ==================
+VDD    17.5 mV, 2.51% (336 points)   25.8 mV, 3.69% (18 points)    21 mV, 3%
+VSS    17.0 mV, 2.43% (252 points)   23.5 mV, 3.35% (15 points)    21 mV, 3%
+=====  ============================  ============================  ==================
+
+Both columns come from ``make supply-drop``, the router's static analysis of
+the final DEF with the instance power of the whole sign-off run of commit
+b433545 on this layout. The pad column matches that sign-off run's own IR
+figures to 0.01 mV. The drop of the chip's grid above the block comes on top
+and must be budgeted by the chip.
+
+Tunnel-state memory
+-------------------
+
+The two tunnel-state memories (``fakeram7_2048x39``, 20.33 x 166.6 um as
+drawn) are placed a quarter turn from their LEF (R90 for bank 1, R270 for
+bank 0), because the native macro is taller than the 142.56 um die. A FinFET
+memory keeps the direction of its gates, so it can't be rotated on the chip.
+The production memory is therefore required in this aspect:
+
+* compiled 166.6 um wide and 20.33 um high as placed, or smaller, with all
+  pins on one long edge as the run-time abstract has them,
+* pins on M4, reachable by a V4 via from M5,
+* M4 clear of obstruction and supply stripes for 0.2 um along the pin edge,
+  which the run-time abstract assumes and the kit's abstract does not give,
+* supply pins on M4 that the grid's stacked vias from M4 to M8 can reach.
+
+A memory without the 0.2 um clearance leaves a router violation at each of
+the 184 signal pins of the two macros.
+
+Scan
+----
+
+There are 17 chains, stitched by location after the first global placement.
+Chain k enters at ``scan_in[k]`` on the west edge and leaves at
+``scan_out[k]`` on the east edge. Scan uses ``SDFHx1`` flops, whose only
+output is QN, so a chain inverts at each flop. The lengths below are those of
+the scan stitch report and of the chain trace of the final netlist
+(``make scan-shift``), which agree.
+
+==========  ============  ========================  ============================
+Chains      Clock         Registers per chain       Polarity at ``scan_out``
+==========  ============  ========================  ============================
+0 to 15     ``clk``       1,302 to 1,305 (20,850)   true for chains 0 and 5,
+                                                    inverted for the others
+16          ``ring_clk``  207                       inverted
+==========  ============  ========================  ============================
+
+``scan_en`` reaches 21,567 loads (the flops and the clock gates' test enables)
+through a buffer tree of 4, 64 and 1,024 ``BUFx4`` buffers with a fanout of
+at most 24. It is 0 in the functional mode and 1 in shift, when both clocks
+run at 100 MHz. The gate-level shift simulation of the final netlist
+(``make scan-shift``, in the ``make signoff`` run of commit b433545) passed on
+all 17 chains.
 
 Configuration ring
 ------------------
@@ -88,3 +287,26 @@ The block relies on the queue manager for the following.
 
 The egress scheduler can lower ``gnt_ready`` in any cycle without losing a
 grant.
+
+Configurations
+--------------
+
+The hand-off is ``BANKS`` = 2, and everything above is measured at that
+value. ``BANKS`` = 1 stays in the RTL as the accepted fallback, with half the
+grant rate, but it is not verified for integration.
+
+==========================================  ====================  =================================
+Step                                        ``BANKS`` = 2         ``BANKS`` = 1
+==========================================  ====================  =================================
+top-level testbench, all twelve runs        passed (sign-off)     workload run only, failed, see
+                                                                  below
+synthesis                                   passed                52,663 cells, timing estimate
+                                                                  only
+equivalence, layout, sign-off, these notes  passed or measured    not run
+==========================================  ====================  =================================
+
+The testbench is written for two banks. At ``BANKS`` = 1 its workload run
+stopped after 20 errors, all of them the documented one-bank behaviour
+(``bl1_ready`` and ``fb1_ready`` never rise, and bank 1's profile registers
+answer with an error), so neither its checks of bank 0 nor the grant rate
+were reached. The runs record "Testbench at one bank" holds the details.
