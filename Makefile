@@ -34,9 +34,9 @@ draw_picture = mkdir -p $(dir $(2)); \
 # Continuous integration
 SIGNOFF ?= signoff
 CI_PARTS := ci-function xcheck place check-floorplan-selftest check-floorplan check-power-sources \
-  check-power-sources-selftest ci-early \
-  final gds check-guard-bands check-guard-bands-selftest endpoint-movement-selftest views-check-selftest scan-shift \
-  scan-shift-selftest ci-layout ci-equivalence
+  check-power-sources-selftest ci-early final gds check-guard-bands check-guard-bands-selftest \
+  endpoint-movement-selftest views-check-selftest clock-latency-selftest supply-drop-selftest \
+  scan-shift scan-shift-selftest ci-layout ci-equivalence
 
 ci: tools-check
 	@$(call run_parts,ci,$(CI_PARTS))
