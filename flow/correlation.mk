@@ -1,7 +1,7 @@
 # Global-route estimate against extraction (exit criterion E2), included by the
 # Makefile
 
-.PHONY: rc-correlation endpoint-movement endpoint-movement-selftest
+.PHONY: rc-correlation rc-decompose endpoint-movement endpoint-movement-selftest
 
 # Global-route capacitance against extraction of the routed layout, for nets
 # over 20 um
@@ -15,6 +15,14 @@ rc-correlation: $(LAYOUT_DIR)/final.def
 	python3 scripts/rc_correlate.py --estimate $(LAYOUT_DIR)/reports/global_route.spef \
 	  --extracted $(LAYOUT_DIR)/rc/extracted.spef --def $(LAYOUT_DIR)/final.def \
 	  --layer-lengths $(LAYOUT_DIR)/rc --fit $(LAYOUT_DIR)/rc/fit.tsv
+
+# Parts of the error of each net over 20 um: crowding model, length, layers,
+# vias and neighbours, on the layer lengths that rc-correlation wrote
+rc-decompose: $(LAYOUT_DIR)/rc/extracted.spef
+	python3 scripts/rc_decompose.py --estimate $(LAYOUT_DIR)/reports/global_route.spef \
+	  $(if $(wildcard $(LAYOUT_DIR)/reports/global_route.stock.spef),--stock $(LAYOUT_DIR)/reports/global_route.stock.spef) \
+	  $(if $(wildcard $(LAYOUT_DIR)/reports/global_route.guides.tsv),--guides $(LAYOUT_DIR)/reports/global_route.guides.tsv) \
+	  --extracted $(LAYOUT_DIR)/rc/extracted.spef --def $(LAYOUT_DIR)/final.def --layer-lengths $(LAYOUT_DIR)/rc
 
 # Setup slack of the worst 1,000 global-route endpoints against the same
 # endpoints with the parasitics of the last sign-off run, at the slow corner.
