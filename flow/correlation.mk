@@ -1,7 +1,7 @@
 # Global-route estimate against extraction (exit criterion E2), included by the
 # Makefile
 
-.PHONY: rc-correlation rc-decompose endpoint-movement endpoint-movement-selftest
+.PHONY: rc-correlation rc-decompose rc-crowding-fit endpoint-movement endpoint-movement-selftest
 
 # Global-route capacitance against extraction of the routed layout, for nets
 # over 20 um
@@ -23,6 +23,18 @@ rc-decompose: $(LAYOUT_DIR)/rc/extracted.spef
 	  $(if $(wildcard $(LAYOUT_DIR)/reports/global_route.stock.spef),--stock $(LAYOUT_DIR)/reports/global_route.stock.spef) \
 	  $(if $(wildcard $(LAYOUT_DIR)/reports/global_route.guides.tsv),--guides $(LAYOUT_DIR)/reports/global_route.guides.tsv) \
 	  --extracted $(LAYOUT_DIR)/rc/extracted.spef --def $(LAYOUT_DIR)/final.def --layer-lengths $(LAYOUT_DIR)/rc
+
+# Ground and crowding C per layer and the clock factor, fitted to the
+# extraction of rc-correlation on the router's estimate of the saved
+# global-route checkpoint. The fit goes to rc/crowding_fit.tsv and is taken
+# into flow/rc_crowding.tsv by hand.
+rc-crowding-fit: $(LAYOUT_DIR)/rc/extracted.spef
+	RC_CROWDING_DIR=$(LAYOUT_DIR)/rc $(call pnr_stage,flow/rc_crowding.tcl,$(LAYOUT_DIR)/rc/crowding.log) \
+	  || { tail -20 $(LAYOUT_DIR)/rc/crowding.log; exit 1; }
+	python3 scripts/rc_crowding.py fit --estimate $(LAYOUT_DIR)/rc/global_route.stock.spef \
+	  --extracted $(LAYOUT_DIR)/rc/extracted.spef --def $(LAYOUT_DIR)/final.def \
+	  --grid $(LAYOUT_DIR)/rc/global_route.grid.tsv --guides $(LAYOUT_DIR)/rc/global_route.guides.tsv \
+	  --out $(LAYOUT_DIR)/rc/crowding_fit.tsv
 
 # Setup slack of the worst 1,000 global-route endpoints against the same
 # endpoints with the parasitics of the last sign-off run, at the slow corner.
