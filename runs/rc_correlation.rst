@@ -246,3 +246,181 @@ and crowded unit C of the extraction over their mean) changed no net's
 estimate. The flow and the table are therefore unchanged, and the endpoint
 part of E2 stays open. No other sign-off check ran on the trial layout, and
 its hold, fast corner and DRC were not looked at.
+
+Crowding estimate at the global-route checkpoint
+------------------------------------------------
+
+The record above finds the spread in each net's neighbours. We first measured
+how much of the error each cause carries, then gave the global-route estimate a
+unit C that follows the track use along each net's route, and ran it from the
+clock tree database of 099ee60 to sign-off's extraction.
+
+*Parts of the error.* ``make rc-decompose`` (``scripts/rc_decompose.py``) splits
+the ratio of estimate to extraction of every net over 20 um into factors: the
+crowding model, the router's estimate over its own wire (its length on each
+layer times the table's unit C), wire length (global over detailed route),
+layer assignment (mean table C of the global route's layers over the detailed
+route's), vias (a C per via fitted to the extraction, 4 aF) and the neighbours
+(what is left, table C on the detailed route's layers and vias over extracted
+C). On the 099ee60 layout, as signed off:
+
+=======================  ======  =======  =======  =====  ============  ===========
+Part (log of the ratio)  Median  10th     90th     SD     Dominant in   Alone would
+                                                          nets outside  bring in
+=======================  ======  =======  =======  =====  ============  ===========
+Estimate over its wire   0.000   -0.004   +0.003   0.008  0.1%          2.3%
+Wire length              +0.045  -0.084   +0.174   0.106  15.6%         21.5%
+Layer assignment         +0.005  -0.030   +0.033   0.030  2.5%          11.4%
+Vias                     -0.026  -0.060   -0.009   0.021  2.0%          23.2%
+Neighbours               -0.057  -0.248   +0.146   0.162  79.8%         62.7%
+Total                    -0.040  -0.173   +0.111   0.118
+=======================  ======  =======  =======  =====  ============  ===========
+
+(7,374 nets, 2,881 of them outside 10%. "Dominant" is the part with the
+largest share of the error in its direction, "alone would bring in" the share
+of those nets that come within 10% when that part is taken out.) The neighbours
+carry most of the error, and the wire length is second. Length and neighbours
+partly cancel, since global routes detour where the die is crowded, which is
+also where a wire has most neighbours. Clock nets (593 of the 7,374) are 6%
+high in total, with the neighbours part at +0.115 on the median.
+
+*The router's own crowding factors.* With the extraction rules loaded, values
+marked as fitted and ``-crowding`` set before or after the rules, for all
+corners or the slow one, the global-route SPEF was byte for byte the same as
+with the rules alone (crowding factors 0.67 and 1.24, and 0.3 and 3.0). Even
+doubled unit C values left it unchanged, so with the rules in force the router
+takes neither the table nor the factors. We therefore built our own.
+
+*Model.* After global routing, the gcell grid holds the capacity and use of
+every gcell on each layer (use includes blockages), and each net's guides give
+its gcells on each layer. ``flow/crowding_estimate.tcl`` writes both, and
+``scripts/rc_crowding.py`` scales the router's estimate of each net by
+
+.. code-block:: text
+
+   sum over layers of  w * (ground C + crowding C * u) / table C
+
+where w is the net's share of guide gcells on the layer and u the mean track
+use of those gcells. The model applies to signal nets whose route spans 20 um
+or more, the nets it was fitted on. Applied to every net, it put the nets under
+5 um about 5% above their extraction, against 1% for the router, and on the
+saved global-route database of 099ee60 it gave 9 endpoint moves of 25 ps or
+more against 1. Clock nets take one factor instead (0.943, the extracted over
+the estimated C of the tree), since fewer wires run beside them than the gcell
+use suggests. The scaled SPEF is read back for both scenes. The fit (``make
+rc-crowding-fit``) uses Tukey weights as the table fit does, and drops a
+crowding term that comes out negative, which happened on M2. It brought the
+fitted nets within 10% from 60.9% to 70.0%, and 69.3% of the signal nets when
+fitted on half and tried on the other half.
+
+=====  ========  ===========  =======
+Layer  Ground C  Crowding C   Table C
+=====  ========  ===========  =======
+M2     0.1773    0            0.1582
+M3     0.1117    0.0619       0.1266
+M4     0.1497    0.0293       0.1634
+M5     0.0910    0.2068       0.1460
+M6     0.1168    0.0979       0.1618
+M7     0.1602    0.0496       0.1597
+=====  ========  ===========  =======
+
+(fF/um, track use from 0 to 1). A refit on the layout that the model then
+built moves single terms a long way (M5 ground C from 0.091 to 0.129, M7
+crowding C from 0.050 to 0.012) but keeps the share within 10% at 71%, so the
+layers trade against each other and the sum has settled.
+
+*Clock tree.* To see what drives the endpoint moves apart from the layout, we
+timed the final layout of 099ee60 in one session, first with sign-off's SPEF
+and then with the router's estimate on the same netlist and constraints
+(``read_spef`` after ``estimate_parasitics -global_routing``). The 1,000 worst
+endpoints of the estimate moved as follows:
+
+==============================  =========  ==========  ========  =======  =============
+Estimate                        Mean move  Data        Capture   Largest  All endpoints,
+                                           arrival     clock     move     mean and SD
+==============================  =========  ==========  ========  =======  =============
+Router's estimate               +3.0       -10.9       -7.9      +21.0    -1.8, 6.2
+Clock factor alone              +2.4       -3.6        -1.2      +20.7    -2.2, 6.2
+Model with clock factor         +4.2       -5.6        -1.4      +23.8    -0.8, 5.6
+==============================  =========  ==========  ========  =======  =============
+
+(ps, sign-off minus estimate). The tree is estimated about 8 ps slow, and the
+clock factor takes that out. Over all endpoints the model brings the estimate
+closer to sign-off, but it makes the worst endpoints about 2 ps more
+pessimistic. On the input ports the tree counts twice, because the port budgets
+count from a reference register's clock arrival: for ``bl0_valid`` into bank
+0's backlog registers (+25.2 ps on the saved global-route database of 099ee60)
+the reference register arrived 19.5 ps later at global route than at sign-off,
+where another register is chosen, and the data path was 11.6 ps slower. A
+spacing rule for the upper tree levels was not tried, because the factor
+already centres the tree.
+
+*Run.* The clock tree database of 099ee60 went through global route to final
+with the model in the global-route stage (commit 96fd85d, ``make
+LAYOUT_DIR=SCRATCH PNR_THREADS=6 -o SCRATCH/cts.odb final``), then ``signoff
+run --only parasitics`` on that layout, ``make rc-correlation`` and ``make
+endpoint-movement`` with its SPEF. A second run of the stage at 96fd85d gave
+the same SPEF and endpoints byte for byte. Fill and final were run from the
+saved ECO database, because the ECO stage stopped on router violations (below).
+
+=====================================  ================  ================
+Figure                                 Before (099ee60)  After (96fd85d)
+=====================================  ================  ================
+Nets over 20 um compared               7,374             7,349
+Median error                           -3.9%             -0.7%
+10th and 90th percentile error         -15.9%, +11.8%    -12.0%, +13.1%
+Nets within 10%                        60.9%             71.5%
+Endpoints that move 25 ps or more      2                 1
+Largest move                           +25.3 ps          -34.8 ps
+Largest move towards more slack        +25.3 ps          +24.4 ps
+Mean move                              +3.6 ps           +3.1 ps
+Global-route checkpoint WNS            +50.5 ps          +38.2 ps
+Router violations, detailed route/ECO  18, 0             54, 3
+Final WNS (flow)                       +40.7 ps          +36.9 ps
+Global-route stage run time            14 s              52 s
+=====================================  ================  ================
+
+With the model, 71.5% of the nets are within 10% (20 to 40 um 63.4% against
+56.6%, 40 to 80 um 79.7% against 66.3%, 80 to 160 um 85.2% against 63.5%), and
+clock nets 86.3% against 69.8%. After the model the neighbours still dominate
+61% of the nets outside 10% and the wire length 32%. The length part alone
+leaves more than a third of the nets outside 10%, so 90% needs the detailed
+route's length foretold as well, which we did not try.
+
+The one move over 25 ps is towards less slack: the ECO stage put a hold buffer
+(``hold18883``, 33 ps) on the D pin of a bank 1 level 7 heap register after the
+checkpoint. The largest move towards more slack drops from +25.3 to +24.4 ps.
+The checkpoint is 12 ps more pessimistic than before, but holds its 25 ps
+guard band.
+
+Crowding estimate, failed and not run
+-------------------------------------
+
+The model does not land in the flow. Detailed routing of the trial layout left
+3 violations after the ECO's cleanup rounds, at the wdata_in[61] pin (M4, on
+the west edge) of a level 9 heap macro of bank 0: the router's access via there
+needs an M4 patch towards the macro's M4 obstruction, which starts 0.1 um
+inside the edge. The 3bf452e trial stopped on the same kind of fault at a level
+10 heap macro. A run with the guide occupancy of the nets alone as track use
+(no blockages) hit the same macro and left a short to VDD. The stage change was
+therefore taken out again (commit 638c5cd), and ``make rc-crowding-fit`` and
+``make rc-decompose`` stay. With the heap macros' M4 obstruction moved to 0.2
+um from the edge in a scratch copy of the technology setup, the whole flow with
+the model (commit 96fd85d, from the floorplan) routed with 0 violations after
+detailed route and ECO, final WNS +38.1 ps and checkpoint WNS +36.1 ps, 70.8%
+of the nets within 10%, but 22 endpoints moved 25 ps or more (largest +39.5
+ps). Most of them are level 3 heap registers of bank 0. The one we traced
+(+27.2 ps) lies behind the net of a level 2 register's fanout buffer (36 fF),
+whose estimate puts 25 ps of wire delay to one sink against 12 ps at sign-off
+with the same C, so its resistance, which the model does not touch, carries
+half of the move. The endpoint part thus changes by single nets from layout to
+layout, and neither run shows that the model improves it.
+
+Repaired nets are estimated by the router without the model during repair.
+The whole stage is estimated again with the model before its reports. Both
+parts of E2 still fail, the best figures being 71.5% within 10% and one move
+of 25 ps or more (from the ECO's hold buffer). The figures that sign-off
+records stay those of the 099ee60 layout. No whole sign-off was run on the
+trial layouts, and their hold, fast corner, DRC and LVS were not looked at.
+The per-layer lengths of the decomposition come from the saved global-route
+database, whose estimate differs from the stage's own by 0.8% (SD).
