@@ -7,6 +7,11 @@ module esh_tb;
   localparam int     FIRST_TRANSFER_LAST = 2061;
   localparam int     RESET_SYNC_EDGES    = 3;
   localparam int     RING_RESPONSE_BOUND = 64;
+  // Response bound of a bank access whose read waits up to BANK_WAIT_BOUND clk cycles: 10 ring_clk
+  // cycles in the node and its synchronizer, and 10 clk cycles plus the wait in the core
+  localparam int     BANK_WAIT_BOUND     = 18;
+  localparam int     RING_PATH_CYCLES    = 10;
+  localparam int     CORE_PATH_CYCLES    = 10;
   // Ring inputs change a little after the edge, as they would behind a
   // neighbouring node's output register, so no simulator orders them
   // against the sampling edge.
@@ -179,6 +184,7 @@ module esh_tb;
   longint       ring_collect_start = 0;
   longint       ring_request_end = 0;
   longint       ring_latency_max = 0;
+  int           ring_bound = RING_RESPONSE_BOUND;
   longint       ring_last_first_in = 0;
 
   // Run settings
@@ -209,6 +215,10 @@ module esh_tb;
 
   function automatic int random_range(int low, int high);
     return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic int bank_access_bound();
+    return RING_PATH_CYCLES + int'($floor(real'(BANK_WAIT_BOUND + CORE_PATH_CYCLES) * period_ns / ring_period_ns));
   endfunction
 
   // Clocks
@@ -668,6 +678,9 @@ module esh_tb;
       end
       if (reply.first_cycle - from > RING_RESPONSE_BOUND)
         fail($sformatf("ring response to %h after %0d ring cycles", address, reply.first_cycle - from));
+      else if (running && core_resets == resets_before && reply.first_cycle - from > ring_bound)
+        fail($sformatf("ring response to %h after %0d ring cycles (bound %0d)", address, reply.first_cycle - from,
+                       ring_bound));
     end
 
     // One idle cycle at least between packets
@@ -1412,6 +1425,17 @@ module esh_tb;
     feedback_latency_max = 40;
   endtask
 
+  task automatic wait_for(int id, tunnel_state_e wanted);
+    longint waited;
+    waited = 0;
+    while (model.state[id] != wanted && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.state[id] != wanted)
+      fail($sformatf("tunnel %0d is %s, %s expected", id, model.state[id].name(), wanted.name()));
+  endtask
+
   // One tunnel with a tiny cost among 100 slow ones
   task automatic run_fast();
     int latencies[3][2] = '{'{4, 4}, '{40, 40}, '{4, 40}};
@@ -1866,6 +1890,14 @@ module esh_tb;
     wait_cycles(200);
     check_tunnel(60);
 
+    // Removal of an empty root against a backlog event for it, with the write buffer filling
+    write_profile(0, 0, 16'h0140, 0);
+    write_profile(0, 1, 16'h0280, 0);
+    write_tunnel_profile(600, 1);
+    for (int feedback_offset = 0; feedback_offset <= 8; feedback_offset += 8)
+      for (int backlog_offset = 4; backlog_offset <= 24; backlog_offset += 4)
+        remove_against_backlog(600, feedback_offset, backlog_offset);
+
     // Accesses while both banks grant at the full rate
     write_profile(0, 0, 16'h0100, 4095);
     write_profile(1, 0, 16'h0100, 4095);
@@ -1880,7 +1912,75 @@ module esh_tb;
       ring_read(16'h2000 + 16'(id), value);
     end
     $display("config: longest ring response under full grant rate %0d ring cycles", ring_latency_max);
+
+    // Profile words and tunnels with no traffic of their own, while the banks write feedback of others
+    ring_latency_max = 0;
+    ring_bound = bank_access_bound();
+    for (int k = 0; k < 24; k++) begin
+      int id;
+      int bank;
+      int number;
+      id = random_range(1000, 1999);
+      bank = random_below(2);
+      number = random_below(64);
+      write_tunnel_profile(id, random_below(64));
+      check_tunnel(id);
+      read_expect(16'h0100 + 16'(64 * bank + number), {4'h0, model.profile_word[bank][number]});
+    end
+    ring_bound = RING_RESPONSE_BOUND;
+    $display("config: longest ring response for quiet tunnels under full grant rate %0d ring cycles (bound %0d)",
+             ring_latency_max, bank_access_bound());
     check_counters();
+  endtask
+
+  // Tunnel T (first) and 12 others of bank 0 are granted in one pass once the scheduler starts. T's
+  // charge is twice the others', so after the others' removals, one per frame while their feedback is
+  // held back, T is the last root and goes out empty with its bank's heap. Eight of the others' feedback
+  // comes back one per frame from the given offset, so feedback and removals fill the write buffer, and
+  // T's next backlog event arrives at the other offset, before, at or after T's removal. Whichever goes
+  // first, T is in the heap once with the event's length, and the read-back shows its state.
+  task automatic remove_against_backlog(int first, int feedback_offset, int backlog_offset);
+    int ids[13];
+    longint granted;
+    longint waited;
+    bit pending;
+    for (int k = 0; k < 13; k++) begin
+      ids[k] = first + 2 * k;
+      qm_length[ids[k]] = 256;
+      qm_withhold[ids[k]] = k != 0;
+    end
+    feedback_latency_min = 4;
+    feedback_latency_max = 6;
+    ready_mode = READY_NEVER;
+    foreach (ids[k])
+      qm_add(ids[k], 1);
+    wait_cycles(200);
+    ready_mode = READY_ALWAYS;
+    waited = 0;
+    pending = 1;
+    while (pending && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+      pending = 0;
+      foreach (ids[k])
+        if (model.grants[ids[k]] == 0)
+          pending = 1;
+    end
+    granted = cycle;
+    qm_packets[ids[0]] = 1;
+    qm_active[ids[0]] = 1;
+    push_event(PORT_BL0, {16'd256, 12'(ids[0])}, granted + backlog_offset);
+    for (int k = 1; k < 9; k++)
+      qm_release(ids[k], feedback_offset + 2 * (k - 1));
+    for (int k = 9; k < 13; k++)
+      qm_release(ids[k], 200);
+    wait_for(ids[0], TUNNEL_READY);
+    wait_cycles(20);
+    check_tunnel(ids[0]);
+    wait_quiet(4000);
+    wait_idle(4000);
+    feedback_latency_min = 4;
+    feedback_latency_max = 40;
   endtask
 
   // Run control
