@@ -208,3 +208,15 @@ or the flow stage that shows the fix.
        requirement on the memory. Not closed until that memory's abstract
        and timing views replace the run-time ones.
      - integration notes (requirement on the tunnel-state memory)
+   * - 23
+     - A configuration access that waits for the writes of every tunnel in
+       flight, not only for those of its own tunnel, is still answered
+       within the 64 ``ring_clk`` cycles that the interface specification
+       allowed, because feedback dries up once grants stop. Neither the
+       specification nor the testbench told it from the design.
+     - low
+     - The interface specification bounds the bank's wait for a profile
+       word or a tunnel without traffic of its own at 9 frames (18 ``clk``
+       cycles) and builds the response time from its parts, 16 ``ring_clk``
+       cycles at the rated clocks.
+     - ``test=config``

@@ -385,8 +385,49 @@ A taken request is answered with one response packet of hop count 0 and the
 request's address, sent once the access in the core has finished. The
 response does not overlap a forwarded packet. Outside a core reset and the
 sweep, the response starts within 64 ``ring_clk`` cycles of the request's
-last byte, also while grants run at the full rate, because a configuration
-access to a bank's SRAM waits at most 8 frames of that bank.
+last byte, also while grants run at the full rate.
+
+Profile words and tunnel registers are held in the bank's SRAMs. A bank
+takes such an access in the cycle after the request reaches it, and a
+profile word access reads in the bank's next slot B. A tunnel access reads
+the tunnel-state SRAM in slot B, which the root prefetch takes in every frame
+at the full grant rate, so the bank counts the frames in which the access
+waits and keeps the eighth free of a grant and a removal. An access to a
+tunnel with no event, feedback or insert of its own in flight therefore reads
+within 9 frames of its bank (18 ``clk`` cycles), whatever the traffic at the
+``bl``, ``fb`` and ``gnt`` ports and whatever writes for other tunnels are in
+flight. The ninth frame covers a forced frame in which feedback has just taken
+the last write place. An access to a tunnel with a job of its own in flight
+also waits until that job has written the tunnel's state.
+
+With no other packet on the ring, the response to a bank access starts
+within the sum of the parts below after the edge that samples the request's
+last byte. The synchronizers are counted at their longest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - Clock
+     - Cycles
+   * - node input to request level, and acknowledge synchronizer to the
+       first response byte at the next node
+     - ``ring_clk``
+     - 10
+   * - request synchronizer, agent, bank handshake, read pipeline and
+       acknowledge
+     - ``clk``
+     - 10
+   * - bank wait for the read (profile word, or tunnel without traffic of
+       its own)
+     - ``clk``
+     - 0 to 18
+
+The response leaves on a ``ring_clk`` edge, so at the rated clocks (``clk``
+0.869 ns, ``ring_clk`` 4 ns) a bank access whose read waits the full 18
+cycles is answered within 10 + floor(28 x 0.869 / 4) = 16 ``ring_clk``
+cycles of the request's last byte, and one that reads at once within 12.
 
 The master keeps one request in flight. A request that reaches the node while
 it still serves one is dropped without a response and counted in
@@ -555,8 +596,8 @@ Cases where requests meet
      - The order is free. A charge uses the old or the new word, and all
        events accepted after the write's response uses the new one.
    * - Configuration access while grants run at full rate
-     - The access waits at most 8 frames of the bank, then takes a frame
-       ahead of a grant.
+     - A tunnel access without traffic of its own reads within 9 frames of
+       the bank, because the eighth frame of its wait carries no grant.
    * - Counter write against a counted event in the same cycle
      - The order is free. The counter reads 0 or 1 afterwards.
    * - Backlog event for ID 4094 or 4095 (a 2,048th tunnel in one bank)
