@@ -29,7 +29,7 @@ eco: $(LAYOUT_DIR)/eco.odb
 	@cat $(LAYOUT_DIR)/reports/eco.summary.rpt
 fill: $(LAYOUT_DIR)/fill.odb
 	@cat $(LAYOUT_DIR)/reports/fill.summary.rpt
-final: $(LAYOUT_DIR)/final.odb views
+final: $(LAYOUT_DIR)/final.odb
 	@cat $(LAYOUT_DIR)/reports/final.summary.rpt
 
 # GDS
