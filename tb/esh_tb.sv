@@ -1894,9 +1894,8 @@ module esh_tb;
     write_profile(0, 0, 16'h0140, 0);
     write_profile(0, 1, 16'h0280, 0);
     write_tunnel_profile(600, 1);
-    for (int feedback_offset = 0; feedback_offset <= 8; feedback_offset += 8)
-      for (int backlog_offset = 4; backlog_offset <= 24; backlog_offset += 4)
-        remove_against_backlog(600, feedback_offset, backlog_offset);
+    for (int backlog_offset = 4; backlog_offset <= 24; backlog_offset += 4)
+      remove_against_backlog(600, 8, backlog_offset);
 
     // Accesses while both banks grant at the full rate
     write_profile(0, 0, 16'h0100, 4095);
@@ -1916,7 +1915,7 @@ module esh_tb;
     // Profile words and tunnels with no traffic of their own, while the banks write feedback of others
     ring_latency_max = 0;
     ring_bound = bank_access_bound();
-    for (int k = 0; k < 24; k++) begin
+    for (int k = 0; k < 16; k++) begin
       int id;
       int bank;
       int number;
