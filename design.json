@@ -71,7 +71,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=resets_min",
-      "+test=config"
+      "+test=config",
+      "+test=same_tunnel +verilator+rand+reset+0"
     ],
     "timescale": "1ns/1ps"
   },
