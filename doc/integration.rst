@@ -93,8 +93,67 @@ configuration ring  ``ring_in_*``, ``ring_out_*``           ring_clk   1.6 ns
 scan, shift mode    ``scan_in``, ``scan_out``, ``scan_en``  both       4 ns
 ==================  ======================================  =========  ========
 
-The arcs of the hand-off timing views are set against these budgets by the
-view check, whose table will stand here.
+The hand-off timing views give each port's arcs against the clock at the
+block's pin, so the clock insertion delay of the section below is part of
+them. With the chip's tree balanced to the mean insertion delay (309.8 ps for
+``clk`` and 145.0 ps for ``ring_clk`` at the slow corner), an input budget
+leaves the view a setup arc of at most the period less the budget and that
+delay, and an output budget a clock-to-output arc of at most the delay plus
+the period less the budget. The table sets the worst arcs of the views
+against those bounds (ps). Hold is read at the fast corner, where the
+neighbour's launch clock arrives with the mean delay of 179.4 ps (``clk``) or
+82.2 ps (``ring_clk``), so a hold arc under that needs no delay outside the
+block.
+
+==================  ===========  =========  =========  ===============  =========  ===========
+Interface           Setup, slow  Bound      Hold,      Clock to output  Bound      Clock to
+                                            fast       late, slow                  output
+                                                                                   early, fast
+==================  ===========  =========  =========  ===============  =========  ===========
+backlog             50.6         169.2      143.9      633.2            788.8      277.1
+feedback            26.1         209.2      143.4      622.0            828.8      276.2
+grants              -40.0        129.2      128.3      592.0            748.8      250.4
+configuration ring  105.5        2,255.0    51.2       571.2            2,545.0    144.9
+==================  ===========  =========  =========  ===============  =========  ===========
+
+(worst arcs of ``kedah_esh_slow.lib`` and ``kedah_esh_fast.lib`` over each
+interface's ports, at input transitions of 0 and 30 ps and the output loads of
+the constraints, from ``make views`` on the layout of commit 099ee60.) The
+views are written for the functional mode. They carry the block's 5% early and
+late derates, so the chip must not derate the block's arcs again. The
+asynchronous inputs (``tick``, ``rst_n``, ``ring_rst_n``) have no arc, because
+the constraints bound them by ``set_max_delay`` alone.
+
+The view check (``make views``) compares every arc of the three views with the
+routed block's own timing of the same port at that corner, and the abstract
+with the final DEF:
+
+=======  ======================  ======  ===========================
+Corner   Arcs                    Points  Worst difference, view less
+                                         block (ps)
+=======  ======================  ======  ===========================
+slow     setup, hold             1,144   -1.5, +0.2
+slow     clock to output         344     +0.5, -0.6
+typical  setup, hold             1,144   -1.5, +0.3
+typical  clock to output         344     +0.5, -0.4
+fast     setup, hold             1,144   -1.5, +0.2
+fast     clock to output         344     +0.4, -0.3
+=======  ======================  ======  ===========================
+
+No point is over the check's 3 ps tolerance and none is unpaired. The largest
+differences come from interpolating the view's tables at the 30 ps input
+transition. The abstract matches the DEF in outline (285.12 x 142.56 um), in
+all 192 signal pins (count, edge, order, shape and layer) and in the 47 VDD
+and 47 VSS straps on M9. It blocks M1 to M8 over the outline, M8 included
+because the block's own M8 straps lie there, and leaves M9 free but for the
+supply straps.
+
+The mode constraints of the views (``kedah_esh_func.sdc`` and
+``kedah_esh_shift.sdc``) are the block's own. They take the port budgets from
+the mean clock arrival at the registers through a helper of the sign-off
+installation (``/opt/signoff/sdc.tcl``), so a timer without that file needs
+the port delays written out as numbers first. This was not done for the
+hand-off.
 
 Clocks
 ------
