@@ -229,8 +229,9 @@ File                        Contents
                             ``layers.tcl``, ``rc.tcl``, ``rc_against_rules.tsv`` and the
                             trimmed tunnel-state macro abstract
 ``layer_rc.tsv``            the unit RC table as it enters the technology setup
-``rc_crowding.tsv``         the crowding split of the unit C for the global-route
-                            estimate, where the flow has one
+``rc_crowding.tsv``         the crowding split of the unit C, fitted to this block's
+                            extraction; the global-route stage does not use it (runs
+                            record "Global-route capacitance against extraction")
 ``stage_margins.tsv``       the margins above, with the settings they come from
 ``correlation/``            the printed figures of both E2 checks, the fitted unit C, and
                             the layout they belong to
