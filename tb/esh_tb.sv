@@ -186,6 +186,7 @@ module esh_tb;
   longint       ring_latency_max = 0;
   int           ring_bound = RING_RESPONSE_BOUND;
   longint       ring_last_first_in = 0;
+  logic         ring_in_was_valid = 0;
 
   // Run settings
   int          ready_percent_list[2] = '{30, 90};
@@ -573,6 +574,16 @@ module esh_tb;
     if (ring_reset_edges > RESET_SYNC_EDGES && ring_out_valid)
       fail("ring_out_valid high during ring reset");
 
+    // The edges at which the node samples a packet's first and last byte are taken here and not in
+    // the sending tasks, because simulators differ in whether a task resumed by this edge sees
+    // ring_cycle before or after its increment.
+    if (ring_in_valid) begin
+      if (!ring_in_was_valid)
+        ring_last_first_in = ring_cycle;
+      ring_request_end = ring_cycle;
+    end
+    ring_in_was_valid = ring_in_valid;
+
     if (!ring_rst_n) begin
       ring_collect_count = 0;
     end else if (ring_out_valid) begin
@@ -599,13 +610,10 @@ module esh_tb;
       @(posedge ring_clk);
       ring_in_valid <= #(RING_DRIVE_DELAY_NS) 1;
       ring_in_data <= #(RING_DRIVE_DELAY_NS) bytes[k];
-      if (k == 0)
-        ring_last_first_in = ring_cycle;
     end
     @(posedge ring_clk);
     ring_in_valid <= #(RING_DRIVE_DELAY_NS) 0;
     ring_in_data <= #(RING_DRIVE_DELAY_NS) 0;
-    ring_request_end = ring_cycle;
   endtask
 
   function automatic void ring_bytes(output logic [7:0] bytes[8], input logic [7:0] hop, input logic [7:0] opcode,
@@ -833,7 +841,6 @@ module esh_tb;
     resets_before = core_resets;
     ring_in_valid <= #(RING_DRIVE_DELAY_NS) 1;
     ring_in_data <= #(RING_DRIVE_DELAY_NS) bytes[0];
-    ring_last_first_in = ring_cycle - 1;
     for (int k = 1; k < 8; k++) begin
       @(posedge ring_clk);
       ring_in_data <= #(RING_DRIVE_DELAY_NS) bytes[k];
@@ -841,7 +848,6 @@ module esh_tb;
     @(posedge ring_clk);
     ring_in_valid <= #(RING_DRIVE_DELAY_NS) 0;
     ring_in_data <= #(RING_DRIVE_DELAY_NS) 0;
-    ring_request_end = ring_cycle;
     ring_await(address, resets_before, ring_resets, core_phase == PHASE_RUN, reply_opcode, value, answered);
     if (!answered || reply_opcode != 8'h82 || value != expected)
       fail($sformatf("read of %h at the end of a ring reset: answered %0d opcode %h data %h", address, answered,
@@ -1868,7 +1874,7 @@ module esh_tb;
         ring_packet_t out;
         out = ring_received.pop_front();
         bytes[0] = (forwarded_opcodes[k] inside {8'h01, 8'h02}) ? forwarded_hops[k] - 1 : forwarded_hops[k];
-        // Counted from the edge that puts a byte on ring_in to the edge at which the next node takes it
+        // Counted from the edge at which the node takes a byte off ring_in to the edge at which the next node takes it
         if (out.first_cycle - ring_last_first_in != RING_FORWARD_LATENCY)
           fail($sformatf("packet forwarded after %0d ring cycles", out.first_cycle - ring_last_first_in));
         for (int b = 0; b < 8; b++)
