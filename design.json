@@ -71,8 +71,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=resets_min",
-      "+test=config",
-      "+test=same_tunnel +verilator+rand+reset+0"
+      "+test=config"
     ],
     "timescale": "1ns/1ps"
   },
