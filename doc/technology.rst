@@ -180,15 +180,14 @@ routed layout with the slow-corner SPEF of the last sign-off run and compares
 the same endpoints. The diagnosis, the fit of the table and the runs that were
 tried are in the runs record "Global-route capacitance against extraction".
 
-The figures below are those of the current layout, not yet of the release.
-The layout was built by ``make final gds`` at commit 099ee60, the endpoint
-movement used the SPEF of the whole sign-off run of ``make signoff`` at commit
-b433545, and ``make baseline`` printed both again from the outputs those
-targets left in the layout folder. The release figures replace them once the
-release layout has been through the same targets.
+The figures below are those of release 1.0: the release rebuild of commit
+026ef7e built the same layout as commit 099ee60, ``make rc-correlation`` and
+``make endpoint-movement`` ran in its ``make signoff`` (the latter with the
+SPEF of that run's whole sign-off), and ``make baseline`` printed both again
+from their outputs.
 
 ===============================================  ==========================
-Figure (current layout, 099ee60)                 Value
+Figure (release 1.0)                             Value
 ===============================================  ==========================
 Nets over 20 um compared                         7,374 (40 left out, pins
                                                  changed after global route)
@@ -211,6 +210,14 @@ register of bank 0, +25.2 ps) both gain slack at sign-off, behind long nets
 with few neighbours that the estimate puts high. A refit on this layout would
 move no layer by more than 13% (M2, 0.158 to 0.178 fF/um) and was not taken,
 because raising the estimate moves those endpoints further.
+
+A global-route estimate that splits each layer's unit C into a part to ground
+and a part that grows with the track use along the net's route
+(``flow/rc_crowding.tsv``, ``make rc-crowding-fit``) brought 71.5% of the nets
+within 10% on a trial layout. It is not in the flow, because the layouts that
+it built left router violations at a heap macro pin, and it did not reduce the
+endpoint moves (1 on one trial layout, 22 on another). The runs record gives
+the breakdown of the error and both trials.
 
 Production baseline
 -------------------

@@ -35,6 +35,12 @@ write room, clock tree     09c7b9e   same                           clock tree  
 write room, global route   09c7b9e   same                           global route     +50.5    0         +6.3   0         n/a    25,393
 write room, routed         09c7b9e   same                           detailed route   +50.4    0         +6.3   0         18     25,393
 write room, final          09c7b9e   same                           final            +40.7    0         +7.0   0         0      25,434
+release, placement         a76f9ae   clean clone, ``make signoff``  placement        +90.8    0         +22.4  n/a       n/a    24,979
+release, clock tree        a76f9ae   same                           clock tree       +51.8    0         +2.7   n/a       n/a    25,219
+release, global route      a76f9ae   same                           global route     +50.5    0         +6.3   0         n/a    25,393
+release, routed            a76f9ae   same                           detailed route   +50.4    0         +6.3   0         18     25,393
+release, final             a76f9ae   same                           final            +40.7    0         +7.0   0         0      25,434
+release, sign-off          026ef7e   same clone, ``make signoff``   sign-off         +54.4    0         +6.4   0         0      n/r
 =========================  ========  =============================  ===============  =======  ========  =====  ========  =====  ======
 
 The synthesis slack is read without wires and with ideal clocks. From the
@@ -60,6 +66,11 @@ at most +25.3 ps). The report lines are kept in ``runs/signoff_excerpt.txt``.
 The first whole run, on commit 015fa02, gave SIGNOFF FAIL on static IR drop
 (VDD 8.0%, VSS 11.3%) and mutants (24 of 30).
 
+The release rebuild (runs record "Release rebuild") built the same layout in
+a clean clone at commit a76f9ae, and its whole sign-off at commit 026ef7e gave
+SIGNOFF PASS with 29 checks, its record check finding every figure of
+``runs/signoff.csv`` again. Its rows above carry those figures.
+
 Records
 -------
 
@@ -71,3 +82,5 @@ Records
 - Global-route capacitance against extraction
 - Static IR drop and the power grid
 - Write room and the bounded wait
+- Testbench at one bank
+- Release rebuild
