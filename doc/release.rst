@@ -1,0 +1,102 @@
+KEDAH-ESH release 1.0
+=====================
+
+Release 1.0 of KEDAH-ESH is commit 026ef7e. Everything below comes from one
+rebuild in a clean clone with an empty ``build/`` (runs record "Release
+rebuild"). The clone first built commit a76f9ae from synthesis to GDS with
+``make signoff``, ``make views``, ``make baseline``, ``make clock-latency``
+and ``make supply-drop``. Its sign-off failed only on the design check,
+because the testbench had 13 runs where the command allows 12. Commit 026ef7e
+takes that run out and changes no file that a build step reads, so the clone
+was moved to it and ran ``make signoff``, ``make views`` and ``make
+baseline`` again, which found every layout stage up to date and ran the whole
+sign-off and the project's own checks anew, and then ``signoff run
+signoff/kedah_esh.toml --release`` once.
+
+The block passes the sign-off command (SIGNOFF PASS, 29 checks) but is
+not signed off as a design, because exit criterion E2 fails. The release run
+of the sign-off command also gave SIGNOFF PASS with 29 checks. It judges the
+command's own checks, so it does not see E2, whose two parts are the
+project's own scripts and stand in ``signoff/pending``.
+
+Deliverables
+------------
+
+=============================  ==================================================
+Item                           Where
+=============================  ==================================================
+GDS, kit layers merged         ``build/views/kedah_esh.gds``
+Abstract                       ``build/views/kedah_esh.lef``
+Timing views                   ``build/views/kedah_esh_{slow,typical,fast}.lib``
+Netlist, and with taps and     ``build/views/kedah_esh.v``,
+fill for LVS                   ``build/views/kedah_esh_physical.v``
+Parasitics                     ``build/views/kedah_esh_{slow,fast}.spef``
+Mode constraints               ``build/views/kedah_esh_{func,shift}.sdc``
+View check                     ``build/views/check.rst``
+Production baseline            ``build/baseline/`` (``doc/technology.rst``)
+Integration notes              ``doc/integration.rst``
+=============================  ==================================================
+
+Figures
+-------
+
+=====================================  ===============================  =================================
+Figure                                 Release 1.0                      Run
+=====================================  ===============================  =================================
+Setup, worst slack (869 ps, SS, OCV)   +54.4 ps                         sign-off
+Hold, worst slack (FF)                 +6.4 ps                          sign-off
+Static IR drop, VDD and VSS            2.51%, 2.43% at 178.3 mW         sign-off
+Static IR drop, single feed per bump   3.69%, 3.35%                     ``make supply-drop``
+Guard bands (70, 45, 25 ps)            +90.8, +51.8, +50.5 ps           ``make check-guard-bands``
+Final flow slack, hold                 +40.7 ps, +7.0 ps                final stage
+Router violations, antennas            0, 0                             final stage, sign-off
+SLVT share                             20.0%                            ``make check-vt-final``
+Cells (synthesis, sign-off's count)    72,293                           sign-off
+Die                                    285.12 x 142.56 um, 40,646.7     sign-off (goals)
+                                       um2 (goal 40,650)
+Testbench                              12 of 12 runs, 1,000 grants per  sign-off
+                                       1,000 cycles
+Mutants                                29 of 30 (all), 19 of 20         sign-off
+                                       (control)
+E2, nets within 10%                    60.9% (90% asked)                ``make rc-correlation``
+E2, endpoints moving 25 ps or more     2, at most +25.3 ps (none        ``make endpoint-movement``
+                                       allowed)
+View check                             every arc within 1.5 ps of the   ``make views``
+                                       block, abstract equal to DEF
+=====================================  ===============================  =================================
+
+"Sign-off" is the whole run of ``make signoff`` in the release rebuild.
+
+Open items
+----------
+
+- E2 fails on both parts (``signoff/pending``). The neighbours of each net
+  dominate the capacitance error, which global routing does not see; a
+  crowding estimate at global route reached 71.5% on a trial layout but stays
+  out of the flow (runs record "Global-route capacitance against
+  extraction").
+- Two mutants survive: a write address bit of bank 0's tunnel-state write
+  buffer (the replacing case is reachable but not reached reliably, and does
+  not show at the ports), and the bank frame of the outstanding-grant register
+  (it shows only from a start state other than the mutant check's all ones).
+- The static drop with one feed point per bump is over 3% (3.69% and 3.35%);
+  the limit is met with each bump taken as a 16 um pad.
+- The production tunnel-state memory must be compiled in the turned aspect
+  with the pin access of the run-time abstract (design review row 22).
+- The bank's bounded wait and the configuration wait bound are checked by the
+  testbench and by reasoning, not by proof.
+- The hand-off mode constraints use a helper of the sign-off installation for
+  the port budgets.
+
+Known limits
+------------
+
+- The four memories are the kit's run-time models (fakeram and fakeregfile),
+  with typical-only timing views, so every figure on paths through them is an
+  estimate. The tunnel-state memory's abstract is a run-time copy whose M4 is
+  clear for 0.2 um along the pin edge (design review row 22).
+- Power and IR drop use the macros' Liberty power plus the specification's
+  macro estimates, and activity from a simulation without cell delays.
+- ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device.
+- Only ``BANKS`` = 2 is verified.
