@@ -11,8 +11,8 @@ block, `kedah_esh`, on ASAP7 at 1.15 GHz with 20 SRAM macros.
 ![Routed layout](doc/images/layout.png)
 
 The sign-off command passes on the routed layout of release 1.0 (SIGNOFF
-PASS, whole run of `make signoff` in the release rebuild of commit 026ef7e). The
-design is still **not signed off** as a whole, because exit criterion E2
+PASS, whole run of `make signoff` in the release rebuild of commit 026ef7e).
+The design is still **not signed off** as a whole, because exit criterion E2
 fails: the correlation of global-route capacitance with extraction and the
 endpoint movement between global route and sign-off. Both stand in
 `signoff/pending` with their figures, and the hand-off goes on from this
@@ -22,9 +22,9 @@ routed database.
 
 Each figure names the run that gave it. "Sign-off" is the whole
 `signoff run signoff/kedah_esh.toml` of `make signoff` at commit 026ef7e in
-the release rebuild (see below); excerpts
-of its report are in `runs/signoff_excerpt.txt`, and its main figures are held
-to `runs/signoff.csv` by its record check.
+the release rebuild (see below). Excerpts of its report are in
+`runs/signoff_excerpt.txt`, and its record check holds its main figures to
+`runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -83,8 +83,10 @@ timing views, so they are estimates.
   flow, because the layouts it built left router violations at a heap macro
   pin. A fitted unit C per layer, the router's own estimate options and a
   fitted via resistance were tried before it.
-- E2, endpoint movement: 2 of the worst 1,000 endpoints move 25 ps or more, the most +25.3 ps, both gaining slack. The moves follow single nets from layout to
-  layout (the crowding estimate left 1 on one trial layout and 22 on another).
+- E2, endpoint movement: 2 of the worst 1,000 endpoints move 25 ps or more,
+  the most +25.3 ps, both gaining slack. The moves follow single nets from
+  layout to layout (the crowding estimate left 1 on one trial layout and 22
+  on another).
 - Two mutants survive. In the "all" draw, a write address bit of bank 0's
   tunnel-state write buffer: the case in which the buffer replaces an entry is
   reachable (a removal and a backlog event for one tunnel with two other
@@ -113,8 +115,9 @@ timing views, so they are estimates.
 - `BANKS` = 1 synthesizes (52,663 cells), but the top-level testbench stops on
   its two-bank checks at one bank (runs record "Testbench at one bank"), so
   only `BANKS` = 2 is verified. Layout and sign-off at one bank were not run.
-- Shift-mode timing of our own latency script is not measured: with `scan_en`
-  at 1 the clock gate's Liberty leaves the timer no rising edge through it.
+- The clock latency script measures the functional mode only: with `scan_en`
+  at 1 the clock gate's Liberty leaves the timer no rising edge through the
+  gate. Sign-off times the shift mode itself.
 
 ## RTL freeze and the outline
 
