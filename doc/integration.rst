@@ -10,10 +10,12 @@ cover what the chip around the block must provide and what it can rely on.
 Every figure below comes from the layout that ``make final gds`` built at
 commit 099ee60, unless its table names another run. The measurements of these
 notes (``make clock-latency``, ``make supply-drop``, ``make bench-banks1``)
-were first run with the scripts of commit 1ae6001. The release rebuild (a
-clean clone of release 1.0 with an empty ``build/``) built the same layout,
-and its ``make views``, ``make clock-latency`` and ``make supply-drop`` gave
-the same view check, clock latencies and drops as the tables below.
+were first run with the scripts of commit 1ae6001. The release rebuild, a
+clean clone with an empty ``build/`` that built commit a76f9ae before it moved
+to release 1.0 (commit 026ef7e, which changes only the testbench's run list),
+built the same layout, and its ``make views``, ``make clock-latency`` and
+``make supply-drop`` at a76f9ae gave the same view check, clock latencies and
+drops as the tables below.
 
 Outline and pins
 ----------------

@@ -64,5 +64,6 @@ run's bound on configuration latency; 28 and 98 survive). The release run of
 the command passed with the same figures. It does not judge the project's own
 checks, so E2 stays open in ``signoff/pending``.
 
-The release rebuild ran outside CI. CI on the commit after it (records only)
-ran separately on a clean clone with an empty ``HOME``.
+The release rebuild ran outside CI. CI on commit 18e3add, the first commit
+after the release (records only), ran separately on a clean clone with an
+empty ``HOME``: 20 parts passed, none failed, in 28.7 minutes.

@@ -34,9 +34,9 @@ the release rebuild (see below). Excerpts of its report are in
 | Uncertainty | setup 25 ps, hold 8 ps | in the SDC; sdc check passes | sign-off |
 | Port budgets | bl 390, fb 350, gnt 430, ring 1,600 ps | met at every corner | sign-off |
 | Modes | func and shift | both timed; scan shift through all 17 chains passes | sign-off, `make scan-shift` |
-| Guard bands | +70, +45, +25 ps after placement, clock tree, global route | +90.8, +51.8, +50.5 ps | release rebuild, `make check-guard-bands` |
+| Guard bands | +70, +45, +25 ps after placement, clock tree, global route | +90.8, +51.8, +50.5 ps | release rebuild (layout of a76f9ae), `make check-guard-bands` |
 | Outline | 2:1, 62% starting utilization at RTL freeze | 285.12 x 142.56 um (40,646.7 um2, goal at most 40,650), 61.9% at the floorplan | sign-off (goals), floorplan stage |
-| SLVT share | at most 35% of instances | 20.0% in the final layout | release rebuild, `make check-vt-final` |
+| SLVT share | at most 35% of instances | 20.0% in the final layout | release rebuild (layout of a76f9ae), `make check-vt-final` |
 | Signal layers | M1 to M7, M8 and M9 power only | routing check passes, 0 router violations | sign-off |
 | Static IR drop | 3% per rail | VDD 2.51%, VSS 2.43% at 178.3 mW | sign-off |
 | Throughput | 1,000 grants per 1,000 cycles | 1,000 | sign-off (bench figure) |
@@ -46,7 +46,7 @@ the release rebuild (see below). Excerpts of its report are in
 | DRC and LVS | no class beyond a stock block's | pass | sign-off |
 | E2, capacitance | 90% of nets over 20 um within 10% | 60.9% (open; 71.5% on a trial layout with the crowding estimate) | release rebuild, `make rc-correlation`, runs record "Global-route capacitance against extraction" |
 | E2, endpoint movement | worst 1,000 endpoints move under 25 ps | 2 of the worst 1,000 endpoints move 25 ps or more, the most +25.3 ps, both gaining slack (open) | release rebuild, `make endpoint-movement` with the SPEF of the sign-off run |
-| E3, checkpoints | every guard band met | met | release rebuild, `make check-guard-bands` |
+| E3, checkpoints | every guard band met | met | release rebuild (layout of a76f9ae), `make check-guard-bands` |
 
 ### Paths that limit setup
 
