@@ -39,7 +39,9 @@ module esh_config #(
   input  logic [BANKS-1:0][31:0]        cfg_resp_rdata
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4B45_0001;
+  // Software reads the register map from the ID, and bank 1's registers
+  // answer with an error at one bank, so the ID names the bank count.
+  localparam logic [31:0] BLOCK_ID = (BANKS == 1) ? 32'h4B45_0101 : 32'h4B45_0001;
   localparam int COUNTERS = 6;
   localparam int BANK_BITS = (BANKS > 1) ? $clog2(BANKS) : 1;
 

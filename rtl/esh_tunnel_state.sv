@@ -11,7 +11,10 @@ module esh_tunnel_state #(
   parameter int INDEX_BITS = 11,
   parameter int BUFFER_DEPTH = 8,
   parameter int WAIT_FRAMES = 8,
-  parameter int IDLE_PERIOD_BITS = 20
+  // One forced idle check every 2^(31 - INDEX_BITS) cycles, so that a pass
+  // over every word of the bank takes at most 2^31 cycles, half the time in
+  // which an idle next can fall from 2^30 to 2^31 ticks behind.
+  parameter int IDLE_PERIOD_BITS = 31 - INDEX_BITS
 ) (
   input  logic                  clk,
   input  logic                  rst,
