@@ -1,8 +1,10 @@
-# gatesyn script for kedah_esh, run from the repository root:
-#   gatesyn tools/synth.tcl OUT_DIR BANKS THREADS SLVT
+# gatesyn script for kedah_esh and kedah_esh_b1, run from the repository root:
+#   gatesyn tools/synth.tcl OUT_DIR TOP BANKS THREADS SLVT
+# BANKS sets the parameter of the two-bank top only; kedah_esh_b1 sets its own.
 
-lassign $argv out_dir banks threads slvt
+lassign $argv out_dir top banks threads slvt
 if {$out_dir eq ""} { set out_dir build/synth }
+if {$top eq ""} { set top kedah_esh }
 if {$banks eq ""} { set banks 2 }
 if {$threads eq ""} { set threads 4 }
 if {$slvt eq ""} { set slvt 0 }
@@ -44,7 +46,11 @@ set_reset_inputs {rst_n ring_rst_n}
 set sources [lsort [glob rtl/*.sv]]
 set package [lsearch -inline $sources */esh_pkg.sv]
 set sources [concat [list $package] [lsearch -all -inline -not $sources */esh_pkg.sv]]
-read_rtl -top kedah_esh -parameter BANKS=$banks {*}$sources
+if {$top eq "kedah_esh"} {
+  read_rtl -top $top -parameter BANKS=$banks {*}$sources
+} else {
+  read_rtl -top $top {*}$sources
+}
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
@@ -55,11 +61,11 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # miss the clock at the slow corner without it.
 synthesize -effort high -stages $out_dir/stages
 
-write_netlist $out_dir/kedah_esh.v
-report_results > $out_dir/kedah_esh.results.txt
-report_cell_usage -flat > $out_dir/kedah_esh.stat.txt
-report_design_area >> $out_dir/kedah_esh.stat.txt
-report_checks -path_count 20 -format end > $out_dir/kedah_esh.ends.txt
-report_checks > $out_dir/kedah_esh.path.txt
-report_estimate -path_count 4 > $out_dir/kedah_esh.estimate.txt
+write_netlist $out_dir/$top.v
+report_results > $out_dir/$top.results.txt
+report_cell_usage -flat > $out_dir/$top.stat.txt
+report_design_area >> $out_dir/$top.stat.txt
+report_checks -path_count 20 -format end > $out_dir/$top.ends.txt
+report_checks > $out_dir/$top.path.txt
+report_estimate -path_count 4 > $out_dir/$top.estimate.txt
 report_results

@@ -1,11 +1,13 @@
 # Tool commands and the rules that run them, included by the Makefile
 #
 # TECH_DIR        technology setup folder (build/tech); rule `tech`
+# BLOCK           block to build, kedah_esh or kedah_esh_b1, also its top module
+# BLOCK_BUILD     the block's build folder (build, build/kedah_esh_b1)
 # SYNTH           synthesis command; SYNTH_THREADS its threads
-# BANKS           heap banks to synthesize (2 planned, 1 accepted)
+# BANKS           heap banks of the kedah_esh top (2 planned, 1 accepted)
 # SYNTH_SLVT      1 lets synthesis use SLVT cells (0: left to timing repair)
-# SYNTH_DIR       synthesis output folder (build/synth, build/synth_banks1 for BANKS=1)
-# SYNTH_NETLIST   synthesized netlist $(SYNTH_DIR)/kedah_esh.v; rule `synth`
+# SYNTH_DIR       synthesis output folder ($(BLOCK_BUILD)/synth, .../synth_banks1 for BANKS=1)
+# SYNTH_NETLIST   synthesized netlist $(SYNTH_DIR)/$(BLOCK).v; rule `synth`
 # RTL_FILES       RTL for synthesis and simulation, package first, macro models left out
 # SIM             simulator command; rules `sim` (top testbench) and `sim-gates` (SIM_NETLIST)
 # BENCH_TOP       top testbench module; BENCH_FILES its files; SIM_SEED, SIM_ARGS for a run
@@ -16,12 +18,15 @@
 TECH_DIR ?= build/tech
 TECH_FILES := $(TECH_DIR)/files.tcl $(TECH_DIR)/files.mk $(TECH_DIR)/cells.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/layers.tcl
 
+BLOCK ?= kedah_esh
+BLOCK_BUILD ?= $(if $(filter kedah_esh,$(BLOCK)),build,build/$(BLOCK))
+
 SYNTH ?= gatesyn
 SYNTH_THREADS ?= 4
 BANKS ?= 2
 SYNTH_SLVT ?= 0
-SYNTH_DIR ?= $(if $(filter 2,$(BANKS)),build/synth,build/synth_banks$(BANKS))
-SYNTH_NETLIST := $(SYNTH_DIR)/kedah_esh.v
+SYNTH_DIR ?= $(if $(filter 2,$(BANKS)),$(BLOCK_BUILD)/synth,$(BLOCK_BUILD)/synth_banks$(BANKS))
+SYNTH_NETLIST := $(SYNTH_DIR)/$(BLOCK).v
 RTL_FILES := rtl/esh_pkg.sv $(filter-out rtl/esh_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 SIM ?= poppy
@@ -36,7 +41,7 @@ SIM_CLOCK_GATE_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t
 EQUIVALENCE ?= eqcheck
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_STAGES ?= $(SYNTH_DIR)/stages
-EQ_DIR ?= build/equivalence
+EQ_DIR ?= $(BLOCK_BUILD)/equivalence
 EQ_THREADS ?= 4
 
 PNR ?= laypnr
@@ -58,12 +63,12 @@ synth: $(SYNTH_NETLIST)
 # rebuilds the netlist.
 $(SYNTH_DIR)/options: synth-options
 	@mkdir -p $(@D)
-	@echo "BANKS=$(BANKS) SYNTH_SLVT=$(SYNTH_SLVT)" > $@.new
+	@echo "BLOCK=$(BLOCK) BANKS=$(BANKS) SYNTH_SLVT=$(SYNTH_SLVT)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(TECH_FILES) $(SYNTH_DIR)/options
 	mkdir -p $(SYNTH_DIR)
-	TECH_DIR=$(TECH_DIR) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(BANKS) $(SYNTH_THREADS) $(SYNTH_SLVT) > $(SYNTH_DIR)/synth.log 2>&1 \
+	TECH_DIR=$(TECH_DIR) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(BLOCK) $(BANKS) $(SYNTH_THREADS) $(SYNTH_SLVT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]|^cells|^area" $(SYNTH_DIR)/synth.log
 	python3 scripts/check_vt.py $@
@@ -90,7 +95,7 @@ EQ_REAL = $(abspath $(shell mkdir -p $(EQ_DIR) && realpath $(EQ_DIR)))
 equivalence: $(EQ_NETLIST) $(TECH_FILES)
 	rm -rf $(EQ_REAL)/in $(EQ_REAL)/report.json
 	mkdir -p $(EQ_REAL)/in
-	$(SYNTH) ref --top kedah_esh -G BANKS=$(BANKS) --remove-port scan_out \
+	$(SYNTH) ref --top $(BLOCK) $(if $(filter kedah_esh,$(BLOCK)),-G BANKS=$(BANKS)) --remove-port scan_out \
 	  $(foreach lib,$(shell sed -n 's/^SLOW_LIBS := //p' $(TECH_DIR)/files.mk),--lib $(realpath $(lib))) \
 	  -o $(EQ_REAL)/in/ref.v --findings $(EQ_REAL)/in/findings.txt $(RTL_FILES) > $(EQ_REAL)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_REAL)/ref.log; exit 1; }
