@@ -16,11 +16,16 @@ are 0 to 4093, so each bank holds at most 2,047 tunnels. A bank can start a
 heap operation every second cycle, bank 0 in even cycles and bank 1 in odd
 ones, and these two-cycle periods are the frames of the bank.
 
-This specification describes the block as built, with two banks
-(``BANKS`` = 2). With one bank, ``bl0`` and ``fb0`` carry all tunnels and
-no parity check is made, ``bl1_ready`` and ``fb1_ready`` stay low, the grant
-rate is one every two cycles, and the registers of bank 1 answer with an
-error.
+This specification describes the two-bank block ``kedah_esh``
+(``BANKS`` = 2). The one-bank derivative ``kedah_esh_b1`` contains the same
+block with ``BANKS`` = 1 and has no ``bl1`` or ``fb1`` ports. In it, ``bl0``
+and ``fb0`` carry all tunnels and no parity check is made, a tunnel's index
+is its whole ID, the bank holds up to 4,094 tunnels in a heap of 12 levels,
+the grant rate is one every two cycles, the ``ID`` register reads 0x4B450101,
+and the registers of bank 1 answer with an error. Every other rule of this
+specification holds for both blocks, with bank 0 standing for the one bank.
+Where a rule names ``bl1``, ``fb1`` or bank 1, it does not apply to the
+derivative.
 
 Ports
 -----
@@ -202,6 +207,14 @@ unless ``b`` is later than ``a``. A tunnel that stays idle for very long is
 kept within 2^30 ticks of ``time32``: when the block finds an idle tunnel's
 ``next`` more than 2^30 behind ``time32``, it sets ``next`` to
 ``time32 - 2^30``.
+
+Each bank checks its idle tunnels one index after another, in read slots that
+nothing else uses, and forces a check at least once every 2^(31 - b) ``clk``
+cycles, where b is the number of index bits (2^20 cycles with two banks and
+11 index bits, 2^19 with one bank and 12). A full pass over the 2^b indexes of
+a bank therefore takes at most 2^31 cycles. At the fastest tick, one every
+four cycles, that is 2^29 ticks, so an idle ``next`` is checked again before
+it falls from 2^30 to 2^31 ticks behind ``time32``.
 
 Each tunnel uses one of the bank's 64 profiles. A profile word has two fields.
 
@@ -455,7 +468,7 @@ read-only register, gets an error response.
      - ``ID``
      - RO
      - 0x4B450001
-     - block identifier
+     - block identifier, 0x4B450101 in the one-bank derivative
    * - 0x0001
      - ``STATUS``
      - RO
