@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the equivalence job for kedah_esh into a prepared folder."""
+"""Write the equivalence job for a block into a prepared folder."""
 
 import sys
 from pathlib import Path
@@ -15,11 +15,12 @@ def quoted(items):
 
 
 def main():
-    if len(sys.argv) < 4:
-        sys.exit("usage: eqcheck_job.py FOLDER THREADS LIBERTY...")
+    if len(sys.argv) < 5:
+        sys.exit("usage: eqcheck_job.py FOLDER TOP THREADS LIBERTY...")
     folder = Path(sys.argv[1])
-    threads = sys.argv[2]
-    libraries = sys.argv[3:]
+    top = sys.argv[2]
+    threads = sys.argv[3]
+    libraries = sys.argv[4:]
     inputs = folder / "in"
     for name in ("ref.v", "ref.v.boxes", "net.v", "findings.txt"):
         if not (inputs / name).is_file():
@@ -33,8 +34,8 @@ def main():
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
         "  - ['in/net.v', 'in/ref.v.boxes']",
-        "verilog_design1_top: 'kedah_esh'",
-        "verilog_design2_top: 'kedah_esh'",
+        f"verilog_design1_top: '{top}'",
+        f"verilog_design2_top: '{top}'",
         f"liberty_files: {quoted(libraries)}",
         f"ignored_cells: {quoted(IGNORED_CELLS)}",
         "mode: replace",

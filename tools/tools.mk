@@ -101,7 +101,7 @@ equivalence: $(EQ_NETLIST) $(TECH_FILES)
 	  || { tail -20 $(EQ_REAL)/ref.log; exit 1; }
 	python3 tools/drop_output.py $(EQ_NETLIST) $(EQ_REAL)/in/net.v scan_out
 	if [ -d $(EQ_STAGES) ]; then cp -r $(EQ_STAGES) $(EQ_REAL)/in/stages; fi
-	python3 tools/eqcheck_job.py $(EQ_REAL) $(EQ_THREADS) \
+	python3 tools/eqcheck_job.py $(EQ_REAL) $(BLOCK) $(EQ_THREADS) \
 	  $(foreach lib,$(shell sed -n 's/^SLOW_LIBS := //p' $(TECH_DIR)/files.mk),$(realpath $(lib)))
 	cd $(EQ_REAL) && $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  tail -3 eqcheck.out; exit $$status
