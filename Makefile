@@ -1,13 +1,20 @@
-# kedah_esh build
+# Build of kedah_esh, or of the one-bank kedah_esh_b1 with BLOCK=kedah_esh_b1
 
 PNR_THREADS := 6
 include tools/tools.mk
 
-LAYOUT_DIR ?= build/layout
+LAYOUT_DIR ?= $(BLOCK_BUILD)/layout
 NETLIST ?= $(SYNTH_NETLIST)
 SDC ?= constraints/func.sdc
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
-export TECH_DIR LAYOUT_DIR NETLIST SDC LAYOUT_HOOKS
+BLOCK_SETTINGS := flow/blocks/$(BLOCK).tcl
+PICTURE_DIR ?= $(if $(filter kedah_esh,$(BLOCK)),doc/images,doc/images/$(BLOCK))
+export BLOCK TECH_DIR LAYOUT_DIR NETLIST SDC LAYOUT_HOOKS
+
+# Sign-off configuration and runs of the block
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+SIGNOFF_POWER := signoff/$(BLOCK).power.toml
+SIGNOFF_DIR ?= $(BLOCK_BUILD)/signoff
 
 .PHONY: all signoff signoff-run check-vt-final check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-equivalence xcheck tools-check floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest power-sources check-power-sources check-power-sources-selftest clean-layout FORCE
 
@@ -44,19 +51,19 @@ ci: tools-check
 # Function checks of the sign-off command on the RTL and testbench, with
 # coverage and mutants from RTL freeze on
 ci-function:
-	$(SIGNOFF) run signoff/kedah_esh.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 # Constraints and taps of the placed design
 ci-early: $(LAYOUT_DIR)/place_repair.def
-	$(SIGNOFF) run signoff/kedah_esh.toml --early $(LAYOUT_DIR)/place_repair.def --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place_repair.def --out $(SIGNOFF_DIR)/early
 
 # Layout checks of the sign-off command on the routed design: macros,
 # supplies, routing and router rules, and slack in both modes at every corner.
 # Unconstrained endpoints and constraints that match nothing are judged by the
 # early run on the placed design, which takes a tenth of the time.
 ci-layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-	$(SIGNOFF) run signoff/kedah_esh.toml --only placement,macros,grid,routing,antenna,slack \
-	  --out build/signoff/layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack \
+	  --out $(SIGNOFF_DIR)/layout
 
 # The routed netlist against the RTL
 ci-equivalence: $(LAYOUT_DIR)/final.odb
@@ -76,7 +83,7 @@ signoff: final gds
 SIGNOFF_FLAGS ?=
 
 signoff-run: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-	$(SIGNOFF) run signoff/kedah_esh.toml --out build/signoff/kedah_esh $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(BLOCK) $(SIGNOFF_FLAGS)
 
 check-vt-final: $(LAYOUT_DIR)/final.def
 	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.def
@@ -104,7 +111,7 @@ tools-check:
 # only when its signature changes, so a script edit or a new netlist restarts
 # the flow from the first stage that reads it, and an upstream rerun that gives
 # the same database stops there.
-LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl $(TECH_FILES) $(LAYOUT_HOOKS)
+LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl $(BLOCK_SETTINGS) $(TECH_FILES) $(LAYOUT_HOOKS)
 
 floorplan_inputs := flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON) $(NETLIST)
 pdn_inputs := flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorplan.odb
@@ -154,13 +161,13 @@ route-trial: $(LAYOUT_DIR)/place_repair.odb
 	cat $(LAYOUT_DIR)/reports/route_trial.rpt
 
 # Picture of the placed design
-doc/images/placement.png: $(LAYOUT_DIR)/place_repair.odb flow/picture.tcl
+$(PICTURE_DIR)/placement.png: $(LAYOUT_DIR)/place_repair.odb flow/picture.tcl
 	$(call draw_picture,$(LAYOUT_DIR)/place_repair.def,$@,$(LAYOUT_DIR)/picture.log)
 
-layout-picture: doc/images/placement.png
+layout-picture: $(PICTURE_DIR)/placement.png
 
 # Floorplan and scan targets
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --layers $(TECH_DIR)/layers.tcl \
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl $(BLOCK_SETTINGS) --layers $(TECH_DIR)/layers.tcl \
   --lef $(TECH_DIR)/lef/*.lef
 
 check-floorplan: $(LAYOUT_DIR)/place_repair.odb
@@ -180,12 +187,12 @@ check-floorplan-selftest: $(TECH_FILES)
 # check-power-sources fails once it no longer matches the grid. Its self-test
 # must see a DEF without the straps rejected for that reason, not by a crash.
 power-sources: $(LAYOUT_DIR)/pdn.odb
-	python3 scripts/bump_sources.py $(LAYOUT_DIR)/pdn.def signoff/kedah_esh.power.toml
+	python3 scripts/bump_sources.py $(LAYOUT_DIR)/pdn.def $(SIGNOFF_POWER)
 
 check-power-sources: $(LAYOUT_DIR)/pdn.odb
 	python3 scripts/bump_sources.py $(LAYOUT_DIR)/pdn.def $(LAYOUT_DIR)/power_sources.toml
-	@cmp -s signoff/kedah_esh.power.toml $(LAYOUT_DIR)/power_sources.toml \
-	  || { echo "signoff/kedah_esh.power.toml does not match the power grid: run make power-sources"; exit 1; }
+	@cmp -s $(SIGNOFF_POWER) $(LAYOUT_DIR)/power_sources.toml \
+	  || { echo "$(SIGNOFF_POWER) does not match the power grid: run make power-sources"; exit 1; }
 
 check-power-sources-selftest:
 	@python3 scripts/bump_sources.py tests/cases/grid_without_mesh.def /dev/null > $(LAYOUT_DIR)/grid_without_mesh.txt 2>&1; \

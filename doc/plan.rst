@@ -573,6 +573,32 @@ The heap macros are placed with their M4 pins midway between M5 tracks, so
 that the router enters them along M4. That alone cleared their pin edges, and
 their channels stay 5 um wide, which keeps the deep levels close.
 
+One-bank derivative
+~~~~~~~~~~~~~~~~~~~
+
+``kedah_esh_b1`` uses the same rule on its own netlist. Its first synthesis
+counts 10,493.9 um2 of cells at scan flop size and 11,075.2 um2 of macros
+(fifteen 128x64 heap macros, two tunnel-state macros and one profile macro),
+so the core needs 34,788.8 um2. With the 1.08 um margin and whole rows, that
+gives a die of 267.30 x 133.65 um with 487 rows of 4,910 sites, at 61.9%. The
+outline is frozen in the block's layout settings like the two-bank one.
+
+The one bank holds levels 8 to 11 in SRAM, with 1, 2, 4 and 8 macros. They
+stand in one north row ordered by level, in back-to-back pairs as in the
+two-bank block. An odd count leaves the single level 11 macro at the west end
+with its back to the core edge, and the row runs east to the level 8 macro,
+whose pin edge faces the flop levels. The row is 161 um long, so its shallow
+end lies 29.6 um east of the die centre. Each channel then serves the pins of
+one level only.
+
+Both tunnel-state macros belong to bank 0 and take the places of the
+two-bank pair: one R270 along the south edge against the east side and one
+R90 against the west side at 42% of the core height, with both read-data
+ends toward the root strip between them. The profile macro stands where the
+placement puts the eligibility unit, west of the south macro (centred at
+x = 80 um). Pins, grid and scan chains are those of the two-bank block
+without the ``bl1`` and ``fb1`` groups.
+
 Power grid
 ----------
 

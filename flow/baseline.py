@@ -66,6 +66,7 @@ def correlation(name, verdict_prefix, command, stage_reports, outputs, layout_de
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--block", default="kedah_esh")
     parser.add_argument("--tech-dir", type=Path, required=True)
     parser.add_argument("--layout-dir", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
@@ -139,7 +140,7 @@ def main():
     ]
 
     width = max(len(name) for name, _ in index)
-    text = ["Production baseline of kedah_esh. The kit's own LEF and Liberty copies come from make tech.", ""]
+    text = [f"Production baseline of {args.block}. The kit's own LEF and Liberty copies come from make tech.", ""]
     text += [f"{name.ljust(width)}  {what}" for name, what in index]
     (args.out / "index.txt").write_text("\n".join(text) + "\n")
     print(f"baseline: {len(index)} files into {args.out}; rc-correlation {rc_verdict}, "

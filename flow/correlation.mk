@@ -47,7 +47,7 @@ rc-crowding-fit: $(LAYOUT_DIR)/rc/extracted.spef
 # whatever the wires; the stage's own list is compared too and printed, so
 # that difference stays in view. The SPEF must be newer than the layout, so
 # that it belongs to it.
-SIGNOFF_SPEF ?= build/signoff/kedah_esh/parasitics/SS.spef
+SIGNOFF_SPEF ?= $(SIGNOFF_DIR)/$(BLOCK)/parasitics/SS.spef
 
 endpoint-movement: $(LAYOUT_DIR)/final.def
 	@test -f $(SIGNOFF_SPEF) || { echo "endpoint-movement: no sign-off SPEF $(SIGNOFF_SPEF)"; exit 1; }

@@ -8,17 +8,16 @@ add_fast_corner
 # The layer names are read again here, since load_stage keeps them in its own scope.
 source $tech_dir/layers.tcl
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 set_dont_use $tech_dont_use
 set block [ord::get_db_block]
 
 # Extracted wires
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 
-# Port budgets
-# Read again on the extracted wires, as sign-off reads them, so that they count
-# from the register nearest the mean clock arrival on these wires.
+# Constraints
+# Read on the extracted wires, as sign-off reads them, so that the port budgets
+# count from the register nearest the mean clock arrival on these wires.
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 puts "eco: wns [sta::worst_slack -max] hold [sta::worst_slack -min] before repair"
 
@@ -36,17 +35,16 @@ repair_timing -setup -setup_margin $eco_setup_guard_band
 # Hold
 # The checkpoint repaired hold with margin on its estimate, so here only the
 # ends that miss the guard band on extracted wires get buffers (tool hook).
-# Without the hook the repair also pads ends that meet it narrowly. The cells
-# that it adds are counted as hold buffers.
-set cells_before_hold [llength [[ord::get_db_block] getInsts]]
-unset_dont_use $tech_hold_cells
-if {[llength [info procs repair_hold_misses]]} {
-  repair_hold_misses $eco_hold_guard_band $eco_setup_guard_band
-} else {
-  repair_timing -hold -hold_margin $eco_hold_guard_band -setup_margin $eco_setup_guard_band
-}
-set_dont_use $tech_hold_cells
-set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}]
+# Without the hook the repair also pads ends that meet it narrowly.
+set hold_buffers [count_added_cells {
+  unset_dont_use $tech_hold_cells
+  if {[llength [info procs repair_hold_misses]]} {
+    repair_hold_misses $eco_hold_guard_band $eco_setup_guard_band
+  } else {
+    repair_timing -hold -hold_margin $eco_hold_guard_band -setup_margin $eco_setup_guard_band
+  }
+  set_dont_use $tech_hold_cells
+}]
 
 # Legalize only what changed
 # Unchanged cells are locked, so that only new and resized cells move and the

@@ -7,7 +7,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_verilog $::env(NETLIST)
-link_design kedah_esh
+link_design $block_name
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -110,15 +110,28 @@ proc macro_size {inst} {
   list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
-proc heap_level {name} {
+proc plain_name {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+proc heap_level {inst} {
   global heap_level_patterns
-  set name [string map {\\ {}} $name]
   foreach {pattern level} $heap_level_patterns {
-    if {[string match $pattern $name]} {
+    if {[string match $pattern [plain_name $inst]]} {
       return $level
     }
   }
-  error "no heap level for macro $name"
+  error "no heap level for macro [plain_name $inst]"
+}
+
+proc insts_matching {pattern insts} {
+  lmap inst $insts {
+    expr {[string match $pattern [plain_name $inst]] ? $inst : [continue]}
+  }
+}
+
+proc compare_inst_x {a b} {
+  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
 }
 
 proc mirror_orient {orient} {
@@ -126,19 +139,22 @@ proc mirror_orient {orient} {
 }
 
 # Heap macros
-# Sixteen macros stand in one row along the north edge, bank 0 west and bank 1
-# its mirror image east. Each bank runs from its deepest level at the outer end
-# to its level 7 macro next to the centre, in back-to-back pairs whose
-# pin edges face a channel. The two macros of a pair stand two tracks apart,
-# because the pin alignment below may move each of them by up to one track.
+# The heap macros stand in one row along the north edge. Each bank runs from
+# its deepest level at the outer end to its shallowest macro, in back-to-back
+# pairs whose pin edges face a channel. Bank 0 runs west from heap_row_start,
+# and a second bank is its mirror image east of the centre. The two macros of
+# a pair stand two tracks apart, because the pin alignment below may move each
+# of them by up to one track.
+if {[llength $bank_patterns] > 2} {
+  error "the heap row takes one or two banks, not [llength $bank_patterns]"
+}
 set heap_insts [find_insts_of $heap_ram_masters]
+set banked 0
 set bank_index 0
 foreach pattern $bank_patterns {
   set members {}
-  foreach inst $heap_insts {
-    if {[string match $pattern [$inst getName]]} {
-      lappend members [list [heap_level [$inst getName]] [$inst getName] $inst]
-    }
+  foreach inst [insts_matching $pattern $heap_insts] {
+    lappend members [list [heap_level $inst] [$inst getName] $inst]
   }
   foreach {level count} $heap_level_counts {
     set found [llength [lsearch -all -index 0 $members $level]]
@@ -149,71 +165,94 @@ foreach pattern $bank_patterns {
   set members [lsort -index 1 $members]
   set members [lsort -integer -decreasing -index 0 $members]
   dict set heap_banks $bank_index [lmap member $members {lindex $member 2}]
+  incr banked [llength $members]
   incr bank_index
+}
+if {$banked != [llength $heap_insts]} {
+  error "$banked of [llength $heap_insts] heap macros belong to a bank"
 }
 
 set centre_x [expr {$die_width / 2.0}]
 set heap_top $core_y1
-set x [expr {$centre_x - $heap_center_gap / 2.0}]
+set x [expr {$centre_x + $heap_row_start}]
 set slots {}
-foreach inst [lreverse [dict get $heap_banks 0]] position [lreverse {0 1 0 1 0 1 0 1}] {
+set position 1
+foreach inst [lreverse [dict get $heap_banks 0]] {
   lassign [macro_size $inst] width height
   set x [expr {$x - $width}]
   set orient [expr {$position == 0 ? "R0" : "MY"}]
   lappend slots [list $x $width $height $orient]
   set x [expr {$x - ($position == 0 ? $heap_channel : $heap_pair_gap)}]
+  set position [expr {1 - $position}]
 }
 set slots [lreverse $slots]
+if {[lindex $slots 0 0] < $core_x0 + $macro_halo} {
+  error "heap row of bank 0 starts at x [format %.3f [lindex $slots 0 0]], west of the core and its halo"
+}
 
 foreach inst [dict get $heap_banks 0] slot $slots {
   lassign $slot x width height orient
   place_macro_aligned $inst $x [expr {$heap_top - $height}] $orient
 }
-foreach inst [dict get $heap_banks 1] slot $slots {
-  lassign $slot x width height orient
-  set x [expr {$die_width - $x - $width}]
-  place_macro_aligned $inst $x [expr {$heap_top - $height}] [mirror_orient $orient]
+if {[dict exists $heap_banks 1]} {
+  foreach inst [dict get $heap_banks 1] slot $slots {
+    lassign $slot x width height orient
+    set x [expr {$die_width - $x - $width}]
+    place_macro_aligned $inst $x [expr {$heap_top - $height}] [mirror_orient $orient]
+  }
 }
 
 # Tunnel-state macros
 # Each lies east-west, a quarter turn from its LEF, with its pin edge facing the
 # root strip. Read data leaves from the pin end nearest the LEF origin, which
-# the turn puts at the west end of bank 0's macro (R270) and the east end of
-# bank 1's (R90). Bank 0's macro is therefore placed against the east side and
-# bank 1's against the west side, so that both read ends meet at the centre
+# the turn puts at the west end of an R270 macro and the east end of an R90
+# macro. The R270 macro is therefore placed against the east side and the R90
+# macro against the west side, so that both read ends meet near the centre
 # where the roots and the merge sit.
 set state_insts [find_insts_of [list $state_ram_master]]
-if {[llength $state_insts] != 2} {
-  error "expected 2 $state_ram_master, found [llength $state_insts]"
-}
-foreach pattern $bank_patterns orient $state_ram_orient {
-  foreach inst $state_insts {
-    if {[string match $pattern [$inst getName]]} {
-      dict set state_by_bank $orient $inst
-    }
-  }
+if {[llength $state_insts] != [llength $state_ram_patterns]} {
+  error "expected [llength $state_ram_patterns] $state_ram_master, found [llength $state_insts]"
 }
 set core_height [expr {$core_y1 - $core_y0}]
-lassign [macro_size [dict get $state_by_bank R270]] state_width state_length
-place_macro_aligned [dict get $state_by_bank R270] \
-  [expr {$core_x1 - $state_length}] $core_y0 R270
-place_macro_aligned [dict get $state_by_bank R90] \
-  $core_x0 [expr {$core_y0 + $state_ram_1_bottom * $core_height}] R90
+set state_slots {}
+foreach pattern $state_ram_patterns orient $state_ram_orient {
+  set matched [insts_matching $pattern $state_insts]
+  if {[llength $matched] != 1} {
+    error "[llength $matched] $state_ram_master match $pattern, expected 1"
+  }
+  set inst [lindex $matched 0]
+  lassign [macro_size $inst] state_width state_length
+  switch $orient {
+    R270 {
+      place_macro_aligned $inst [expr {$core_x1 - $state_length}] $core_y0 R270
+    }
+    R90 {
+      place_macro_aligned $inst $core_x0 [expr {$core_y0 + $state_ram_1_bottom * $core_height}] R90
+    }
+    default {
+      error "tunnel-state macro orientation $orient is neither R270 nor R90"
+    }
+  }
+  lappend state_slots $inst
+}
 
 # Profile macros
 # Each profile RAM feeds the multiply whose result is written into the tunnel
-# state, so it is placed in the root strip opposite the middle of its tunnel
-# state's write-data pins, pin edge toward them.
+# state, so it is placed in the root strip beside its tunnel-state macro, pin
+# edge toward it. It is centred on the given x where the block settings give
+# one, and otherwise opposite the middle of the macro's write-data pins.
 set profile_insts [find_insts_of [list $profile_ram_master]]
-if {[llength $profile_insts] != 2} {
-  error "expected 2 $profile_ram_master, found [llength $profile_insts]"
+if {[llength $profile_insts] != [llength $profile_ram_patterns]} {
+  error "expected [llength $profile_ram_patterns] $profile_ram_master, found [llength $profile_insts]"
 }
-foreach pattern $bank_patterns orient $state_ram_orient {
-  set state [dict get $state_by_bank $orient]
-  foreach inst $profile_insts {
-    if {![string match $pattern [$inst getName]]} {
-      continue
-    }
+if {![info exists profile_ram_centre_x]} {
+  set profile_ram_centre_x {}
+}
+foreach pattern $profile_ram_patterns state $state_slots orient $state_ram_orient centre_x $profile_ram_centre_x {
+  if {$pattern eq ""} {
+    continue
+  }
+  foreach inst [insts_matching $pattern $profile_insts] {
     set pin_x {}
     foreach iterm [$state getITerms] {
       if {[string match wd_in* [[$iterm getMTerm] getName]]} {
@@ -222,6 +261,9 @@ foreach pattern $bank_patterns orient $state_ram_orient {
       }
     }
     set pin_centre [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2.0}]
+    if {$centre_x ne ""} {
+      set pin_centre $centre_x
+    }
     lassign [macro_size $inst] width height
     set state_box [$state getBBox]
     if {$orient eq "R270"} {
@@ -243,12 +285,12 @@ foreach inst [find_insts_of [concat $heap_ram_masters $state_ram_master $profile
   set halo [expr {round($macro_halo * $dbu)}]
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
-foreach bank {0 1} {
-  set insts [dict get $heap_banks $bank]
-  if {$bank == 1} {
-    set insts [lreverse $insts]
-  }
-  foreach {left right} [lrange $insts 1 end-1] {
+dict for {bank insts} $heap_banks {
+  set row [lsort -command compare_inst_x $insts]
+  foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+    if {[$left getOrient] ne "MY" || [$right getOrient] ne "R0"} {
+      continue
+    }
     set left_box [$left getBBox]
     set right_box [$right getBBox]
     set blockage [odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]

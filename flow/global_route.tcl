@@ -32,12 +32,14 @@ puts "global route: wns [sta::worst_slack -max] hold [sta::worst_slack -min] bef
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_guard_band
-# Hold buffers are counted as the cells that hold repair adds
-set cells_before_hold [llength [[ord::get_db_block] getInsts]]
-unset_dont_use $tech_hold_cells
-repair_timing -hold -hold_margin $route_hold_guard_band -setup_margin $route_setup_guard_band
-set_dont_use $tech_hold_cells
-set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}]
+
+# Hold
+set hold_buffers [count_added_cells {
+  unset_dont_use $tech_hold_cells
+  repair_timing -hold -hold_margin $route_hold_guard_band -setup_margin $route_setup_guard_band
+  set_dont_use $tech_hold_cells
+}]
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/global_route.congestion.rpt

@@ -2,8 +2,8 @@
 
 .PHONY: views views-check views-check-selftest baseline
 
-VIEWS_DIR ?= build/views
-BASELINE_DIR ?= build/baseline
+VIEWS_DIR ?= $(BLOCK_BUILD)/views
+BASELINE_DIR ?= $(BLOCK_BUILD)/baseline
 HAND_OFF_CORNERS := $(shell sed -n 's/^set hand_off_corners *{\(.*\)}.*/\1/p' flow/route_settings.tcl)
 HAND_OFF_MODES := func shift
 SHIFT_VIEW_CORNERS := slow fast
@@ -14,18 +14,18 @@ ASYNC_INPUTS := $(shell sed -n 's/^set async_input_ports *{\(.*\)}.*/\1/p' flow/
 VIEW_CHECK_SLEWS := 0 30
 VIEW_CHECK_TOLERANCE := 3
 
-FUNC_LIBERTY := $(foreach corner,$(HAND_OFF_CORNERS),$(VIEWS_DIR)/kedah_esh_$(corner).lib)
-SHIFT_LIBERTY := $(foreach corner,$(SHIFT_VIEW_CORNERS),$(VIEWS_DIR)/kedah_esh_shift_$(corner).lib)
-HAND_OFF_SDC := $(foreach mode,$(HAND_OFF_MODES),$(VIEWS_DIR)/kedah_esh_$(mode).sdc)
-VIEW_FILES := $(VIEWS_DIR)/kedah_esh.gds $(VIEWS_DIR)/kedah_esh.lef $(FUNC_LIBERTY) $(SHIFT_LIBERTY) \
-  $(VIEWS_DIR)/kedah_esh.v $(VIEWS_DIR)/kedah_esh_physical.v \
-  $(VIEWS_DIR)/kedah_esh_slow.spef $(VIEWS_DIR)/kedah_esh_fast.spef $(HAND_OFF_SDC)
+FUNC_LIBERTY := $(foreach corner,$(HAND_OFF_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
+SHIFT_LIBERTY := $(foreach corner,$(SHIFT_VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_shift_$(corner).lib)
+HAND_OFF_SDC := $(foreach mode,$(HAND_OFF_MODES),$(VIEWS_DIR)/$(BLOCK)_$(mode).sdc)
+VIEW_FILES := $(VIEWS_DIR)/$(BLOCK).gds $(VIEWS_DIR)/$(BLOCK).lef $(FUNC_LIBERTY) $(SHIFT_LIBERTY) \
+  $(VIEWS_DIR)/$(BLOCK).v $(VIEWS_DIR)/$(BLOCK)_physical.v \
+  $(VIEWS_DIR)/$(BLOCK)_slow.spef $(VIEWS_DIR)/$(BLOCK)_fast.spef $(HAND_OFF_SDC)
 
 views: $(VIEW_FILES) $(VIEWS_DIR)/check.rst
 
 views-check: $(VIEWS_DIR)/check.rst
 
-$(VIEWS_DIR)/kedah_esh.gds: $(LAYOUT_DIR)/final.gds
+$(VIEWS_DIR)/$(BLOCK).gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -37,17 +37,17 @@ $(VIEWS_DIR)/kedah_esh.gds: $(LAYOUT_DIR)/final.gds
 HAND_OFF_ARRIVALS := $(foreach mode,$(HAND_OFF_MODES),\
   $(foreach corner,$(HAND_OFF_CORNERS),$(VIEW_WORK)/arrivals_$(mode)_$(corner).tsv))
 
-$(HAND_OFF_ARRIVALS): $(VIEW_WORK)/arrivals_%.tsv: $(VIEWS_DIR)/kedah_esh.v $(VIEWS_DIR)/kedah_esh_slow.spef flow/handoff_arrivals.tcl \
+$(HAND_OFF_ARRIVALS): $(VIEW_WORK)/arrivals_%.tsv: $(VIEWS_DIR)/$(BLOCK).v $(VIEWS_DIR)/$(BLOCK)_slow.spef flow/handoff_arrivals.tcl \
     $(foreach mode,$(HAND_OFF_MODES),constraints/$(mode).sdc) $(TECH_FILES)
 	@mkdir -p $(@D)
-	HANDOFF_NETLIST=$(VIEWS_DIR)/kedah_esh.v HANDOFF_SPEF=$(VIEWS_DIR)/kedah_esh_slow.spef \
+	HANDOFF_NETLIST=$(VIEWS_DIR)/$(BLOCK).v HANDOFF_SPEF=$(VIEWS_DIR)/$(BLOCK)_slow.spef \
 	  HANDOFF_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_ARRIVALS=$@ \
 	  openroad -no_init -no_splash -threads 1 -exit flow/handoff_arrivals.tcl > $(VIEW_WORK)/arrivals_$*.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/arrivals_$*.log; exit 1; }
 
-$(HAND_OFF_SDC): $(VIEWS_DIR)/kedah_esh_%.sdc: constraints/%.sdc flow/handoff_sdc.py $(LAYOUT_DIR)/final.def \
+$(HAND_OFF_SDC): $(VIEWS_DIR)/$(BLOCK)_%.sdc: constraints/%.sdc flow/handoff_sdc.py $(LAYOUT_DIR)/final.def \
     $(foreach corner,$(HAND_OFF_CORNERS),$(VIEW_WORK)/arrivals_%_$(corner).tsv)
-	python3 flow/handoff_sdc.py $< $@ --layout $(LAYOUT_DIR)/final.def --parasitics $(VIEWS_DIR)/kedah_esh_slow.spef \
+	python3 flow/handoff_sdc.py $< $@ --layout $(LAYOUT_DIR)/final.def --parasitics $(VIEWS_DIR)/$(BLOCK)_slow.spef \
 	  --arrivals $(foreach corner,$(HAND_OFF_CORNERS),$(VIEW_WORK)/arrivals_$*_$(corner).tsv)
 
 # Parasitics
@@ -55,51 +55,52 @@ $(HAND_OFF_SDC): $(VIEWS_DIR)/kedah_esh_%.sdc: constraints/%.sdc flow/handoff_sd
 # resistances, in the same tool. The router's own extraction (final.spef) put
 # the fast view's setup and hold arcs up to 8.5 ps off. The rules hold one
 # model, so the slow and fast files are the same extraction.
-$(VIEWS_DIR)/kedah_esh_slow.spef: $(LAYOUT_DIR)/final.def flow/view_parasitics.tcl flow/layer_rc.tsv $(TECH_FILES)
+$(VIEWS_DIR)/$(BLOCK)_slow.spef: $(LAYOUT_DIR)/final.def flow/view_parasitics.tcl flow/layer_rc.tsv $(TECH_FILES)
 	@mkdir -p $(VIEW_WORK)
 	VIEW_DEF=$(LAYOUT_DIR)/final.def VIEW_SPEF=$@ \
 	  openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/view_parasitics.tcl > $(VIEW_WORK)/parasitics.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/parasitics.log; exit 1; }
 
-$(VIEWS_DIR)/kedah_esh_fast.spef: $(VIEWS_DIR)/kedah_esh_slow.spef
+$(VIEWS_DIR)/$(BLOCK)_fast.spef: $(VIEWS_DIR)/$(BLOCK)_slow.spef
 	cp $< $@
 
 # Liberty
 # The views are written from each mode's constraints without the port
 # drivers, since a driving cell on the clock port would be counted into every
 # arc and the chip gives its own drivers anyway. The functional views keep
-# their names without the mode; the shift views are kedah_esh_shift_CORNER.lib.
+# their names without the mode; the shift views are $(BLOCK)_shift_CORNER.lib.
 $(foreach mode,$(HAND_OFF_MODES),$(VIEW_WORK)/view_$(mode).sdc): $(VIEW_WORK)/view_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^\s*set_driving_cell' $< > $@
 
 # $(call view_inputs,MODE) and $(call view_env,CORNER,MODE)
-view_inputs = $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/kedah_esh_slow.spef $(VIEW_WORK)/view_$(1).sdc $(TECH_FILES)
-view_env = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_ODB=$(LAYOUT_DIR)/final.odb VIEW_SPEF=$(VIEWS_DIR)/kedah_esh_slow.spef \
+view_inputs = $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/$(BLOCK)_slow.spef $(VIEW_WORK)/view_$(1).sdc $(TECH_FILES)
+view_env = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_ODB=$(LAYOUT_DIR)/final.odb VIEW_SPEF=$(VIEWS_DIR)/$(BLOCK)_slow.spef \
   VIEW_SDC=$(VIEW_WORK)/view_$(2).sdc
 
-$(FUNC_LIBERTY): $(VIEWS_DIR)/kedah_esh_%.lib: $(call view_inputs,func) flow/timing_view.tcl flow/view_liberty.py flow/settings.tcl
-	$(call view_env,$*,func) VIEW_LIBERTY=$(VIEW_WORK)/kedah_esh_$*.raw.lib \
+$(FUNC_LIBERTY): $(VIEWS_DIR)/$(BLOCK)_%.lib: $(call view_inputs,func) flow/timing_view.tcl flow/view_liberty.py flow/settings.tcl
+	$(call view_env,$*,func) VIEW_LIBERTY=$(VIEW_WORK)/$(BLOCK)_$*.raw.lib \
 	  $(call pnr_stage,flow/timing_view.tcl,$(VIEW_WORK)/timing_view_$*.log) \
 	  || { tail -20 $(VIEW_WORK)/timing_view_$*.log; exit 1; }
-	python3 flow/view_liberty.py $(VIEW_WORK)/kedah_esh_$*.raw.lib $@ --sdc $(VIEW_WORK)/view_func.sdc \
+	python3 flow/view_liberty.py $(VIEW_WORK)/$(BLOCK)_$*.raw.lib $@ --sdc $(VIEW_WORK)/view_func.sdc \
 	  --async-inputs $(ASYNC_INPUTS)
 
-$(SHIFT_LIBERTY): $(VIEWS_DIR)/kedah_esh_shift_%.lib: $(call view_inputs,shift) flow/timing_view.tcl flow/view_liberty.py flow/settings.tcl
-	$(call view_env,$*,shift) VIEW_LIBERTY=$(VIEW_WORK)/kedah_esh_shift_$*.raw.lib \
+$(SHIFT_LIBERTY): $(VIEWS_DIR)/$(BLOCK)_shift_%.lib: $(call view_inputs,shift) flow/timing_view.tcl flow/view_liberty.py flow/settings.tcl
+	$(call view_env,$*,shift) VIEW_LIBERTY=$(VIEW_WORK)/$(BLOCK)_shift_$*.raw.lib \
 	  $(call pnr_stage,flow/timing_view.tcl,$(VIEW_WORK)/timing_view_shift_$*.log) \
 	  || { tail -20 $(VIEW_WORK)/timing_view_shift_$*.log; exit 1; }
-	python3 flow/view_liberty.py $(VIEW_WORK)/kedah_esh_shift_$*.raw.lib $@ --sdc $(VIEW_WORK)/view_shift.sdc \
+	python3 flow/view_liberty.py $(VIEW_WORK)/$(BLOCK)_shift_$*.raw.lib $@ --sdc $(VIEW_WORK)/view_shift.sdc \
 	  --async-inputs $(ASYNC_INPUTS)
 
 # Netlists and abstract
 # The abstract blocks M1 to M8 and leaves M9 to the supply pins.
-$(VIEWS_DIR)/kedah_esh.v $(VIEWS_DIR)/kedah_esh_physical.v $(VIEWS_DIR)/kedah_esh.lef &: \
+$(VIEWS_DIR)/$(BLOCK).v $(VIEWS_DIR)/$(BLOCK)_physical.v $(VIEWS_DIR)/$(BLOCK).lef &: \
     $(LAYOUT_DIR)/final.odb flow/views.tcl flow/view_abstract.py $(TECH_FILES)
 	@mkdir -p $(VIEW_WORK)
 	VIEW_ODB=$(LAYOUT_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_ABSTRACT=$(VIEW_WORK)/abstract.lef \
 	  $(call pnr_stage,flow/views.tcl,$(VIEW_WORK)/views.log) || { tail -20 $(VIEW_WORK)/views.log; exit 1; }
-	python3 flow/view_abstract.py $(VIEW_WORK)/abstract.lef $(VIEWS_DIR)/kedah_esh.lef --layers M1 M2 M3 M4 M5 M6 M7 M8
+	python3 flow/view_abstract.py $(VIEW_WORK)/abstract.lef $(VIEWS_DIR)/$(BLOCK).lef --cell $(BLOCK) \
+	  --layers M1 M2 M3 M4 M5 M6 M7 M8
 
 # View check
 # Each view's Liberty against the routed block's own timing of its ports in
@@ -124,13 +125,13 @@ $(SHIFT_TIMING): $(VIEW_WORK)/port_timing_shift_%.txt: $(call view_inputs,shift)
 	  || { tail -20 $(VIEW_WORK)/port_timing_shift_$*.log; exit 1; }
 
 $(VIEWS_DIR)/check.rst: $(VIEW_FILES) scripts/check_views.py $(FUNC_TIMING) $(SHIFT_TIMING)
-	python3 scripts/check_views.py --tolerance $(VIEW_CHECK_TOLERANCE) \
+	python3 scripts/check_views.py --cell $(BLOCK) --tolerance $(VIEW_CHECK_TOLERANCE) \
 	  --liberty $(FUNC_LIBERTY) $(SHIFT_LIBERTY) --port-timing $(FUNC_TIMING) $(SHIFT_TIMING) \
-	  --lef $(VIEWS_DIR)/kedah_esh.lef --def $(LAYOUT_DIR)/final.def --obstruct M1 M2 M3 M4 M5 M6 M7 M8 \
-	  --spef $(VIEWS_DIR)/kedah_esh_slow.spef \
+	  --lef $(VIEWS_DIR)/$(BLOCK).lef --def $(LAYOUT_DIR)/final.def --obstruct M1 M2 M3 M4 M5 M6 M7 M8 \
+	  --spef $(VIEWS_DIR)/$(BLOCK)_slow.spef \
 	  $$(test $(SIGNOFF_SPEF) -nt $(LAYOUT_DIR)/final.def && echo --signoff-spef $(SIGNOFF_SPEF)) \
 	  --sdc $(HAND_OFF_SDC) \
-	  --sdc-netlist $(VIEWS_DIR)/kedah_esh.v --sdc-spef $(VIEWS_DIR)/kedah_esh_slow.spef \
+	  --sdc-netlist $(VIEWS_DIR)/$(BLOCK).v --sdc-spef $(VIEWS_DIR)/$(BLOCK)_slow.spef \
 	  --sdc-liberty $(shell sed -n 's/^SLOW_LIBS := //p' $(TECH_DIR)/files.mk) --sdc-work $(VIEW_WORK) \
 	  --table $@.new --details $(VIEW_WORK)/check_arcs.tsv
 	mv $@.new $@
@@ -160,4 +161,4 @@ views-check-selftest:
 # layout in LAYOUT_DIR, whose correlation outputs must exist and be newer than
 # the layout.
 baseline: $(TECH_FILES)
-	python3 flow/baseline.py --tech-dir $(TECH_DIR) --layout-dir $(LAYOUT_DIR) --out $(BASELINE_DIR)
+	python3 flow/baseline.py --block $(BLOCK) --tech-dir $(TECH_DIR) --layout-dir $(LAYOUT_DIR) --out $(BASELINE_DIR)

@@ -1,6 +1,6 @@
 # Clock arrivals at the registers of the routed block, for the reference pins
 # of the hand-off constraints, at one corner and in one mode
-# Inputs: HANDOFF_NETLIST, HANDOFF_SPEF, HANDOFF_SDC, HANDOFF_CORNER,
+# Inputs: BLOCK, HANDOFF_NETLIST, HANDOFF_SPEF, HANDOFF_SDC, HANDOFF_CORNER,
 # HANDOFF_ARRIVALS (output), TECH_DIR
 
 set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
@@ -20,7 +20,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_verilog $::env(HANDOFF_NETLIST)
-link_design kedah_esh
+link_design $::env(BLOCK)
 read_spef $::env(HANDOFF_SPEF)
 
 # The mode's constraints as sign-off reads them, helper included

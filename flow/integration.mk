@@ -3,7 +3,7 @@
 
 .PHONY: bench-banks1 clock-latency clock-latency-selftest supply-drop supply-drop-selftest
 
-INTEGRATION_DIR ?= build/integration
+INTEGRATION_DIR ?= $(BLOCK_BUILD)/integration
 
 # Testbench at one bank
 # The testbench leaves the block at its default of two banks, so a wrapper
@@ -60,15 +60,15 @@ clock-latency-selftest: flow/clock_latency.tcl $(TECH_FILES)
 # router's analysis runs here twice on the final layout with sign-off's power
 # per instance: with the pad feed, to compare with sign-off's own figure, and
 # with one point per bump on the strap nearest its centre.
-DROP_POWER ?= build/signoff/kedah_esh/power/instances.tsv
-DROP_LIMITS := signoff/kedah_esh.limits.toml
+DROP_POWER ?= $(SIGNOFF_DIR)/$(BLOCK)/power/instances.tsv
+DROP_LIMITS := signoff/$(BLOCK).limits.toml
 DROP_FEEDS := pad single
 
 $(INTEGRATION_DIR)/drop_single.toml: $(LAYOUT_DIR)/final.def scripts/bump_sources.py
 	@mkdir -p $(@D)
 	python3 scripts/bump_sources.py --single $< $@
 
-$(INTEGRATION_DIR)/drop_pad.toml: signoff/kedah_esh.power.toml
+$(INTEGRATION_DIR)/drop_pad.toml: $(SIGNOFF_POWER)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -89,7 +89,7 @@ supply-drop: $(foreach feed,$(DROP_FEEDS),$(INTEGRATION_DIR)/drop_$(feed)/drop.t
 supply-drop-selftest: flow/supply_drop.tcl scripts/bump_sources.py
 	@mkdir -p $(INTEGRATION_DIR)
 	@DROP_DEF=tests/cases/grid_without_mesh.def DROP_POWER=tests/cases/no_such_power.tsv DROP_LIMITS=$(DROP_LIMITS) \
-	  DROP_SOURCES=signoff/kedah_esh.power.toml DROP_DIR=$(INTEGRATION_DIR)/drop_no_power \
+	  DROP_SOURCES=$(SIGNOFF_POWER) DROP_DIR=$(INTEGRATION_DIR)/drop_no_power \
 	  openroad -no_init -no_splash -threads 1 -exit flow/supply_drop.tcl > $(INTEGRATION_DIR)/drop_no_power.log 2>&1; \
 	  status=$$?; grep "^Error" $(INTEGRATION_DIR)/drop_no_power.log; \
 	  if [ $$status -ne 0 ] && grep -q "no input file for DROP_POWER" $(INTEGRATION_DIR)/drop_no_power.log; then \

@@ -81,9 +81,7 @@ proc block_vias_over_pin_edges {insts} {
   return $strips
 }
 
-# Pieces of a strip clear of the supply straps on M5, by the layer's spacing
-# to wide metal. No via can stand that close to a strap anyway, and a blockage
-# over a strap counts as a short in the final check.
+# Supply straps of a layer
 proc supply_boxes {layer} {
   set boxes {}
   foreach net [[ord::get_db_block] getNets] {
@@ -101,6 +99,9 @@ proc supply_boxes {layer} {
   return $boxes
 }
 
+# Pieces of a strip clear of the supply straps on M5, by the layer's spacing
+# to wide metal. No via can stand that close to a strap anyway, and a blockage
+# over a strap counts as a short in the final check.
 proc clear_of_supply {pieces supply} {
   set dbu [[ord::get_db_block] getDefUnits]
   set spacing [expr {round(0.072 * $dbu)}]

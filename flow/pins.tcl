@@ -1,20 +1,4 @@
-# Block pins, by edge and in the order of the neighbouring blocks
-
-# The wide interfaces face the queue manager and the egress scheduler along the
-# south edge, west to east.
-set south_groups {
-  bl0_valid bl0_data* bl0_ready
-  bl1_valid bl1_data* bl1_ready
-  fb0_valid fb0_data* fb0_ready
-  fb1_valid fb1_data* fb1_ready
-  gnt_valid gnt_id* gnt_ready
-}
-set north_groups {
-  ring_in_valid ring_in_data* ring_out_valid ring_out_data*
-  tick clk ring_clk rst_n ring_rst_n
-}
-set west_groups {scan_en scan_in*}
-set east_groups {scan_out*}
+# Block pins, by edge, in the order that the block settings give
 
 proc bit_index {name} {
   if {[regexp {\[(\d+)\]$} $name -> index]} {
@@ -67,10 +51,10 @@ proc place_edge {edge patterns layer pitch} {
   }
 }
 
-place_edge south $south_groups $pin_layer_south $south_pin_pitch
-place_edge north $north_groups $pin_layer_north $north_pin_pitch
-place_edge west $west_groups $pin_layer_side $side_pin_pitch
-place_edge east $east_groups $pin_layer_side $side_pin_pitch
+place_edge south $south_pins $pin_layer_south $south_pin_pitch
+place_edge north $north_pins $pin_layer_north $north_pin_pitch
+place_edge west $west_pins $pin_layer_side $side_pin_pitch
+place_edge east $east_pins $pin_layer_side $side_pin_pitch
 
 # Every port must have been placed by the lists above.
 foreach bterm [[ord::get_db_block] getBTerms] {

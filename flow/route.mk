@@ -54,7 +54,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.signature
 gds: $(LAYOUT_DIR)/final.gds
 
 # Picture of the routed design
-doc/images/layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+$(PICTURE_DIR)/layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	$(call draw_picture,$(LAYOUT_DIR)/final.def,$@,$(LAYOUT_DIR)/picture_routed.log)
 
-layout-picture-routed: doc/images/layout.png
+layout-picture-routed: $(PICTURE_DIR)/layout.png

@@ -1,7 +1,7 @@
 # Corners and reports used by every stage from clock tree to final
 
-
 source $flow_dir/route_settings.tcl
+
 # Fast corner
 # The session starts with the slow libraries alone. The fast ones join as a
 # second scene, so that hold is repaired and reported where it binds. The
@@ -18,6 +18,14 @@ proc add_fast_corner {} {
 proc macro_insts {} {
   global heap_ram_masters state_ram_master profile_ram_master
   return [find_insts_of [concat $heap_ram_masters [list $state_ram_master $profile_ram_master]]]
+}
+
+# Cells that a repair step adds, such as the buffers of hold repair. The step
+# runs in the caller's scope.
+proc count_added_cells {step} {
+  set before [llength [[ord::get_db_block] getInsts]]
+  uplevel 1 $step
+  expr {[llength [[ord::get_db_block] getInsts]] - $before}
 }
 
 proc stage_area_um2 {} {

@@ -1,6 +1,6 @@
 # Liberty timing view of the block at one corner, in one mode
-# Inputs: VIEW_CORNER, VIEW_MODE (func, shift), VIEW_ODB, VIEW_SPEF, VIEW_SDC,
-# VIEW_LIBERTY, TECH_DIR
+# Inputs: BLOCK, VIEW_CORNER, VIEW_MODE (func, shift), VIEW_ODB, VIEW_SPEF,
+# VIEW_SDC, VIEW_LIBERTY, TECH_DIR
 
 set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
 source $tech_dir/files.tcl
@@ -20,8 +20,9 @@ read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
-set library kedah_esh_$corner
+set cell $::env(BLOCK)
+set library ${cell}_$corner
 if {$::env(VIEW_MODE) ne "func"} {
-  set library kedah_esh_$::env(VIEW_MODE)_$corner
+  set library ${cell}_$::env(VIEW_MODE)_$corner
 }
-write_timing_model -library_name $library -cell_name kedah_esh $::env(VIEW_LIBERTY)
+write_timing_model -library_name $library -cell_name $cell $::env(VIEW_LIBERTY)

@@ -1,21 +1,11 @@
 #!/usr/bin/env python3
-"""Hold a floorplan and placed DEF of kedah_esh to its floorplan and scan targets."""
+"""Hold a floorplan and placed DEF of a block to its floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
-SOUTH_ORDER = [
-    "bl0_valid", "bl0_data", "bl0_ready",
-    "bl1_valid", "bl1_data", "bl1_ready",
-    "fb0_valid", "fb0_data", "fb0_ready",
-    "fb1_valid", "fb1_data", "fb1_ready",
-    "gnt_valid", "gnt_id", "gnt_ready",
-]
-NORTH_PORTS = ("ring_in_valid", "ring_in_data", "ring_out_valid", "ring_out_data",
-               "tick", "clk", "ring_clk", "rst_n", "ring_rst_n")
-WEST_PORTS = ("scan_en", "scan_in")
-EAST_PORTS = ("scan_out",)
 UPRIGHT = {"N", "FN"}
 TURNED = {"E": "R270", "W": "R90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -25,20 +15,24 @@ class ParseError(Exception):
     pass
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Plain settings of the flow's Tcl files, later files over earlier ones.
+    A braced value may span lines and is read as a list."""
     settings = {}
-    text = open(path).read()
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^{}\n]*\}|\S+)\s*$", text, re.MULTILINE):
-        value = match.group(2)
-        if value.startswith("{"):
-            value = value[1:-1].split()
-        settings[match.group(1)] = value
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^set\s+(\w+)\s+(\{[^{}]*\}|[^\s\[{]\S*)[ \t]*$", text, re.MULTILINE):
+            value = match.group(2)
+            if value.startswith("{"):
+                value = value[1:-1].split()
+            settings[match.group(1)] = value
     needed = ["die_area", "core_area", "core_utilization", "macro_halo", "scan_flop_master", "state_ram_master",
               "heap_ram_masters", "profile_ram_master", "scan_chains_clk", "scan_chains_ring_clk",
-              "async_input_ports"]
+              "async_input_ports", "bank_patterns", "heap_level_counts", "state_ram_patterns", "state_ram_orient",
+              "profile_ram_patterns", "south_pins", "north_pins", "west_pins", "east_pins"]
     missing = [name for name in needed if name not in settings]
     if missing:
-        raise ParseError(f"{path}: no setting {', '.join(missing)}")
+        raise ParseError(f"{' '.join(paths)}: no setting {', '.join(missing)}")
     return settings
 
 
@@ -209,8 +203,13 @@ def check_macros(check, design, settings, sizes):
     state_master = settings["state_ram_master"]
     profile_master = settings["profile_ram_master"]
     macro_masters = list(heap_masters) + [state_master, profile_master]
+    level_counts = settings["heap_level_counts"]
+    heap_count = len(settings["bank_patterns"]) * sum(int(count) for count in level_counts[1::2])
+    state_count = len(settings["state_ram_patterns"])
+    profile_count = len(settings["profile_ram_patterns"])
+    macro_count = heap_count + state_count + profile_count
     macros = {name: c for name, c in components.items() if c["master"] in macro_masters}
-    check.expect(len(macros) == 20, f"20 macros found ({len(macros)})")
+    check.expect(len(macros) == macro_count, f"{macro_count} macros found ({len(macros)})")
     for name, macro in macros.items():
         check.expect(macro["status"] in ("FIXED", "FIRM"), f"macro {name} is fixed")
         halo = macro["halo"]
@@ -220,7 +219,7 @@ def check_macros(check, design, settings, sizes):
 
     # Heap row
     heap = {name: c for name, c in macros.items() if c["master"] in heap_masters}
-    check.expect(len(heap) == 16, f"16 heap macros ({len(heap)})")
+    check.expect(len(heap) == heap_count, f"{heap_count} heap macros ({len(heap)})")
     spans = []
     for name, macro in heap.items():
         w, h = sizes[macro["master"]]
@@ -228,6 +227,9 @@ def check_macros(check, design, settings, sizes):
         check.expect(abs(macro["y"] + h - core[3]) <= 1.0, f"heap macro {name} is in the north row")
         spans.append((macro["x"], macro["x"] + w, name, macro["orient"]))
     spans.sort()
+    # A row with an odd count has one macro alone at its deep end, with its
+    # back to the core edge.
+    edge_room = float(settings["macro_halo"]) + 0.5
     for index, (left, right, name, orient) in enumerate(spans):
         # N has its pins on the west edge, FN on the east edge
         back = index + 1 if orient == "N" else index - 1
@@ -236,27 +238,28 @@ def check_macros(check, design, settings, sizes):
             gap = spans[back][0] - right if orient == "N" else left - spans[back][1]
             check.expect(gap <= 0.5, f"heap macro {name} stands back to back with its neighbour")
         else:
-            check.misses.append(f"heap macro {name} has no neighbour behind it")
+            gap = core[2] - right if orient == "N" else left - core[0]
+            check.expect(gap <= edge_room, f"heap macro {name} has a neighbour or the core edge behind it")
         if 0 <= front < len(spans):
             gap = left - spans[front][1] if orient == "N" else spans[front][0] - right
             check.expect(gap >= 2.0, f"pin edge of heap macro {name} faces a channel")
 
     # Tunnel-state macros
     state = sorted((c["y"], name, c) for name, c in macros.items() if c["master"] == state_master)
-    check.expect(len(state) == 2, f"2 {state_master} ({len(state)})")
+    check.expect(len(state) == state_count, f"{state_count} {state_master} ({len(state)})")
     for _, name, macro in state:
         check.expect(macro["orient"] in TURNED, f"{name} is turned a quarter ({macro['orient']})")
-    if len(state) == 2:
+    if sorted(settings["state_ram_orient"]) == ["R270", "R90"] and len(state) == 2:
         lower, upper = state[0][2], state[1][2]
         check.expect(lower["orient"] == "E", f"lower {state_master} is R270, pins north ({lower['orient']})")
         check.expect(upper["orient"] == "W", f"upper {state_master} is R90, pins south ({upper['orient']})")
         lower_top = lower["y"] + sizes[state_master][0]
         check.expect(lower_top < upper["y"], f"a root strip lies between the two {state_master}")
     profiles = [c for c in macros.values() if c["master"] == profile_master]
-    check.expect(len(profiles) == 2, f"2 {profile_master} ({len(profiles)})")
+    check.expect(len(profiles) == profile_count, f"{profile_count} {profile_master} ({len(profiles)})")
 
 
-def check_pins(check, design):
+def check_pins(check, design, settings):
     x0, y0, x1, y1 = design["die"]
     edges = {"south": [], "north": [], "west": [], "east": []}
     for name, pin in design["pins"].items():
@@ -267,31 +270,38 @@ def check_pins(check, design):
         edge = min(distances, key=distances.get)
         edges[edge].append((pin["x"] if edge in ("south", "north") else pin["y"], name))
 
-    def base(name):
-        return re.sub(r"\[\d+\]$", "", name)
+    def group(name, patterns):
+        # First pattern of the edge's list that the port matches
+        for number, pattern in enumerate(patterns):
+            if fnmatch.fnmatchcase(re.sub(r"\[\d+\]$", "", name), pattern):
+                return number
+        return None
 
     def index(name):
         match = re.search(r"\[(\d+)\]$", name)
         return int(match.group(1)) if match else -1
 
-    for edge, allowed in (("north", NORTH_PORTS), ("west", WEST_PORTS), ("east", EAST_PORTS)):
-        strays = [name for _, name in edges[edge] if base(name) not in allowed]
+    for edge in ("north", "west", "east"):
+        allowed = settings[f"{edge}_pins"]
+        strays = [name for _, name in edges[edge] if group(name, allowed) is None]
         check.expect(not strays, f"{edge} edge holds only its own ports {strays[:4]}")
-        for port in allowed:
-            found = [name for _, name in edges[edge] if base(name) == port]
-            check.expect(bool(found), f"{port} is on the {edge} edge")
+        for number, pattern in enumerate(allowed):
+            found = [name for _, name in edges[edge] if group(name, allowed) == number]
+            check.expect(bool(found), f"{pattern} is on the {edge} edge")
 
+    south_order = settings["south_pins"]
     south = [name for _, name in sorted(edges["south"])]
     keys = []
     for name in south:
-        if base(name) not in SOUTH_ORDER:
+        number = group(name, south_order)
+        if number is None:
             check.misses.append(f"south edge holds only the wide interfaces ({name})")
             continue
-        keys.append((SOUTH_ORDER.index(base(name)), index(name)))
+        keys.append((number, index(name)))
+    interfaces = ", ".join(dict.fromkeys(re.sub(r"_.*", "", pattern) for pattern in south_order))
     check.expect(keys == sorted(keys) and len(set(keys)) == len(keys),
-                 "south pins run west to east as bl0, bl1, fb0, fb1, gnt, bits ascending")
-    groups = {SOUTH_ORDER[key[0]] for key in keys}
-    check.expect(groups == set(SOUTH_ORDER), "every wide interface is on the south edge")
+                 f"south pins run west to east as {interfaces}, bits ascending")
+    check.expect({key[0] for key in keys} == set(range(len(south_order))), "every wide interface is on the south edge")
     if edges["south"]:
         positions = [position for position, _ in edges["south"]]
         middle = (min(positions) + max(positions)) / 2.0
@@ -399,7 +409,7 @@ def check_scan(check, design, settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="shared settings, then the block's")
     parser.add_argument("--layers", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
@@ -417,7 +427,7 @@ def main():
         check = Checker()
         check_outline(check, floorplan, settings, sizes, classes)
         check_macros(check, placed, settings, sizes)
-        check_pins(check, placed)
+        check_pins(check, placed, settings)
         check_layers(check, signal_layers)
         check_scan(check, placed, settings)
     except (ParseError, OSError, ValueError, KeyError) as error:

@@ -14,6 +14,16 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def read_name_map(text):
+    """Net and instance names of a SPEF by their index."""
+    names = {}
+    section = re.search(r"^\*NAME_MAP(.*?)^\*(?:PORTS|D_NET|POWER_NETS|GROUND_NETS)", text, re.S | re.M)
+    if section:
+        for key, name in re.findall(r"^(\*\d+)\s+(\S+)", section.group(1), re.M):
+            names[key] = plain(name)
+    return names
+
+
 def read_spef(path):
     """Total capacitance of each net in fF, and the pins that it connects."""
     text = Path(path).read_text(errors="replace")
@@ -22,11 +32,7 @@ def read_spef(path):
         sys.exit(f"rc_correlate: {path} has no *C_UNIT")
     scale = float(unit.group(1)) * {"FF": 1.0, "PF": 1000.0, "NF": 1e6}[unit.group(2).upper()]
 
-    names = {}
-    section = re.search(r"^\*NAME_MAP(.*?)^\*(?:PORTS|D_NET|POWER_NETS|GROUND_NETS)", text, re.S | re.M)
-    if section:
-        for key, name in re.findall(r"^(\*\d+)\s+(\S+)", section.group(1), re.M):
-            names[key] = plain(name)
+    names = read_name_map(text)
 
     def pin_name(pin):
         instance, colon, terminal = pin.rpartition(":")

@@ -20,7 +20,7 @@ from pathlib import Path
 
 import numpy
 
-from rc_correlate import plain, read_def_lengths, read_spef, read_table, robust_fit
+from rc_correlate import plain, read_def_lengths, read_name_map, read_spef, read_table, robust_fit
 
 
 def read_def_vias(path):
@@ -45,11 +45,7 @@ def read_spef_lengths(path):
     if not unit:
         sys.exit(f"rc_decompose: {path} has no *R_UNIT")
     per_um = 1000.0 / (float(unit.group(1)) * {"OHM": 1.0, "KOHM": 1000.0}[unit.group(2).upper()])
-    names = {}
-    section = re.search(r"^\*NAME_MAP(.*?)^\*(?:PORTS|D_NET|POWER_NETS|GROUND_NETS)", text, re.S | re.M)
-    if section:
-        for key, name in re.findall(r"^(\*\d+)\s+(\S+)", section.group(1), re.M):
-            names[key] = plain(name)
+    names = read_name_map(text)
     lengths = {}
     for key, body in re.findall(r"^\*D_NET\s+(\S+)\s+\S+(.*?)^\*END", text, re.S | re.M):
         resistors = body.split("*RES")[1] if "*RES" in body else ""

@@ -135,6 +135,34 @@ def write_package(path, chains):
         "endpackage\n")
 
 
+def write_dut(path, text):
+    """Wrapper that the testbench instantiates as its DUT: the netlist's block
+    with every input but the clocks and scan ports held low."""
+    top = re.match(r"\s*module\s+(\S+)", text[text.index("module"):])
+    ports = re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\]\s*)?(\S+)\s*;", text, re.M)
+    if not top or not ports:
+        raise ScanError("no module header with ports in the netlist")
+    own = {"clk": "input logic", "ring_clk": "input logic", "scan_en": "input logic",
+           "scan_in": f"input logic [{CHAINS - 1}:0]", "scan_out": f"output logic [{CHAINS - 1}:0]"}
+    missing = sorted(set(own) - {name for _, _, name in ports})
+    if missing:
+        raise ScanError(f"the netlist's block has no port {', '.join(missing)}")
+    connections = []
+    for direction, _, name in ports:
+        if name in own:
+            connections.append(f".{name}({name})")
+        elif direction == "input":
+            connections.append(f".{name}('0)")
+        else:
+            connections.append(f".{name}()")
+    header = ", ".join(f"{kind} {name}" for name, kind in own.items())
+    path.write_text(
+        "// Block of the netlist for the scan shift testbench\n"
+        f"module esh_scan_dut ({header});\n"
+        f"  {top.group(1)} block ({', '.join(connections)});\n"
+        "endmodule\n")
+
+
 def write_netlist(path, text, instances, changes):
     """Copy of the netlist without unconnected cells (fill and taps), with pin changes."""
     edits = []
@@ -203,6 +231,7 @@ def main():
     out_dir = Path(args.out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
     write_package(out_dir / "esh_scan_chains_pkg.sv", chains)
+    write_dut(out_dir / "esh_scan_dut.sv", text)
 
     # Faults for the self test
     changes = {}

@@ -27,34 +27,14 @@ module esh_scan_shift_tb;
   logic [16:0] scan_in = '0;
   logic [16:0] scan_out;
 
-  kedah_esh dut (
-    .clk            (clk),
-    .rst_n          (1'b0),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (1'b0),
-    .tick           (1'b0),
-    .bl0_valid      (1'b0),
-    .bl0_data       (28'b0),
-    .bl0_ready      (),
-    .bl1_valid      (1'b0),
-    .bl1_data       (28'b0),
-    .bl1_ready      (),
-    .fb0_valid      (1'b0),
-    .fb0_data       (28'b0),
-    .fb0_ready      (),
-    .fb1_valid      (1'b0),
-    .fb1_data       (28'b0),
-    .fb1_ready      (),
-    .gnt_valid      (),
-    .gnt_id         (),
-    .gnt_ready      (1'b0),
-    .ring_in_valid  (1'b0),
-    .ring_in_data   (8'b0),
-    .ring_out_valid (),
-    .ring_out_data  (),
-    .scan_en        (1'b1),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
+  // The block with its functional inputs held low, written with the chain
+  // package from the netlist
+  esh_scan_dut dut (
+    .clk      (clk),
+    .ring_clk (ring_clk),
+    .scan_en  (1'b1),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
   );
 
   // Stream of each chain

@@ -151,7 +151,7 @@ record "Write room and the bounded wait", design review row 21). Synthesis
 now gives 72,293 cells by sign-off's count and 22,876.6 um2 with the same
 macros. The outline at 62% utilization of that netlist, 285.12 x 142.56 um
 with the core from (1.08, 1.08) to (284.04, 141.48) um, is frozen: the
-floorplan takes it from `flow/settings.tcl`, the floorplan check holds the
+floorplan takes it from `flow/blocks/kedah_esh.tcl`, the floorplan check holds the
 layout to it, and sign-off's goal holds the die to 40,650 um2.
 
 ## Release 1.1
@@ -233,6 +233,12 @@ and the production baseline, and `make clock-latency` and `make supply-drop`
 measure the routed block for the integration notes. `make power-sources`
 writes the bump feed points of the sign-off configuration from the power
 grid.
+
+Every target also takes `BLOCK=kedah_esh_b1`, which builds the one-bank
+derivative into `build/kedah_esh_b1/` with its own layout settings
+(`flow/blocks/kedah_esh_b1.tcl`) and sign-off configuration
+(`signoff/kedah_esh_b1.toml`). Without it the targets build `kedah_esh` into
+`build/` as before.
 
 The test command, which CI runs through `.ci/run`, is
 
