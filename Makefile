@@ -44,9 +44,25 @@ CI_PARTS := ci-function xcheck place check-floorplan-selftest check-floorplan ch
   check-power-sources-selftest ci-early final gds check-guard-bands check-guard-bands-selftest \
   endpoint-movement-selftest views-check-selftest clock-latency-selftest supply-drop-selftest \
   scan-shift scan-shift-selftest ci-layout ci-equivalence
+CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources ci-early final gds \
+  check-guard-bands scan-shift ci-layout ci-equivalence
 
+# The two blocks run side by side, each through its own parts in series, after
+# the files that both read have been made once. Each block's output is shown
+# when its parts are done.
 ci: tools-check
-	@$(call run_parts,ci,$(CI_PARTS))
+	@$(MAKE) --no-print-directory tech build/sim/cell_models.v
+	@$(MAKE) --no-print-directory -k -j2 --output-sync=recurse ci-kedah_esh ci-kedah_esh_b1
+
+.PHONY: ci-kedah_esh ci-kedah_esh_b1
+ci-kedah_esh:
+	@$(call run_parts,ci kedah_esh,$(CI_PARTS))
+
+ci-kedah_esh_b1:
+	@$(MAKE) --no-print-directory BLOCK=kedah_esh_b1 ci-parts-b1
+
+ci-parts-b1:
+	@$(call run_parts,ci kedah_esh_b1,$(CI_PARTS_B1))
 
 # Function checks of the sign-off command on the RTL and testbench, with
 # coverage and mutants from RTL freeze on
