@@ -3,8 +3,10 @@
 PNR_THREADS := 6
 include tools/tools.mk
 
-LAYOUT_DIR ?= $(BLOCK_BUILD)/layout
-NETLIST ?= $(SYNTH_NETLIST)
+# Set from the block, not from the environment, since a make of the other
+# block inherits these exported values.
+LAYOUT_DIR = $(BLOCK_BUILD)/layout
+NETLIST = $(SYNTH_NETLIST)
 SDC ?= constraints/func.sdc
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 BLOCK_SETTINGS := flow/blocks/$(BLOCK).tcl

@@ -83,6 +83,7 @@
   "model": "tb/esh_model.sv",
   "macros": [
     "fakeregfile_128x64",
+    "fakeregfile_64x64",
     "fakeram7_2048x39",
     "fakeram7_64x28"
   ],

@@ -25,6 +25,11 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# Not placed at one bank, but its wrapper is among the RTL files that the bench builds
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
 # The layout uses the abstract with M4 clear along the pin edge (technology setup).
 [[macro]]
 name = "fakeram7_2048x39"
