@@ -11,6 +11,7 @@
 # RTL_FILES       RTL for synthesis and simulation, package first, macro models left out
 # SIM             simulator command; rules `sim` (top testbench) and `sim-gates` (SIM_NETLIST)
 # BENCH_TOP       top testbench module; BENCH_FILES its files; SIM_SEED, SIM_ARGS for a run
+# BENCH_DEFINES   testbench defines, ESH_BANKS=1 for kedah_esh_b1
 # EQUIVALENCE     equivalence checker; rule `equivalence` proves EQ_NETLIST against the RTL in EQ_DIR
 # PNR             layout tool; PNR_THREADS its threads
 # pnr_stage       $(call pnr_stage,SCRIPT,LOG) runs one stage script in the layout tool
@@ -34,6 +35,7 @@ BENCH_TOP ?= esh_tb
 BENCH_FILES ?= tb/esh_model.sv tb/esh_tb.sv
 SIM_SEED ?= 1
 SIM_ARGS ?=
+BENCH_DEFINES ?= $(if $(filter kedah_esh_b1,$(BLOCK)),-D ESH_BANKS=1)
 SIM_NETLIST ?= $(SYNTH_NETLIST)
 SIM_MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
 SIM_CLOCK_GATE_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -75,7 +77,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(TECH_FILES
 
 # Simulation
 sim:
-	$(SIM) sim $(RTL_FILES) $(SIM_MACRO_MODELS) -v $(SIM_CLOCK_GATE_MODEL) $(BENCH_FILES) \
+	$(SIM) sim $(BENCH_DEFINES) $(RTL_FILES) $(SIM_MACRO_MODELS) -v $(SIM_CLOCK_GATE_MODEL) $(BENCH_FILES) \
 	  --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
 
 build/sim/cell_models.v: $(TECH_FILES)
@@ -83,7 +85,7 @@ build/sim/cell_models.v: $(TECH_FILES)
 	$(SYNTH) models $(foreach lib,$(filter-out %/fake%,$(shell sed -n 's/^SLOW_LIBS := //p' $(TECH_DIR)/files.mk)),--lib $(lib)) -o $@
 
 sim-gates: build/sim/cell_models.v
-	$(SIM) sim -nospecify $(SIM_NETLIST) -v build/sim/cell_models.v -v $(SIM_CLOCK_GATE_MODEL) \
+	$(SIM) sim -nospecify $(BENCH_DEFINES) $(SIM_NETLIST) -v build/sim/cell_models.v -v $(SIM_CLOCK_GATE_MODEL) \
 	  $(SIM_MACRO_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
 
 # Equivalence of a netlist with the RTL. The checker refuses inputs in its own
