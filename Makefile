@@ -45,26 +45,26 @@ SIGNOFF ?= signoff
 CI_PARTS := ci-function xcheck place check-floorplan-selftest check-floorplan check-power-sources \
   check-power-sources-selftest ci-early final gds check-guard-bands check-guard-bands-selftest \
   endpoint-movement-selftest views-check-selftest clock-latency-selftest supply-drop-selftest \
-  scan-shift scan-shift-selftest ci-layout ci-equivalence
+  scan-shift scan-shift-selftest ci-layout ci-routing ci-equivalence
 CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources ci-early final gds \
-  check-guard-bands scan-shift ci-layout ci-equivalence
+  check-guard-bands scan-shift ci-layout ci-routing ci-equivalence
 
-# The two blocks run side by side, each through its own parts in series, after
-# the files that both read have been made once. Each block's output is shown
-# when its parts are done.
+# The parts of both blocks run side by side in one job pool, each as soon as
+# the layout stage that it reads is done, after the files that both blocks
+# read have been made once. A part that fails stops only the parts that need
+# its output, and the output of each part is shown when it ends.
+CI_JOBS ?= 12
+
 ci: tools-check
 	@$(MAKE) --no-print-directory tech build/sim/cell_models.v
-	@$(MAKE) --no-print-directory -k -j2 --output-sync=recurse ci-kedah_esh ci-kedah_esh_b1
+	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) --output-sync=target ci-kedah_esh ci-kedah_esh_b1
 
-.PHONY: ci-kedah_esh ci-kedah_esh_b1
-ci-kedah_esh:
-	@$(call run_parts,ci kedah_esh,$(CI_PARTS))
+.PHONY: ci-kedah_esh ci-kedah_esh_b1 ci-block-parts ci-routing
+ci-kedah_esh ci-kedah_esh_b1: ci-%:
+	@$(MAKE) --no-print-directory -k BLOCK=$* ci-block-parts \
+	  && echo "ci $*: all parts passed" || { echo "ci $*: at least one part failed"; exit 1; }
 
-ci-kedah_esh_b1:
-	@$(MAKE) --no-print-directory BLOCK=kedah_esh_b1 ci-parts-b1
-
-ci-parts-b1:
-	@$(call run_parts,ci kedah_esh_b1,$(CI_PARTS_B1))
+ci-block-parts: $(if $(filter kedah_esh_b1,$(BLOCK)),$(CI_PARTS_B1),$(CI_PARTS))
 
 # Function checks of the sign-off command on the RTL and testbench, with
 # coverage and mutants from RTL freeze on
@@ -80,8 +80,12 @@ ci-early: $(LAYOUT_DIR)/place_repair.def
 # Unconstrained endpoints and constraints that match nothing are judged by the
 # early run on the placed design, which takes a tenth of the time.
 ci-layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,antenna,slack \
 	  --out $(SIGNOFF_DIR)/layout
+
+# The routing check takes longest, so it runs beside the others.
+ci-routing: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only routing --out $(SIGNOFF_DIR)/routing
 
 # The routed netlist against the RTL
 ci-equivalence: $(LAYOUT_DIR)/final.odb
@@ -156,6 +160,9 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).signature
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
+# Each stage writes its DEF beside its database.
+$(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
+
 # Clock tree to GDS, the scan shift check of the final netlist, the RC
 # correlation, hand-off views and the production baseline, and the
 # measurements of the integration notes
@@ -213,6 +220,7 @@ check-power-sources: $(LAYOUT_DIR)/pdn.odb
 	  || { echo "$(SIGNOFF_POWER) does not match the power grid: run make power-sources"; exit 1; }
 
 check-power-sources-selftest:
+	@mkdir -p $(LAYOUT_DIR)
 	@python3 scripts/bump_sources.py tests/cases/grid_without_mesh.def /dev/null > $(LAYOUT_DIR)/grid_without_mesh.txt 2>&1; \
 	  cat $(LAYOUT_DIR)/grid_without_mesh.txt; \
 	  if grep -q "no upright M9 stripe" $(LAYOUT_DIR)/grid_without_mesh.txt; then echo "grid without straps rejected"; \
