@@ -68,8 +68,12 @@ ci-block-parts: $(if $(filter kedah_esh_b1,$(BLOCK)),$(CI_PARTS_B1),$(CI_PARTS))
 
 # Function checks of the sign-off command on the RTL and testbench, with
 # coverage and mutants from RTL freeze on
+# Six cores each, so that both blocks' mutant builds fit in memory beside the
+# layout runs.
+FUNCTION_JOBS ?= 6
+
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 # Constraints and taps of the placed design
 ci-early: $(LAYOUT_DIR)/place_repair.def
