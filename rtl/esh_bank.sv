@@ -37,7 +37,7 @@ module esh_bank
   input  logic        cfg_req_valid,
   input  logic        cfg_req_write,
   input  logic [1:0]  cfg_req_target,
-  input  logic [10:0] cfg_req_index,
+  input  logic [INDEX_BITS-1:0] cfg_req_index,
   input  logic [31:0] cfg_req_wdata,
   output logic        cfg_req_ready,
   output logic        cfg_resp_valid,
@@ -448,7 +448,7 @@ module esh_bank
   logic        cfg_valid;
   logic        cfg_write;
   logic [1:0]  cfg_target;
-  logic [10:0] cfg_index;
+  logic [INDEX_BITS-1:0] cfg_index;
   logic [31:0] cfg_wdata;
   logic        cfg_issue;
   logic [2:0]  cfg_in_flight;
@@ -500,7 +500,7 @@ module esh_bank
   assign bl_drop = bl_event_valid && !bank_frame && (bl_zero_length || bl_wrong_parity || bl_bad_id);
   assign bl_legal = bl_event_valid && !bl_zero_length && !bl_wrong_parity && !bl_bad_id;
 
-  assign cfg_tunnel = INDEX_BITS'(cfg_index);
+  assign cfg_tunnel = cfg_index;
   assign cfg_needs_read = cfg_target != 2'(CFG_PROFILE_WORD);
 
   always_comb begin
