@@ -45,3 +45,25 @@ At one bank, ``make synth BLOCK=kedah_esh_b1`` gave 52,728 cells (17,906
 registers, 20,100.5 um2 with macros), against 52,663 cells before the changes
 (runs record "Testbench at one bank"), and an estimated miss of 58 ps at
 869 ps.
+
+Configuration index at one bank
+-------------------------------
+
+The first testbench runs at one bank found a fault that two banks cannot
+show. The bank's configuration request index was 11 bits wide, a width fixed
+for two banks, while the one bank has 12 index bits. A ring access to tunnel
+ID 2,048 or above therefore reached tunnel ID - 2,048. The config run's
+address pairs (0 against 2^k, and 4093 against 4093 with bit k inverted)
+failed at one bank:
+
+.. code-block:: text
+
+   register 1000 reads 00000028, expected 0000003f
+
+The index port and its register now take the bank's index width (commit
+f8a4c5e). At two banks the width is 11 as before, and synthesis again gave
+the netlist of release 1.1, byte for byte (ddef053c...e3e0), which
+``make equivalence`` proved equal to the changed RTL. At one bank synthesis
+gives 51,091 cells (17,908 registers, 19,976.8 um2 with macros) and an
+estimated miss of 63 ps. The derivative's outline stays as frozen from its
+first netlist, so its starting utilization is now a little under 62%.
