@@ -215,11 +215,15 @@ check-floorplan-selftest: $(TECH_FILES)
 # sign-off configuration includes the generated file, which is committed, and
 # check-power-sources fails once it no longer matches the grid. Its self-test
 # must see a DEF without the straps rejected for that reason, not by a crash.
+# The lowest bump row of each rail, where the block's settings give one
+BUMP_FIRST_ROW := $(shell sed -n 's/^set bump_first_row *{\(.*\)}.*/\1/p' $(BLOCK_SETTINGS))
+BUMP_ROWS := $(if $(BUMP_FIRST_ROW),--first-row $(BUMP_FIRST_ROW))
+
 power-sources: $(LAYOUT_DIR)/pdn.odb
-	python3 scripts/bump_sources.py $(LAYOUT_DIR)/pdn.def $(SIGNOFF_POWER)
+	python3 scripts/bump_sources.py $(BUMP_ROWS) $(LAYOUT_DIR)/pdn.def $(SIGNOFF_POWER)
 
 check-power-sources: $(LAYOUT_DIR)/pdn.odb
-	python3 scripts/bump_sources.py $(LAYOUT_DIR)/pdn.def $(LAYOUT_DIR)/power_sources.toml
+	python3 scripts/bump_sources.py $(BUMP_ROWS) $(LAYOUT_DIR)/pdn.def $(LAYOUT_DIR)/power_sources.toml
 	@cmp -s $(SIGNOFF_POWER) $(LAYOUT_DIR)/power_sources.toml \
 	  || { echo "$(SIGNOFF_POWER) does not match the power grid: run make power-sources"; exit 1; }
 

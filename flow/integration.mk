@@ -64,9 +64,9 @@ DROP_POWER ?= $(SIGNOFF_DIR)/$(BLOCK)/power/instances.tsv
 DROP_LIMITS := signoff/$(BLOCK).limits.toml
 DROP_FEEDS := pad single
 
-$(INTEGRATION_DIR)/drop_single.toml: $(LAYOUT_DIR)/final.def scripts/bump_sources.py
+$(INTEGRATION_DIR)/drop_single.toml: $(LAYOUT_DIR)/final.def scripts/bump_sources.py $(BLOCK_SETTINGS)
 	@mkdir -p $(@D)
-	python3 scripts/bump_sources.py --single $< $@
+	python3 scripts/bump_sources.py --single $(BUMP_ROWS) $< $@
 
 $(INTEGRATION_DIR)/drop_pad.toml: $(SIGNOFF_POWER)
 	@mkdir -p $(@D)

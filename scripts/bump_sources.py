@@ -2,7 +2,8 @@
 """Write the supply feed points of the block's bumps for the sign-off configuration.
 
 Each rail has a bump every 50 um in both axes (VDD at 12.5 + 50i um, VSS at
-37.5 + 50j um). A bump's pad is taken as 16 um square, and it lands on every M9
+37.5 + 50j um, from the block's origin). A block may sit on the chip's bump
+lattice at another height, given by --first-row. A bump's pad is taken as 16 um square, and it lands on every M9
 strap of its net that lies wholly under it, so the feed points stand on those
 straps every 2 um along the pad. With --single each bump feeds one point
 instead, on the strap under the pad nearest the bump's centre, which bounds
@@ -53,13 +54,13 @@ def read_straps(path):
     return die_box, straps
 
 
-def feed_points(net, die_box, straps, single=False):
+def feed_points(net, die_box, straps, single=False, first_row=None):
     x_min, y_min, x_max, y_max = die_box
     points = []
     bumps = 0
     x_bump = FIRST[net]
     while x_bump < x_max:
-        y_bump = FIRST[net]
+        y_bump = FIRST[net] if first_row is None else first_row[net]
         while y_bump < y_max:
             bumps += 1
             under = []
@@ -92,7 +93,14 @@ def main():
     parser.add_argument("output", help="TOML file to write")
     parser.add_argument("--single", action="store_true",
                         help="one point per bump, on the strap nearest its centre, instead of the whole pad")
+    parser.add_argument("--first-row", nargs=2, type=float, metavar=("VDD", "VSS"),
+                        help="height of the lowest bump row of each rail, in um (default 12.5 and 37.5)")
     args = parser.parse_args()
+    first_row = None
+    if args.first_row:
+        first_row = dict(zip(FIRST, args.first_row))
+        if abs(abs(first_row["VSS"] - first_row["VDD"]) - PITCH / 2) > 1e-6:
+            sys.exit("bump_sources: the rails' rows must lie half a pitch apart")
 
     die_box, straps = read_straps(args.def_file)
     if args.single:
@@ -108,7 +116,7 @@ def main():
             "[power]",
         ]
     for net in FIRST:
-        bumps, points = feed_points(net, die_box, straps[net], args.single)
+        bumps, points = feed_points(net, die_box, straps[net], args.single, first_row)
         listed = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{listed}]")
         print(f"bump_sources: {net}: {bumps} bumps, {len(points)} feed points")

@@ -48,3 +48,11 @@ set east_pins          {scan_out*}
 # Scan
 set scan_chains_clk      16
 set scan_chains_ring_clk 1
+
+# Bumps
+# The die is 133.65 um high, so with the two-bank block's rows (VDD from
+# 12.5 um, VSS from 37.5 um) the VSS row at 137.5 um falls off it and the
+# north third of the block hangs on two VSS rows (4.3% drop). The block is
+# placed on the chip's bump lattice with its lowest VDD row at 4.5 um, which
+# gives each rail three rows.
+set bump_first_row     {4.5 29.5}
