@@ -8,8 +8,9 @@ fix is now part of the design specification or the interface specification.
 Rows 1 to 11 come from the first review and rows 12 to 17 from a second
 review of the corrected plan. Rows 18 to 21 were found later, by the first
 routing trial, the workload run, the first whole sign-off run and the
-testbench, and row 22 by the review at the close of the layout. The last column names the testbench run
-or the flow stage that shows the fix.
+testbench, and row 22 by the review at the close of the layout. Rows 24 to
+28 come from the review of the one-bank derivative ``kedah_esh_b1``. The
+last column names the testbench run or the flow stage that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +221,63 @@ or the flow stage that shows the fix.
        cycles) and builds the response time from its parts, 16 ``ring_clk``
        cycles at the rated clocks.
      - ``test=config``
+   * - 24
+     - The floorplan, pin, synthesis and setup scripts named the two-bank
+       top, its bank patterns and macro counts. At one bank the floorplan
+       stops on "expected 2 fakeram7_64x28, found 1", both tunnel-state
+       macros match bank 0's pattern so one is never turned, and the level
+       patterns take level 11 macros for level 7. Making them general
+       changes files that the released block's build reads, while its
+       global-route checkpoint passed by only 1.1 ps.
+     - high
+     - One set of stage scripts with a settings file for each block. The
+       two-bank rebuild must give release 1.1's final DEF byte for byte, or
+       be signed off again in full.
+     - release 1.2 rebuild: SHA-256 of the two-bank final DEF against
+       release 1.1's
+   * - 25
+     - CI took 27.6 of its 30 minutes on release 1.1 with every part in
+       series, so the derivative's bench, mutants and flow checks do not
+       fit after it.
+     - high
+     - Both blocks' parts run side by side in one job pool, and CI is timed
+       before the derivative lands.
+     - CI on a clean clone with an empty HOME, with the derivative's bench
+   * - 26
+     - The ID 0x4B450001 did not depend on ``BANKS``, while the register
+       map does. Software that takes the two-bank map from the ID writes
+       tunnel 5's profile to bank 1 profile 3 (0x0143), gets an error, and
+       leaves tunnel 5 on bank 0's profile 3, which holds cost 0 after the
+       sweep, so the tunnel is not shaped at all.
+     - medium
+     - The ID depends on ``BANKS``: 0x4B450001 at two banks, 0x4B450101 at
+       one, given in the interface specification.
+     - ``test=config`` at each bank count (the ID read, and every bank 1
+       address answered with an error at one bank)
+   * - 27
+     - One forced idle check every 2^20 cycles covers a bank's 2,048 words
+       in 2^31 cycles, but one bank's 4,096 words take 2^32, the time in
+       which an idle ``next`` falls from 2^30 to 2^31 ticks behind at one
+       tick per four cycles. A tunnel left exactly 2^30 behind is checked
+       again only at 2^31 behind, and a backlog event then keeps the stale
+       ``next`` as its base, so its lateness is no longer capped by its
+       burst.
+     - medium
+     - The forced interval is 2^(31 - index bits) cycles: 2^20 at two banks,
+       2^19 at one.
+     - ``test=overload`` at one bank (a forced check seen at the grant port
+       within every interval, and idle tunnels returning within the burst
+       rule)
+   * - 28
+     - The plan claimed that the derivative shows the production baseline
+       serving another block. The baseline misses E2 on the block that it
+       was fitted to, and the crowding model is fitted to that block, so a
+       derivative that meets its checkpoints shows nothing about
+       correlation.
+     - medium
+     - The claim is dropped. E2 is measured on the derivative with the
+       two-bank fit unchanged, and listed with its own figures where it
+       fails.
+     - ``make rc-correlation`` and ``make endpoint-movement`` with
+       ``BLOCK=kedah_esh_b1``, figures beside the two-bank block's in the
+       correlation record

@@ -109,6 +109,7 @@ Records
 - Static IR drop and the power grid
 - Write room and the bounded wait
 - Testbench at one bank
+- Testbench of the one-bank derivative
 - Release rebuild
 - Heap macro pin access
 - Release 1.1 rebuild

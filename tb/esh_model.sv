@@ -1,7 +1,13 @@
 // Reference model of the shaper, driven by the events accepted at the ports
 package esh_model_pkg;
 
+  // Heap banks, 2 unless the build gives ESH_BANKS
+`ifdef ESH_BANKS
+  localparam int     BANKS             = `ESH_BANKS;
+`else
   localparam int     BANKS             = 2;
+`endif
+  localparam int     BANK_PLACES       = 2;
   localparam int     TUNNEL_IDS        = 4096;
   localparam int     LEGAL_TUNNELS     = 4094;
   localparam int     PROFILES          = 64;
@@ -65,6 +71,11 @@ package esh_model_pkg;
 
   function automatic int stored_length(int length);
     return (length > STORED_LENGTH_MAX) ? STORED_LENGTH_MAX : length;
+  endfunction
+
+  // Two banks split the tunnels by ID parity, and one bank takes them all
+  function automatic int bank_of(int id);
+    return (BANKS == 1) ? 0 : id & 1;
   endfunction
 
   // Binary min-heap of candidate keys with lazy deletion
@@ -146,13 +157,14 @@ package esh_model_pkg;
     longint        grants[TUNNEL_IDS];
     longint        last_charge[TUNNEL_IDS];
 
-    // Per bank
-    logic [27:0]   profile_word[BANKS][PROFILES];
-    grant_entry_t  grant_table[BANKS][$];
-    held_event_t   held[BANKS];
-    longint        counter[BANKS][COUNTERS];
-    longint        frontier[BANKS];
-    candidate_heap by_key_hi[BANKS];
+    // Per bank. The arrays keep two places at one bank too, because Verilator,
+    // which sign-off uses, loses pushes to an array that holds a single queue.
+    logic [27:0]   profile_word[BANK_PLACES][PROFILES];
+    grant_entry_t  grant_table[BANK_PLACES][$];
+    held_event_t   held[BANK_PLACES];
+    longint        counter[BANK_PLACES][COUNTERS];
+    longint        frontier[BANK_PLACES];
+    candidate_heap by_key_hi[BANK_PLACES];
 
     // Time
     longint        toggles;
@@ -173,7 +185,7 @@ package esh_model_pkg;
     string         last_error;
 
     function new();
-      for (int bank = 0; bank < BANKS; bank++) begin
+      for (int bank = 0; bank < BANK_PLACES; bank++) begin
         by_key_hi[bank] = new();
       end
       order_margin_ticks = 2;
@@ -198,7 +210,7 @@ package esh_model_pkg;
         grants[id] = 0;
         last_charge[id] = 0;
       end
-      for (int bank = 0; bank < BANKS; bank++) begin
+      for (int bank = 0; bank < BANK_PLACES; bank++) begin
         for (int p = 0; p < PROFILES; p++)
           profile_word[bank][p] = '0;
         grant_table[bank].delete();
@@ -301,7 +313,7 @@ package esh_model_pkg;
 
     function void mark_ready(int id);
       int bank;
-      bank = id & 1;
+      bank = bank_of(id);
       state[id] = TUNNEL_READY;
       since_cycle[id] = cycle;
       since_ready[id] = ready_cycles;
@@ -315,11 +327,11 @@ package esh_model_pkg;
     endfunction
 
     function longint cost_of(int id);
-      return longint'(profile_word[id & 1][profile_of[id]][27:12]);
+      return longint'(profile_word[bank_of(id)][profile_of[id]][27:12]);
     endfunction
 
     function longint burst_of(int id);
-      return longint'(profile_word[id & 1][profile_of[id]][11:0]);
+      return longint'(profile_word[bank_of(id)][profile_of[id]][11:0]);
     endfunction
 
     // Configuration writes
@@ -345,7 +357,7 @@ package esh_model_pkg;
         counter[bank][COUNT_ZERO_LENGTH]++;
         return;
       end
-      if (id % 2 != bank) begin
+      if (BANKS > 1 && id % 2 != bank) begin
         counter[bank][COUNT_WRONG_PARITY]++;
         return;
       end
@@ -371,7 +383,7 @@ package esh_model_pkg;
       longint base_lo;
       longint base_hi;
       longint step;
-      bank = id & 1;
+      bank = bank_of(id);
       if (state[id] == TUNNEL_READY) begin
         counter[bank][COUNT_DUPLICATE]++;
         return;
@@ -438,7 +450,7 @@ package esh_model_pkg;
       int bank;
       longint start_floor;
       grant_entry_t entry;
-      bank = id & 1;
+      bank = bank_of(id);
       grant_seen_cycle.push_back(cycle);
       if (grant_seen_cycle.size() > 8)
         void'(grant_seen_cycle.pop_front());

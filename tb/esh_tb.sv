@@ -3,6 +3,9 @@
 module esh_tb;
   import esh_model_pkg::*;
 
+  // BANKS comes from the model's package
+  localparam logic [31:0] BLOCK_ID = (BANKS == 1) ? 32'h4B45_0101 : 32'h4B45_0001;
+  localparam logic [15:0] LAST_PROFILE = 16'h0100 + 16'(64 * BANKS - 1);
   localparam int     SWEEP_CYCLES        = 2048;
   localparam int     FIRST_TRANSFER_LAST = 2061;
   localparam int     RESET_SYNC_EDGES    = 3;
@@ -18,6 +21,10 @@ module esh_tb;
   localparam real    RING_DRIVE_DELAY_NS = 0.1;
   localparam int     RING_FORWARD_LATENCY = 4;
   localparam int     BACKLOG_READY_BOUND = 20;
+  // Forced idle check of a bank, every 2^(31 - index bits) cycles, and the cycles in which it may then
+  // wait for its read (9 frames) and reach the grant port
+  localparam longint IDLE_CHECK_CYCLES   = 64'd1 << (31 - ((BANKS == 1) ? 12 : 11));
+  localparam longint IDLE_CHECK_SLACK    = 2 * 9 + 8;
   localparam int     FEEDBACK_READY_BOUND = 8;
   localparam longint NEVER               = 64'h7fff_ffff_ffff_ffff;
   localparam longint INFINITE_PACKETS    = 64'd1 << 40;
@@ -85,35 +92,70 @@ module esh_tb;
   logic [16:0] scan_in = 0;
   logic [16:0] scan_out;
 
-  kedah_esh dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .tick           (tick),
-    .bl0_valid      (port_valid[PORT_BL0]),
-    .bl0_data       (port_data[PORT_BL0]),
-    .bl0_ready      (bl0_ready),
-    .bl1_valid      (port_valid[PORT_BL1]),
-    .bl1_data       (port_data[PORT_BL1]),
-    .bl1_ready      (bl1_ready),
-    .fb0_valid      (port_valid[PORT_FB0]),
-    .fb0_data       (port_data[PORT_FB0]),
-    .fb0_ready      (fb0_ready),
-    .fb1_valid      (port_valid[PORT_FB1]),
-    .fb1_data       (port_data[PORT_FB1]),
-    .fb1_ready      (fb1_ready),
-    .gnt_valid      (gnt_valid),
-    .gnt_id         (gnt_id),
-    .gnt_ready      (gnt_ready),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
+  // The derivative is named only in a build given ESH_BANKS. The simulator resolves an unused instance
+  // too, and sign-off's mutant builds of the two-bank block hold a flattened kedah_esh without BANKS,
+  // which kedah_esh_b1 sets.
+  if (BANKS == 1) begin : g_one_bank
+`ifdef ESH_BANKS
+    kedah_esh_b1 dut (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .ring_clk       (ring_clk),
+      .ring_rst_n     (ring_rst_n),
+      .tick           (tick),
+      .bl0_valid      (port_valid[PORT_BL0]),
+      .bl0_data       (port_data[PORT_BL0]),
+      .bl0_ready      (bl0_ready),
+      .fb0_valid      (port_valid[PORT_FB0]),
+      .fb0_data       (port_data[PORT_FB0]),
+      .fb0_ready      (fb0_ready),
+      .gnt_valid      (gnt_valid),
+      .gnt_id         (gnt_id),
+      .gnt_ready      (gnt_ready),
+      .ring_in_valid  (ring_in_valid),
+      .ring_in_data   (ring_in_data),
+      .ring_out_valid (ring_out_valid),
+      .ring_out_data  (ring_out_data),
+      .scan_en        (scan_en),
+      .scan_in        (scan_in),
+      .scan_out       (scan_out)
+    );
+`endif
+
+    // The derivative has no bank 1 ports
+    assign bl1_ready = 1'b0;
+    assign fb1_ready = 1'b0;
+  end else begin : g_two_banks
+    kedah_esh dut (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .ring_clk       (ring_clk),
+      .ring_rst_n     (ring_rst_n),
+      .tick           (tick),
+      .bl0_valid      (port_valid[PORT_BL0]),
+      .bl0_data       (port_data[PORT_BL0]),
+      .bl0_ready      (bl0_ready),
+      .bl1_valid      (port_valid[PORT_BL1]),
+      .bl1_data       (port_data[PORT_BL1]),
+      .bl1_ready      (bl1_ready),
+      .fb0_valid      (port_valid[PORT_FB0]),
+      .fb0_data       (port_data[PORT_FB0]),
+      .fb0_ready      (fb0_ready),
+      .fb1_valid      (port_valid[PORT_FB1]),
+      .fb1_data       (port_data[PORT_FB1]),
+      .fb1_ready      (fb1_ready),
+      .gnt_valid      (gnt_valid),
+      .gnt_id         (gnt_id),
+      .gnt_ready      (gnt_ready),
+      .ring_in_valid  (ring_in_valid),
+      .ring_in_data   (ring_in_data),
+      .ring_out_valid (ring_out_valid),
+      .ring_out_data  (ring_out_data),
+      .scan_en        (scan_en),
+      .scan_in        (scan_in),
+      .scan_out       (scan_out)
+    );
+  end
 
   assign port_ready[PORT_BL0] = bl0_ready;
   assign port_ready[PORT_BL1] = bl1_ready;
@@ -167,6 +209,9 @@ module esh_tb;
 
   // Grant statistics
   longint      grants_total = 0;
+  longint      last_grant_cycle = 0;
+  bit          frame_watch = 0;
+  longint      lost_frames[$];
   longint      grants_of_bank[2];
   bit          tunnel_backlogged[4096];
 
@@ -218,6 +263,19 @@ module esh_tb;
     return low + random_below(high - low + 1);
   endfunction
 
+  // Event ports of the tunnel's bank
+  function automatic int backlog_port(int id);
+    return PORT_BL0 + bank_of(id);
+  endfunction
+
+  function automatic int feedback_port(int id);
+    return PORT_FB0 + bank_of(id);
+  endfunction
+
+  function automatic bit port_present(int p);
+    return p % 2 < BANKS;
+  endfunction
+
   function automatic int bank_access_bound();
     return RING_PATH_CYCLES + int'($floor(real'(BANK_WAIT_BOUND + CORE_PATH_CYCLES) * period_ns / ring_period_ns));
   endfunction
@@ -263,7 +321,7 @@ module esh_tb;
           fail($sformatf("port %0d ready in two cycles in a row", p));
         last_ready[p] = port_ready[p];
       end
-      for (int bank = 0; bank < 2; bank++)
+      for (int bank = 0; bank < BANKS; bank++)
         if (port_ready[PORT_BL0 + bank] && port_ready[PORT_FB0 + bank])
           fail($sformatf("bank %0d backlog and feedback ready in the same cycle", bank));
     end
@@ -311,7 +369,7 @@ module esh_tb;
       fail($sformatf("port ready or grant valid %0d edges into %s", phase_edges, core_phase.name()));
     if (core_phase == PHASE_SWEEP && phase_edges >= SWEEP_CYCLES) begin
       for (int p = 0; p < 4; p++)
-        if (port_ready[p] || transferred[p])
+        if (port_ready[p] || transferred[p] || !port_present(p))
           seen_ready[p] = 1;
       if (transferred[0] || transferred[1] || transferred[2] || transferred[3] || granted ||
           (seen_ready[0] && seen_ready[1] && seen_ready[2] && seen_ready[3])) begin
@@ -364,7 +422,7 @@ module esh_tb;
   endtask
 
   task automatic observe_feedback(bit transferred[4]);
-    for (int bank = 0; bank < 2; bank++) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
       int p;
       logic [27:0] word;
       bit was_held;
@@ -387,7 +445,7 @@ module esh_tb;
   endtask
 
   task automatic observe_backlog(bit transferred[4]);
-    for (int bank = 0; bank < 2; bank++) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
       int p;
       logic [27:0] word;
       p = PORT_BL0 + bank;
@@ -409,12 +467,18 @@ module esh_tb;
     int id;
     int bank;
     id = int'(gnt_id);
-    bank = id & 1;
+    bank = bank_of(id);
     model.last_error = "";
     if (!model.grant(id))
       fail(model.last_error);
     grants_total++;
     grants_of_bank[bank]++;
+
+    // Frames without a grant while every bank grants at the full rate
+    if (frame_watch)
+      for (longint missed = last_grant_cycle + 2 / BANKS; missed < cycle; missed += 2 / BANKS)
+        lost_frames.push_back(missed);
+    last_grant_cycle = cycle;
 
     // A grant that started before the block read the state for a just-accepted event holds that event
     if (last_backlog_id[bank] == id && cycle - last_backlog_cycle[bank] <= 24)
@@ -512,7 +576,7 @@ module esh_tb;
       qm_active[id] = 0;
     feedback.word = {16'(length), 12'(id)};
     feedback.not_before = qm_withhold[id] ? NEVER : cycle + random_range(feedback_latency_min, feedback_latency_max);
-    port_queue[PORT_FB0 + (id & 1)].push_back(feedback);
+    port_queue[feedback_port(id)].push_back(feedback);
 
     // A new packet reaches the empty queue just after the feedback is formed
     if (length == 0 && qm_refill[id]) begin
@@ -521,7 +585,7 @@ module esh_tb;
       qm_active[id] = 1;
       announcement.word = {16'(packet_length(id)), 12'(id)};
       announcement.not_before = feedback.not_before + random_range(0, 4);
-      port_queue[PORT_BL0 + (id & 1)].push_back(announcement);
+      port_queue[backlog_port(id)].push_back(announcement);
     end
   endfunction
 
@@ -533,12 +597,12 @@ module esh_tb;
     qm_active[id] = 1;
     announcement.word = {16'(packet_length(id)), 12'(id)};
     announcement.not_before = 0;
-    port_queue[PORT_BL0 + (id & 1)].push_back(announcement);
+    port_queue[backlog_port(id)].push_back(announcement);
   endfunction
 
   function automatic void qm_release(int id, longint delay);
     int p;
-    p = PORT_FB0 + (id & 1);
+    p = feedback_port(id);
     qm_withhold[id] = 0;
     for (int k = 0; k < port_queue[p].size(); k++)
       if (int'(port_queue[p][k].word[11:0]) == id && port_queue[p][k].not_before == NEVER)
@@ -743,6 +807,11 @@ module esh_tb;
     model.write_profile_word(bank, number, word);
   endtask
 
+  task automatic write_profile_all(int number, int cost, int burst);
+    for (int bank = 0; bank < BANKS; bank++)
+      write_profile(bank, number, cost, burst);
+  endtask
+
   task automatic write_tunnel_profile(int id, int number);
     ring_write(16'h1000 + 16'(id), 32'(number));
     model.write_tunnel_profile(id, number);
@@ -753,9 +822,17 @@ module esh_tb;
     model.clear_counter(bank, number);
   endtask
 
+  function automatic longint counted(int number);
+    longint total;
+    total = 0;
+    for (int bank = 0; bank < BANKS; bank++)
+      total += model.counter[bank][number];
+    return total;
+  endfunction
+
   // Counters may move during the access, so each one must lie between the model's values around it
   task automatic check_counters();
-    for (int bank = 0; bank < 2; bank++)
+    for (int bank = 0; bank < BANKS; bank++)
       for (int k = 0; k < COUNTERS; k++) begin
         longint count_before;
         longint count_after;
@@ -912,13 +989,26 @@ module esh_tb;
       @(posedge clk);
   endtask
 
-  // Waits until no grant is outstanding and no feedback is queued
+  function automatic bit grants_outstanding();
+    for (int bank = 0; bank < BANKS; bank++)
+      if (model.outstanding(bank) != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit backlog_queued();
+    return port_queue[PORT_BL0].size() != 0 || port_queue[PORT_BL1].size() != 0;
+  endfunction
+
+  function automatic bit events_queued();
+    return backlog_queued() || port_queue[PORT_FB0].size() != 0 || port_queue[PORT_FB1].size() != 0;
+  endfunction
+
+  // Waits until no grant is outstanding and no event is queued
   task automatic wait_quiet(longint limit);
     longint waited;
     waited = 0;
-    while (waited < limit && (model.outstanding(0) != 0 || model.outstanding(1) != 0 ||
-           port_queue[PORT_FB0].size() != 0 || port_queue[PORT_FB1].size() != 0 ||
-           port_queue[PORT_BL0].size() != 0 || port_queue[PORT_BL1].size() != 0)) begin
+    while (waited < limit && (grants_outstanding() || events_queued())) begin
       @(posedge clk);
       waited++;
     end
@@ -933,8 +1023,7 @@ module esh_tb;
     waited = 0;
     busy = 1;
     while (busy && waited < limit) begin
-      busy = model.outstanding(0) != 0 || model.outstanding(1) != 0 || port_queue[PORT_BL0].size() != 0 ||
-             port_queue[PORT_BL1].size() != 0;
+      busy = grants_outstanding() || backlog_queued();
       for (int id = 0; id < LEGAL_TUNNELS && !busy; id++)
         busy = model.state[id] == TUNNEL_READY;
       wait_cycles(16);
@@ -948,7 +1037,7 @@ module esh_tb;
   function automatic void window_open(bit use_frontier);
     for (int id = 0; id < 4096; id++)
       window_grants[id] = model.grants[id];
-    for (int bank = 0; bank < 2; bank++)
+    for (int bank = 0; bank < BANKS; bank++)
       window_reference[bank] = use_frontier ? model.frontier[bank] : model.now_lo();
   endfunction
 
@@ -961,7 +1050,7 @@ module esh_tb;
       longint seen;
       longint tolerance;
       id = first + k * stride;
-      span = (use_frontier ? model.frontier[id & 1] : model.now_lo()) - window_reference[id & 1];
+      span = (use_frontier ? model.frontier[bank_of(id)] : model.now_lo()) - window_reference[bank_of(id)];
       step = model.last_charge[id];
       if (step == 0)
         continue;
@@ -1004,16 +1093,16 @@ module esh_tb;
 
   // Runs
 
-  // Both banks backlogged beyond their rate, scheduler always ready
+  // Every bank backlogged beyond its rate, scheduler always ready
   task automatic run_workload();
     longint window_start;
     longint window_cycles;
     longint grants_before;
     longint fewest;
 
-    // Charges of 32 to 88 ticks ask each bank for 1.45 times the grants it can make
-    write_profile(0, 0, 16'h0200, 4095);
-    write_profile(1, 0, 16'h0200, 4095);
+    // Charges of 32 to 88 ticks ask for 1.45 times the grants that two banks can make, and for
+    // 2.9 times those of one bank
+    write_profile_all(0, 16'h0200, 4095);
     for (int id = 0; id < 320; id++) begin
       qm_length[id] = 256 + 64 * ((id >> 1) % 8);
       qm_add(id, INFINITE_PACKETS);
@@ -1036,9 +1125,9 @@ module esh_tb;
     end
     $display("FIGURE grants_per_kcycle %0d", (grants_total - grants_before) * 1000 / (cycle - window_start));
 
-    // Feedback returns within 42 cycles here, so the interface specification promises a grant in every cycle
-    if (fewest < 1000)
-      fail($sformatf("only %0d grants in one of the 1,000-cycle windows with both banks backlogged", fewest));
+    // Feedback returns within 42 cycles here, so every bank must grant in each of its frames
+    if (fewest < 500 * BANKS)
+      fail($sformatf("only %0d grants in one of the 1,000-cycle windows with every bank backlogged", fewest));
     window_check(0, 320, 1, 1, 64);
   endtask
 
@@ -1054,12 +1143,9 @@ module esh_tb;
     longint seen;
     bit busy;
 
-    write_profile(0, 0, 16'h0800, 1024);
-    write_profile(1, 0, 16'h0800, 1024);
-    write_profile(0, 1, 16'hffff, 100);
-    write_profile(1, 1, 16'hffff, 100);
-    write_profile(0, 2, 16'h1000, 2000);
-    write_profile(1, 2, 16'h1000, 2000);
+    write_profile_all(0, 16'h0800, 1024);
+    write_profile_all(1, 16'hffff, 100);
+    write_profile_all(2, 16'h1000, 2000);
     write_tunnel_profile(200, 1);
     write_tunnel_profile(201, 1);
     foreach (returning[k])
@@ -1188,6 +1274,116 @@ module esh_tb;
     ready_mode = READY_ALWAYS;
   endtask
 
+  // One bank overloaded at the full grant rate for longer than the forced idle-check interval, while
+  // four tunnels stay idle for more than 2^17 + burst ticks. The run of two banks takes over 2^18 ticks,
+  // which the slower simulation of one bank can't afford.
+  task automatic run_overload_one_bank();
+    int returning[4] = '{10, 11, 12, 13};
+    longint least_idle;
+    longint window_start;
+    longint window_end;
+    longint fewest;
+    longint previous;
+    longint longest_interval;
+    longint waited;
+    bit busy;
+
+    write_profile(0, 0, 16'h0800, 1024);
+    write_profile(0, 1, 16'hffff, 100);
+    write_profile(0, 2, 16'h1000, 2000);
+    write_tunnel_profile(200, 1);
+    write_tunnel_profile(201, 1);
+    foreach (returning[k])
+      write_tunnel_profile(returning[k], 2);
+
+    // Charges of 128 ticks for 384 tunnels ask for 3 grants per tick against the bank's 2. Their keys lag
+    // by the burst of 1,024 ticks, so tunnels 200 and 201, which start from now - 100, wait about 4,500
+    // cycles for their first grant.
+    liveness_bound = 6000;
+    qm_length[200] = 65535;
+    qm_length[201] = 65535;
+    qm_add(200, INFINITE_PACKETS);
+    qm_add(201, INFINITE_PACKETS);
+    start_tunnels(400, 384, 1, 256, INFINITE_PACKETS);
+    start_tunnels(10, 4, 1, 100, 1);
+
+    // The returning tunnels are removed at the root before the watch starts, because a removal costs a frame
+    wait_ticks(2500);
+    foreach (returning[k])
+      if (model.state[returning[k]] != TUNNEL_EMPTY)
+        fail($sformatf("tunnel %0d is %s before the watch", returning[k], model.state[returning[k]].name()));
+
+    // Nothing but grants and their feedback for longer than the idle-check interval, so the forced checks
+    // are the only frames without a grant
+    window_open(1);
+    window_start = cycle;
+    window_end = window_start + IDLE_CHECK_CYCLES + 2 * IDLE_CHECK_SLACK;
+    lost_frames.delete();
+    last_grant_cycle = cycle;
+    frame_watch = 1;
+    fewest = 1000;
+    while (cycle < window_end) begin
+      longint part_grants;
+      part_grants = grants_total;
+      wait_cycles(1000);
+      part_grants = grants_total - part_grants;
+      if (part_grants < fewest)
+        fewest = part_grants;
+    end
+    frame_watch = 0;
+
+    previous = window_start;
+    longest_interval = 0;
+    foreach (lost_frames[k]) begin
+      if (lost_frames[k] - previous > longest_interval)
+        longest_interval = lost_frames[k] - previous;
+      previous = lost_frames[k];
+    end
+    if (window_end - previous > longest_interval)
+      longest_interval = window_end - previous;
+    $display("overload: %0d cycles at the full rate, %0d frames without a grant, longest interval %0d cycles, fewest grants in 1,000 cycles %0d",
+             window_end - window_start, lost_frames.size(), longest_interval, fewest);
+    foreach (lost_frames[k])
+      $display("overload: no grant in the frame at cycle %0d", lost_frames[k]);
+    if (lost_frames.size() == 0 || longest_interval > IDLE_CHECK_CYCLES + IDLE_CHECK_SLACK)
+      fail($sformatf("no forced idle check within %0d cycles at the full grant rate", IDLE_CHECK_CYCLES + IDLE_CHECK_SLACK));
+    if (fewest < 499)
+      fail($sformatf("only %0d grants in a 1,000-cycle part at the full rate", fewest));
+    window_check_fair(400, 384, 1);
+    check_timer_running();
+
+    // Back after more than 2^17 + burst ticks, each returning tunnel starts from now - burst, which is ahead
+    // of every overloaded tunnel
+    least_idle = (64'd1 << 17) + 2500;
+    waited = 0;
+    busy = 1;
+    while (busy && waited < 40000) begin
+      busy = 0;
+      foreach (returning[k])
+        if (model.now_lo() - model.next_hi[returning[k]] <= least_idle)
+          busy = 1;
+      if (busy) begin
+        wait_cycles(64);
+        waited += 64;
+      end
+    end
+    foreach (returning[k]) begin
+      $display("overload: tunnel %0d returns after %0d ticks idle", returning[k],
+               model.now_lo() - model.next_hi[returning[k]]);
+      check_tunnel(returning[k]);
+    end
+    foreach (returning[k])
+      start_tunnels(returning[k], 1, 1, 100, 2);
+    wait_cycles(600);
+    foreach (returning[k])
+      if (model.grants[returning[k]] < 3)
+        fail($sformatf("tunnel %0d has %0d grants after its return", returning[k], model.grants[returning[k]]));
+    wait_ticks(200);
+    foreach (returning[k])
+      check_tunnel(returning[k]);
+    $display("overload: tunnels 200 and 201 granted %0d and %0d times", model.grants[200], model.grants[201]);
+  endtask
+
   task automatic check_timer_running();
     logic [31:0] status;
     ring_read(16'h0001, status);
@@ -1204,8 +1400,7 @@ module esh_tb;
     logic [31:0] dropped;
     longint estimate;
 
-    write_profile(0, 0, 16'h0100, 2000);
-    write_profile(1, 0, 16'h0100, 2000);
+    write_profile_all(0, 16'h0100, 2000);
     start_tunnels(0, 96, 1, 512, INFINITE_PACKETS);
     liveness_bound = 12000;
     wait_cycles(2000);
@@ -1220,7 +1415,7 @@ module esh_tb;
         bank_start[0] = grants_of_bank[0];
         bank_start[1] = grants_of_bank[1];
         wait_cycles(192);
-        for (int bank = 0; bank < 2; bank++)
+        for (int bank = 0; bank < BANKS; bank++)
           if (grants_of_bank[bank] - bank_start[bank] < 192 / 4)
             fail($sformatf("bank %0d got %0d grants with ready low %0d cycles at offset %0d", bank,
                            grants_of_bank[bank] - bank_start[bank], width, offset));
@@ -1237,13 +1432,13 @@ module esh_tb;
       ready_cycles = model.ready_cycles - ready_cycles;
       $display("stall: %0d%% ready, %0d ready cycles, %0d and %0d grants", ready_percent, ready_cycles,
                grants_of_bank[0] - bank_start[0], grants_of_bank[1] - bank_start[1]);
-      for (int bank = 0; bank < 2; bank++)
+      for (int bank = 0; bank < BANKS; bank++)
         if (grants_of_bank[bank] - bank_start[bank] < ready_cycles / 10)
           fail($sformatf("bank %0d got %0d of %0d ready cycles at %0d%% ready", bank,
                          grants_of_bank[bank] - bank_start[bank], ready_cycles, ready_percent));
     end
 
-    // Ready every second cycle: each bank gets 40% to 60% of every 1,000 cycles
+    // Ready every second cycle: each of two banks gets 40% to 60% of every 1,000 cycles
     ready_mode = READY_ALTERNATE;
     wait_cycles(100);
     for (int part = 0; part < 4; part++) begin
@@ -1252,32 +1447,37 @@ module esh_tb;
       bank_start[1] = grants_of_bank[1];
       wait_cycles(1000);
       total = (grants_of_bank[0] - bank_start[0]) + (grants_of_bank[1] - bank_start[1]);
-      for (int bank = 0; bank < 2; bank++)
+      $display("stall: ready every second cycle, %0d grants in 1,000 cycles", total);
+      for (int bank = 0; bank < BANKS && BANKS > 1; bank++)
         if ((grants_of_bank[bank] - bank_start[bank]) * 10 < total * 4 ||
             (grants_of_bank[bank] - bank_start[bank]) * 10 > total * 6)
           fail($sformatf("bank %0d got %0d of %0d grants with ready every second cycle", bank,
                          grants_of_bank[bank] - bank_start[bank], total));
     end
 
-    // Light traffic, then the scheduler stops for 2^17 ticks
+    // Light traffic, then the scheduler stops for 2^17 ticks. At one bank, whose simulation is three
+    // times slower, the stop ends 512 ticks after the model has seen the hold for 256 ticks.
     ready_mode = READY_ALWAYS;
     qm_drain();
     wait_idle(200000);
-    write_profile(0, 0, 16'h0400, 1000);
-    write_profile(1, 0, 16'h0400, 1000);
+    write_profile_all(0, 16'h0400, 1000);
     start_tunnels(0, 64, 1, 1024, INFINITE_PACKETS);
     wait_ticks(1000);
     ready_mode = READY_NEVER;
-    wait_ticks(64'd1 << 16);
+    if (BANKS == 1)
+      while (model.dropped_estimate < 256)
+        @(posedge clk);
+    else
+      wait_ticks(64'd1 << 16);
     ring_read(16'h0001, status);
     if (!status[1])
       fail("timer not held while the scheduler stalls");
-    wait_ticks(64'd1 << 16);
+    wait_ticks((BANKS == 1) ? 512 : 64'd1 << 16);
     bank_start[0] = grants_of_bank[0];
     bank_start[1] = grants_of_bank[1];
     ready_mode = READY_ALWAYS;
-    wait_cycles(10000);
-    for (int bank = 0; bank < 2; bank++)
+    wait_cycles((BANKS == 1) ? 3000 : 10000);
+    for (int bank = 0; bank < BANKS; bank++)
       if (grants_of_bank[bank] - bank_start[bank] < 32)
         fail($sformatf("bank %0d got %0d grants after the stall", bank, grants_of_bank[bank] - bank_start[bank]));
     ring_read(16'h0001, status);
@@ -1303,8 +1503,7 @@ module esh_tb;
     longint seen;
     longint waited;
 
-    write_profile(0, 0, 16'h1000, 500);
-    write_profile(1, 0, 16'h1000, 500);
+    write_profile_all(0, 16'h1000, 500);
 
     // Background of eight slow tunnels
     start_tunnels(100, 8, 1, 4096, INFINITE_PACKETS);
@@ -1358,7 +1557,8 @@ module esh_tb;
   endtask
 
   // Backlog events at the rated rate from the first cycle after the sweep, one for every tunnel, so that
-  // both heaps fill to all 2,047 places and the insert paths reach every node
+  // the heaps fill to all their places (2,047 in each of two banks, 4,094 in one) and the insert paths
+  // reach every node
   task automatic run_burst();
     longint first;
     longint last;
@@ -1369,18 +1569,19 @@ module esh_tb;
     end
 
     // Inserts take every frame until the heap is full, and then each tunnel needs a frame for its grant
-    // and one for its removal, so the last tunnel of a bank waits up to 6 x 2,047 cycles
-    liveness_bound = 12500;
+    // and one for its removal, so the last tunnel of a bank waits up to 6 cycles for each tunnel of the
+    // bank (2,047 at two banks, 4,094 at one)
+    liveness_bound = 6 * LEGAL_TUNNELS / BANKS + 250;
     wait_core_run();
     first = cycle;
-    while (port_queue[PORT_BL0].size() != 0 || port_queue[PORT_BL1].size() != 0)
+    while (backlog_queued())
       @(posedge clk);
     last = cycle;
     $display("burst: %0d backlog events in %0d cycles, first transfer %0d cycles after reset", LEGAL_TUNNELS,
              last - first, first_transfer_edge);
     if (first_transfer_edge > FIRST_TRANSFER_LAST)
       fail("burst started late");
-    wait_idle(40000);
+    wait_idle(80000 / BANKS);
     $display("burst: every tunnel granted after %0d cycles, longest wait %0d ready cycles", cycle - first,
              longest_wait_seen);
     for (int id = 0; id < LEGAL_TUNNELS; id++)
@@ -1390,17 +1591,16 @@ module esh_tb;
     liveness_bound = 6000;
 
     // A burst of events that need a state read while every frame could carry a grant
-    write_profile(0, 0, 16'h0100, 4095);
-    write_profile(1, 0, 16'h0100, 4095);
+    write_profile_all(0, 16'h0100, 4095);
     start_tunnels(0, 256, 1, 256, INFINITE_PACKETS);
     wait_cycles(2000);
     first = cycle;
     for (int k = 0; k < 512; k++)
-      push_event(PORT_BL0 + (k & 1), {16'd100, 12'(k % 256)}, 0);
-    while (port_queue[PORT_BL0].size() != 0 || port_queue[PORT_BL1].size() != 0)
+      push_event(backlog_port(k % 256), {16'd100, 12'(k % 256)}, 0);
+    while (backlog_queued())
       @(posedge clk);
     $display("burst: 512 events for backlogged tunnels in %0d cycles at full grant rate, %0d duplicates",
-             cycle - first, model.counter[0][COUNT_DUPLICATE] + model.counter[1][COUNT_DUPLICATE]);
+             cycle - first, counted(COUNT_DUPLICATE));
     check_counters();
 
     // Tunnels that go empty at every grant and get a new packet just after their feedback, so that a bank
@@ -1445,8 +1645,7 @@ module esh_tb;
   // One tunnel with a tiny cost among 100 slow ones
   task automatic run_fast();
     int latencies[3][2] = '{'{4, 4}, '{40, 40}, '{4, 40}};
-    write_profile(0, 0, 16'h1000, 512);
-    write_profile(1, 0, 16'h1000, 512);
+    write_profile_all(0, 16'h1000, 512);
     write_profile(0, 1, 16'h0001, 64);
     write_tunnel_profile(0, 1);
     start_tunnels(0, 1, 1, 64, INFINITE_PACKETS);
@@ -1479,8 +1678,7 @@ module esh_tb;
   task automatic run_same_tunnel();
     int tunnel;
     tunnel = 20;
-    write_profile(0, 0, 16'h0010, 100);
-    write_profile(1, 0, 16'h0010, 100);
+    write_profile_all(0, 16'h0010, 100);
     start_tunnels(21, 4, 2, 3000, INFINITE_PACKETS);
     liveness_bound = 2000;
     qm_length[tunnel] = 64;
@@ -1554,8 +1752,15 @@ module esh_tb;
     int tunnels[6] = '{30, 32, 34, 36, 31, 33};
     int first_lengths[6] = '{1, 16383, 16384, 65535, 1, 65535};
     int profiles[6] = '{2, 0, 0, 1, 2, 1};
+    int planned_drops[2][5];
 
-    for (int bank = 0; bank < 2; bank++) begin
+    // Zero length, wrong parity, bad ID, duplicate and unmatched events of each bank
+    if (BANKS == 1)
+      planned_drops = '{'{3, 0, 2, 3, 5}, '{0, 0, 0, 0, 0}};
+    else
+      planned_drops = '{'{2, 2, 1, 2, 3}, '{1, 1, 1, 1, 2}};
+
+    for (int bank = 0; bank < BANKS; bank++) begin
       write_profile(bank, 0, 16'h1000, 0);
       write_profile(bank, 1, 16'hffff, 100);
       write_profile(bank, 2, 16'h0001, 10);
@@ -1574,24 +1779,39 @@ module esh_tb;
     foreach (tunnels[k])
       check_tunnel(tunnels[k]);
 
-    // Dropped backlog events
-    push_event(PORT_BL0, {16'd0, 12'd40}, 0);
-    push_event(PORT_BL1, {16'd0, 12'd41}, 0);
-    push_event(PORT_BL0, {16'd100, 12'd41}, 0);
-    push_event(PORT_BL1, {16'd100, 12'd40}, 0);
-    push_event(PORT_BL0, {16'd0, 12'd41}, 0);
-    push_event(PORT_BL0, {16'd100, 12'd4094}, 0);
-    push_event(PORT_BL1, {16'd100, 12'd4095}, 0);
-    push_event(PORT_BL0, {16'd100, 12'd4095}, 0);
-    push_event(PORT_BL0, {16'd200, 12'd32}, 0);
-    push_event(PORT_BL1, {16'd200, 12'd33}, 0);
-    push_event(PORT_BL0, {16'd200, 12'd34}, 0);
-
-    // Feedback with no grant outstanding
-    push_event(PORT_FB0, {16'd100, 12'd50}, 0);
-    push_event(PORT_FB1, {16'd100, 12'd50}, 0);
-    push_event(PORT_FB0, {16'd100, 12'd4094}, 0);
-    push_event(PORT_FB1, {16'd0, 12'd31}, 0);
+    // Dropped backlog events, and feedback with no grant outstanding
+    if (BANKS == 1) begin
+      // Odd IDs are legal here, so tunnel 41 goes in and no event is of the wrong parity
+      push_event(PORT_BL0, {16'd0, 12'd40}, 0);
+      push_event(PORT_BL0, {16'd100, 12'd41}, 0);
+      push_event(PORT_BL0, {16'd0, 12'd41}, 0);
+      push_event(PORT_BL0, {16'd0, 12'd4095}, 0);
+      push_event(PORT_BL0, {16'd100, 12'd4094}, 0);
+      push_event(PORT_BL0, {16'd100, 12'd4095}, 0);
+      push_event(PORT_BL0, {16'd200, 12'd32}, 0);
+      push_event(PORT_BL0, {16'd200, 12'd33}, 0);
+      push_event(PORT_BL0, {16'd200, 12'd34}, 0);
+      push_event(PORT_FB0, {16'd100, 12'd50}, 0);
+      push_event(PORT_FB0, {16'd100, 12'd51}, 0);
+      push_event(PORT_FB0, {16'd100, 12'd4094}, 0);
+      push_event(PORT_FB0, {16'd0, 12'd31}, 0);
+    end else begin
+      push_event(PORT_BL0, {16'd0, 12'd40}, 0);
+      push_event(PORT_BL1, {16'd0, 12'd41}, 0);
+      push_event(PORT_BL0, {16'd100, 12'd41}, 0);
+      push_event(PORT_BL1, {16'd100, 12'd40}, 0);
+      push_event(PORT_BL0, {16'd0, 12'd41}, 0);
+      push_event(PORT_BL0, {16'd100, 12'd4094}, 0);
+      push_event(PORT_BL1, {16'd100, 12'd4095}, 0);
+      push_event(PORT_BL0, {16'd100, 12'd4095}, 0);
+      push_event(PORT_BL0, {16'd200, 12'd32}, 0);
+      push_event(PORT_BL1, {16'd200, 12'd33}, 0);
+      push_event(PORT_BL0, {16'd200, 12'd34}, 0);
+      push_event(PORT_FB0, {16'd100, 12'd50}, 0);
+      push_event(PORT_FB1, {16'd100, 12'd50}, 0);
+      push_event(PORT_FB0, {16'd100, 12'd4094}, 0);
+      push_event(PORT_FB1, {16'd0, 12'd31}, 0);
+    end
     wait_cycles(200);
 
     // Feedback for another tunnel while a grant is outstanding
@@ -1613,24 +1833,37 @@ module esh_tb;
 
     foreach (tunnels[k])
       check_tunnel(tunnels[k]);
+    if (BANKS == 1)
+      check_tunnel(41);
     check_counters();
-    if (model.counter[0][COUNT_ZERO_LENGTH] != 2 || model.counter[0][COUNT_WRONG_PARITY] != 2 ||
-        model.counter[0][COUNT_BAD_ID] != 1 || model.counter[0][COUNT_DUPLICATE] != 2 ||
-        model.counter[0][COUNT_UNMATCHED] != 3 || model.counter[1][COUNT_ZERO_LENGTH] != 1 ||
-        model.counter[1][COUNT_WRONG_PARITY] != 1 || model.counter[1][COUNT_BAD_ID] != 1 ||
-        model.counter[1][COUNT_DUPLICATE] != 1 || model.counter[1][COUNT_UNMATCHED] != 2)
-      fail("the dropped events did not reach the model's counters as planned");
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int k = COUNT_ZERO_LENGTH; k <= COUNT_UNMATCHED; k++)
+        if (model.counter[bank][k] != planned_drops[bank][k])
+          fail($sformatf("bank %0d counter %0d is %0d in the model, %0d planned", bank, k, model.counter[bank][k],
+                         planned_drops[bank][k]));
   endtask
 
   // Core reset alone in mid-traffic
   task automatic run_reset_core();
     logic [31:0] value;
+    int marked[$];
+
+    // IDs with one bit clear above bit 0, odd and even, in both banks or both halves of the one bank
+    for (int k = 1; k < 12; k++) begin
+      marked.push_back(4095 ^ (1 << k));
+      marked.push_back(4094 ^ (1 << k));
+    end
+
     for (int round = 0; round < 2; round++) begin
-      write_profile(0, 0, 16'h0200, 800);
-      write_profile(1, 0, 16'h0200, 800);
+      write_profile_all(0, 16'h0200, 800);
       start_tunnels(0, 64, 1, 256, INFINITE_PACKETS);
       liveness_bound = 6000;
       wait_cycles(3000 + random_below(1000));
+
+      // Profile numbers that the sweep must clear
+      if (round == 0)
+        foreach (marked[k])
+          write_tunnel_profile(marked[k], 1 + k);
 
       // Stale feedback, a backlog event and a ring read wait through the reset and sweep
       liveness_bound = 0;
@@ -1639,9 +1872,9 @@ module esh_tb;
         begin
           while (!(core_phase == PHASE_RESET && phase_edges > RESET_SYNC_EDGES + 1))
             @(posedge clk);
-          push_event(PORT_FB0, {16'd64, 12'd2}, 0);
-          push_event(PORT_FB1, {16'd0, 12'd3}, 0);
-          push_event(PORT_BL0, {16'd64, 12'd200}, 0);
+          push_event(feedback_port(2), {16'd64, 12'd2}, 0);
+          push_event(feedback_port(3), {16'd0, 12'd3}, 0);
+          push_event(backlog_port(200), {16'd64, 12'd200}, 0);
           while (!(core_phase == PHASE_SWEEP && phase_edges > SWEEP_CYCLES - 100))
             @(posedge clk);
           ring_read(16'h0001, value);
@@ -1653,12 +1886,14 @@ module esh_tb;
       check_counters();
       if (first_transfer_edge > FIRST_TRANSFER_LAST)
         fail("first transfer late after the reset");
+      if (round == 0)
+        foreach (marked[k])
+          read_expect(16'h2000 + 16'(marked[k]), 32'h0);
       wait_quiet(4000);
-      if (model.counter[0][COUNT_UNMATCHED] + model.counter[1][COUNT_UNMATCHED] < 2)
+      if (counted(COUNT_UNMATCHED) < 2)
         fail("stale feedback after the reset was not dropped as unmatched");
     end
-    write_profile(0, 0, 16'h0200, 800);
-    write_profile(1, 0, 16'h0200, 800);
+    write_profile_all(0, 16'h0200, 800);
     liveness_bound = 6000;
     qm_announce_all();
     wait_cycles(4000);
@@ -1669,8 +1904,7 @@ module esh_tb;
     logic [7:0] bytes[8];
     logic [31:0] value;
     longint grants_before;
-    write_profile(0, 0, 16'h0200, 800);
-    write_profile(1, 0, 16'h0200, 800);
+    write_profile_all(0, 16'h0200, 800);
     start_tunnels(0, 64, 1, 256, INFINITE_PACKETS);
     liveness_bound = 6000;
     wait_cycles(2000);
@@ -1694,7 +1928,7 @@ module esh_tb;
       end
       begin
         repeat (3) @(posedge ring_clk);
-        ring_reset_then_read(12, 16'h0000, 32'h4B45_0001);
+        ring_reset_then_read(12, 16'h0000, BLOCK_ID);
       end
     join
     read_expect(16'h0004, 32'd0);
@@ -1712,14 +1946,14 @@ module esh_tb;
     repeat (2) @(posedge ring_clk);
     ring_reset(10);
     ring_received.delete();
-    read_expect(16'h0000, 32'h4B45_0001);
+    read_expect(16'h0000, BLOCK_ID);
 
     // Reset while the request is in the core
-    ring_bytes(bytes, 8'd0, 8'h01, 16'h017f, 32'h0000_0055);
+    ring_bytes(bytes, 8'd0, 8'h01, LAST_PROFILE, 32'h0000_0055);
     ring_send(bytes);
     ring_reset(8);
     ring_received.delete();
-    ring_read(16'h017f, value);
+    ring_read(LAST_PROFILE, value);
     if (value != 32'h0 && value != 32'h0000_0055)
       fail($sformatf("profile word %h after a write cut by a ring reset", value));
 
@@ -1745,8 +1979,8 @@ module esh_tb;
     wait_cycles(300 + random_below(700));
 
     // Ring alone, with the first packet one edge early and then on the edge that ends the reset
-    ring_reset_then_early_write(8, 1, 9);
-    ring_reset_then_read(8, 16'h0000, 32'h4B45_0001);
+    ring_reset_then_early_write(8, BANKS - 1, 9);
+    ring_reset_then_read(8, 16'h0000, BLOCK_ID);
     wait_cycles(random_below(500));
 
     // Both together, from random offsets
@@ -1758,7 +1992,7 @@ module esh_tb;
           ring_reset(8);
         end
       join
-      read_expect(16'h0000, 32'h4B45_0001);
+      read_expect(16'h0000, BLOCK_ID);
       wait_core_run();
       check_counters();
       qm_announce_all();
@@ -1771,12 +2005,13 @@ module esh_tb;
       ring_bytes(bytes, 8'd0, 8'h02, 16'h0001, 32'h0);
       ring_send(bytes);
       repeat (offset) @(posedge ring_clk);
-      ring_reset_then_read(8, 16'h0000, 32'h4B45_0001);
+      ring_reset_then_read(8, 16'h0000, BLOCK_ID);
     end
 
-    // Core reset at each core cycle from the request's last byte to its response
+    // Core reset at each core cycle from the request's last byte to its response. At one bank, whose
+    // simulation is three times slower, every fourth cycle is taken from a random first one.
     latency = longint'(real'(ring_latency_max + 2) * ring_period_ns / period_ns);
-    for (int offset = 0; offset < latency; offset++) begin
+    for (int offset = (BANKS == 1) ? random_below(4) : 0; offset < latency; offset += (BANKS == 1) ? 4 : 1) begin
       logic [7:0] reply_opcode;
       bit answered;
       fork
@@ -1791,7 +2026,7 @@ module esh_tb;
           core_reset(8);
         end
       join
-      if (!answered || reply_opcode != 8'h82 || value != 32'h4B45_0001)
+      if (!answered || reply_opcode != 8'h82 || value != BLOCK_ID)
         fail($sformatf("ID read across a core reset at offset %0d: answered %0d opcode %h data %h", offset,
                        answered, reply_opcode, value));
       wait_core_run();
@@ -1806,8 +2041,20 @@ module esh_tb;
     logic [31:0] value;
     logic [27:0] words[2][64];
     int sample[8] = '{0, 1, 2, 3, 1000, 2047, 4092, 4093};
+    int spread[$];
 
-    read_expect(16'h0000, 32'h4B45_0001);
+    // Pairs of tunnels that differ in one ID bit, for every bit: 0 against each ID with one bit set, and
+    // 4093 against each legal ID with one more bit clear. A dropped or stuck address bit gives both of a
+    // pair one word.
+    spread.push_back(0);
+    spread.push_back(4093);
+    for (int k = 0; k < 12; k++) begin
+      spread.push_back(1 << k);
+      if (k != 1)
+        spread.push_back(4093 ^ (1 << k));
+    end
+
+    read_expect(16'h0000, BLOCK_ID);
     read_expect(16'h0001, 32'h0000_0001);
     read_expect(16'h0003, 32'h0);
     read_expect(16'h0004, 32'h0);
@@ -1827,13 +2074,21 @@ module esh_tb;
     end
 
     // Profile words, with junk in the unused bits
-    for (int bank = 0; bank < 2; bank++)
+    for (int bank = 0; bank < BANKS; bank++)
       for (int number = 0; number < 64; number++) begin
         words[bank][number] = 28'($urandom);
         ring_write(16'h0100 + 16'(64 * bank + number), {4'hf, words[bank][number]});
         model.write_profile_word(bank, number, words[bank][number]);
       end
-    for (int bank = 0; bank < 2; bank++)
+
+    // One bank answers every counter and profile address of bank 1 with an error, and a write there
+    // must not reach bank 0's words
+    if (BANKS == 1)
+      for (int address = 'h0018; address < 'h0180; address++)
+        if (address < 'h0020 || address >= 'h0140)
+          ring_expect_error((address % 2 == 0) ? 8'h01 : 8'h02, 16'(address), 32'h0fff_ffff ^ 32'(address));
+
+    for (int bank = 0; bank < BANKS; bank++)
       for (int number = 0; number < 64; number++)
         read_expect(16'h0100 + 16'(64 * bank + number), {4'h0, words[bank][number]});
 
@@ -1846,18 +2101,26 @@ module esh_tb;
       read_expect(16'h1000 + 16'(sample[k]), 32'(k * 7));
       check_tunnel(sample[k]);
     end
+    foreach (spread[k]) begin
+      ring_write(16'h1000 + 16'(spread[k]), 32'(63 - k));
+      model.write_tunnel_profile(spread[k], 63 - k);
+    end
+    foreach (spread[k])
+      read_expect(16'h1000 + 16'(spread[k]), 32'(63 - k));
 
     // Counters: count, read, clear
-    write_profile(0, 0, 16'h0100, 200);
-    write_profile(1, 0, 16'h0100, 200);
+    write_profile_all(0, 16'h0100, 200);
     write_tunnel_profile(0, 0);
     write_tunnel_profile(1, 0);
     push_event(PORT_BL0, {16'd0, 12'd8}, 0);
-    push_event(PORT_BL1, {16'd5, 12'd8}, 0);
+    if (BANKS == 1)
+      push_event(PORT_BL0, {16'd5, 12'd4095}, 0);
+    else
+      push_event(PORT_BL1, {16'd5, 12'd8}, 0);
     push_event(PORT_FB0, {16'd5, 12'd8}, 0);
     wait_cycles(50);
     check_counters();
-    for (int bank = 0; bank < 2; bank++)
+    for (int bank = 0; bank < BANKS; bank++)
       for (int k = 0; k < COUNTERS; k++)
         clear_counter(bank, k);
     check_counters();
@@ -1884,7 +2147,7 @@ module esh_tb;
     end
 
     // A profile number written during an outstanding grant is used by its feedback
-    write_profile(0, 5, 16'h4000, 50);
+    write_profile_all(5, 16'h4000, 50);
     qm_withhold[60] = 1;
     qm_length[60] = 256;
     qm_add(60, 2);
@@ -1895,6 +2158,24 @@ module esh_tb;
     wait_quiet(2000);
     wait_cycles(200);
     check_tunnel(60);
+
+    // The same at every place of the grant table: 32 grants of each bank wait for their feedback, so
+    // they fill its table, and each tunnel's profile number is written before its feedback. The new
+    // profile's cost makes the charge 1,024 ticks against 16.
+    for (int k = 0; k < 32 * BANKS; k++) begin
+      qm_withhold[300 + k] = 1;
+      qm_length[300 + k] = 256;
+      qm_add(300 + k, 2);
+    end
+    for (int k = 0; k < 32 * BANKS; k++)
+      wait_for(300 + k, TUNNEL_GRANTED);
+    for (int k = 0; k < 32 * BANKS; k++)
+      write_tunnel_profile(300 + k, 5);
+    for (int k = 0; k < 32 * BANKS; k++)
+      qm_release(300 + k, 2);
+    wait_quiet(4000);
+    for (int k = 0; k < 32 * BANKS; k++)
+      check_tunnel(300 + k);
 
     // Removal of an empty root against a backlog event for it, with the write buffer filling
     write_profile(0, 0, 16'h0140, 0);
@@ -1907,9 +2188,12 @@ module esh_tb;
     for (int pads = 0; pads < 8; pads++)
       removal_replaced_in_buffer(700, 640, pads);
 
+    // Tunnel 700 is left backlogged with a key 950 ticks ahead, behind which the tunnels below start from
+    // key 0. It goes out first, because at one bank they take over 5,000 ticks to reach its key.
+    wait_idle(8000);
+
     // Accesses while both banks grant at the full rate
-    write_profile(0, 0, 16'h0100, 4095);
-    write_profile(1, 0, 16'h0100, 4095);
+    write_profile_all(0, 16'h0100, 4095);
     start_tunnels(100, 128, 1, 256, INFINITE_PACKETS);
     liveness_bound = 8000;
     wait_cycles(2000);
@@ -1930,7 +2214,7 @@ module esh_tb;
       int bank;
       int number;
       id = random_range(1000, 1999);
-      bank = random_below(2);
+      bank = random_below(BANKS);
       number = random_below(64);
       write_tunnel_profile(id, random_below(64));
       check_tunnel(id);
@@ -2119,7 +2403,7 @@ module esh_tb;
 
     case (test_name)
       "workload":    run_workload();
-      "overload":    run_overload();
+      "overload":    if (BANKS == 1) run_overload_one_bank(); else run_overload();
       "stall":       run_stall();
       "idle":        run_idle();
       "burst":       run_burst();
