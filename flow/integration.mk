@@ -1,24 +1,9 @@
 # Measurements of the routed block for the integration notes, included by the
 # Makefile
 
-.PHONY: bench-banks1 clock-latency clock-latency-selftest supply-drop supply-drop-selftest
+.PHONY: clock-latency clock-latency-selftest supply-drop supply-drop-selftest
 
 INTEGRATION_DIR ?= $(BLOCK_BUILD)/integration
-
-# Testbench at one bank
-# The testbench leaves the block at its default of two banks, so a wrapper
-# top sets BANKS from above. The run keeps its log and exit status.
-BANKS1_DIR = $(INTEGRATION_DIR)/banks1
-BANKS1_TEST ?= workload
-
-bench-banks1:
-	mkdir -p $(BANKS1_DIR)
-	printf '%s\n' 'module esh_banks1_tb;' '  esh_tb bench ();' '  defparam bench.dut.BANKS = 1;' 'endmodule' \
-	  > $(BANKS1_DIR)/esh_banks1_tb.sv
-	$(MAKE) --no-print-directory sim BENCH_TOP=esh_banks1_tb \
-	  BENCH_FILES="$(BENCH_FILES) $(BANKS1_DIR)/esh_banks1_tb.sv" SIM_ARGS="+test=$(BANKS1_TEST) $(SIM_ARGS)" \
-	  > $(BANKS1_DIR)/$(BANKS1_TEST).log 2>&1; status=$$?; \
-	  grep -E "^run |FIGURE|BENCH|fail|error" $(BANKS1_DIR)/$(BANKS1_TEST).log | head -20; exit $$status
 
 # Clock insertion delay and skew
 # One session for each corner, on the final DEF and its extracted parasitics.

@@ -1,6 +1,10 @@
 Testbench at one bank
 =====================
 
+This record is kept as run. The wrapper target that it describes was removed
+when the testbench itself learned the bank count (runs record "Testbench of
+the one-bank derivative").
+
 ``BANKS`` = 1 stays in the RTL as the accepted fallback, so the top-level
 testbench was run once with it. The testbench instantiates the block without
 parameters, which gives the default of two banks. ``make bench-banks1`` writes
