@@ -214,8 +214,9 @@ The tunnel-state word is 39 bits: ``next`` (18), ``length`` (14), ``profile``
 (6) and ``in_heap`` (1). While ``in_heap`` is 0 the length field holds
 ``next[31:18]``, so a ``next`` left from long ago is told from a live one.
 Idle-time checks keep each idle ``next`` within 2^30 of the time. They use
-free read slots, and one check every 2^20 cycles is forced and then waits like
-any other request.
+free read slots, and one check every 2^(31 - index bits) cycles (2^20 at two
+banks, 2^19 at one) is forced and then waits like any other request, so that
+a pass over a bank's indexes takes at most 2^31 cycles.
 
 Frames
 ~~~~~~
@@ -598,6 +599,13 @@ ends toward the root strip between them. The profile macro stands where the
 placement puts the eligibility unit, west of the south macro (centred at
 x = 80 um). Pins, grid and scan chains are those of the two-bank block
 without the ``bl1`` and ``fb1`` groups.
+
+The derivative's die is 9 um lower than the two-bank block's, so with the
+same bump rows its third VSS row would fall off the die and its north third
+would hang on two rows (4.32% drop on VSS at sign-off). It is placed on the
+chip's bump lattice with its lowest VDD row 4.5 um above its origin instead of
+12.5 um, which gives each rail three rows (layout setting
+``bump_first_row``).
 
 Power grid
 ----------
