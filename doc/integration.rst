@@ -7,10 +7,14 @@ pipe and joins the chip's configuration ring. Port behaviour, the register map
 and reset behaviour are given in the interface specification. These notes
 cover what the chip around the block must provide and what it can rely on.
 
-Every figure below comes from the release 1.1 rebuild, a clean clone with an
-empty ``build/`` at commit b027e41: its ``make signoff``, ``make views``,
-``make clock-latency`` and ``make supply-drop``, unless a table names another
-run. ``make bench-banks1`` was run with the scripts of commit 1ae6001.
+The figures of the two-bank block ``kedah_esh`` come from the release 1.1
+rebuild, a clean clone with an empty ``build/`` at commit b027e41: its
+``make signoff``, ``make views``, ``make clock-latency`` and ``make
+supply-drop``, unless a table names another run. The release 1.2 rebuild
+gave the same final DEF byte for byte and, in its whole sign-off, the same
+slack, 178.2 mW and a drop within 0.01 points of it. The one-bank derivative
+``kedah_esh_b1`` has a section of its own at the end, with figures from the
+release 1.2 rebuild.
 
 Outline and pins
 ----------------
@@ -455,25 +459,107 @@ The block relies on the queue manager for the following.
 The egress scheduler can lower ``gnt_ready`` in any cycle without losing a
 grant.
 
-Configurations
---------------
+One-bank derivative
+-------------------
 
-The hand-off is ``BANKS`` = 2, and everything above is measured at that
-value. ``BANKS`` = 1 stays in the RTL as the accepted fallback, with half the
-grant rate, but it is not verified for integration.
+``kedah_esh_b1`` is the same block with one heap bank, for a pipe that needs
+half the grant rate. It contains ``kedah_esh`` with ``BANKS`` = 1 and has no
+``bl1`` or ``fb1`` ports, so every tunnel uses ``bl0`` and ``fb0`` and the
+block grants one tunnel every two cycles. Everything above holds for it
+except the figures and the items below. Its ``ID`` register reads
+0x4B450101. Its figures come from the same release rebuild, with
+``BLOCK=kedah_esh_b1`` on each make command, and its views are
+``kedah_esh_b1*`` in ``build/kedah_esh_b1/views/``.
 
-==========================================  ====================  =================================
-Step                                        ``BANKS`` = 2         ``BANKS`` = 1
-==========================================  ====================  =================================
-top-level testbench, all twelve runs        passed (sign-off)     workload run only, failed, see
-                                                                  below
-synthesis                                   passed                52,663 cells, timing estimate
-                                                                  only
-equivalence, layout, sign-off, these notes  passed or measured    not run
-==========================================  ====================  =================================
+=================  ====================================================
+Item               Value
+=================  ====================================================
+die                267.30 x 133.65 um (35,724.6 um2), origin at (0, 0)
+core               (1.08, 1.08) to (266.22, 132.57) um
+macros             fifteen ``fakeregfile_128x64`` (heap levels 8 to 11),
+                   two ``fakeram7_2048x39`` (tunnel state), one
+                   ``fakeram7_64x28`` (profiles)
+signal layers      M1 to M7
+supply layers      M8 and M9, with the M9 straps as the supply pins
+=================  ====================================================
 
-The testbench is written for two banks. At ``BANKS`` = 1 its workload run
-stopped after 20 errors, all of them the documented one-bank behaviour
-(``bl1_ready`` and ``fb1_ready`` never rise, and bank 1's profile registers
-answer with an error), so neither its checks of bank 0 nor the grant rate
-were reached. The runs record "Testbench at one bank" holds the details.
+The pins keep the two-bank order and layers without the ``bl1`` and ``fb1``
+groups, again centred on each edge (``python3 scripts/pin_table.py
+build/kedah_esh_b1/layout/final.def``):
+
+=====  ======================  =====  ==========  =========  =======
+Edge   Pins                    Layer  Pitch (um)  From (um)  To (um)
+=====  ======================  =====  ==========  =========  =======
+south  ``bl0_valid``           M5     0.432       117.900    117.900
+south  ``bl0_data[0:27]``      M5     0.432       118.332    129.996
+south  ``bl0_ready``           M5     0.432       130.428    130.428
+south  ``fb0_valid``           M5     0.432       130.860    130.860
+south  ``fb0_data[0:27]``      M5     0.432       131.292    142.956
+south  ``fb0_ready``           M5     0.432       143.388    143.388
+south  ``gnt_valid``           M5     0.432       143.820    143.820
+south  ``gnt_id[0:11]``        M5     0.432       144.252    149.004
+south  ``gnt_ready``           M5     0.432       149.436    149.436
+north  ``ring_in_valid``       M5     0.864       124.188    124.188
+north  ``ring_in_data[0:7]``   M5     0.864       125.052    131.100
+north  ``ring_out_valid``      M5     0.864       131.964    131.964
+north  ``ring_out_data[0:7]``  M5     0.864       132.828    138.876
+north  ``tick``                M5     0.864       139.740    139.740
+north  ``clk``                 M5     0.864       140.604    140.604
+north  ``ring_clk``            M5     0.864       141.468    141.468
+north  ``rst_n``               M5     0.864       142.332    142.332
+north  ``ring_rst_n``          M5     0.864       143.196    143.196
+west   ``scan_en``             M4     0.864       59.484     59.484
+west   ``scan_in[0:16]``       M4     0.864       60.348     74.172
+east   ``scan_out[0:16]``      M4     0.864       59.916     73.740
+=====  ======================  =====  ==========  =========  =======
+
+The port budgets are those of the two-bank block. The view check of the
+derivative (``make views BLOCK=kedah_esh_b1``, every arc within 2.1 ps of the block against a tolerance of 3 ps) compares its Liberty arcs with the routed block
+at every corner in both modes, its abstract with the final DEF, and reads both
+of its mode constraints alone in a clean timer session.
+
+Both tunnel-state macros belong to the one bank, which keeps 4,096 words in
+them, split by the top index bit. They lie a quarter turn from their LEF as in
+the two-bank block (R270 along the south edge, R90 against the west side), so
+the production tunnel-state memory is required in the same turned aspect and
+with the same M4 clearance as the section "Tunnel-state memory" gives. The
+fifteen heap macros stand upright in one north row ordered by level, so the
+heap memory is needed as for the two-bank block.
+
+The die is 133.65 um high, so with the two-bank block's bump rows the third
+VSS row would fall off it. The derivative is therefore placed on the chip's
+bump lattice with its lowest VDD row 4.5 um above its origin (VDD at
+12.5 + 50i um across and 4.5 + 50j um up, VSS at 37.5 + 50i um and
+29.5 + 50j um), which gives each rail three rows, 18 VDD and 15 VSS bumps.
+With the two-bank rows sign-off's drop check failed at 4.32% on VSS.
+
+=====  ============================  ============================  ==================
+Rail   Pad feed                      Single feed                   Limit
+=====  ============================  ============================  ==================
+VDD    13.2 mV, 1.89% (273 points)   24.4 mV, 3.48% (18 points)    21 mV, 3%
+VSS    17.8 mV, 2.55% (252 points)   27.3 mV, 3.90% (15 points)    21 mV, 3%
+=====  ============================  ============================  ==================
+
+(``make supply-drop BLOCK=kedah_esh_b1``, with the instance power of its
+whole sign-off run, 154.3 mW at the workload of its testbench.)
+
+==========  ======  ==========  ======  =====  =====  =====  ====  ======
+Clock       Corner  Sinks       Count   Min    Max    Mean   Skew  Driver
+==========  ======  ==========  ======  =====  =====  =====  ====  ======
+``clk``     slow    registers   17,701  237.5  257.0  247.0  19.6  19.8
+``clk``     slow    macros      33      234.1  254.2  237.7  20.1  19.8
+ring_clk    slow    registers   207     158.8  162.4  160.4  3.6   6.7
+``clk``     fast    registers   17,701  131.4  148.1  140.1  16.6  10.6
+``clk``     fast    macros      33      134.2  146.6  137.4  12.5  10.6
+ring_clk    fast    registers   207     95.9   98.6   97.3   2.6   3.5
+==========  ======  ==========  ======  =====  =====  =====  ====  ======
+
+(``make clock-latency BLOCK=kedah_esh_b1``, in ps, as for the two-bank
+block.) Over all 17,734 sinks of ``clk`` the skew is 22.9 ps at the slow
+corner. As for the two-bank block, the drop stays under 3% with the pad feed and
+exceeds it with a single feed point per bump.
+
+The derivative has 17 scan chains like the two-bank block: 16 on ``clk`` with
+1,106 or 1,107 registers each and one on ``ring_clk`` with 207. The shift
+simulation of the final netlist passed on all 17 (``make scan-shift
+BLOCK=kedah_esh_b1`` in the release 1.2 rebuild).

@@ -1,6 +1,99 @@
 KEDAH-ESH releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 of KEDAH-ESH is commit 27e5d07. It adds the one-bank derivative
+``kedah_esh_b1`` beside the two-bank block ``kedah_esh``, both built by one
+set of stage scripts. It was built once from a clean clone with an empty
+``build/``: ``make signoff SIGNOFF_FLAGS=--record`` for each block, ``make
+views``, ``make baseline``, ``make clock-latency`` and ``make supply-drop``
+for each, and ``signoff run signoff/BLOCK.toml --release`` once for each
+(runs record "Release 1.2 rebuild"). The commits after it change only
+records and documents, which no build step reads.
+
+Both blocks pass the sign-off command and exit criterion E3, and each meets
+its die-area goal. Neither is signed off as a design, because both parts of
+exit criterion E2 fail for both. For the derivative E2 was measured with the
+two-bank block's estimate and tables unchanged, and no attempt was made to
+meet it there.
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+- *One-bank derivative.* ``kedah_esh_b1`` instantiates ``kedah_esh`` with
+  ``BANKS`` = 1 and has no ``bl1`` or ``fb1`` ports. Its outline,
+  267.30 x 133.65 um, comes from the 62% rule on its first netlist. The
+  fifteen heap macros stand in one north row by level, both tunnel-state
+  macros face the root strip, and the profile macro stands beside the
+  eligibility unit (design specification, "One-bank derivative"). Its bump
+  rows sit 8 um lower on the chip's lattice than the two-bank block's, so
+  that each rail keeps three rows on the lower die (integration notes).
+- *RTL.* The ``ID`` register depends on the bank count (0x4B450101 at one
+  bank), the forced idle check comes every 2^(31 - index bits) cycles, and the
+  bank's configuration index takes the bank's index width, which at one bank
+  had cut off ID bit 11 of every ring access to a tunnel. At two banks the
+  netlist is release 1.1's byte for byte, and equivalence to the new RTL was
+  proved (runs record "Block ID and idle-check interval at one bank").
+- *Flow.* The stage scripts take a settings file for each block, and every
+  make target takes ``BLOCK=kedah_esh_b1``. The two-bank block rebuilt from
+  them gives release 1.1's final DEF byte for byte.
+- *Testbench.* One testbench serves both blocks, told the bank count by the
+  define ``ESH_BANKS``, with one-bank cases for the idle-check interval, every
+  bank 1 address and pairs of tunnel IDs that differ in one bit (runs record
+  "Testbench of the one-bank derivative").
+- *CI.* The parts of both blocks run side by side in one job pool.
+
+The routed derivative, from its final DEF (``make layout-picture-routed
+BLOCK=kedah_esh_b1``):
+
+.. image:: images/kedah_esh_b1/layout.png
+
+Figures
+~~~~~~~
+
+=====================================  ========================  ========================  ============================
+Figure                                 ``kedah_esh``             ``kedah_esh_b1``          Run
+=====================================  ========================  ========================  ============================
+Setup, worst slack (869 ps, SS, OCV)   +32.9 ps                  +53.0 ps                  sign-off
+Hold, worst slack (FF)                 +4.2 ps                   +6.1 ps                   sign-off
+Static IR drop, VDD and VSS            2.51%, 2.42% at 178.2 mW  1.89%, 2.55% at 154.3 mW  sign-off
+Static IR drop, single feed per bump   3.69%, 3.35%              3.48%, 3.90%              ``make supply-drop``
+Guard bands (70, 45, 25 ps)            +90.8, +57.7, +26.1 ps    +90.3, +61.4, +31.1 ps    ``make check-guard-bands``
+SLVT share                             20.1%                     18.6%                     ``make check-vt-final``
+Die (goal)                             40,646.7 um2 (40,650)     35,724.6 um2 (35,730)     sign-off (goals)
+Cells synthesized, macros              72,293, 20                51,073, 18                sign-off
+Grants per 1,000 cycles                1,000                     500                       sign-off (bench figure)
+Mutants, all and control               30 of 30, 19 of 20        28 of 30, 20 of 20        sign-off
+Router violations                      0                         0                         sign-off
+Nets over 20 um within 10% (E2)        70.2%                     68.0%                     ``make rc-correlation``
+Endpoints moving 25 ps or more (E2)    60, at most +34.4 ps      61, at most +28.5 ps      ``make endpoint-movement``
+Clock latency, mean and skew (slow)    307.8, 30.7 ps            247.0, 19.6 ps            ``make clock-latency``
+View check, worst arc                  1.6 ps                    2.1 ps                    ``make views``
+=====================================  ========================  ========================  ============================
+
+(The two-bank clock latency is release 1.1's measurement of the same
+layout.)
+
+Open items
+~~~~~~~~~~
+
+- E2, both parts, for both blocks (listed misses in ``signoff/pending``). For
+  the derivative they were measured with the two-bank fit and not worked on.
+- Survivor 98 of the two-bank control draw, and survivors 1 and 3 of the
+  derivative's all draw, each explained in the README.
+- The derivative's testbench runs take about 67 s against the 40 s aim.
+- The forced idle-check interval is checked at the ports at one bank only.
+- The single-feed drop exceeds 3% for both blocks; sign-off's pad feed meets
+  it. The derivative needs its bump rows 8 um lower on the chip's lattice than
+  the two-bank block.
+- The production tunnel-state memories must be compiled in the turned aspect
+  with the M4 clearance of the run-time abstract (design review row 22).
+- The bounded-wait rules are checked by testbench and reasoning, not proof.
+- The hand-off constraints name one reference pin for all corners, and the
+  clock latency script measures the functional mode only.
+
 Release 1.1
 -----------
 

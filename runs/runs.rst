@@ -57,6 +57,19 @@ release 1.1, global route  b027e41   same                           global route
 release 1.1, routed        b027e41   same                           detailed route   +31.4    0         +6.8   0         0      25,360
 release 1.1, final         b027e41   same                           final            +17.7    0         +5.1   0         0      25,360
 release 1.1, sign-off      b027e41   same                           sign-off         +32.9    0         +4.2   0         0      n/r
+synthesis, one bank        2a0b2ba   ``make synth BLOCK=...b1``     synthesis        n/r      n/r       n/a    n/a       n/a    20,101
+b1 first layout, routed    5fd9bfc   ``make final gds BLOCK=...``   final            +50.7    0         +6.6   0         0      n/r
+index fix, one bank        f8a4c5e   ``make synth BLOCK=...b1``     synthesis        n/r      n/r       n/a    n/a       n/a    19,977
+release 1.2, placement     27e5d07   clean clone, ``make signoff``  placement        +90.8    0         +22.4  n/a       n/a    24,979
+release 1.2, global route  27e5d07   same                           global route     +26.1    0         +6.8   0         n/a    25,360
+release 1.2, final         27e5d07   same                           final            +17.7    0         +5.1   0         0      25,360
+release 1.2, sign-off      27e5d07   same                           sign-off         +32.9    0         +4.2   0         0      n/r
+b1 1.2, placement          27e5d07   same, ``BLOCK=kedah_esh_b1``   placement        +90.3    0         +25.3  n/a       n/a    21,899
+b1 1.2, clock tree         27e5d07   same                           clock tree       +61.4    0         +2.9   n/a       n/a    22,025
+b1 1.2, global route       27e5d07   same                           global route     +31.1    0         +6.6   0         n/a    22,172
+b1 1.2, routed             27e5d07   same                           detailed route   +37.1    0         +6.6   0         0      22,172
+b1 1.2, final              27e5d07   same                           final            +43.6    0         +6.5   0         0      22,172
+b1 1.2, sign-off           27e5d07   same                           sign-off         +53.0    0         +6.1   0         0      n/r
 =========================  ========  =============================  ===============  =======  ========  =====  ========  =====  ======
 
 The synthesis slack is read without wires and with ideal clocks. From the
@@ -113,3 +126,5 @@ Records
 - Release rebuild
 - Heap macro pin access
 - Release 1.1 rebuild
+- Block ID and idle-check interval at one bank
+- Release 1.2 rebuild
