@@ -6,48 +6,54 @@ keyed on the time at which the tunnel may send next, and grants the earliest
 eligible tunnel to the egress scheduler. Two heap banks share up to 4,094
 tunnels by ID parity, each with seven heap levels in flops and four in
 two-port SRAMs, and the block grants one tunnel per cycle. It is one flat
-block, `kedah_esh`, on ASAP7 at 1.15 GHz with 20 SRAM macros.
+block, `kedah_esh`, on ASAP7 at 1.15 GHz with 20 SRAM macros. A one-bank
+derivative, `kedah_esh_b1`, built from the same RTL and flow, keeps all 4,094
+tunnels in one bank of twelve levels with 18 macros, for a pipe that needs
+half the grant rate.
 
 ![Routed layout](doc/images/layout.png)
 
-The sign-off command passes on the routed layout of release 1.1 (SIGNOFF
-PASS, whole run of `make signoff` in the release 1.1 rebuild of commit
-b027e41). The design is still **not signed off** as a whole, because exit
-criterion E2 fails: the correlation of global-route capacitance with
-extraction and the endpoint movement between global route and sign-off. Both
-stand in `signoff/pending` with their figures as listed misses, after a fifth
-and last attempt, and the hand-off goes on from this routed database.
+Release 1.2 is commit 27e5d07. In its clean rebuild the sign-off command passes
+on the routed layouts of both blocks (SIGNOFF PASS in `make signoff` and in
+`signoff run --release`, 28 and 28 checks), and the final DEF
+of `kedah_esh` is byte for byte that of release 1.1. Neither block is
+**signed off** as a whole, because exit criterion E2 fails for both: the
+correlation of global-route capacitance with extraction and the endpoint
+movement between global route and sign-off. These stand in
+`signoff/pending` with their figures as listed misses, and the hand-off goes
+on from these routed databases.
 
 ## Targets and results
 
 Each figure names the run that gave it. "Sign-off" is the whole
-`signoff run signoff/kedah_esh.toml` of `make signoff SIGNOFF_FLAGS=--record`
-at commit b027e41 in the release 1.1 rebuild (see below), and "release
-rebuild" the other targets of that rebuild. Excerpts of its report are in
-`runs/signoff_excerpt.txt`, and it wrote its main figures to
-`runs/signoff.csv`, to which later runs are held.
+`signoff run signoff/BLOCK.toml` of `make signoff SIGNOFF_FLAGS=--record`
+(with `BLOCK=kedah_esh_b1` for the derivative) in the release 1.2 rebuild of
+commit 27e5d07, and "release rebuild" the other targets of that rebuild.
+Excerpts of its reports are in `runs/signoff_excerpt.txt`, and it wrote its
+main figures to `runs/signoff.csv`, to which later runs are held.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, setup | 869 ps | worst slack +32.9 ps, all 36 slack items pass | sign-off |
-| Hold, also at FF | 0 ps | worst slack +4.2 ps | sign-off |
-| Ring clock | 250 MHz, asynchronous | met; crossings listed and checked | sign-off |
-| Uncertainty | setup 25 ps, hold 8 ps | in the SDC; sdc check passes | sign-off |
-| Port budgets | bl 390, fb 350, gnt 430, ring 1,600 ps | met at every corner | sign-off |
-| Modes | func and shift | both timed; scan shift through all 17 chains passes | sign-off, `make scan-shift` |
-| Guard bands | +70, +45, +25 ps after placement, clock tree, global route | +90.8, +57.7, +26.1 ps | release rebuild, `make check-guard-bands` |
-| Outline | 2:1, 62% starting utilization at RTL freeze | 285.12 x 142.56 um (40,646.7 um2, goal at most 40,650), 61.9% at the floorplan | sign-off (goals), floorplan stage |
-| SLVT share | at most 35% of instances | 20.1% in the final layout | release rebuild, `make check-vt-final` |
-| Signal layers | M1 to M7, M8 and M9 power only | routing check passes, 0 router violations | sign-off |
-| Static IR drop | 3% per rail | VDD 2.51%, VSS 2.43% at 178.2 mW | sign-off |
-| Throughput | 1,000 grants per 1,000 cycles | 1,000 | sign-off (bench figure) |
-| Testbench | every run passes; mutants 26 of 30 | 12 of 12 runs; 30 of 30 mutants, 19 of 20 in control logic | sign-off |
-| Coverage | 90% of lines and branches | passes | sign-off |
-| Size | about 80,000 cells, 20 macros | 72,293 cells synthesized, 20 macros | sign-off |
-| DRC and LVS | no class beyond a stock block's | pass | sign-off |
-| E2, capacitance | 90% of nets over 20 um within 10% | 70.2% (open; 60.9% in release 1.0, 71.5% on the best trial layout) | release rebuild, `make rc-correlation`, runs record "Global-route capacitance against extraction" |
-| E2, endpoint movement | worst 1,000 endpoints move under 25 ps | 60 of the worst 1,000 endpoints move 25 ps or more, the most +34.4 ps, all gaining slack (open; 2 in release 1.0) | release rebuild, `make endpoint-movement` with the SPEF of the sign-off run |
-| E3, checkpoints | every guard band met | met (global route +26.1 ps against 25) | release rebuild, `make check-guard-bands` |
+| Target | Specification | `kedah_esh` | `kedah_esh_b1` | Run |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, setup | 869 ps | worst slack +32.9 ps, all 36 slack items pass | worst slack +53.0 ps, all 36 slack items pass | sign-off |
+| Hold, also at FF | 0 ps | worst slack +4.2 ps | worst slack +6.1 ps | sign-off |
+| Ring clock | 250 MHz, asynchronous | met; crossings listed and checked | met; crossings listed and checked | sign-off |
+| Uncertainty | setup 25 ps, hold 8 ps | in the SDC; sdc check passes | the same SDC; sdc check passes | sign-off |
+| Port budgets | bl 390, fb 350, gnt 430, ring 1,600 ps | met at every corner | met at every corner | sign-off |
+| Modes | func and shift | both timed; scan shift through all 17 chains passes | both timed; scan shift through all 17 chains passes | sign-off, `make scan-shift` |
+| Guard bands | +70, +45, +25 ps after placement, clock tree, global route | +90.8, +57.7, +26.1 ps | +90.3, +61.4, +31.1 ps | release rebuild, `make check-guard-bands` |
+| Outline | 2:1, 62% starting utilization at RTL freeze | 285.12 x 142.56 um (40,646.7 um2, goal at most 40,650), 61.9% at the floorplan | 267.30 x 133.65 um (35,724.6 um2, goal at most 35,730), 61.9% at the floorplan | sign-off (goals), floorplan stage |
+| SLVT share | at most 35% of instances | 20.1% in the final layout | 18.6% in the final layout | release rebuild, `make check-vt-final` |
+| Signal layers | M1 to M7, M8 and M9 power only | routing check passes, 0 router violations | routing check passes, 0 router violations | sign-off |
+| Static IR drop | 3% per rail | VDD 2.51%, VSS 2.42% at 178.2 mW | VDD 1.89%, VSS 2.55% at 154.3 mW | sign-off |
+| Throughput | 1,000 grants per 1,000 cycles (two banks), at least 500 (one bank) | 1,000 | 500 | sign-off (bench figure) |
+| Testbench | every run passes; mutants 26 of 30, 14 of 20 in control logic | 12 of 12 runs; 30 of 30 mutants, 19 of 20 in control logic | 12 of 12 runs; 28 of 30 mutants, 20 of 20 in control logic | sign-off |
+| Testbench time | 40 s of runs for each block | 39.8 s | 67 s (open) | runs record "Testbench of the one-bank derivative" |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | 96.7% of lines, 97.8% of branches | sign-off |
+| Size | about 80,000 cells, 20 macros (two banks); about 53,000 cells, 18 macros (one bank) | 72,293 cells synthesized, 20 macros | 51,073 cells synthesized, 18 macros | sign-off |
+| DRC and LVS | no class beyond a stock block's | pass | pass | sign-off |
+| E2, capacitance | 90% of nets over 20 um within 10% | 70.2% (open) | 68.0% (open), with the two-bank block's fit | release rebuild, `make rc-correlation`, runs record "Global-route capacitance against extraction" |
+| E2, endpoint movement | worst 1,000 endpoints move under 25 ps | 60 of the worst 1,000 endpoints move 25 ps or more, the most +34.4 ps, all gaining slack (open) | 61 of the worst 1,000 endpoints move 25 ps or more, the most +28.5 ps, all gaining slack (open) | release rebuild, `make endpoint-movement` with the SPEF of the sign-off run |
+| E3, checkpoints | every guard band met | met (global route +26.1 ps against 25) | met (global route +31.1 ps against 25) | release rebuild, `make check-guard-bands` |
 
 ### Paths that limit setup
 
@@ -78,19 +84,23 @@ to its 25 ps guard band on an estimate that is right on the median, where
 
 ## Open items
 
-- E2, capacitance: 70.2% of the nets over 20 um are within 10% of extraction,
-  against 90%. The global-route stage scales the router's estimate by a
-  crowding model fitted to this block (60.9% in release 1.0 without it). What
-  is left follows the wires beside each net, which global routing sees only as
-  the mean use of its gcells. The global routes' own length is within 10% of
-  the detailed routes' on 94.8% of the nets, so length and layers do not limit
-  it. This was the fifth and last attempt.
-- E2, endpoint movement: 60 of the worst 1,000 endpoints move 25 ps or more,
-  the most +34.4 ps, all gaining slack, 56 of them at bank 0's heap root. The
-  mean move over all endpoints is +0.8 ps, but repair holds every path at the
-  checkpoint's guard band by the estimate, so the worst 1,000 gather the paths
-  that the estimate puts slow. Release 1.0 had 2 moves (at most +25.3 ps), and
-  the count follows the layout more than the model.
+- E2, capacitance: 70.2% of the two-bank block's nets over 20 um are within
+  10% of extraction, against 90%. The global-route stage scales the router's
+  estimate by a crowding model fitted to this block (60.9% in release 1.0
+  without it). What is left follows the wires beside each net, which global
+  routing sees only as the mean use of its gcells. The global routes' own
+  length is within 10% of the detailed routes' on 94.8% of the nets, so length
+  and layers do not limit it. This was the fifth and last attempt. The
+  derivative, measured with the same fit and tables, gives 68.0%.
+- E2, endpoint movement: 60 of the two-bank block's worst 1,000
+  endpoints move 25 ps or more, the most +34.4 ps, all gaining slack, 56 of
+  them at bank 0's heap root. The mean move over all endpoints is +0.8 ps, but
+  repair holds every path at the checkpoint's guard band by the estimate, so
+  the worst 1,000 gather the paths that the estimate puts slow. Release 1.0
+  had 2 moves (at most +25.3 ps), and the count follows the layout more than
+  the model. The derivative gives 61 moves of 25 ps or more, the most +28.5 ps and the
+  mean over its worst 1,000 +13.5 ps, all gaining slack, measured with the same
+  estimate and tables.
 - One mutant survives, in the control draw: the bank frame that loads bank
   0's outstanding-grant register (`outstanding_q`), which tells a removal to
   mark the tunnel's grant table entry. With the frame stuck at 0 the register
@@ -116,9 +126,10 @@ to its 25 ps guard band on an estimate that is right on the median, where
   the ECO now repairs only the ends that miss its 2 ps guard band instead of
   padding narrow ones after the checkpoint.
 - With a single feed point per bump, the static drop of the final layout is
-  3.69% (VDD) and 3.35% (VSS), over the 3% limit; the sign-off figure takes
-  each bump as a 16 um pad. The integration notes give both.
-- The turned tunnel-state macro is routed with a run-time abstract whose M4 is
+  3.69% (VDD) and 3.35% (VSS) for the two-bank block and 3.48% (VDD) and 3.90% (VSS) for the derivative, over
+  the 3% limit; the sign-off figure takes each bump as a 16 um pad. The
+  integration notes give both.
+- The turned tunnel-state macros of both blocks are routed with a run-time abstract whose M4 is
   clear for 0.2 um along the pin edge. The production memory must be compiled
   in the turned aspect with that clearance (design review row 22, integration
   notes).
@@ -130,9 +141,17 @@ to its 25 ps guard band on an estimate that is right on the median, where
 - The interface specification bounds the ports' waits but not how long an
   eligible backlogged tunnel may wait for its grant. The testbench's liveness
   bounds for that are its own.
-- `BANKS` = 1 synthesizes (52,663 cells), but the top-level testbench stops on
-  its two-bank checks at one bank (runs record "Testbench at one bank"), so
-  only `BANKS` = 2 is verified. Layout and sign-off at one bank were not run.
+- At one bank two mutants of the "all" draw survive (28 of 30 caught): the
+  carry into bit 30 of the time's high part, which needs about 2^32 cycles to
+  reach, and bit 1 of the tunnel-state wait count in the forced-frame compare,
+  which makes a waiting read take its frame two frames early at the same cost,
+  which no port shows with one bank (runs record "Testbench of the one-bank
+  derivative").
+- The derivative's twelve testbench runs take about 67 s, against the 40 s
+  aimed at for each block. Its RTL simulates at a third of the two-bank rate,
+  and the overload run must span the 2^19-cycle idle-check interval.
+- The forced idle-check interval is checked at the ports at one bank only.
+  A 2^20-cycle window does not fit the two-bank time budget.
 - The clock latency script measures the functional mode only: with `scan_en`
   at 1 the clock gate's Liberty leaves the timer no rising edge through the
   gate. Sign-off times the shift mode itself.
@@ -153,6 +172,46 @@ macros. The outline at 62% utilization of that netlist, 285.12 x 142.56 um
 with the core from (1.08, 1.08) to (284.04, 141.48) um, is frozen: the
 floorplan takes it from `flow/blocks/kedah_esh.tcl`, the floorplan check holds the
 layout to it, and sign-off's goal holds the die to 40,650 um2.
+
+The derivative's outline was frozen from its first netlist (commit 2a0b2ba)
+by the same rule: 10,493.9 um2 of cells at scan flop size and 11,075.2 um2 of
+macros at 62% give 267.30 x 133.65 um with the core from (1.08, 1.08) to
+(266.22, 132.57) um, in `flow/blocks/kedah_esh_b1.tcl`, and its sign-off goal
+holds the die to 35,730 um2. The configuration index fix that followed (runs
+record "Block ID and idle-check interval at one bank") left the outline as it
+was, at 61.9% at the floorplan.
+
+## Release 1.2
+
+Release 1.2 is commit 27e5d07, built once in a clean clone with an empty
+`build/`: for each block `make signoff SIGNOFF_FLAGS=--record`, `make views`,
+`make clock-latency` and `make supply-drop`, `make baseline`, and then
+`signoff run signoff/BLOCK.toml --release` once for each (runs record
+"Release 1.2 rebuild"). The commits after it change only records and
+documents. `doc/release.rst` lists what changed from 1.1: the one-bank
+derivative, the two RTL constants that depend on the bank count and the
+configuration index fix, one flow for both blocks, and one testbench for
+both.
+
+| Result | `kedah_esh` | `kedah_esh_b1` |
+|---|---|---|
+| `make signoff` | SIGNOFF PASS (28 checks, record written); own checks: guard bands, scan shift, SLVT share pass, RC correlation and endpoint movement fail (E2) | SIGNOFF PASS (28 checks, record written); own checks as for the two-bank block |
+| `signoff run --release` | SIGNOFF PASS, 29 checks, the record check finding the written figures again (it does not judge E2, the project's own scripts) | SIGNOFF PASS, 29 checks, the record check finding the written figures again |
+| Final DEF | SHA-256 2570ae44...cca4, release 1.1's | SHA-256 012715c6...edd3 |
+| Hand-off views | built; view check passes (arcs within 1.6 ps of the block) | built; view check passes (arcs within 2.1 ps) |
+| Production baseline | built | built |
+
+What is closed and open for each block:
+
+| Item | `kedah_esh` | `kedah_esh_b1` |
+|---|---|---|
+| Sign-off command, E1 targets, die-area goal | closed | closed |
+| E3, checkpoints | closed | closed |
+| E2, capacitance and endpoint movement | open (listed misses) | open (listed misses, measured with the two-bank fit) |
+| Testbench and mutants | closed; survivor 98 in the control draw explained | closed; survivors 1 and 3 in the all draw explained; runs take 67 s against 40 s (open) |
+| Single-feed drop over 3% | open | open |
+| Production memories in the turned aspect | open | open |
+| Layout identical to release 1.1 | closed (final DEF byte for byte) | not applicable |
 
 ## Release 1.1
 
@@ -251,5 +310,7 @@ early sign-off run on the placed design, the guard band and scan shift checks
 with their self-tests, the self-tests of the endpoint movement check, the
 view check and the clock latency and supply drop measurements, the
 layout and timing checks of the sign-off command on the routed design, and the
-equivalence of the routed netlist with the RTL. It ends with a count of the
-parts that passed and failed.
+equivalence of the routed netlist with the RTL, for both blocks. The parts
+of both blocks run side by side in one job pool, each once the stage that it
+reads is done, and each block ends with a line that says whether all of its
+parts passed.
