@@ -38,7 +38,7 @@ Step                                   Result
                                        read with no fault; 4 and 14 minutes
 2, ``kedah_esh_b1``, ``make signoff``  SIGNOFF PASS, 28 checks, record written; own
                                        checks 4 passed, 2 failed (E2); 31 minutes
-2, ``kedah_esh``, views and more      views, baseline, clock latency and drop pass;
+2, ``kedah_esh``, views and more       views, baseline, clock latency and drop pass;
                                        view check within 1.6 ps; 13, 1 and 9 minutes
 3, ``kedah_esh_b1``, drop, baseline    pass; 4 minutes and under 1
 3, ``kedah_esh``, ``--release``        SIGNOFF PASS, 29 checks; 24 minutes
