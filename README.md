@@ -14,8 +14,8 @@ half the grant rate.
 ![Routed layout](doc/images/layout.png)
 
 Release 1.2 is commit 27e5d07. In its clean rebuild the sign-off command passes
-on the routed layouts of both blocks (SIGNOFF PASS in `make signoff` and in
-`signoff run --release`, 28 and 28 checks), and the final DEF
+on the routed layouts of both blocks (SIGNOFF PASS for each block, with 28 checks in
+`make signoff` and 29 in `signoff run --release`), and the final DEF
 of `kedah_esh` is byte for byte that of release 1.1. Neither block is
 **signed off** as a whole, because exit criterion E2 fails for both: the
 correlation of global-route capacitance with extraction and the endpoint
