@@ -78,3 +78,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_grants_per_kcycle"
 min = 500
+
+# Outline from the derivative's first netlist: 62% starting utilization on a
+# 2:1 die, 267.30 x 133.65 um
+[[goal]]
+figure = "die_area_um2"
+max = 35730

@@ -92,9 +92,3 @@ scheme = "qualified"
 from = ["u_core.u_config.ring_ack_error", "u_core.u_config.ring_ack_rdata"]
 gated_by = ["u_core.u_config.ring_ack"]
 reason = "response fields are held while the acknowledge level is high and taken after it is synchronized"
-
-# Outline from the first synthesis of the derivative: 62% starting
-# utilization on a 2:1 die, 267.30 x 133.65 um
-[[goal]]
-figure = "die_area_um2"
-max = 35730
