@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_POWER := signoff/$(BLOCK).power.toml
 SIGNOFF_DIR ?= $(BLOCK_BUILD)/signoff
 
-.PHONY: all signoff signoff-run check-vt-final check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-equivalence xcheck tools-check floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest power-sources check-power-sources check-power-sources-selftest clean-layout FORCE
+.PHONY: all signoff signoff-run check-vt-final check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-equivalence xcheck tools-check floorplan pdn spares scan place route-trial layout-picture check-floorplan check-floorplan-selftest power-sources check-power-sources check-power-sources-selftest clean-layout FORCE
 
 all: place
 
@@ -141,12 +141,13 @@ LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl $(BLOCK_SETTINGS) $(TECH_FILES
 
 floorplan_inputs := flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON) $(NETLIST)
 pdn_inputs := flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/floorplan.odb
-scan_swap_inputs := flow/scan_swap.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/pdn.odb
+spares_inputs := flow/spares.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/pdn.odb
+scan_swap_inputs := flow/scan_swap.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/spares.odb
 global_place_inputs := flow/global_place.tcl $(LAYOUT_COMMON) $(SDC) $(LAYOUT_DIR)/scan_swap.odb
 scan_stitch_inputs := flow/scan_stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/global_place.odb
 place_repair_inputs := flow/place_repair.tcl $(LAYOUT_COMMON) $(SDC) $(LAYOUT_DIR)/scan_stitch.odb
 
-LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch place_repair
+LAYOUT_STAGES := floorplan pdn spares scan_swap global_place scan_stitch place_repair
 
 define layout_stage
 $(LAYOUT_DIR)/$(1).signature: $$($(1)_inputs) FORCE
@@ -164,8 +165,10 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).signature
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-# Each stage writes its DEF beside its database.
+# Each stage writes its DEF beside its database, and the spares stage also
+# the list of the spare cells and their places.
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
+$(LAYOUT_DIR)/spares.csv: $(LAYOUT_DIR)/spares.odb ;
 
 # Clock tree to GDS, the scan shift check of the final netlist, the RC
 # correlation, hand-off views and the production baseline, and the
@@ -178,6 +181,8 @@ include flow/integration.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
+spares: $(LAYOUT_DIR)/spares.odb
+	@grep "^spares:" $(LAYOUT_DIR)/spares.log
 scan: $(LAYOUT_DIR)/scan_stitch.odb
 place: $(LAYOUT_DIR)/place_repair.odb
 	@cat $(LAYOUT_DIR)/reports/place_repair.summary.rpt

@@ -1,7 +1,7 @@
 # Scan flops in place of the plain ones
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage pdn
+load_stage spares
 
 set block [ord::get_db_block]
 set scan_master [[ord::get_db] findMaster $scan_flop_master]

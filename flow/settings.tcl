@@ -28,6 +28,26 @@ set south_pin_pitch    0.432
 set north_pin_pitch    0.864
 set side_pin_pitch     0.864
 
+# Spares
+# Each cluster holds these cells (function word, master, count), packed in
+# this order into rows of at most spare_row_width um. The tie-low cell feeds
+# every input of the cluster but the flop's clock, enable and scan input.
+set spare_cells {
+  flop  SDFHx1_ASAP7_75t_R  1
+  xor2  XOR2x1_ASAP7_75t_R  1
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  nand2 NAND2x1_ASAP7_75t_R 2
+  tielo TIELOx1_ASAP7_75t_R 1
+  nor2  NOR2x1_ASAP7_75t_R  2
+  inv   INVx2_ASAP7_75t_R   2
+  buf   BUFx4_ASAP7_75t_R   1
+  hold  HB1xp67_ASAP7_75t_R 1
+  tiehi TIEHIx1_ASAP7_75t_R 1
+}
+set spare_row_width    2.052
+set spare_search       4.0
+
 # Scan
 set scan_column_width    10.0
 set async_input_ports    {tick rst_n ring_rst_n}

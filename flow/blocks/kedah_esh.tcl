@@ -48,6 +48,18 @@ set north_pins {
 set west_pins          {scan_en scan_in*}
 set east_pins          {scan_out*}
 
+# Spares
+# Cluster centres stand on a lattice from the core's lower left corner (um),
+# which gives one cluster for about 390 um2 of standard-cell area. The root
+# region is the strip between the tunnel-state macros where the placement
+# puts bank 1's root and the merge. The grant loop's worst paths run along
+# its rows, so only every second column there keeps its cluster.
+set spare_pitch        {19.0 19.0}
+set spare_offset       {9.5 9.5}
+set spare_root_region  {70.0 21.4 240.0 60.0}
+set spare_root_thinning 2
+set spare_count_range  {63 77}
+
 # Scan
 set scan_chains_clk      16
 set scan_chains_ring_clk 1

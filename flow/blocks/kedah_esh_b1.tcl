@@ -45,6 +45,15 @@ set north_pins {
 set west_pins          {scan_en scan_in*}
 set east_pins          {scan_out*}
 
+# Spares
+# The lattice of the two-bank block. The root region holds the bank's root
+# and the merge, between the tunnel-state macros.
+set spare_pitch        {19.0 19.0}
+set spare_offset       {9.5 9.5}
+set spare_root_region  {110.0 21.4 180.0 56.4}
+set spare_root_thinning 2
+set spare_count_range  {54 66}
+
 # Scan
 set scan_chains_clk      16
 set scan_chains_ring_clk 1
