@@ -57,6 +57,11 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Clock gates are instantiated through esh_clock_gate only
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Both tie cells of every revision bit stay, and their nets reach the ID read
+# logic as they are, so a metal change can move them.
+set_dont_touch [get_cells -hierarchical *u_revision*u_tie_*]
+set_dont_touch [get_nets -hierarchical *u_revision*]
+
 # High effort costs about a minute and is needed, since the deep heap levels
 # miss the clock at the slow corner without it.
 synthesize -effort high -stages $out_dir/stages

@@ -39,6 +39,7 @@ BENCH_DEFINES ?= $(if $(filter kedah_esh_b1,$(BLOCK)),-D ESH_BANKS=1)
 SIM_NETLIST ?= $(SYNTH_NETLIST)
 SIM_MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
 SIM_CLOCK_GATE_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_TIE_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 EQUIVALENCE ?= eqcheck
 EQ_NETLIST ?= $(SYNTH_NETLIST)
@@ -77,7 +78,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(TECH_FILES
 
 # Simulation
 sim:
-	$(SIM) sim $(BENCH_DEFINES) $(RTL_FILES) $(SIM_MACRO_MODELS) -v $(SIM_CLOCK_GATE_MODEL) $(BENCH_FILES) \
+	$(SIM) sim $(BENCH_DEFINES) $(RTL_FILES) $(SIM_MACRO_MODELS) -v $(SIM_CLOCK_GATE_MODEL) -v $(SIM_TIE_MODEL) $(BENCH_FILES) \
 	  --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
 
 build/sim/cell_models.v: $(TECH_FILES)
