@@ -22,6 +22,7 @@
     "rtl/esh_root_merge.sv",
     "rtl/esh_timer.sv",
     "rtl/esh_ring_node.sv",
+    "rtl/esh_revision.sv",
     "rtl/esh_config.sv",
     "rtl/kedah_esh.sv"
   ],

@@ -468,7 +468,7 @@ read-only register, gets an error response.
      - ``ID``
      - RO
      - 0x4B450001
-     - block identifier, 0x4B450101 in the one-bank derivative
+     - block identifier (see below), 0x4B450101 in the one-bank derivative
    * - 0x0001
      - ``STATUS``
      - RO
@@ -515,6 +515,12 @@ read-only register, gets an error response.
      - RO
      - 0
      - [17:0] ``next``
+
+``ID`` holds three fields. Bits 31:16 read 0x4B45 in every version of the
+block. Bits 15:8 give the configuration, 0x00 for two banks and 0x01 for one,
+so software takes the register map from them. Bits 7:0 give the metal
+revision, 0x01 in this release, which a metal-only change of a taped-out block
+raises. Software must accept any revision with a known configuration.
 
 Bank counters are 32 bits and wrap. A write of any value clears the counter.
 

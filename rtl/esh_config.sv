@@ -41,7 +41,8 @@ module esh_config #(
 
   // Software reads the register map from the ID, and bank 1's registers
   // answer with an error at one bank, so the ID names the bank count.
-  localparam logic [31:0] BLOCK_ID = (BANKS == 1) ? 32'h4B45_0101 : 32'h4B45_0001;
+  localparam logic [15:0] BLOCK_NAME = 16'h4B45;
+  localparam logic [7:0]  CONFIGURATION = (BANKS == 1) ? 8'h01 : 8'h00;
   localparam int COUNTERS = 6;
   localparam int BANK_BITS = (BANKS > 1) ? $clog2(BANKS) : 1;
 
@@ -165,13 +166,20 @@ module esh_config #(
     end
   end
 
+  // Metal revision
+  logic [7:0] revision;
+
+  esh_revision #(.REVISION(8'h01)) u_revision (
+    .revision (revision)
+  );
+
   // Register read data
   logic [31:0] register_rdata;
 
   always_comb begin
     register_rdata = '0;
     if (hit_id) begin
-      register_rdata = BLOCK_ID;
+      register_rdata = {BLOCK_NAME, CONFIGURATION, revision};
     end
     if (hit_status) begin
       register_rdata = {30'd0, timer_held, init_done};
