@@ -4,10 +4,10 @@ Metal revision field
 Release 1.3 makes both blocks ready for a metal-only change after tape-out.
 Until now the ``ID`` value was a constant that synthesis folded into the read
 logic, so even a one-bit revision change would have needed new base layers.
-This is an RTL change after freeze. Its reason is the plan's review for the
-ECO-ready base (design review table, row for spare cells and the revision
-field): a fix after tape-out must be possible in metal alone, and the value
-that software reads must show that it was made.
+This is an RTL change after freeze. Its reason is the review of the plan's
+section "ECO-ready base and the metal-only ECO": a fix after tape-out must be
+possible in metal alone, and the value that software reads must show that it
+was made.
 
 Change
 ------
