@@ -42,8 +42,10 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_reset_inputs {rst_n ring_rst_n}
 
-# RTL without the macro models, whose cells come from Liberty
-set sources [lsort [glob rtl/*.sv]]
+# RTL without the macro models, whose cells come from Liberty. RTL_DIR names
+# a patched copy of rtl/ for a metal ECO.
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] && $::env(RTL_DIR) ne "" ? $::env(RTL_DIR) : "rtl"}]
+set sources [lsort [glob $rtl_dir/*.sv]]
 set package [lsearch -inline $sources */esh_pkg.sv]
 set sources [concat [list $package] [lsearch -all -inline -not $sources */esh_pkg.sv]]
 if {$top eq "kedah_esh"} {

@@ -8,6 +8,7 @@
 # SYNTH_SLVT      1 lets synthesis use SLVT cells (0: left to timing repair)
 # SYNTH_DIR       synthesis output folder ($(BLOCK_BUILD)/synth, .../synth_banks1 for BANKS=1)
 # SYNTH_NETLIST   synthesized netlist $(SYNTH_DIR)/$(BLOCK).v; rule `synth`
+# RTL_DIR         RTL folder, rtl or the patched copy of a metal ECO
 # RTL_FILES       RTL for synthesis and simulation, package first, macro models left out
 # SIM             simulator command; rules `sim` (top testbench) and `sim-gates` (SIM_NETLIST)
 # BENCH_TOP       top testbench module; BENCH_FILES its files; SIM_SEED, SIM_ARGS for a run
@@ -28,7 +29,8 @@ BANKS ?= 2
 SYNTH_SLVT ?= 0
 SYNTH_DIR ?= $(if $(filter 2,$(BANKS)),$(BLOCK_BUILD)/synth,$(BLOCK_BUILD)/synth_banks$(BANKS))
 SYNTH_NETLIST := $(SYNTH_DIR)/$(BLOCK).v
-RTL_FILES := rtl/esh_pkg.sv $(filter-out rtl/esh_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_DIR ?= rtl
+RTL_FILES := $(RTL_DIR)/esh_pkg.sv $(filter-out $(RTL_DIR)/esh_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
 SIM ?= poppy
 BENCH_TOP ?= esh_tb
@@ -71,7 +73,7 @@ $(SYNTH_DIR)/options: synth-options
 
 $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(TECH_FILES) $(SYNTH_DIR)/options
 	mkdir -p $(SYNTH_DIR)
-	TECH_DIR=$(TECH_DIR) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(BLOCK) $(BANKS) $(SYNTH_THREADS) $(SYNTH_SLVT) > $(SYNTH_DIR)/synth.log 2>&1 \
+	TECH_DIR=$(TECH_DIR) RTL_DIR=$(RTL_DIR) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(BLOCK) $(BANKS) $(SYNTH_THREADS) $(SYNTH_SLVT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]|^cells|^area" $(SYNTH_DIR)/synth.log
 	python3 scripts/check_vt.py $@
