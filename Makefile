@@ -167,10 +167,11 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 # Each stage writes its DEF beside its database.
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 
-# Clock tree to GDS, the scan shift check of the final netlist, the RC
-# correlation, hand-off views and the production baseline, and the
-# measurements of the integration notes
+# Clock tree to GDS, the metal-only ECO on the final layout, the scan shift
+# check of the final netlist, the RC correlation, hand-off views and the
+# production baseline, and the measurements of the integration notes
 include flow/route.mk
+include flow/metal_eco.mk
 include flow/scan.mk
 include flow/correlation.mk
 include flow/handoff.mk

@@ -21,3 +21,9 @@ set eco_hold_guard_band  2
 
 # Fill and hand-off
 set hand_off_corners {slow fast typical}
+
+# Metal-only ECO
+# A new gate takes the nearest free spare of its type within this distance, in
+# um. About two lattice pitches, so that a gate still finds one when the
+# nearest cluster's is taken.
+set metal_eco_spare_reach 45
