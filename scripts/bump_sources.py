@@ -3,11 +3,12 @@
 
 Each rail has a bump every 50 um in both axes (VDD at 12.5 + 50i um, VSS at
 37.5 + 50j um, from the block's origin). A block may sit on the chip's bump
-lattice at another height, given by --first-row. A bump's pad is taken as 16 um square, and it lands on every M9
-strap of its net that lies wholly under it, so the feed points stand on those
-straps every 2 um along the pad. With --single each bump feeds one point
-instead, on the strap under the pad nearest the bump's centre, which bounds
-the drop for a chip whose bumps reach one strap each.
+lattice at another height, given by --first-row. A bump's pad is taken as
+16 um square, and it lands on every M9 strap of its net that lies wholly under
+it, so the feed points stand on those straps every 2 um along the pad. With
+--single each bump feeds one point instead, on the strap under the pad nearest
+the bump's centre, which bounds the drop for a chip whose bumps reach one
+strap each.
 """
 
 import argparse
@@ -54,13 +55,13 @@ def read_straps(path):
     return die_box, straps
 
 
-def feed_points(net, die_box, straps, single=False, first_row=None):
+def feed_points(net, die_box, straps, first_row, single=False):
     x_min, y_min, x_max, y_max = die_box
     points = []
     bumps = 0
     x_bump = FIRST[net]
     while x_bump < x_max:
-        y_bump = FIRST[net] if first_row is None else first_row[net]
+        y_bump = first_row[net]
         while y_bump < y_max:
             bumps += 1
             under = []
@@ -96,11 +97,9 @@ def main():
     parser.add_argument("--first-row", nargs=2, type=float, metavar=("VDD", "VSS"),
                         help="height of the lowest bump row of each rail, in um (default 12.5 and 37.5)")
     args = parser.parse_args()
-    first_row = None
-    if args.first_row:
-        first_row = dict(zip(FIRST, args.first_row))
-        if abs(abs(first_row["VSS"] - first_row["VDD"]) - PITCH / 2) > 1e-6:
-            sys.exit("bump_sources: the rails' rows must lie half a pitch apart")
+    first_row = dict(zip(FIRST, args.first_row)) if args.first_row else dict(FIRST)
+    if abs(abs(first_row["VSS"] - first_row["VDD"]) - PITCH / 2) > 1e-6:
+        sys.exit("bump_sources: the rails' rows must lie half a pitch apart")
 
     die_box, straps = read_straps(args.def_file)
     if args.single:
@@ -116,7 +115,7 @@ def main():
             "[power]",
         ]
     for net in FIRST:
-        bumps, points = feed_points(net, die_box, straps[net], args.single, first_row)
+        bumps, points = feed_points(net, die_box, straps[net], first_row, args.single)
         listed = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{listed}]")
         print(f"bump_sources: {net}: {bumps} bumps, {len(points)} feed points")
