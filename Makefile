@@ -66,12 +66,12 @@ ci-kedah_esh ci-kedah_esh_b1: ci-%:
 
 ci-block-parts: $(if $(filter kedah_esh_b1,$(BLOCK)),$(CI_PARTS_B1),$(CI_PARTS))
 
-# Function checks of the sign-off command on the RTL and testbench, with
-# coverage and mutants from RTL freeze on
 # Six cores each, so that both blocks' mutant builds fit in memory beside the
 # layout runs.
 FUNCTION_JOBS ?= 6
 
+# Function checks of the sign-off command on the RTL and testbench, with
+# coverage and mutants from RTL freeze on
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
@@ -211,14 +211,13 @@ check-floorplan-selftest: $(TECH_FILES)
 	  if [ $$status -eq 1 ]; then echo "bad floorplan rejected"; \
 	  else echo "bad floorplan not rejected (exit $$status)"; exit 1; fi
 
-# Supply feed points at the bumps, on the M9 straps of the power grid. The
-# sign-off configuration includes the generated file, which is committed, and
-# check-power-sources fails once it no longer matches the grid. Its self-test
-# must see a DEF without the straps rejected for that reason, not by a crash.
 # The lowest bump row of each rail, where the block's settings give one
 BUMP_FIRST_ROW := $(shell sed -n 's/^set bump_first_row *{\(.*\)}.*/\1/p' $(BLOCK_SETTINGS))
 BUMP_ROWS := $(if $(BUMP_FIRST_ROW),--first-row $(BUMP_FIRST_ROW))
 
+# Supply feed points at the bumps, on the M9 straps of the power grid. The
+# sign-off configuration includes the generated file, which is committed, and
+# check-power-sources fails once it no longer matches the grid.
 power-sources: $(LAYOUT_DIR)/pdn.odb
 	python3 scripts/bump_sources.py $(BUMP_ROWS) $(LAYOUT_DIR)/pdn.def $(SIGNOFF_POWER)
 
@@ -227,6 +226,8 @@ check-power-sources: $(LAYOUT_DIR)/pdn.odb
 	@cmp -s $(SIGNOFF_POWER) $(LAYOUT_DIR)/power_sources.toml \
 	  || { echo "$(SIGNOFF_POWER) does not match the power grid: run make power-sources"; exit 1; }
 
+# The self-test must see a grid without the straps rejected for that fault,
+# not by a crash.
 check-power-sources-selftest:
 	@mkdir -p $(LAYOUT_DIR)
 	@python3 scripts/bump_sources.py tests/cases/grid_without_mesh.def /dev/null > $(LAYOUT_DIR)/grid_without_mesh.txt 2>&1; \
