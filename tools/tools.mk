@@ -32,7 +32,7 @@ RTL_FILES := rtl/esh_pkg.sv $(filter-out rtl/esh_pkg.sv,$(sort $(wildcard rtl/*.
 
 SIM ?= poppy
 BENCH_TOP ?= esh_tb
-BENCH_FILES ?= tb/esh_model.sv tb/esh_tb.sv
+BENCH_FILES ?= tb/esh_model.sv tb/esh_dut.sv tb/esh_tb.sv
 SIM_SEED ?= 1
 SIM_ARGS ?=
 BENCH_DEFINES ?= $(if $(filter kedah_esh_b1,$(BLOCK)),-D ESH_BANKS=1)
