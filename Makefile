@@ -125,7 +125,7 @@ check-guard-bands-selftest:
 
 # Four-state check that no control output is unknown after reset
 xcheck:
-	$(MAKE) --no-print-directory sim BENCH_TOP=esh_xcheck_tb BENCH_FILES=tb/esh_xcheck_tb.sv
+	$(MAKE) --no-print-directory sim BENCH_TOP=esh_xcheck_tb BENCH_FILES="tb/esh_dut.sv tb/esh_xcheck_tb.sv"
 
 tools-check:
 	@for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIVALENCE)) $(SIGNOFF) openroad; do \

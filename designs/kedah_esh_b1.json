@@ -55,6 +55,7 @@
     "top": "esh_tb",
     "files": [
       "tb/esh_model.sv",
+      "tb/esh_dut.sv",
       "tb/esh_tb.sv"
     ],
     "inc": [],

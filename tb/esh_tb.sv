@@ -92,70 +92,36 @@ module esh_tb;
   logic [16:0] scan_in = 0;
   logic [16:0] scan_out;
 
-  // The derivative is named only in a build given ESH_BANKS. The simulator resolves an unused instance
-  // too, and sign-off's mutant builds of the two-bank block hold a flattened kedah_esh without BANKS,
-  // which kedah_esh_b1 sets.
-  if (BANKS == 1) begin : g_one_bank
-`ifdef ESH_BANKS
-    kedah_esh_b1 dut (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .ring_clk       (ring_clk),
-      .ring_rst_n     (ring_rst_n),
-      .tick           (tick),
-      .bl0_valid      (port_valid[PORT_BL0]),
-      .bl0_data       (port_data[PORT_BL0]),
-      .bl0_ready      (bl0_ready),
-      .fb0_valid      (port_valid[PORT_FB0]),
-      .fb0_data       (port_data[PORT_FB0]),
-      .fb0_ready      (fb0_ready),
-      .gnt_valid      (gnt_valid),
-      .gnt_id         (gnt_id),
-      .gnt_ready      (gnt_ready),
-      .ring_in_valid  (ring_in_valid),
-      .ring_in_data   (ring_in_data),
-      .ring_out_valid (ring_out_valid),
-      .ring_out_data  (ring_out_data),
-      .scan_en        (scan_en),
-      .scan_in        (scan_in),
-      .scan_out       (scan_out)
-    );
-`endif
-
-    // The derivative has no bank 1 ports
-    assign bl1_ready = 1'b0;
-    assign fb1_ready = 1'b0;
-  end else begin : g_two_banks
-    kedah_esh dut (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .ring_clk       (ring_clk),
-      .ring_rst_n     (ring_rst_n),
-      .tick           (tick),
-      .bl0_valid      (port_valid[PORT_BL0]),
-      .bl0_data       (port_data[PORT_BL0]),
-      .bl0_ready      (bl0_ready),
-      .bl1_valid      (port_valid[PORT_BL1]),
-      .bl1_data       (port_data[PORT_BL1]),
-      .bl1_ready      (bl1_ready),
-      .fb0_valid      (port_valid[PORT_FB0]),
-      .fb0_data       (port_data[PORT_FB0]),
-      .fb0_ready      (fb0_ready),
-      .fb1_valid      (port_valid[PORT_FB1]),
-      .fb1_data       (port_data[PORT_FB1]),
-      .fb1_ready      (fb1_ready),
-      .gnt_valid      (gnt_valid),
-      .gnt_id         (gnt_id),
-      .gnt_ready      (gnt_ready),
-      .ring_in_valid  (ring_in_valid),
-      .ring_in_data   (ring_in_data),
-      .ring_out_valid (ring_out_valid),
-      .ring_out_data  (ring_out_data),
-      .scan_en        (scan_en),
-      .scan_in        (scan_in),
-      .scan_out       (scan_out)
-    );
-  end
+  // Block under test
+  esh_dut u_block (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .tick           (tick),
+    .bl0_valid      (port_valid[PORT_BL0]),
+    .bl0_data       (port_data[PORT_BL0]),
+    .bl0_ready      (bl0_ready),
+    .bl1_valid      (port_valid[PORT_BL1]),
+    .bl1_data       (port_data[PORT_BL1]),
+    .bl1_ready      (bl1_ready),
+    .fb0_valid      (port_valid[PORT_FB0]),
+    .fb0_data       (port_data[PORT_FB0]),
+    .fb0_ready      (fb0_ready),
+    .fb1_valid      (port_valid[PORT_FB1]),
+    .fb1_data       (port_data[PORT_FB1]),
+    .fb1_ready      (fb1_ready),
+    .gnt_valid      (gnt_valid),
+    .gnt_id         (gnt_id),
+    .gnt_ready      (gnt_ready),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
 
   assign port_ready[PORT_BL0] = bl0_ready;
   assign port_ready[PORT_BL1] = bl1_ready;

@@ -34,65 +34,35 @@ module esh_xcheck_tb;
   localparam int BANKS = 2;
 `endif
 
-  // The one-bank derivative has no bank 1 ports
-  if (BANKS == 1) begin : g_one_bank
-    kedah_esh_b1 dut (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .ring_clk       (ring_clk),
-      .ring_rst_n     (ring_rst_n),
-      .tick           (tick),
-      .bl0_valid      (bl0_valid),
-      .bl0_data       (bl0_data),
-      .bl0_ready      (bl0_ready),
-      .fb0_valid      (fb0_valid),
-      .fb0_data       (fb0_data),
-      .fb0_ready      (fb0_ready),
-      .gnt_valid      (gnt_valid),
-      .gnt_id         (gnt_id),
-      .gnt_ready      (gnt_ready),
-      .ring_in_valid  (ring_in_valid),
-      .ring_in_data   (ring_in_data),
-      .ring_out_valid (ring_out_valid),
-      .ring_out_data  (ring_out_data),
-      .scan_en        (1'b0),
-      .scan_in        (17'b0),
-      .scan_out       (scan_out)
-    );
-
-    assign bl1_ready = 1'b0;
-    assign fb1_ready = 1'b0;
-  end else begin : g_two_banks
-    kedah_esh dut (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .ring_clk       (ring_clk),
-      .ring_rst_n     (ring_rst_n),
-      .tick           (tick),
-      .bl0_valid      (bl0_valid),
-      .bl0_data       (bl0_data),
-      .bl0_ready      (bl0_ready),
-      .bl1_valid      (bl1_valid),
-      .bl1_data       (bl1_data),
-      .bl1_ready      (bl1_ready),
-      .fb0_valid      (fb0_valid),
-      .fb0_data       (fb0_data),
-      .fb0_ready      (fb0_ready),
-      .fb1_valid      (fb1_valid),
-      .fb1_data       (fb1_data),
-      .fb1_ready      (fb1_ready),
-      .gnt_valid      (gnt_valid),
-      .gnt_id         (gnt_id),
-      .gnt_ready      (gnt_ready),
-      .ring_in_valid  (ring_in_valid),
-      .ring_in_data   (ring_in_data),
-      .ring_out_valid (ring_out_valid),
-      .ring_out_data  (ring_out_data),
-      .scan_en        (1'b0),
-      .scan_in        (17'b0),
-      .scan_out       (scan_out)
-    );
-  end
+  esh_dut u_block (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .tick           (tick),
+    .bl0_valid      (bl0_valid),
+    .bl0_data       (bl0_data),
+    .bl0_ready      (bl0_ready),
+    .bl1_valid      (bl1_valid),
+    .bl1_data       (bl1_data),
+    .bl1_ready      (bl1_ready),
+    .fb0_valid      (fb0_valid),
+    .fb0_data       (fb0_data),
+    .fb0_ready      (fb0_ready),
+    .fb1_valid      (fb1_valid),
+    .fb1_data       (fb1_data),
+    .fb1_ready      (fb1_ready),
+    .gnt_valid      (gnt_valid),
+    .gnt_id         (gnt_id),
+    .gnt_ready      (gnt_ready),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .scan_in        (17'b0),
+    .scan_out       (scan_out)
+  );
 
   always #0.4345 clk = ~clk;
   always #2.0 ring_clk = ~ring_clk;
