@@ -56,6 +56,7 @@
     "top": "esh_tb",
     "files": [
       "build/kedah_esh_b1/eco/r1/src/tb/esh_model.sv",
+      "build/kedah_esh_b1/eco/r1/src/tb/esh_dut.sv",
       "build/kedah_esh_b1/eco/r1/src/tb/esh_tb.sv"
     ],
     "inc": [],

@@ -55,6 +55,7 @@
     "top": "esh_tb",
     "files": [
       "build/eco/r1/src/tb/esh_model.sv",
+      "build/eco/r1/src/tb/esh_dut.sv",
       "build/eco/r1/src/tb/esh_tb.sv"
     ],
     "inc": [],
