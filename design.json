@@ -22,6 +22,7 @@
     "rtl/esh_root_merge.sv",
     "rtl/esh_timer.sv",
     "rtl/esh_ring_node.sv",
+    "rtl/esh_revision.sv",
     "rtl/esh_config.sv",
     "rtl/kedah_esh.sv"
   ],
@@ -54,6 +55,7 @@
     "top": "esh_tb",
     "files": [
       "tb/esh_model.sv",
+      "tb/esh_dut.sv",
       "tb/esh_tb.sv"
     ],
     "inc": [],

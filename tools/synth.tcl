@@ -42,8 +42,10 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_reset_inputs {rst_n ring_rst_n}
 
-# RTL without the macro models, whose cells come from Liberty
-set sources [lsort [glob rtl/*.sv]]
+# RTL without the macro models, whose cells come from Liberty. RTL_DIR names
+# a patched copy of rtl/ for a metal ECO.
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] && $::env(RTL_DIR) ne "" ? $::env(RTL_DIR) : "rtl"}]
+set sources [lsort [glob $rtl_dir/*.sv]]
 set package [lsearch -inline $sources */esh_pkg.sv]
 set sources [concat [list $package] [lsearch -all -inline -not $sources */esh_pkg.sv]]
 if {$top eq "kedah_esh"} {
@@ -56,6 +58,11 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Clock gates are instantiated through esh_clock_gate only
 set_dont_touch [get_cells -hierarchical *u_icg]
+
+# Both tie cells of every revision bit stay, and their nets reach the ID read
+# logic as they are, so a metal change can move them.
+set_dont_touch [get_cells -hierarchical *u_revision*u_tie_*]
+set_dont_touch [get_nets -hierarchical *u_revision*]
 
 # High effort costs about a minute and is needed, since the deep heap levels
 # miss the clock at the slow corner without it.
