@@ -13,6 +13,20 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set db [ord::get_db]
 
+# Revision tie cells
+# Both cells of every revision bit and the bit's net are kept as they are
+# from here on, so that a metal change can move the bit to the other cell.
+foreach pair [revision_tie_pairs] {
+  foreach inst $pair {
+    $inst setDoNotTouch 1
+  }
+  foreach iterm [[lindex $pair 0] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # Outline
 # The die and core are frozen settings, so a netlist change can't move them.
 # The core must still be whole rows and sites from its lower left corner.

@@ -8,6 +8,78 @@ set_dont_use [concat $tech_dont_use $tech_slvt_cells]
 
 # Legal places first, so that repair sees real wires
 detailed_placement
+
+# Revision tie cells
+# The open tie cell of each revision bit is moved to abut the cell that
+# drives the bit, on its row, and both are fixed there, so that a metal
+# change finds the two side by side. Where a fixed cell or a row end is in
+# the way, the pair slides along the row to the nearest free place. The last
+# legalization below moves the cells that the open one now covers.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set row_boxes [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc pair_fits {x y width height} {
+  global row_boxes fixed_boxes
+  set inside 0
+  foreach box $row_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y == $y0 && $x >= $x0 && $x + $width <= $x1} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  foreach box $fixed_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+foreach pair [revision_tie_pairs] {
+  lassign $pair driving open
+  lassign [$driving getLocation] x y
+  set driving_width [[$driving getMaster] getWidth]
+  set width [expr {$driving_width + [[$open getMaster] getWidth]}]
+  set height [[$driving getMaster] getHeight]
+  set found ""
+  for {set step 0} {$step <= 100 && $found eq ""} {incr step} {
+    foreach candidate [list [expr {$x - $step * $site_width}] [expr {$x + $step * $site_width}]] {
+      if {$found eq "" && [pair_fits $candidate $y $width $height]} {
+        set found $candidate
+      }
+    }
+  }
+  if {$found eq ""} {
+    error "no free place on the row of [$driving getName] for its revision tie pair"
+  }
+  $driving setLocation $found $y
+  $open setOrient [$driving getOrient]
+  $open setLocation [expr {$found + $driving_width}] $y
+  foreach inst $pair {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+  lappend fixed_boxes [list $found $y [expr {$found + $width}] [expr {$y + $height}]]
+  puts [format "revision ties: %s at (%.3f, %.3f) um, moved %.3f um, %s beside it" [$driving getName] \
+    [expr {$found / double($dbu)}] [expr {$y / double($dbu)}] [expr {($found - $x) / double($dbu)}] [$open getName]]
+}
+
 estimate_parasitics -placement
 
 # Ports

@@ -11,6 +11,12 @@ set place_site         asap7sc7p5t
 set tap_distance       25
 set scan_flop_master   SDFHx1_ASAP7_75t_R
 
+# Revision tie cells
+# Each bit of the metal revision field has a tie-high and a tie-low cell, one
+# of which drives the bit.
+set revision_tie_pattern {*u_revision.g_bit?*?.u_tie_*}
+set revision_bits        8
+
 # Macros
 set heap_ram_masters   {fakeregfile_128x64 fakeregfile_64x64}
 set state_ram_master   fakeram7_2048x39

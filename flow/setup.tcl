@@ -47,3 +47,42 @@ proc find_insts_of {masters} {
 proc compare_inst_names {a b} {
   string compare [$a getName] [$b getName]
 }
+
+# Tie cell pairs of the metal revision field, one for each bit: the cell that
+# drives the bit, then its partner with the open output
+proc revision_tie_pairs {} {
+  global revision_tie_pattern revision_bits
+  set bits [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match $revision_tie_pattern $name]} {
+      dict lappend bits [regsub {\.[^.]*$} $name ""] $inst
+    }
+  }
+  if {[dict size $bits] != $revision_bits} {
+    error "[dict size $bits] revision bits have tie cells matching $revision_tie_pattern, expected $revision_bits"
+  }
+  set pairs {}
+  dict for {bit insts} $bits {
+    set driving {}
+    set open {}
+    foreach inst $insts {
+      set net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        lappend driving $inst
+      } else {
+        lappend open $inst
+      }
+    }
+    if {[llength $driving] != 1 || [llength $open] != 1} {
+      error "revision bit $bit has [llength $driving] tie cells on its net and [llength $open] open, expected one of each"
+    }
+    lappend pairs [list [lindex $driving 0] [lindex $open 0]]
+  }
+  return $pairs
+}
