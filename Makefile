@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_POWER := signoff/$(BLOCK).power.toml
 SIGNOFF_DIR ?= $(BLOCK_BUILD)/signoff
 
-.PHONY: all signoff signoff-run check-vt-final check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-equivalence xcheck tools-check floorplan pdn spares scan place route-trial layout-picture check-floorplan check-floorplan-selftest power-sources check-power-sources check-power-sources-selftest clean-layout FORCE
+.PHONY: all signoff signoff-run check-vt-final check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-equivalence xcheck tools-check floorplan pdn spares scan place route-trial layout-picture check-floorplan check-spares check-floorplan-selftest power-sources check-power-sources check-power-sources-selftest clean-layout FORCE
 
 all: place
 
@@ -43,11 +43,11 @@ draw_picture = mkdir -p $(dir $(2)); \
 # Continuous integration
 SIGNOFF ?= signoff
 CI_PARTS := ci-function xcheck place check-floorplan-selftest check-floorplan check-power-sources \
-  check-power-sources-selftest ci-early final gds check-guard-bands check-guard-bands-selftest \
+  check-power-sources-selftest ci-early final gds check-spares check-guard-bands check-guard-bands-selftest \
   endpoint-movement-selftest views-check-selftest clock-latency-selftest supply-drop-selftest \
   scan-shift scan-shift-selftest ci-layout ci-routing ci-equivalence
 CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources ci-early final gds \
-  check-guard-bands scan-shift ci-layout ci-routing ci-equivalence
+  check-spares check-guard-bands scan-shift ci-layout ci-routing ci-equivalence
 
 # The parts of both blocks run side by side in one job pool, each as soon as
 # the layout stage that it reads is done, after the files that both blocks
@@ -206,16 +206,33 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tc
   --lef $(TECH_DIR)/lef/*.lef
 
 check-floorplan: $(LAYOUT_DIR)/place_repair.odb
-	$(CHECK_FLOORPLAN) --floorplan $(LAYOUT_DIR)/scan_swap.def --placed $(LAYOUT_DIR)/place_repair.def
+	$(CHECK_FLOORPLAN) --floorplan $(LAYOUT_DIR)/scan_swap.def --placed $(LAYOUT_DIR)/place_repair.def \
+	  --spares $(LAYOUT_DIR)/spares.csv
+
+# The same check of the final layout finds every spare cell still as the
+# spares stage placed and tied it.
+check-spares: $(LAYOUT_DIR)/final.odb
+	$(CHECK_FLOORPLAN) --floorplan $(LAYOUT_DIR)/scan_swap.def --placed $(LAYOUT_DIR)/final.def \
+	  --spares $(LAYOUT_DIR)/spares.csv
 
 # The checker must reject a floorplan of our own with known faults, by
-# finding them (exit 1) rather than by failing to read it (exit 2).
+# finding them (exit 1) rather than by failing to read it (exit 2). Among them
+# must be the faults of its spare cells and revision tie cells: too few
+# clusters, a loose spare, one over a macro's halo, one moved from its listed
+# place, an input left open, and a revision pair apart.
+FLOORPLAN_FAULTS := "1 spare clusters" "every spare cell is fixed" "no spare cell stands over" \
+  "is there as listed" "every spare input is on" "both tie cells of u_config.u_revision.g_bit"
+
 check-floorplan-selftest: $(TECH_FILES)
 	@mkdir -p $(LAYOUT_DIR)
 	@$(CHECK_FLOORPLAN) --floorplan tests/cases/bad_floorplan.def --placed tests/cases/bad_floorplan.def \
-	  > $(LAYOUT_DIR)/bad_floorplan.txt 2>&1; status=$$?; cat $(LAYOUT_DIR)/bad_floorplan.txt; \
-	  if [ $$status -eq 1 ]; then echo "bad floorplan rejected"; \
-	  else echo "bad floorplan not rejected (exit $$status)"; exit 1; fi
+	  --spares tests/cases/bad_floorplan_spares.csv > $(LAYOUT_DIR)/bad_floorplan.txt 2>&1; status=$$?; \
+	  cat $(LAYOUT_DIR)/bad_floorplan.txt; \
+	  if [ $$status -ne 1 ]; then echo "bad floorplan not rejected (exit $$status)"; exit 1; fi; \
+	  for fault in $(FLOORPLAN_FAULTS); do \
+	    grep -q "^MISS .*$$fault" $(LAYOUT_DIR)/bad_floorplan.txt || { echo "bad floorplan: no miss for '$$fault'"; exit 1; }; \
+	  done; \
+	  echo "bad floorplan rejected"
 
 # The lowest bump row of each rail, where the block's settings give one
 BUMP_FIRST_ROW := $(shell sed -n 's/^set bump_first_row *{\(.*\)}.*/\1/p' $(BLOCK_SETTINGS))

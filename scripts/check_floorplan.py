@@ -2,13 +2,16 @@
 """Hold a floorplan and placed DEF of a block to its floorplan and scan targets."""
 
 import argparse
+import csv
 import fnmatch
 import re
 import sys
+from collections import defaultdict
 
 UPRIGHT = {"N", "FN"}
 TURNED = {"E": "R270", "W": "R90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_([a-z0-9]+)_(\d+)$")
 
 
 class ParseError(Exception):
@@ -29,7 +32,8 @@ def read_settings(paths):
     needed = ["die_area", "core_area", "core_utilization", "macro_halo", "scan_flop_master", "state_ram_master",
               "heap_ram_masters", "profile_ram_master", "scan_chains_clk", "scan_chains_ring_clk",
               "async_input_ports", "bank_patterns", "heap_level_counts", "state_ram_patterns", "state_ram_orient",
-              "profile_ram_patterns", "south_pins", "north_pins", "west_pins", "east_pins"]
+              "profile_ram_patterns", "south_pins", "north_pins", "west_pins", "east_pins", "spare_cells",
+              "spare_count_range", "revision_tie_pattern", "revision_bits"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise ParseError(f"{' '.join(paths)}: no setting {', '.join(missing)}")
@@ -64,6 +68,40 @@ def read_lef_sizes(paths):
     if not sizes:
         raise ParseError("no MACRO sizes in the LEF files")
     return sizes, classes
+
+
+def read_lef_inputs(paths):
+    """Signal and clock input pins of every LEF macro."""
+    inputs = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                inputs[macro] = []
+            elif macro and words[0] == "PIN":
+                pin, direction, use = words[1], None, "SIGNAL"
+            elif pin and words[0] == "DIRECTION":
+                direction = words[1]
+            elif pin and words[0] == "USE":
+                use = words[1]
+            elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                if direction == "INPUT" and use in ("SIGNAL", "CLOCK"):
+                    inputs[macro].append(pin)
+                pin = None
+    return inputs
+
+
+def read_spare_list(path):
+    with open(path, newline="") as file:
+        rows = list(csv.DictReader(file))
+    fields = {"name", "master", "x_um", "y_um", "orientation"}
+    if not rows or not fields <= set(rows[0]):
+        raise ParseError(f"{path}: no spare cells with {', '.join(sorted(fields))}")
+    return rows
 
 
 def plain(name):
@@ -407,19 +445,136 @@ def check_scan(check, design, settings):
                      f"the {len(clock_chains)} core-clock chains are balanced ({min(clock_chains)} to {max(clock_chains)})")
 
 
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def check_spares(check, design, settings, sizes, classes, inputs, listed):
+    components = design["components"]
+    spares = {name: c for name, c in components.items() if name.startswith("spare_")}
+    cell_list = settings["spare_cells"]
+    wanted = {}
+    for function, master, count in zip(cell_list[0::3], cell_list[1::3], cell_list[2::3]):
+        for number in range(1, int(count) + 1):
+            wanted[f"{function}_{number}"] = master
+
+    # Clusters by lattice site
+    clusters = defaultdict(dict)
+    for name, spare in spares.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            clusters[match.group(1, 2)][f"{match.group(3)}_{match.group(4)}"] = name
+        else:
+            check.misses.append(f"spare {name} is named spare_COLUMN_ROW_FUNCTION_N")
+    low, high = (int(value) for value in settings["spare_count_range"])
+    check.expect(low <= len(clusters) <= high, f"{len(clusters)} spare clusters, {low} to {high} for this block")
+    for (column, row), cells in sorted(clusters.items()):
+        found = {cell: components[name]["master"] for cell, name in cells.items()}
+        check.expect(found == wanted, f"spare cluster {column}_{row} holds the {len(wanted)} cells of a cluster")
+
+    # Places
+    loose = sorted(name for name, spare in spares.items() if spare["status"] != "FIXED")
+    check.expect(not loose, f"every spare cell is fixed ({len(loose)} not, {loose[:2]})")
+    keepouts = []
+    taps = defaultdict(list)
+    for component in components.values():
+        if component["x"] is None:
+            continue
+        width, height = sizes[component["master"]]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+        if component["halo"] is not None:
+            left, bottom, right, top = component["halo"]
+            keepouts.append((box[0] - left, box[1] - bottom, box[2] + right, box[3] + top))
+        elif classes.get(component["master"]) == "CORE WELLTAP":
+            taps[round(component["y"], 3)].append(box)
+    covered = []
+    for name, spare in sorted(spares.items()):
+        if spare["x"] is None:
+            continue
+        width, height = sizes[spare["master"]]
+        box = (spare["x"], spare["y"], spare["x"] + width, spare["y"] + height)
+        if any(overlaps(box, keepout) for keepout in keepouts + taps[round(spare["y"], 3)]):
+            covered.append(name)
+    check.expect(not covered, f"no spare cell stands over a macro, its halo or a tap cell ({len(covered)} do, {covered[:2]})")
+
+    # Against the spares stage's list
+    moved = []
+    for row in listed:
+        spare = spares.get(row["name"])
+        if spare is None or spare["master"] != row["master"] or spare["orient"] != row["orientation"] \
+                or abs(spare["x"] - float(row["x_um"])) > 5e-4 or abs(spare["y"] - float(row["y_um"])) > 5e-4:
+            moved.append(row["name"])
+    check.expect(not moved, f"every spare cell of the spares stage's list is there as listed "
+                            f"({len(moved)} of {len(listed)} missing, moved or resized, {moved[:2]})")
+    unlisted = sorted(set(spares) - {row["name"] for row in listed})
+    check.expect(not unlisted, f"every spare cell is in the spares stage's list ({len(unlisted)} not, {unlisted[:2]})")
+
+    # Ties: every gate input and the flop's D on the cluster's tie-low net,
+    # every other gate pin and the tie-high output open
+    pins = defaultdict(dict)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst in spares:
+                pins[inst][pin] = net
+    badly_tied = []
+    for (column, row), cells in sorted(clusters.items()):
+        tie_low = cells.get("tielo_1")
+        tie_nets = set(pins[tie_low].values()) if tie_low else set()
+        if len(tie_nets) != 1:
+            badly_tied.append(f"{column}_{row}")
+            continue
+        for cell, name in cells.items():
+            connected = pins[name]
+            if cell.startswith("flop_"):
+                good = connected.get("D") in tie_nets
+            elif cell.startswith("tiehi_"):
+                good = not connected
+            elif cell.startswith("tielo_"):
+                good = True
+            else:
+                good = set(connected) == set(inputs.get(components[name]["master"], [])) \
+                    and set(connected.values()) <= tie_nets
+            if not good:
+                badly_tied.append(name)
+    check.expect(not badly_tied, f"every spare input is on its cluster's tie-low net and every gate output open "
+                                 f"({len(badly_tied)} not, {badly_tied[:2]})")
+
+
+def check_revision_ties(check, design, settings, sizes):
+    pattern = " ".join(settings["revision_tie_pattern"])
+    bits = defaultdict(list)
+    for name, component in design["components"].items():
+        if fnmatch.fnmatchcase(name, pattern):
+            bits[name.rsplit(".", 1)[0]].append(component)
+    count = int(settings["revision_bits"])
+    check.expect(len(bits) == count, f"{len(bits)} revision bits have tie cells matching {pattern} ({count})")
+    for bit, cells in sorted(bits.items()):
+        beside = len(cells) == 2 and all(cell["status"] == "FIXED" for cell in cells)
+        if beside:
+            left, right = sorted(cells, key=lambda cell: cell["x"])
+            beside = abs(left["y"] - right["y"]) < 5e-4 and left["orient"] == right["orient"] \
+                and abs(left["x"] + sizes[left["master"]][0] - right["x"]) < 5e-4
+        check.expect(beside, f"both tie cells of {bit} are fixed side by side on one row")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", nargs="+", required=True, help="shared settings, then the block's")
     parser.add_argument("--layers", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
-    parser.add_argument("--placed", required=True, help="DEF after placement and repair")
+    parser.add_argument("--placed", required=True, help="DEF after placement and repair, or of a later stage")
+    parser.add_argument("--spares", required=True, help="list of spare cells that the spares stage wrote")
     args = parser.parse_args()
 
     try:
         settings = read_settings(args.settings)
         signal_layers = read_signal_layers(args.layers)
         sizes, classes = read_lef_sizes(args.lef)
+        inputs = read_lef_inputs(args.lef)
+        listed = read_spare_list(args.spares)
         floorplan = read_def(args.floorplan)
         placed = floorplan if args.placed == args.floorplan else read_def(args.placed)
         for design in (floorplan, placed):
@@ -430,6 +585,8 @@ def main():
         check_pins(check, placed, settings)
         check_layers(check, signal_layers)
         check_scan(check, placed, settings)
+        check_spares(check, placed, settings, sizes, classes, inputs, listed)
+        check_revision_ties(check, placed, settings, sizes)
     except (ParseError, OSError, ValueError, KeyError) as error:
         print(f"check_floorplan: cannot check: {error}")
         return 2
