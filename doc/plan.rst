@@ -574,6 +574,43 @@ The heap macros are placed with their M4 pins midway between M5 tracks, so
 that the router enters them along M4. That alone cleared their pin edges, and
 their channels stay 5 um wide, which keeps the deep levels close.
 
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change after tape-out takes its gates from spare cells, so the
+layout places clusters of them right after the power grid, before any logic
+cell. A cluster holds the cells below, 1.55 um2 in three rows of about 2 um.
+
+==================  =====  ========
+Cell                Count  Function
+==================  =====  ========
+``INVx2``           2      inv
+``BUFx4``           1      buf
+``HB1xp67``         1      hold
+``NAND2x1``         2      nand2
+``NOR2x1``          2      nor2
+``AOI22x1``         1      aoi22
+``OAI22x1``         1      oai22
+``XOR2x1``          1      xor2
+``SDFHx1``          1      flop
+``TIELOx1``         1      tielo
+``TIEHIx1``         1      tiehi
+==================  =====  ========
+
+The tie-low cell drives every gate input and the flop's D, and every gate
+output is open. The flop takes ``clk`` and ``scan_en`` and is stitched into
+the chains like any other register, so it gets its own clock tree leaf and
+is covered by scan shift. Cluster centres lie on a 19 um lattice, which gives
+one cluster for about 390 um2 of rows. A site over a macro, its halo or a
+channel is left out. In the root strip between the tunnel-state macros only
+every second column keeps its cluster, because the grant loop's worst paths
+run along those rows. The two-bank block gets 69 clusters (107 um2) and the
+derivative 59 (91 um2), which adds 0.27 and 0.26 points of utilization.
+
+The two tie cells of each bit of the ID's metal revision are fixed side by
+side on one row, next to the read logic that the bit feeds, so that a metal
+change can move the bit's net from one to the other.
+
 One-bank derivative
 ~~~~~~~~~~~~~~~~~~~
 

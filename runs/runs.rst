@@ -58,6 +58,14 @@ release 1.1, routed        b027e41   same                           detailed rou
 release 1.1, final         b027e41   same                           final            +17.7    0         +5.1   0         0      25,360
 release 1.1, sign-off      b027e41   same                           sign-off         +32.9    0         +4.2   0         0      n/r
 synthesis, one bank        2a0b2ba   ``make synth BLOCK=...b1``     synthesis        n/r      n/r       n/a    n/a       n/a    20,101
+spares, placement          025f797   ``make final``                 placement        +88.6    0         +21.9  n/a       n/a    25,008
+spares, clock tree         025f797   same                           clock tree       +49.4    0         +2.3   n/a       n/a    25,247
+spares, global route       025f797   same                           global route     +28.4    0         +7.3   0         n/a    25,419
+spares, final              025f797   same                           final            +43.1    0         +5.8   0         0      25,419
+spares, one bank, place    025f797   ``make final BLOCK=...b1``     placement        +91.4    0         +26.0  n/a       n/a    22,015
+spares, one bank, CTS      025f797   same                           clock tree       +68.3    0         +2.6   n/a       n/a    22,220
+spares, one bank, GR       025f797   same                           global route     +35.9    0         +6.7   0         n/a    22,372
+spares, one bank, final    025f797   same                           final            +39.8    0         +5.2   0         0      22,372
 b1 first layout, routed    5fd9bfc   ``make final gds BLOCK=...``   final            +50.7    0         +6.6   0         0      n/r
 index fix, one bank        f8a4c5e   ``make synth BLOCK=...b1``     synthesis        n/r      n/r       n/a    n/a       n/a    19,977
 release 1.2, placement     27e5d07   clean clone, ``make signoff``  placement        +90.8    0         +22.4  n/a       n/a    24,979
@@ -128,3 +136,4 @@ Records
 - Release 1.1 rebuild
 - Block ID and idle-check interval at one bank
 - Release 1.2 rebuild
+- Spare cells and revision tie cells
