@@ -310,16 +310,32 @@ proc touch {net} {
   }
 }
 
-# A spare keeps its dont_touch, which is lifted only for the reconnection.
-proc reconnect {iterm net} {
-  set inst [$iterm getInst]
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  touch [$iterm getNet]
+# Spares, revision ties and their nets keep their dont_touch, which is lifted
+# only while a pin moves.
+proc move_pin {iterm net} {
+  set objects [list [$iterm getInst]]
+  foreach other [list [$iterm getNet] $net] {
+    if {$other ne "NULL"} {
+      lappend objects $other
+    }
+  }
+  set kept [lmap object $objects {$object isDoNotTouch}]
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
   $iterm disconnect
-  $iterm connect $net
+  if {$net ne "NULL"} {
+    $iterm connect $net
+  }
+  foreach object $objects flag $kept {
+    $object setDoNotTouch $flag
+  }
+}
+
+proc reconnect {iterm net} {
+  touch [$iterm getNet]
+  move_pin $iterm $net
   touch $net
-  $inst setDoNotTouch $kept
 }
 
 set use_rows {}
@@ -336,20 +352,22 @@ foreach command $commands {
       set high_pin [$high findITerm H]
       set low_pin [$low findITerm L]
       lassign [expr {$value eq "high" ? [list $low_pin $high_pin] : [list $high_pin $low_pin]}] from to
+      # Synthesis leaves the open tie on a net of its own without loads,
+      # which goes away.
       set net [$from getNet]
-      if {$net eq "NULL" || [$to getNet] ne "NULL"} {
+      set open_net [$to getNet]
+      if {$open_net ne "NULL" && [llength [$open_net getITerms]] == 1 && ![llength [$open_net getBTerms]]} {
+        move_pin $to NULL
+        odb::dbNet_destroy $open_net
+        set open_net NULL
+      }
+      if {$net eq "NULL" || $open_net ne "NULL"} {
         patch_error $line_number "$bit is already $value"
       }
       touch $net
-      foreach pin [list $from $to] {
-        [$pin getInst] setDoNotTouch 0
-      }
-      $from disconnect
-      $to connect $net
-      foreach pin [list $from $to] {
-        [$pin getInst] setDoNotTouch 1
-      }
-      lappend use_rows [list tie $bit [[$to getInst] getName] [[[$to getInst] getMaster] getName] \
+      move_pin $from NULL
+      move_pin $to $net
+      lappend use_rows [list revision [[$to getInst] getName] [[[$to getInst] getMaster] getName] \
         {*}[inst_centre [$to getInst]] 0.0 "[[$to getMTerm] getName]=[$net getName]"]
     }
     flop - gate {
@@ -521,7 +539,7 @@ puts $summary "hold_after_ps [dict get $timing_after hold_ps]"
 puts $summary "nets_rerouted $rerouted"
 puts $summary "router_violations $final_violations"
 puts $summary "antenna_violations $antennas"
-puts $summary "spares_used [llength [lsearch -all -inline -not -index 0 $use_rows tie]]"
+puts $summary "spares_used [dict size $placed]"
 foreach master [lsort [dict keys $spare_count]] {
   set left [expr {[dict exists $free $master] ? [llength [dict get $free $master]] : 0}]
   puts $summary "spares_left $master $left of [dict get $spare_count $master]"
