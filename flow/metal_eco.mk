@@ -4,7 +4,8 @@
 # a copy of rtl/ and tb/, and BLOCK.netlist puts the change on the base's
 # spare cells. Results go to build/BLOCK/eco/NAME/.
 
-.PHONY: eco-name-check metal-eco metal-eco-function metal-eco-synth metal-eco-signoff metal-eco-frozen metal-eco-selftest
+.PHONY: eco-name-check metal-eco metal-eco-function metal-eco-synth metal-eco-signoff metal-eco-frozen metal-eco-scan-shift \
+  metal-eco-selftest
 
 ECO ?=
 ECO_BUILD = $(BLOCK_BUILD)/eco/$(ECO)
@@ -66,6 +67,11 @@ metal-eco-signoff: metal-eco
 
 metal-eco-frozen: metal-eco
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(ECO_BUILD)/frozen
+
+# Scan shift through every chain of the ECO's netlist, whose spare flops
+# stay in their chains with only D reconnected
+metal-eco-scan-shift: metal-eco
+	@$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(ECO_BUILD)/final.v SCAN_SHIFT_DIR=$(ECO_BUILD)/scan_shift
 
 # The stage must reject a patch that asks for a cell type that no spare has,
 # and one that adds a cell, each by its own message.

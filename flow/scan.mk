@@ -3,6 +3,7 @@
 .PHONY: scan-shift scan-shift-selftest
 
 SCAN_SHIFT_DIR ?= $(BLOCK_BUILD)/scan_shift
+SCAN_SHIFT_NETLIST ?= $(LAYOUT_DIR)/final.v
 SCAN_SHIFT_MODELS = build/sim/cell_models.v $(SIM_CLOCK_GATE_MODEL) $(SIM_MACRO_MODELS)
 SCAN_TRACE = python3 scripts/scan_shift.py
 
@@ -12,7 +13,7 @@ SCAN_TRACE = python3 scripts/scan_shift.py
 # simulation model.
 define scan_shift_run
 	mkdir -p $(1)
-	$(SCAN_TRACE) $(LAYOUT_DIR)/final.v $(1) --models $(SCAN_SHIFT_MODELS) $(2)
+	$(SCAN_TRACE) $(SCAN_SHIFT_NETLIST) $(1) --models $(SCAN_SHIFT_MODELS) $(2)
 	$(MAKE) --no-print-directory sim-gates SIM_NETLIST=$(1)/netlist.v BENCH_TOP=esh_scan_shift_tb \
 	  BENCH_FILES="$(1)/esh_scan_chains_pkg.sv $(1)/esh_scan_dut.sv tb/esh_scan_shift_tb.sv" > $(1)/sim.log 2>&1; \
 	  echo $$? > $(1)/sim.status

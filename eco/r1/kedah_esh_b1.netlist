@@ -1,0 +1,19 @@
+# Rehearsal ECO r1 on kedah_esh_b1: netlist patch against the base netlist
+# (build/kedah_esh_b1/layout/final.v). Names are those that the netlist
+# prints, and each line is explained in eco/r1/README.rst.
+
+# Revision 0x01 to 0x02
+tie u_core.u_config.u_revision.g_bit[0] low
+tie u_core.u_config.u_revision.g_bit[1] high
+
+# Timer held since the end of the init sweep, on a spare flop:
+# seen <= held | (seen & init_done)
+flop seen D=eco_seen_next
+gate seen_next OAI22x1 A1=%seen:QN A2=@u_core.u_bank0.init_done$_SDFF_PP0_:QN B1=@u_core.u_timer.held$_SDFF_PP0_:QN B2=@u_core.u_timer.held$_SDFF_PP0_:QN Y=eco_seen_next
+
+# STATUS bit 2: the ID term of read data bit 2, now also hit_status & seen,
+# where hit_status is address bits 15:1 zero and bit 0 one
+gate seen_status NOR2x1 A=@u_core.u_config.request_address[0]$_DFFE_PP_:QN B=%seen:QN Y=eco_seen_status
+gate bit2_terms INVx2 A=@_070566_:Y Y=eco_bit2_terms
+gate bit2_read AOI22x1 A1=@_066925_:Y A2=eco_seen_status B1=eco_bit2_terms B2=eco_bit2_terms Y=eco_bit2_read_n
+move @_070567_:C eco_bit2_read_n
