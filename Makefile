@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_POWER := signoff/$(BLOCK).power.toml
 SIGNOFF_DIR ?= $(BLOCK_BUILD)/signoff
 
-.PHONY: all signoff signoff-run check-vt-final check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-equivalence xcheck tools-check floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest power-sources check-power-sources check-power-sources-selftest clean-layout FORCE
+.PHONY: all signoff signoff-run ci-metal-eco check-vt-final check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-equivalence xcheck tools-check floorplan pdn scan place route-trial layout-picture check-floorplan check-floorplan-selftest power-sources check-power-sources check-power-sources-selftest clean-layout FORCE
 
 all: place
 
@@ -45,9 +45,9 @@ SIGNOFF ?= signoff
 CI_PARTS := ci-function xcheck place check-floorplan-selftest check-floorplan check-power-sources \
   check-power-sources-selftest ci-early final gds check-guard-bands check-guard-bands-selftest \
   endpoint-movement-selftest views-check-selftest clock-latency-selftest supply-drop-selftest \
-  scan-shift scan-shift-selftest ci-layout ci-routing ci-equivalence
+  scan-shift scan-shift-selftest ci-layout ci-routing ci-equivalence ci-metal-eco metal-eco-selftest
 CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources ci-early final gds \
-  check-guard-bands scan-shift ci-layout ci-routing ci-equivalence
+  check-guard-bands scan-shift ci-layout ci-routing ci-equivalence ci-metal-eco
 
 # The parts of both blocks run side by side in one job pool, each as soon as
 # the layout stage that it reads is done, after the files that both blocks
@@ -94,6 +94,11 @@ ci-routing: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 # The routed netlist against the RTL
 ci-equivalence: $(LAYOUT_DIR)/final.odb
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/final.v
+
+# The rehearsal metal ECO on the routed layout, with the sign-off command's
+# check that it left the base layers as they were
+ci-metal-eco: $(LAYOUT_DIR)/final.odb
+	$(MAKE) --no-print-directory metal-eco-frozen ECO=r1
 
 # Whole sign-off
 # The sign-off command judges the routed layout, and the project's own checks

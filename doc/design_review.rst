@@ -9,7 +9,8 @@ Rows 1 to 11 come from the first review and rows 12 to 17 from a second
 review of the corrected plan. Rows 18 to 21 were found later, by the first
 routing trial, the workload run, the first whole sign-off run and the
 testbench, and row 22 by the review at the close of the layout. Rows 24 to
-28 come from the review of the one-bank derivative ``kedah_esh_b1``. The
+28 come from the review of the one-bank derivative ``kedah_esh_b1``, and rows
+29 to 33 from the review of the ECO-ready base and the metal-only ECO. The
 last column names the testbench run or the flow stage that shows the fix.
 
 .. list-table::
@@ -281,3 +282,62 @@ last column names the testbench run or the flow stage that shows the fix.
      - ``make rc-correlation`` and ``make endpoint-movement`` with
        ``BLOCK=kedah_esh_b1``, figures beside the two-bank block's in the
        correlation record
+   * - 29
+     - Spare flops outside the scan chains fail the floorplan and scan check,
+       which counts every scan flop ("every scan flop is in a chain (N of
+       N+70)"), and the scan shift check, which stops on "70 scan registers
+       are in no chain". An ECO flop outside the chains would also break
+       full scan on the ECO layout.
+     - high
+     - Spares are placed before scan stitching, and the spare flops are
+       stitched by location like every other register. An ECO reconnects
+       only D.
+     - ``make check-floorplan`` and ``make scan-shift`` on both bases, and
+       ``make metal-eco-scan-shift ECO=r1`` on both ``r1`` layouts
+   * - 30
+     - A patch copied from the cones of a new synthesis cannot be mapped
+       onto spares. The cone of the changed read-data bit holds the whole
+       read select, gate names do not match the base, so every gate counts
+       as new, and synthesis uses complex AO and OA cells that are not spare
+       types. A ``STATUS`` bit 2 also needs an address decode that the base
+       may have folded away.
+     - high
+     - The patch is written against named nets of the base netlist, with
+       only spare types, and equivalence with a synthesis of the patched
+       copy proves it. ``r1`` takes its inputs from nets of the base, and
+       builds the decode that the one-bank base lacks from two of its nets.
+     - sign-off of ``kedah_esh_r1`` and ``kedah_esh_b1_r1`` (``equiv``
+       against the patched synthesis, ``rtl`` against the patched RTL), and
+       the spare-use record of each
+   * - 31
+     - A hold miss after the ECO cannot be repaired. Hold slack is +4.2 ps
+       (two banks) and +6.1 ps (one bank), the ECO's routing moves
+       neighbours' wires, fill takes every free site, and the frozen base
+       allows no added cell. The cluster had no delay cell.
+     - medium
+     - Each cluster holds an ``HB1xp67``. The ECO repairs timing with spare
+       buffers, spare hold cells and rerouting only, and the stage fails on
+       negative slack.
+     - sign-off of both ``r1`` layouts: setup at the slow corner and hold at
+       the fast corner in both modes, with ``cells_added`` and
+       ``cells_resized`` 0
+   * - 32
+     - ``make eco`` already names the base's post-route repair, which adds
+       and resizes cells, so ``make eco ECO=r1`` would run the wrong stage.
+       The layout tool's database cannot be read by the other tools, so a
+       frozen check that starts from it cannot run.
+     - medium
+     - The stage is ``make metal-eco ECO=NAME`` with its own script, and the
+       frozen check starts from the base's final DEF.
+     - the frozen check of both ``r1`` sign-offs, also run in CI; ``make
+       eco`` unchanged in the base flow
+   * - 33
+     - Spares added after timing-driven placement push the root's cells
+       aside where the two-bank global-route checkpoint met its 25 ps guard
+       band by 1.1 ps, and about 25 of 70 clusters fall in the root strip.
+     - medium
+     - Spares are fixed at lattice sites before global placement, so that
+       the placer works around them, with a sparser lattice along the
+       root's worst paths. The global-route margin is judged first.
+     - ``make check-guard-bands`` on both bases (+70, +45 and +25 ps at
+       every checkpoint), with the spare count and lattice of each block
