@@ -135,7 +135,9 @@ Checks run
 ----------
 
 On the layouts of the seed 1 rows above. The sign-off runs used ``--only``
-with the checks named, and both slack runs passed every item. The
+with the checks named, and both slack runs passed every item. The rehearsal
+ECO r1 took its gates and flop from the spares of both blocks and left setup
+and hold as they were. The
 self-test's bad floorplan must show each fault of the spares and the
 revision pairs among its misses.
 
@@ -149,6 +151,7 @@ Check                                       ``kedah_esh``                 ``keda
 ``make scan-shift``                         PASS, 17 chains               PASS, 17 chains
 ``make equivalence`` of ``final.v``         EQUIVALENT                    EQUIVALENT
 ``make metal-eco-selftest``                 both faulty patches rejected  not run
+``make ci-metal-eco`` (rehearsal ECO r1)    frozen passes, 6 spares used  frozen passes, 5 spares used
 ``make ci-early``                           5 of 5 pass                   not run
 sign-off size, structure, equiv, placement  pass                          pass
 sign-off slack, electrical                  setup +49.7 ps, hold +5.4 ps  setup +46.6 ps, hold +4.4 ps
