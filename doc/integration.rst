@@ -459,6 +459,86 @@ The block relies on the queue manager for the following.
 The egress scheduler can lower ``gnt_ready`` in any cycle without losing a
 grant.
 
+Spare cells and metal ECOs
+--------------------------
+
+Both blocks tape out ready for a change in metal alone. Each holds a lattice
+of spare cell clusters, and the ``ID`` register's metal revision comes from
+tie cells that a metal change can swap. A fix after tape-out is made with
+``make metal-eco`` on the block's final layout, and is signed off with every
+base layer frozen.
+
+A cluster holds 14 cells, all ``_ASAP7_75t_R``: two ``INVx2``, a ``BUFx4``,
+the hold cell ``HB1xp67``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``,
+an ``OAI22x1``, an ``XOR2x1``, the scan flop ``SDFHx1``, a ``TIELOx1`` and a
+``TIEHIx1``. Clusters stand on a 19 um lattice over the rows, none over a
+macro, its halo or a tap, with every second column left out where the roots
+and the merge are placed. Gate inputs are on the cluster's ``TIELO``, outputs
+are open, and the cells are fixed and ``dont_touch``. The spare flop has D on
+the ``TIELO``, its clock on ``clk`` and its place in a scan chain like every
+other register, so it is shifted and balanced by the clock tree. Its name
+follows ``spare_<column>_<row>_<function>_<n>``, and
+``build/BLOCK/layout/spares.csv`` lists each spare with its place.
+
+=====================================  =============  ================
+Spares                                 ``kedah_esh``  ``kedah_esh_b1``
+=====================================  =============  ================
+Clusters                               69             59
+Cells                                  966            826
+Area (um2)                             106.6          91.2
+Utilization at the floorplan, without  61.72%         61.64%
+Utilization at the floorplan, with     61.99%         61.90%
+=====================================  =============  ================
+
+``ID`` bits 7:0 are the metal revision, 0x01 in the base of release 1.3. Each
+bit is driven by its own tie cell, with a tie of the other value abutting it,
+near the ``ID`` read logic. To raise the revision, a patch moves a bit's net
+to its other tie. Software reads the configuration from bits 15:8 (interface
+specification, Register map), so a new revision needs no new driver.
+
+An ECO is a folder ``eco/NAME/`` with three files. ``function.patch``
+changes the RTL and the testbench, and ``make`` applies it to a copy, so the
+base keeps its own sources and still rebuilds. ``BLOCK.netlist`` is the
+netlist patch for each block, one command a line, against the base netlist
+(``build/BLOCK/layout/final.v``):
+
+================================  ============================================
+Command                           Effect
+================================  ============================================
+``tie BIT low|high``              moves the revision bit's net to that tie
+``flop LABEL D=NET``              takes the nearest free spare flop and
+                                  reconnects its D only, so it stays in its
+                                  chain
+``gate LABEL TYPE PIN=NET ...``   takes the nearest free spare of that type
+                                  and connects every input and the output
+``move @CELL:PIN NET``            moves one pin of a base cell to another net
+================================  ============================================
+
+A net is a base net by name, ``@CELL:PIN`` for the net on a pin of a base
+cell, ``%LABEL:PIN`` for one on a spare that the patch has taken, or a new
+net named ``eco_...``. Synthesized net names change with every synthesis, so
+a patch names the pins of cells, which the layout keeps. Only spare types can
+be used, within 45 um of the cells that a gate joins, and no cell can be
+added. The stage stops on anything else before it edits the database.
+
+``make metal-eco ECO=NAME [BLOCK=...]`` makes the patched copy and its
+synthesis, puts the netlist patch on the final layout, reroutes only the
+nets whose pins changed, and writes the DEF, GDS, netlist, SPEF and the
+spare-use record (``spare_use.csv``, and spares left by type in
+``reports/metal_eco.summary.rpt``) into ``build/BLOCK/eco/NAME/``. It fails on
+a router or antenna violation and on negative slack; a timing miss is
+repaired in the patch with spare buffers and hold cells. The sign-off
+configuration ``signoff/BLOCK_NAME.toml`` takes the block's locked limits and
+checks, the patched synthesis as ``files.synth``, and a frozen table that
+starts from the base's final DEF and keeps the base layers, clock tree, pins,
+pin order, outline and ports, with no cell added, removed, resized or moved.
+``make metal-eco-signoff`` runs it and ``make metal-eco-scan-shift`` shifts
+every chain of the ECO's netlist.
+
+The rehearsal ECO ``r1`` (notes in ``eco/r1/``) raises the revision to 0x02
+and adds a status bit on a spare flop and four or five spare gates. It is not
+released function.
+
 One-bank derivative
 -------------------
 
