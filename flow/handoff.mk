@@ -1,6 +1,6 @@
 # Hand-off views and the production baseline, included by the Makefile
 
-.PHONY: views views-check views-check-selftest baseline
+.PHONY: views views-check views-check-selftest views-port-paths baseline
 
 VIEWS_DIR ?= $(BLOCK_BUILD)/views
 BASELINE_DIR ?= $(BLOCK_BUILD)/baseline
@@ -155,6 +155,39 @@ views-check-selftest:
 	  test $$? -eq 1 || { echo "check_views: the constraints $$case.sdc were not rejected"; exit 1; }; \
 	done
 	@$(call VIEW_SELFTEST_SDC,good) || { echo "check_views: the good constraints were not read cleanly"; exit 1; }
+
+# Port paths of the hand-off constraints
+# The hand-off files name one reference pin for all corners, where the block's
+# constraints let the helper pick one in each session. Both are timed on the
+# views in VIEWS_DIR as they are, in a session of their own for each mode and
+# corner, and the worst setup and hold slack through each port compared. The
+# views are not remade here, so make views first. Up to four sessions can run
+# side by side (-j4), one thread each. The table is kept only when the
+# comparison passes; a failing one stays as port_paths.rst.new.
+PORT_PATH_CORNERS := slow fast
+PORT_PATH_DIR := $(VIEW_WORK)/port_paths
+PORT_PATH_DUMPS := $(foreach mode,$(HAND_OFF_MODES),$(foreach corner,$(PORT_PATH_CORNERS),\
+  $(PORT_PATH_DIR)/$(mode)_$(corner)_block.txt $(PORT_PATH_DIR)/$(mode)_$(corner)_handoff.txt))
+
+# $(call port_path_session,MODE,CORNER,KIND,SDC,DUMP) with KIND block or handoff
+port_path_session = PORT_PATHS_NETLIST=$(VIEWS_DIR)/$(BLOCK).v PORT_PATHS_SPEF=$(VIEWS_DIR)/$(BLOCK)_$(2).spef \
+  PORT_PATHS_MODE=$(1) PORT_PATHS_CORNER=$(2) PORT_PATHS_CONSTRAINTS=$(3) PORT_PATHS_SDC=$(4) PORT_PATHS_OUT=$(5).new \
+  openroad -no_init -no_splash -threads 1 -exit flow/port_paths.tcl > $(5:.txt=.log) 2>&1
+
+define port_path_rule
+$(PORT_PATH_DIR)/$(1)_$(2)_$(3).txt: flow/port_paths.tcl $(TECH_FILES) FORCE
+	@mkdir -p $$(@D)
+	$$(call port_path_session,$(1),$(2),$(3),$(4),$$@) || { tail -20 $$(@:.txt=.log); exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,$(HAND_OFF_MODES),$(foreach corner,$(PORT_PATH_CORNERS),\
+  $(eval $(call port_path_rule,$(mode),$(corner),block,constraints/$(mode).sdc))\
+  $(eval $(call port_path_rule,$(mode),$(corner),handoff,$(VIEWS_DIR)/$(BLOCK)_$(mode).sdc))))
+
+views-port-paths: $(PORT_PATH_DUMPS) scripts/compare_port_paths.py
+	python3 scripts/compare_port_paths.py --cell $(BLOCK) $(PORT_PATH_DUMPS) \
+	  --table $(VIEWS_DIR)/port_paths.rst.new --details $(PORT_PATH_DIR)/ports.tsv
+	mv $(VIEWS_DIR)/port_paths.rst.new $(VIEWS_DIR)/port_paths.rst
 
 # Production baseline
 # The technology setup, the stage margins and the correlation figures of the
