@@ -1,6 +1,6 @@
 # Hand-off views and the production baseline, included by the Makefile
 
-.PHONY: views views-check views-check-selftest views-port-paths baseline
+.PHONY: views views-check views-check-selftest views-port-paths views-port-paths-selftest baseline
 
 VIEWS_DIR ?= $(BLOCK_BUILD)/views
 BASELINE_DIR ?= $(BLOCK_BUILD)/baseline
@@ -188,6 +188,34 @@ views-port-paths: $(PORT_PATH_DUMPS) scripts/compare_port_paths.py
 	python3 scripts/compare_port_paths.py --cell $(BLOCK) $(PORT_PATH_DUMPS) \
 	  --table $(VIEWS_DIR)/port_paths.rst.new --details $(PORT_PATH_DIR)/ports.tsv
 	mv $(VIEWS_DIR)/port_paths.rst.new $(VIEWS_DIR)/port_paths.rst
+
+# The comparison must reject a hand-off copy without the setup budget of
+# gnt_ready, for that port (exit 1), and a dump cut short as unreadable
+# (exit 2), against the block's own session in the functional mode at the
+# slow corner.
+PORT_PATH_SELFTEST := $(PORT_PATH_DIR)/selftest
+PORT_PATH_SELFTEST_LINE := -max 430 \[get_ports {gnt_ready}\]
+
+views-port-paths-selftest: $(PORT_PATH_DIR)/func_slow_block.txt
+	@mkdir -p $(PORT_PATH_SELFTEST)
+	@test "$$(grep -c -- "$(PORT_PATH_SELFTEST_LINE)" $(VIEWS_DIR)/$(BLOCK)_func.sdc)" = 1 \
+	  || { echo "views-port-paths-selftest: no single setup budget of gnt_ready in $(VIEWS_DIR)/$(BLOCK)_func.sdc"; exit 1; }
+	@grep -v -- "$(PORT_PATH_SELFTEST_LINE)" $(VIEWS_DIR)/$(BLOCK)_func.sdc > $(PORT_PATH_SELFTEST)/no_gnt_ready_setup.sdc
+	$(call port_path_session,func,slow,handoff,$(PORT_PATH_SELFTEST)/no_gnt_ready_setup.sdc,$(PORT_PATH_SELFTEST)/func_slow_handoff.txt) \
+	  || { tail -20 $(PORT_PATH_SELFTEST)/func_slow_handoff.log; exit 1; }
+	@mv $(PORT_PATH_SELFTEST)/func_slow_handoff.txt.new $(PORT_PATH_SELFTEST)/func_slow_handoff.txt
+	@python3 scripts/compare_port_paths.py $(PORT_PATH_DIR)/func_slow_block.txt $(PORT_PATH_SELFTEST)/func_slow_handoff.txt \
+	  > $(PORT_PATH_SELFTEST)/no_gnt_ready_setup.txt 2>&1; status=$$?; grep "^\* func" $(PORT_PATH_SELFTEST)/no_gnt_ready_setup.txt; \
+	  if [ $$status -eq 1 ] && grep -q "gnt_ready has a setup path with the block's constraints and none with the hand-off file" \
+	      $(PORT_PATH_SELFTEST)/no_gnt_ready_setup.txt; then \
+	    echo "missing setup budget of gnt_ready rejected"; \
+	  else echo "missing setup budget of gnt_ready not rejected (exit $$status)"; exit 1; fi
+	@head -c -40 $(PORT_PATH_SELFTEST)/func_slow_handoff.txt > $(PORT_PATH_SELFTEST)/cut_short.txt
+	@python3 scripts/compare_port_paths.py $(PORT_PATH_DIR)/func_slow_block.txt $(PORT_PATH_SELFTEST)/cut_short.txt \
+	  > $(PORT_PATH_SELFTEST)/cut_short.log 2>&1; status=$$?; cat $(PORT_PATH_SELFTEST)/cut_short.log; \
+	  if [ $$status -eq 2 ] && grep -q "cannot read the dumps: $(PORT_PATH_SELFTEST)/cut_short.txt" $(PORT_PATH_SELFTEST)/cut_short.log; then \
+	    echo "dump cut short rejected"; \
+	  else echo "dump cut short not rejected (exit $$status)"; exit 1; fi
 
 # Production baseline
 # The technology setup, the stage margins and the correlation figures of the
