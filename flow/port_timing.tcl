@@ -19,6 +19,13 @@ read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
+# Common-path credit is turned off. The output budgets count from a register's
+# clock pin, so the credit would rank a port's paths by how much of the tree
+# each launching register shares with that pin as well as by arrival, and the
+# worst path need not be the earliest or latest arrival that the Liberty arc
+# holds.
+set sta_crpr_enabled 0
+
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
