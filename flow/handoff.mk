@@ -141,6 +141,8 @@ $(VIEWS_DIR)/check.rst: $(VIEW_FILES) scripts/check_views.py $(FUNC_TIMING) $(SH
 # the wrong layer, constraints that still source the sign-off helper, and
 # constraints with a command that matches nothing. The same constraints with
 # neither fault must pass, so that the timer session itself is seen to work.
+# A timing dump whose early output path carries common-path credit must be
+# refused as unreadable (exit 2), since that path was picked by slack.
 VIEW_SELFTEST := tests/cases/check_views
 VIEW_SELFTEST_SDC = python3 scripts/check_views.py --sdc $(VIEW_SELFTEST)/$(1).sdc --sdc-netlist $(VIEW_SELFTEST)/block.v \
   --sdc-liberty $(VIEW_SELFTEST)/cells.lib --sdc-spef $(VIEW_SELFTEST)/block.spef --sdc-work $(VIEWS_DIR)/selftest_$(1)
@@ -150,6 +152,11 @@ views-check-selftest:
 	  --port-timing $(VIEW_SELFTEST)/port_timing_fast.txt \
 	  --lef $(VIEW_SELFTEST)/bad.lef --def $(VIEW_SELFTEST)/block.def; \
 	  test $$? -eq 1 || { echo "check_views: the bad views were not rejected"; exit 1; }
+	@said=$$(python3 scripts/check_views.py --liberty $(VIEW_SELFTEST)/bad_fast.lib \
+	  --port-timing $(VIEW_SELFTEST)/port_timing_credit.txt 2>&1); status=$$?; echo "$$said"; \
+	  if [ $$status -eq 2 ] && echo "$$said" | grep -q "common-path credit"; then \
+	    echo "timing dump with common-path credit refused"; \
+	  else echo "check_views: the timing dump with common-path credit was not refused (exit $$status)"; exit 1; fi
 	@for case in sources_helper unmatched_port; do \
 	  $(call VIEW_SELFTEST_SDC,$$case); \
 	  test $$? -eq 1 || { echo "check_views: the constraints $$case.sdc were not rejected"; exit 1; }; \

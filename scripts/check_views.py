@@ -195,7 +195,8 @@ def read_port_timing(path):
                 continue
             clock, kind, time = value
             key = (port, clock, kind, edge, float(slew))
-            if key not in results or time > results[key][0]:
+            earlier = kind == "clock_to_output_min"
+            if key not in results or (time < results[key][0] if earlier else time > results[key][0]):
                 results[key] = (time, check["type"])
     return corner, mode, loads, results
 
@@ -206,6 +207,12 @@ def reference_value(direction, port, delay, check):
     if check["type"] == "path_delay":
         # An exception bounds the path from the port, not a clock
         return check.get("source_clock"), "exception", check["data_arrival_time"] * ps
+    # The Liberty arcs have no common path with the chip's clock. A path that
+    # carries the credit was ranked by it, and so need not be the port's
+    # earliest or latest arrival or its largest margin.
+    if check.get("crpr", 0.0):
+        raise Unreadable(f"the {delay} path of {port} carries {check['crpr'] * ps:.2f} ps of common-path credit; "
+                         "the block must be timed without it")
     if direction == "input":
         start = check["source_path"][0]
         if start["pin"] != port:
@@ -213,11 +220,10 @@ def reference_value(direction, port, delay, check):
         data = (check["data_arrival_time"] - start["arrival"]) * ps
         latency = check["target_clock_path"][-1]["arrival"] * ps if check.get("target_clock_path") else 0.0
         margin = check["margin"] * ps
-        crpr = check.get("crpr", 0.0) * ps
         if delay == "max":
-            return check["target_clock"], "setup", data + margin - latency - crpr
+            return check["target_clock"], "setup", data + margin - latency
         # the report gives the hold time of the register with its sign turned
-        return check["target_clock"], "hold", latency - margin - crpr - data
+        return check["target_clock"], "hold", latency - margin - data
     kind = "clock_to_output_max" if delay == "max" else "clock_to_output_min"
     return check["source_clock"], kind, check["data_arrival_time"] * ps
 
