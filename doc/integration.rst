@@ -171,6 +171,18 @@ and 47 VSS straps on M9. It blocks M1 to M8 over the outline, M8 included
 because the block's own M8 straps lie there, and leaves M9 free but for the
 supply straps.
 
+The block's side of each point is the timer's worst path through the port,
+timed with common-path credit turned off. The output budgets count from a
+register's clock pin, so with the credit the worst path to an output also
+depends on how much of the tree its launching register shares with that pin.
+On the release 1.3 layout with spare cells, the early path picked that way
+arrived up to 5.2 ps after the port's earliest arrival (``bl1_ready`` falling
+at the slow corner), which the view's early arc holds, and the check failed
+on 10 points. Without the credit every clock-to-output figure of the block
+is the port's earliest or latest arrival, and the check refuses a timing dump
+whose paths carry any credit (runs record "View check on the spare-cell
+layout").
+
 Mode constraints
 ----------------
 

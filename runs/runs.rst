@@ -137,3 +137,4 @@ Records
 - Block ID and idle-check interval at one bank
 - Release 1.2 rebuild
 - Spare cells and revision tie cells
+- View check on the spare-cell layout
