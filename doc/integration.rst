@@ -238,16 +238,38 @@ script must not set the delays of these ports again.
 
 With one pin for all corners, a port path's slack can differ from sign-off's
 at a corner where sign-off, which times one corner a session, picks another
-register. The timer's common-path credit between the reference pin and the
-register at the other end of the path then changes with the branch of the
-tree. We compared both pairs of files in OpenROAD at the slow corner, the
-block's constraints read with the helper against the hand-off file, in
-sessions of their own outside ``make views``. The worst setup and hold slacks
-were the same in each mode (54.4 and 18.9 ps in the functional mode), and
-single port paths differed by up to 3.0 ps in the functional mode (inputs of
-``clk`` lower, outputs higher) and 1.9 ps in shift mode. That comparison was
-made on the layout of release 1.0 and not repeated on 1.1. The fast and
-typical corners were not compared.
+register. ``make views-port-paths`` measures that. For each mode and for the
+slow and fast corners, it times the views' netlist and parasitics twice, each
+time in a session of its own with one corner loaded: once with the block's
+constraints read with the helper, as the flow reads them, and once with the
+hand-off file alone. It compares the worst setup and hold slack from every
+input and to every output, and fails if a port has a path in one session and
+none in the other, or if a report can't be read. On the layouts with spare
+cells (commit a74712a) it gave:
+
+================  =====  ======  =====  =====================  =============================
+Block             Mode   Corner  Ports  Worst slacks equal   Largest port difference (ps)
+================  =====  ======  =====  =====================  =============================
+``kedah_esh``     func   slow    189    setup and hold       -1.13 (``bl1_data[17]`` hold)
+``kedah_esh``     func   fast    189    hold                 -0.34 (``fb1_data[12]`` setup)
+``kedah_esh``     shift  slow    161    setup and hold       +0.68 (``bl0_data[14]`` hold)
+``kedah_esh``     shift  fast    161    setup and hold       +0.27 (``bl1_data[0]`` hold)
+``kedah_esh_b1``  func   slow    129    setup and hold       -0.28 (``bl0_ready`` hold)
+``kedah_esh_b1``  func   fast    129    hold                 +1.26 (``gnt_id[3]`` hold)
+``kedah_esh_b1``  shift  slow    105    setup and hold       -0.22 (``scan_in[7]`` hold)
+``kedah_esh_b1``  shift  fast    105    setup and hold       +0.08 (``fb0_data[1]`` setup)
+================  =====  ======  =====  =====================  =============================
+
+At the fast corner in the functional mode the worst setup path is itself a
+port path, so the worst setup slack moves with it (262.62 against 262.96 ps,
+and 261.45 against 262.70 ps). Each session's difference is close to one
+offset for all ports of a clock, inputs one way and outputs the other, since
+the two reference pins see the same mean arrival but a different spread of
+early and late arrivals. On release 1.2's layouts the same target gave up to
+2.2 ps (two banks) and 3.3 ps (one bank) at the slow corner. Its self-test
+(``make views-port-paths-selftest``) must reject a hand-off copy without the
+setup budget of ``gnt_ready`` and a cut-short report, and did. The typical
+corner is not compared.
 
 The view check reads each hand-off file alone in OpenSTA (``sta -no_init``),
 with the views' netlist and parasitics and the slow cell libraries, and no file
