@@ -247,9 +247,9 @@ input and to every output, and fails if a port has a path in one session and
 none in the other, or if a report can't be read. On the layouts with spare
 cells (commit a74712a) it gave:
 
-================  =====  ======  =====  =====================  =============================
+================  =====  ======  =====  ===================  =============================
 Block             Mode   Corner  Ports  Worst slacks equal   Largest port difference (ps)
-================  =====  ======  =====  =====================  =============================
+================  =====  ======  =====  ===================  =============================
 ``kedah_esh``     func   slow    189    setup and hold       -1.13 (``bl1_data[17]`` hold)
 ``kedah_esh``     func   fast    189    hold                 -0.34 (``fb1_data[12]`` setup)
 ``kedah_esh``     shift  slow    161    setup and hold       +0.68 (``bl0_data[14]`` hold)
@@ -258,7 +258,7 @@ Block             Mode   Corner  Ports  Worst slacks equal   Largest port differ
 ``kedah_esh_b1``  func   fast    129    hold                 +1.26 (``gnt_id[3]`` hold)
 ``kedah_esh_b1``  shift  slow    105    setup and hold       -0.22 (``scan_in[7]`` hold)
 ``kedah_esh_b1``  shift  fast    105    setup and hold       +0.08 (``fb0_data[1]`` setup)
-================  =====  ======  =====  =====================  =============================
+================  =====  ======  =====  ===================  =============================
 
 At the fast corner in the functional mode the worst setup path is itself a
 port path, so the worst setup slack moves with it (262.62 against 262.96 ps,
