@@ -14,16 +14,16 @@ kedah_esh,synth_cells,71753
 kedah_esh,timed_endpoints,88240
 kedah_esh,wire_length_um,601382
 kedah_esh_b1,bench_grants_per_kcycle,500
-kedah_esh_b1,cell_area_um2,10970.3
+kedah_esh_b1,cell_area_um2,11170.7
 kedah_esh_b1,core_area_um2,34863.3
 kedah_esh_b1,die_area_um2,35724.6
 kedah_esh_b1,excepted_endpoints,476
 kedah_esh_b1,exceptions,14
-kedah_esh_b1,hold_slack_ns,0.006067
+kedah_esh_b1,hold_slack_ns,0.004413
 kedah_esh_b1,max_delays_ns,0.869
 kedah_esh_b1,period_ns,0.869
-kedah_esh_b1,power_mw,154.273
-kedah_esh_b1,setup_slack_ns,0.053006
-kedah_esh_b1,synth_cells,51073
-kedah_esh_b1,timed_endpoints,76374
-kedah_esh_b1,wire_length_um,446595
+kedah_esh_b1,power_mw,154.278
+kedah_esh_b1,setup_slack_ns,0.046552
+kedah_esh_b1,synth_cells,51610
+kedah_esh_b1,timed_endpoints,76492
+kedah_esh_b1,wire_length_um,462950
