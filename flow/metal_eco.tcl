@@ -352,20 +352,19 @@ foreach command $commands {
       set high_pin [$high findITerm H]
       set low_pin [$low findITerm L]
       lassign [expr {$value eq "high" ? [list $low_pin $high_pin] : [list $high_pin $low_pin]}] from to
-      # Synthesis leaves the open tie on a net of its own without loads,
-      # which goes away.
+      # Synthesis leaves the open tie on a net of its own without loads. The
+      # two ties swap nets, so that neither is left unconnected, which the
+      # frozen check would count as a removed cell.
       set net [$from getNet]
       set open_net [$to getNet]
-      if {$open_net ne "NULL" && [llength [$open_net getITerms]] == 1 && ![llength [$open_net getBTerms]]} {
-        move_pin $to NULL
-        odb::dbNet_destroy $open_net
-        set open_net NULL
-      }
-      if {$net eq "NULL" || $open_net ne "NULL"} {
-        patch_error $line_number "$bit is already $value"
+      if {$net eq "NULL" || $open_net eq "NULL" || [llength [$open_net getITerms]] != 1
+          || [llength [$open_net getBTerms]]} {
+        patch_error $line_number "$bit is already $value, or its open tie is not on a net of its own"
       }
       touch $net
-      move_pin $from NULL
+      touch $open_net
+      move_pin $to NULL
+      move_pin $from $open_net
       move_pin $to $net
       lappend use_rows [list revision [[$to getInst] getName] [[[$to getInst] getMaster] getName] \
         {*}[inst_centre [$to getInst]] 0.0 "[[$to getMTerm] getName]=[$net getName]"]
