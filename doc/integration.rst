@@ -514,6 +514,9 @@ other register, so it is shifted and balanced by the clock tree. Its name
 follows ``spare_<column>_<row>_<function>_<n>``, and
 ``build/BLOCK/layout/spares.csv`` lists each spare with its place.
 
+The figures below come from the spares stage of the layouts with spare cells
+(``make final`` at commit fd017b4), not yet from a release rebuild.
+
 =====================================  =============  ================
 Spares                                 ``kedah_esh``  ``kedah_esh_b1``
 =====================================  =============  ================
