@@ -78,6 +78,12 @@ b1 1.2, global route       27e5d07   same                           global route
 b1 1.2, routed             27e5d07   same                           detailed route   +37.1    0         +6.6   0         0      22,172
 b1 1.2, final              27e5d07   same                           final            +43.6    0         +6.5   0         0      22,172
 b1 1.2, sign-off           27e5d07   same                           sign-off         +53.0    0         +6.1   0         0      n/r
+spares, sign-off           a74712a   ``make signoff``               sign-off         +49.7    0         +5.4   0         0      n/r
+spares, b1, sign-off       c3ad920   same, ``BLOCK=kedah_esh_b1``   sign-off         +46.6    0         +4.4   0         0      n/r
+r1, metal ECO              21e9745   ``make metal-eco ECO=r1``      metal ECO        +43.1    0         +5.8   0         0      25,419
+r1, sign-off               21e9745   ``make metal-eco-signoff``     sign-off         +49.7    0         +5.4   0         0      n/r
+r1, one bank, metal ECO    21e9745   same, ``BLOCK=kedah_esh_b1``   metal ECO        +39.8    0         +5.2   0         0      22,372
+r1, one bank, sign-off     21e9745   same                           sign-off         +46.6    0         +4.4   0         0      n/r
 =========================  ========  =============================  ===============  =======  ========  =====  ========  =====  ======
 
 The synthesis slack is read without wires and with ideal clocks. From the
@@ -118,6 +124,14 @@ PASS with 28 checks and wrote ``runs/signoff.csv`` anew (setup +32.9 ps, hold
 +4.2 ps, 178.2 mW), so the record check of that run compared nothing. The
 report lines are now those of this run.
 
+The sign-off runs on the layouts with spare cells ran in the working build.
+During the two-bank block's run, a ``make views`` with another layout thread
+count rebuilt the layout from its first stage, with a final DEF byte for byte
+the same (SHA-256 db0bf454...213c). The endpoint movement check of that
+``make signoff`` then refused the sign-off SPEF as older than the DEF, and
+was run again with ``make endpoint-movement`` after the SPEF's date had been
+set after the DEF's. Its figures above come from that second run.
+
 Records
 -------
 
@@ -138,3 +152,4 @@ Records
 - Release 1.2 rebuild
 - Spare cells and revision tie cells
 - View check on the spare-cell layout
+- Rehearsal metal ECO r1

@@ -27,3 +27,31 @@ kedah_esh_b1,setup_slack_ns,0.046552
 kedah_esh_b1,synth_cells,51610
 kedah_esh_b1,timed_endpoints,76492
 kedah_esh_b1,wire_length_um,462950
+kedah_esh_b1_r1,bench_grants_per_kcycle,500
+kedah_esh_b1_r1,cell_area_um2,11170.7
+kedah_esh_b1_r1,core_area_um2,34863.3
+kedah_esh_b1_r1,die_area_um2,35724.6
+kedah_esh_b1_r1,excepted_endpoints,476
+kedah_esh_b1_r1,exceptions,14
+kedah_esh_b1_r1,hold_slack_ns,0.004413
+kedah_esh_b1_r1,max_delays_ns,0.869
+kedah_esh_b1_r1,period_ns,0.869
+kedah_esh_b1_r1,power_mw,154.282
+kedah_esh_b1_r1,setup_slack_ns,0.046552
+kedah_esh_b1_r1,synth_cells,51767
+kedah_esh_b1_r1,timed_endpoints,76494
+kedah_esh_b1_r1,wire_length_um,463099
+kedah_esh_r1,bench_grants_per_kcycle,1000
+kedah_esh_r1,cell_area_um2,13924.8
+kedah_esh_r1,core_area_um2,39727.6
+kedah_esh_r1,die_area_um2,40646.7
+kedah_esh_r1,excepted_endpoints,476
+kedah_esh_r1,exceptions,14
+kedah_esh_r1,hold_slack_ns,0.005397
+kedah_esh_r1,max_delays_ns,0.869
+kedah_esh_r1,period_ns,0.869
+kedah_esh_r1,power_mw,177.778
+kedah_esh_r1,setup_slack_ns,0.049704
+kedah_esh_r1,synth_cells,72258
+kedah_esh_r1,timed_endpoints,88242
+kedah_esh_r1,wire_length_um,601422

@@ -13,94 +13,108 @@ half the grant rate.
 
 ![Routed layout](doc/images/layout.png)
 
-Release 1.2 is commit 27e5d07. In its clean rebuild the sign-off command passes
-on the routed layouts of both blocks (SIGNOFF PASS for each block, with 28 checks in
-`make signoff` and 29 in `signoff run --release`), and the final DEF
-of `kedah_esh` is byte for byte that of release 1.1. Neither block is
-**signed off** as a whole, because exit criterion E2 fails for both: the
-correlation of global-route capacitance with extraction and the endpoint
-movement between global route and sign-off. These stand in
-`signoff/pending` with their figures as listed misses, and the hand-off goes
-on from these routed databases.
+Release 1.2 is commit 27e5d07 and is still the latest release. Since then
+both blocks have been made ready for a metal-only change after tape-out:
+each carries a lattice of spare cells, the `ID` register's revision field
+comes from tie cells that a metal change can swap, and the flow has a
+metal-only ECO stage (`make metal-eco`), qualified by the rehearsal ECO `r1`
+on both blocks. On these layouts the sign-off command passes for both blocks
+(SIGNOFF PASS, 28 checks each, in `make signoff`), and both `r1` sign-offs
+give SIGNOFF PASS (29 checks each) with the base layers frozen. The clean rebuild of release 1.3 has
+not been run yet. Neither block is **signed off** as a whole, because exit
+criterion E2 fails for both: the correlation of global-route capacitance
+with extraction and the endpoint movement between global route and
+sign-off. These stand in `signoff/pending` with their figures as listed
+misses, and the hand-off goes on from the routed databases.
 
 ## Targets and results
 
 Each figure names the run that gave it. "Sign-off" is the whole
-`signoff run signoff/BLOCK.toml` of `make signoff SIGNOFF_FLAGS=--record`
-(with `BLOCK=kedah_esh_b1` for the derivative) in the release 1.2 rebuild of
-commit 27e5d07, and "release rebuild" the other targets of that rebuild.
-Excerpts of its reports are in `runs/signoff_excerpt.txt`, and it wrote its
-main figures to `runs/signoff.csv`, to which later runs are held.
+`signoff run signoff/BLOCK.toml` of `make signoff SIGNOFF_FLAGS=--record` on
+the layouts with spare cells, in the working build at commit a74712a for
+`kedah_esh` and c3ad920 for `kedah_esh_b1` (the layout inputs are the same at
+both), and "flow" the other targets of those runs. The `r1` columns come
+from `make metal-eco-signoff ECO=r1 SIGNOFF_FLAGS=--record` on those layouts
+(runs record "Rehearsal metal ECO r1"). All four runs wrote their main
+figures to `runs/signoff.csv`, to which later runs are held. Release 1.2's
+figures are in its section below.
 
-| Target | Specification | `kedah_esh` | `kedah_esh_b1` | Run |
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, setup | 869 ps | worst slack +32.9 ps, all 36 slack items pass | worst slack +53.0 ps, all 36 slack items pass | sign-off |
-| Hold, also at FF | 0 ps | worst slack +4.2 ps | worst slack +6.1 ps | sign-off |
-| Ring clock | 250 MHz, asynchronous | met; crossings listed and checked | met; crossings listed and checked | sign-off |
-| Uncertainty | setup 25 ps, hold 8 ps | in the SDC; sdc check passes | the same SDC; sdc check passes | sign-off |
-| Port budgets | bl 390, fb 350, gnt 430, ring 1,600 ps | met at every corner | met at every corner | sign-off |
-| Modes | func and shift | both timed; scan shift through all 17 chains passes | both timed; scan shift through all 17 chains passes | sign-off, `make scan-shift` |
-| Guard bands | +70, +45, +25 ps after placement, clock tree, global route | +90.8, +57.7, +26.1 ps | +90.3, +61.4, +31.1 ps | release rebuild, `make check-guard-bands` |
-| Outline | 2:1, 62% starting utilization at RTL freeze | 285.12 x 142.56 um (40,646.7 um2, goal at most 40,650), 61.9% at the floorplan | 267.30 x 133.65 um (35,724.6 um2, goal at most 35,730), 61.9% at the floorplan | sign-off (goals), floorplan stage |
-| SLVT share | at most 35% of instances | 20.1% in the final layout | 18.6% in the final layout | release rebuild, `make check-vt-final` |
-| Signal layers | M1 to M7, M8 and M9 power only | routing check passes, 0 router violations | routing check passes, 0 router violations | sign-off |
-| Static IR drop | 3% per rail | VDD 2.51%, VSS 2.42% at 178.2 mW | VDD 1.89%, VSS 2.55% at 154.3 mW | sign-off |
-| Throughput | 1,000 grants per 1,000 cycles (two banks), at least 500 (one bank) | 1,000 | 500 | sign-off (bench figure) |
-| Testbench | every run passes; mutants 26 of 30, 14 of 20 in control logic | 12 of 12 runs; 30 of 30 mutants, 19 of 20 in control logic | 12 of 12 runs; 28 of 30 mutants, 20 of 20 in control logic | sign-off |
-| Testbench time | 40 s of runs for each block | 39.8 s | 67 s (open) | runs record "Testbench of the one-bank derivative" |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | 96.7% of lines, 97.8% of branches | sign-off |
-| Size | about 80,000 cells, 20 macros (two banks); about 53,000 cells, 18 macros (one bank) | 72,293 cells synthesized, 20 macros | 51,073 cells synthesized, 18 macros | sign-off |
-| DRC and LVS | no class beyond a stock block's | pass | pass | sign-off |
-| E2, capacitance | 90% of nets over 20 um within 10% | 70.2% (open) | 68.0% (open), with the two-bank block's fit | release rebuild, `make rc-correlation`, runs record "Global-route capacitance against extraction" |
-| E2, endpoint movement | worst 1,000 endpoints move under 25 ps | 60 of the worst 1,000 endpoints move 25 ps or more, the most +34.4 ps, all gaining slack (open) | 61 of the worst 1,000 endpoints move 25 ps or more, the most +28.5 ps, all gaining slack (open) | release rebuild, `make endpoint-movement` with the SPEF of the sign-off run |
-| E3, checkpoints | every guard band met | met (global route +26.1 ps against 25) | met (global route +31.1 ps against 25) | release rebuild, `make check-guard-bands` |
+| Target | Specification | `kedah_esh` | `kedah_esh_b1` | `kedah_esh` r1 | `kedah_esh_b1` r1 | Run |
+|---|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, setup | 869 ps | worst slack +49.7 ps, all 36 slack items pass | +46.6 ps, all 36 pass | +49.7 ps, all 36 pass | +46.6 ps, all 36 pass | sign-off |
+| Hold, also at FF | 0 ps | worst slack +5.4 ps | +4.4 ps | +5.4 ps | +4.4 ps | sign-off |
+| Ring clock | 250 MHz, asynchronous | met; crossings listed and checked | met; crossings checked | passes | passes | sign-off |
+| Uncertainty | setup 25 ps, hold 8 ps | in the SDC; sdc check passes | the same SDC; passes | passes | passes | sign-off |
+| Port budgets | bl 390, fb 350, gnt 430, ring 1,600 ps | met at every corner | met at every corner | passes | passes | sign-off |
+| Modes | func and shift | both timed; scan shift through all 17 chains passes | both timed; 17 chains pass | both timed; 17 chains pass, the ECO flop in its chain | both timed; 17 chains pass, the ECO flop in its chain | sign-off, `make scan-shift`, `make metal-eco-scan-shift` |
+| Guard bands | +70, +45, +25 ps after placement, clock tree, global route | +88.6, +49.4, +28.4 ps | +91.4, +68.3, +35.9 ps | the base's | the base's | flow, `make check-guard-bands` |
+| Outline | 2:1, 62% starting utilization at RTL freeze | 285.12 x 142.56 um (40,646.7 um2, goal at most 40,650), 62.0% at the floorplan with spares | 267.30 x 133.65 um (35,724.6 um2, goal at most 35,730), 61.9% with spares | frozen, the base's | frozen, the base's | sign-off (goals, frozen), floorplan stage |
+| SLVT share | at most 35% of instances | 21.3% in the final layout | 19.4% | the base's cells | the base's cells | flow, `make check-vt-final` |
+| Signal layers | M1 to M7, M8 and M9 power only | routing check passes, 0 router violations | passes, 0 violations | passes, 0 violations, 14 nets rerouted | passes, 0 violations, 15 nets rerouted | sign-off |
+| Static IR drop | 3% per rail | VDD 2.52%, VSS 2.40% at 177.8 mW | VDD 1.87%, VSS 2.55% at 154.3 mW | VDD 2.52%, VSS 2.40% at 177.8 mW | VDD 1.87%, VSS 2.55% at 154.3 mW | sign-off |
+| Throughput | 1,000 grants per 1,000 cycles (two banks), at least 500 (one bank) | 1,000 | 500 | 1,000 | 500 | sign-off (bench figure) |
+| Testbench | every run passes; mutants 26 of 30, 14 of 20 in control logic | 12 of 12 runs; 30 of 30 mutants, 19 of 20 in control logic | 12 of 12; 28 of 30, 20 of 20 | 12 of 12 (patched bench); 30 of 30, 19 of 20 | 12 of 12 (patched bench); 28 of 30, 20 of 20 | sign-off |
+| Testbench time | 40 s of runs for each block | 37 s | 58 s (open) | 37 s | 66 s (open) | sign-off |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | 96.7%, 97.8% | 98.9%, 98.6% | 96.7%, 97.8% | sign-off |
+| Size | about 80,000 cells, 20 macros (two banks); about 53,000 cells, 18 macros (one bank) | 71,753 cells synthesized, 20 macros, 966 spare cells | 51,610 cells, 18 macros, 826 spare cells | 72,258 cells (patched synthesis); 6 spares taken | 51,767 cells (patched synthesis); 5 spares taken | sign-off, spares stage |
+| DRC and LVS | no class beyond a stock block's | pass | pass | passes | passes | sign-off |
+| Metal only | no cell added, removed, resized or moved; base layers, clock tree, pins, outline kept | not applicable | not applicable | frozen check passes, 6 of 6; 0 cells added, removed, resized or moved; equiv and rtl prove the patched function | the same, 6 of 6; 0, 0, 0, 0 | sign-off (frozen, goals) |
+| E2, capacitance | 90% of nets over 20 um within 10% | 68.9% (open) | 69.5% (open), with the two-bank block's fit | not measured | not measured | `make rc-correlation` in `make signoff` |
+| E2, endpoint movement | worst 1,000 endpoints move under 25 ps | 49 of the worst 1,000 move 25 ps or more, the most +42.9 ps, all gaining slack (open) | 45 move 25 ps or more, the most +48.8 ps, all gaining (open) | not measured | not measured | `make endpoint-movement` in `make signoff` |
+| E3, checkpoints | every guard band met | met (global route +28.4 ps against 25) | met (global route +35.9 ps against 25) | the base's | the base's | flow, `make check-guard-bands` |
 
 ### Paths that limit setup
 
-The ten worst setup endpoints of the sign-off run (func mode, slow corner,
-with sign-off's parasitics, from `make endpoint-movement`) are nine registers
-of bank 1's heap root and one of its level 7 write stage. The root's paths
-start at level 1 (`g_node_register[1].entry_q[20]` for the five worst that
-sign-off reports) and cross a 22 fF net that an `AO32x2` drives between the
-two levels:
+The ten worst setup endpoints of the two-bank block's sign-off run (func
+mode, slow corner, with sign-off's parasitics, from `make endpoint-movement`)
+are write-word registers of the SRAM heap levels, where release 1.2's were
+bank 1's heap root:
 
 | Slack (ps) | Unit | Endpoint |
 |---|---|---|
-| +32.9 | bank 1 heap root | `g_node_register[0].entry_q[26]` |
-| +34.5 | bank 1 heap root | `g_node_register[0].entry_q[10]` |
-| +35.8 | bank 1 heap root | `g_node_register[0].entry_q[9]` |
-| +35.9 | bank 1 heap root | `g_node_register[0].entry_q[27]` |
-| +36.8 | bank 1 heap root | `g_node_register[0].entry_q[3]` |
-| +36.9 | bank 1 heap level 7 | `write_word_q[19]` |
-| +38.2 | bank 1 heap root | `g_node_register[0].entry_q[12]` |
-| +38.2 | bank 1 heap root | `g_node_register[0].entry_q[20]` |
-| +38.3 | bank 1 heap root | `g_node_register[0].entry_q[13]` |
-| +38.4 | bank 1 heap root | `g_node_register[0].entry_q[11]` |
+| +49.7 | bank 0 heap level 9 | `write_word_q[54]` |
+| +52.3 | bank 0 heap level 9 | `write_word_q[22]` |
+| +52.5 | bank 1 heap level 7 | `write_word_q[47]` |
+| +54.5 | bank 0 heap level 9 | `write_word_q[16]` |
+| +55.0 | bank 0 heap level 7 | `write_word_q[38]` |
+| +56.5 | bank 0 heap level 7 | `write_word_q[54]` |
+| +56.8 | bank 0 heap level 7 | `write_word_q[22]` |
+| +57.1 | bank 0 heap level 7 | `write_word_q[6]` |
+| +57.5 | bank 0 heap level 8 | `write_word_q[14]` |
+| +57.6 | bank 0 heap level 7 | `write_word_q[7]` |
 
-Release 1.0 had +54.4 ps, with the ten spread over the eligibility multiply,
-the decision pipeline and the heap. The global-route checkpoint now repairs
-to its 25 ps guard band on an estimate that is right on the median, where
-1.0's estimate was 4% low, so less slack is left over at sign-off.
+Each checkpoint repairs the paths under its guard band on its own estimate,
+so which paths end nearest the band changes from layout to layout. The
+placement seed moves the global-route checkpoint by about as much as the
+spares do (runs record "Spare cells and revision tie cells").
 
 ## Open items
 
-- E2, capacitance: 70.2% of the two-bank block's nets over 20 um are within
-  10% of extraction, against 90%. The global-route stage scales the router's
-  estimate by a crowding model fitted to this block (60.9% in release 1.0
-  without it). What is left follows the wires beside each net, which global
-  routing sees only as the mean use of its gcells. The global routes' own
-  length is within 10% of the detailed routes' on 94.8% of the nets, so length
-  and layers do not limit it. This was the fifth and last attempt. The
-  derivative, measured with the same fit and tables, gives 68.0%.
-- E2, endpoint movement: 60 of the two-bank block's worst 1,000
-  endpoints move 25 ps or more, the most +34.4 ps, all gaining slack, 56 of
-  them at bank 0's heap root. The mean move over all endpoints is +0.8 ps, but
-  repair holds every path at the checkpoint's guard band by the estimate, so
-  the worst 1,000 gather the paths that the estimate puts slow. Release 1.0
-  had 2 moves (at most +25.3 ps), and the count follows the layout more than
-  the model. The derivative gives 61 moves of 25 ps or more, the most +28.5 ps and the
-  mean over its worst 1,000 +13.5 ps, all gaining slack, measured with the same
-  estimate and tables.
+- The clean rebuild of release 1.3 (both blocks' `make signoff`, `make
+  metal-eco ECO=r1` and both `r1` sign-offs, `make views`, `make baseline`,
+  the measurements and `signoff run --release` in one clean clone at one
+  commit) has not been run. The figures above come from the working build.
+  The integration notes' clock latency, supply drop and scan chain tables are
+  still those of releases 1.1 and 1.2, because `make clock-latency` and `make
+  supply-drop` were not run on the layouts with spares.
+- E2, capacitance: 68.9% of the two-bank block's nets over 20 um are within
+  10% of extraction on its layout with spares (70.2% in releases 1.1 and
+  1.2), against 90%. The global-route stage scales the router's estimate by
+  a crowding model fitted to this block (60.9% in release 1.0 without it).
+  What is left follows the wires beside each net, which global routing sees
+  only as the mean use of its gcells. The global routes' own length is within
+  10% of the detailed routes' on 94.8% of the nets, so length and layers do
+  not limit it. The fifth attempt was the last, and the estimate and tables
+  are unchanged since. The derivative, measured with the same fit and
+  tables, gives 69.5%.
+- E2, endpoint movement: 49 of the two-bank block's worst 1,000 endpoints
+  move 25 ps or more, the most +42.9 ps, all gaining slack (60 in releases
+  1.1 and 1.2). Repair holds every path at the checkpoint's guard band by the
+  estimate, so the worst 1,000 gather the paths that the estimate puts slow.
+  Release 1.0 had 2 moves (at most +25.3 ps), and the count follows the
+  layout more than the model. The derivative gives 45 moves of 25 ps or
+  more, the most +48.8 ps, all gaining slack, with the same estimate and
+  tables.
 - One mutant survives, in the control draw: the bank frame that loads bank
   0's outstanding-grant register (`outstanding_q`), which tells a removal to
   mark the tunnel's grant table entry. With the frame stuck at 0 the register
@@ -122,13 +136,14 @@ to its 25 ps guard band on an estimate that is right on the median, where
   the testbench gives, and the ports cannot show whether the replacement took
   place, so a later timing change of the RTL could turn it back into the
   other order without a failure.
-- Sign-off's hold slack is +4.2 ps against +6.4 ps in release 1.0, because
-  the ECO now repairs only the ends that miss its 2 ps guard band instead of
-  padding narrow ones after the checkpoint.
-- With a single feed point per bump, the static drop of the final layout is
-  3.69% (VDD) and 3.35% (VSS) for the two-bank block and 3.48% (VDD) and 3.90% (VSS) for the derivative, over
-  the 3% limit; the sign-off figure takes each bump as a 16 um pad. The
-  integration notes give both.
+- Sign-off's hold slack is +5.4 ps (two banks) and +4.4 ps (one bank),
+  against +6.4 ps in release 1.0, because the post-route repair now mends
+  only the ends that miss its 2 ps guard band instead of padding narrow ones.
+- With a single feed point per bump, the static drop of the release 1.2
+  layouts was 3.69% (VDD) and 3.35% (VSS) for the two-bank block and 3.48%
+  (VDD) and 3.90% (VSS) for the derivative, over the 3% limit. The sign-off
+  figure takes each bump as a 16 um pad. It was not measured again on the
+  layouts with spares.
 - The turned tunnel-state macros of both blocks are routed with a run-time abstract whose M4 is
   clear for 0.2 um along the pin edge. The production memory must be compiled
   in the turned aspect with that clearance (design review row 22, integration
@@ -147,14 +162,41 @@ to its 25 ps guard band on an estimate that is right on the median, where
   which makes a waiting read take its frame two frames early at the same cost,
   which no port shows with one bank (runs record "Testbench of the one-bank
   derivative").
-- The derivative's twelve testbench runs take about 67 s, against the 40 s
-  aimed at for each block. Its RTL simulates at a third of the two-bank rate,
-  and the overload run must span the 2^19-cycle idle-check interval.
+- The derivative's twelve testbench runs take 58 s in its sign-off run with
+  spares (67 s in release 1.2's), against the 40 s aimed at for each block.
+  Its RTL simulates at a third of the two-bank rate, and the overload run
+  must span the 2^19-cycle idle-check interval.
 - The forced idle-check interval is checked at the ports at one bank only.
   A 2^20-cycle window does not fit the two-bank time budget.
 - The clock latency script measures the functional mode only: with `scan_en`
   at 1 the clock gate's Liberty leaves the timer no rising edge through the
   gate. Sign-off times the shift mode itself.
+
+## Spare cells and the metal-only ECO
+
+This is the work toward release 1.3, which has landed but has not had its
+clean rebuild. The `spares` stage places 69 clusters of 14 spare cells in
+`kedah_esh` and 59 in `kedah_esh_b1` (106.6 and 91.2 um2), which take the
+utilization at the floorplan from 61.72% to 61.99% and from 61.64% to 61.90%
+(runs record "Spare cells and revision tie cells"). The `ID` register's
+revision field is 0x01, one tie cell per bit, and the 1.3 netlists of both
+blocks were proved equal to release 1.2's RTL (runs record "Metal revision
+field"). The ECO stage is described in the integration notes ("Spare cells
+and metal ECOs").
+
+| Item | `kedah_esh` | `kedah_esh_b1` |
+|---|---|---|
+| Spares in the chains, floorplan and scan check, scan shift | closed | closed |
+| Revision field, equivalence with release 1.2's RTL | closed | closed |
+| Guard bands with spares (E3) | closed (+88.6, +49.4, +28.4 ps) | closed (+91.4, +68.3, +35.9 ps) |
+| `make signoff` with spares | SIGNOFF PASS, 28 checks; E2 open | SIGNOFF PASS, 28 checks; E2 open |
+| `r1` sign-off with the base frozen | closed (SIGNOFF PASS, 29 checks) | closed (SIGNOFF PASS, 29 checks) |
+| Scan shift on the `r1` layout | closed (17 chains) | closed (17 chains) |
+| Rejecting a patch (missing type, added cell) | closed (self-test in CI) | not run on this block |
+| Hand-off views and view check | closed (worst arc -1.0 ps) | closed |
+| Port paths of the hand-off SDCs, slow and fast | closed (at most 1.13 ps apart) | closed (at most 1.26 ps apart) |
+| CI with the ECO | closed (17.4 min on a clean clone) | closed |
+| Clean rebuild, `--release`, release note | open | open |
 
 ## RTL freeze and the outline
 
@@ -273,7 +315,8 @@ the runs record "Release rebuild" holds the run.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | technology setup and one layout script per stage, each saving a database and a DEF |
 | `tools/` | the make include, synthesis script and hooks that name the tools, with their versions |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of both blocks and of each metal ECO, locked limits, open items |
+| `eco/` | metal-only ECOs: the function patch and each block's netlist patch (`r1` is a rehearsal, not released function) |
 | `scripts/` | own checks: floorplan and scan targets, SLVT share, guard bands, scan chains, RC correlation, endpoint movement; the bump feed points |
 | `doc/` | specification, interface, design review, integration notes, technology setup |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -293,6 +336,14 @@ measure the routed block for the integration notes. `make power-sources`
 writes the bump feed points of the sign-off configuration from the power
 grid.
 
+`make metal-eco ECO=NAME` puts the ECO in `eco/NAME/` on the final layout
+with spare cells only (integration notes, "Spare cells and metal ECOs"),
+`make metal-eco-signoff ECO=NAME` runs its sign-off configuration
+`signoff/BLOCK_NAME.toml`, and `make metal-eco-scan-shift ECO=NAME` shifts
+every chain of its netlist. `make views-port-paths` compares the port paths
+of the hand-off constraints with the block's own at the slow and fast
+corners.
+
 Every target also takes `BLOCK=kedah_esh_b1`, which builds the one-bank
 derivative into `build/kedah_esh_b1/` with its own layout settings
 (`flow/blocks/kedah_esh_b1.tcl`) and sign-off configuration
@@ -309,8 +360,11 @@ and scan check, the check of the bump feed points against the power grid, the
 early sign-off run on the placed design, the guard band and scan shift checks
 with their self-tests, the self-tests of the endpoint movement check, the
 view check and the clock latency and supply drop measurements, the
-layout and timing checks of the sign-off command on the routed design, and the
-equivalence of the routed netlist with the RTL, for both blocks. The parts
+layout and timing checks of the sign-off command on the routed design, the
+equivalence of the routed netlist with the RTL, and the rehearsal ECO `r1`
+with the sign-off command's frozen check on its result and the ECO stage's
+self-test, for both blocks. A clean clone of commit 790818a with an empty HOME
+passed in 17.4 minutes (runs record "Rehearsal metal ECO r1"). The parts
 of both blocks run side by side in one job pool, each once the stage that it
 reads is done, and each block ends with a line that says whether all of its
 parts passed.
