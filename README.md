@@ -20,8 +20,9 @@ comes from tie cells that a metal change can swap, and the flow has a
 metal-only ECO stage (`make metal-eco`), qualified by the rehearsal ECO `r1`
 on both blocks. On these layouts the sign-off command passes for both blocks
 (SIGNOFF PASS, 28 checks each, in `make signoff`), and both `r1` sign-offs
-give SIGNOFF PASS (29 checks each) with the base layers frozen. The clean rebuild of release 1.3 has
-not been run yet. Neither block is **signed off** as a whole, because exit
+give SIGNOFF PASS (29 checks each) with the base layers frozen. The clean
+rebuild of release 1.3 has not been run yet. Neither block is **signed off**
+as a whole, because exit
 criterion E2 fails for both: the correlation of global-route capacitance
 with extraction and the endpoint movement between global route and
 sign-off. These stand in `signoff/pending` with their figures as listed
