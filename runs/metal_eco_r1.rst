@@ -100,7 +100,11 @@ CI runs the stage for both blocks and then the sign-off command's frozen
 check on each result (``make ci-metal-eco``). A clean clone of commit 790818a
 with an empty HOME passed every part of both blocks in 1,043 s (17.4 min),
 with a memory peak of 43 GB in 20 s samples, other runs included. The frozen
-check passed 6 of 6 items on both blocks (175 s for the derivative).
+check passed 6 of 6 items on both blocks (175 s for the derivative). After
+the fix of the tie swap and the view check, a clean clone of commit 4c36e45
+passed every part of both blocks in 1,079 s (18.0 min), memory peak 43 GB. A
+first try at that commit stopped when the machine's disk filled with older
+build folders, which were then removed.
 
 Sign-off
 --------
