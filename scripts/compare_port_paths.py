@@ -16,6 +16,8 @@ import re
 import sys
 from pathlib import Path
 
+from check_views import format_rst
+
 CHECKS = {"max": "setup", "min": "hold"}
 KINDS = ("block", "handoff")
 
@@ -160,15 +162,6 @@ def compact(ports):
                 runs.append([bit, bit])
         names += [f"{bus}[{low}]" if low == high else f"{bus}[{low}:{high}]" for low, high in runs]
     return sorted(names)
-
-
-def format_rst(headers, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(headers, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(headers, widths)).rstrip(), rule]
-    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def main():
