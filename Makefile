@@ -55,9 +55,15 @@ CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources ci-e
 # its output, and the output of each part is shown when it ends.
 CI_JOBS ?= 12
 
+# The slack, routing and frozen checks of both blocks take turns. Two slack
+# checks side by side (18 and 21 GB) with a routing check and both mutant
+# runs used up the machine's 48 GB.
+CI_TURN ?=
+
 ci: tools-check
 	@$(MAKE) --no-print-directory tech build/sim/cell_models.v
-	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) --output-sync=target ci-kedah_esh ci-kedah_esh_b1
+	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) --output-sync=target CI_TURN="flock build/ci_layout_checks.lock" \
+	  ci-kedah_esh ci-kedah_esh_b1
 
 .PHONY: ci-kedah_esh ci-kedah_esh_b1 ci-block-parts ci-routing
 ci-kedah_esh ci-kedah_esh_b1: ci-%:
@@ -84,12 +90,12 @@ ci-early: $(LAYOUT_DIR)/place_repair.def
 # Unconstrained endpoints and constraints that match nothing are judged by the
 # early run on the placed design, which takes a tenth of the time.
 ci-layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,antenna,slack \
+	$(CI_TURN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,antenna,slack \
 	  --out $(SIGNOFF_DIR)/layout
 
-# The routing check takes longest, so it runs beside the others.
+# The routing check takes longest, so it starts as soon as the layout is done.
 ci-routing: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only routing --out $(SIGNOFF_DIR)/routing
+	$(CI_TURN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only routing --out $(SIGNOFF_DIR)/routing
 
 # The routed netlist against the RTL
 ci-equivalence: $(LAYOUT_DIR)/final.odb
