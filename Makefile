@@ -55,9 +55,9 @@ CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources ci-e
 # its output, and the output of each part is shown when it ends.
 CI_JOBS ?= 12
 
-# The slack, routing and frozen checks of both blocks take turns. Two slack
-# checks side by side (18 and 21 GB) with a routing check and both mutant
-# runs used up the machine's 48 GB.
+# The slack, routing and frozen checks of both blocks take turns. A slack
+# check alone peaks at 18 GB at one bank, and two of them beside a routing
+# check and both mutant runs used up the machine's 48 GB.
 CI_TURN ?=
 
 ci: tools-check
