@@ -196,7 +196,7 @@ and metal ECOs").
 | Rejecting a patch (missing type, added cell) | closed (self-test in CI) | not run on this block |
 | Hand-off views and view check | closed (worst arc -1.0 ps) | closed |
 | Port paths of the hand-off SDCs, slow and fast | closed (at most 1.13 ps apart) | closed (at most 1.26 ps apart) |
-| CI with the ECO | closed (18.0 min on a clean clone) | closed |
+| CI with the ECO | closed (39.5 min on a clean clone, both blocks) | closed |
 | Clean rebuild, `--release`, release note | open | open |
 
 ## RTL freeze and the outline
@@ -364,8 +364,10 @@ view check and the clock latency and supply drop measurements, the
 layout and timing checks of the sign-off command on the routed design, the
 equivalence of the routed netlist with the RTL, and the rehearsal ECO `r1`
 with the sign-off command's frozen check on its result and the ECO stage's
-self-test, for both blocks. A clean clone of commit 4c36e45 with an empty HOME
-passed in 18.0 minutes (runs record "Rehearsal metal ECO r1"). The parts
-of both blocks run side by side in one job pool, each once the stage that it
-reads is done, and each block ends with a line that says whether all of its
-parts passed.
+self-test, for both blocks. The parts of both blocks run side by side in one
+job pool, each once the stage that it reads is done, and each block ends
+with a line that says whether all of its parts passed. The slack, routing
+and frozen checks of both blocks take turns, since side by side they used up
+the machine's memory. A clean clone of commit cf6e3bd with an empty HOME
+passed in 39.5 minutes at a memory peak of 21.8 GB (runs record "CI memory
+with both blocks' layout checks").
