@@ -7,14 +7,14 @@ pipe and joins the chip's configuration ring. Port behaviour, the register map
 and reset behaviour are given in the interface specification. These notes
 cover what the chip around the block must provide and what it can rely on.
 
-The figures of the two-bank block ``kedah_esh`` come from the release 1.1
-rebuild, a clean clone with an empty ``build/`` at commit b027e41: its
-``make signoff``, ``make views``, ``make clock-latency`` and ``make
-supply-drop``, unless a table names another run. The release 1.2 rebuild
-gave the same final DEF byte for byte and, in its whole sign-off, the same
-slack, 178.2 mW and a drop within 0.01 points of it. The one-bank derivative
-``kedah_esh_b1`` has a section of its own at the end, with figures from the
-release 1.2 rebuild.
+The figures of both blocks come from the release 1.3 rebuild, a clean clone
+with an empty ``build/`` at commit cf6e3bd: its ``make signoff``, ``make
+views``, ``make views-port-paths``, ``make clock-latency`` and ``make
+supply-drop``, each run once for ``kedah_esh`` and once with
+``BLOCK=kedah_esh_b1``, unless the text names another run. Both final DEFs
+are the same byte for byte as those of the working build's layouts with spare
+cells. The one-bank derivative ``kedah_esh_b1`` has a section of its own at
+the end.
 
 Outline and pins
 ----------------
@@ -98,14 +98,14 @@ scan, shift mode    ``scan_in``, ``scan_out``, ``scan_en``  both       4 ns
 
 The hand-off timing views give each port's arcs against the clock at the
 block's pin, so the clock insertion delay of the section below is part of
-them. With the chip's tree balanced to the mean insertion delay (307.8 ps for
-``clk`` and 145.7 ps for ``ring_clk`` at the slow corner), an input budget
+them. With the chip's tree balanced to the mean insertion delay (280.3 ps for
+``clk`` and 127.0 ps for ``ring_clk`` at the slow corner), an input budget
 leaves the view a setup arc of at most the period less the budget and that
 delay, and an output budget a clock-to-output arc of at most the delay plus
 the period less the budget. The table sets the worst arcs of the views
 against those bounds (ps). Hold is read at the fast corner, where the
-neighbour's launch clock arrives with the mean delay of 178.5 ps (``clk``) or
-82.8 ps (``ring_clk``), so a hold arc under that needs no delay outside the
+neighbour's launch clock arrives with the mean delay of 161.5 ps (``clk``) or
+72.1 ps (``ring_clk``), so a hold arc under that needs no delay outside the
 block.
 
 ==================  ===========  =========  =========  ===============  =========  ===========
@@ -113,15 +113,15 @@ Interface           Setup, slow  Bound      Hold,      Clock to output  Bound   
                                             fast       late, slow                  output
                                                                                    early, fast
 ==================  ===========  =========  =========  ===============  =========  ===========
-backlog             107.4        171.2      142.3      615.7            786.8      256.5
-feedback            79.8         211.2      143.8      623.9            826.8      274.4
-grants              -34.2        131.2      129.2      598.5            746.8      241.5
-configuration ring  44.8         2,254.3    50.1       582.0            2,545.7    145.6
+backlog             65.8         198.7      124.0      562.1            759.3      243.8
+feedback            43.7         238.7      129.1      618.4            799.3      249.9
+grants              -19.2        158.7      111.0      559.3            719.3      225.5
+configuration ring  54.3         2,273.0    43.5       469.1            2,527.0    140.9
 ==================  ===========  =========  =========  ===============  =========  ===========
 
 (worst arcs of ``kedah_esh_slow.lib`` and ``kedah_esh_fast.lib`` over each
 interface's ports, at input transitions of 0 and 30 ps and the output loads of
-the constraints, from ``make views`` in the release 1.1 rebuild.) These
+the constraints, from ``make views`` in the release 1.3 rebuild.) These
 are the functional views. They carry the block's 5% early and late derates, so
 the chip must not derate the block's arcs again. The asynchronous inputs
 (``tick``, ``rst_n``, ``ring_rst_n``) have no arc, because the constraints
@@ -130,12 +130,17 @@ bound them by ``set_max_delay`` alone.
 Scan shift has views of its own at the slow and fast corners
 (``kedah_esh_shift_slow.lib`` and ``kedah_esh_shift_fast.lib``), written in
 the same way from the shift constraints, where both clocks run at 100 MHz and
-``scan_en`` is 1. Their port arcs equal those of the functional views at the
-same corner to 0.01 ps, because a Liberty arc does not depend on the period
-and the timer keeps the checks at the flops' data inputs whatever ``scan_en``
-selects. Only the pulse-width limits of ``clk`` differ, by up to 0.3 ps. So the
-chip can time shift with either set, and the shift views are there for a timer
-that wants one view per mode.
+``scan_en`` is 1. A Liberty arc does not depend on the period, and the timer
+keeps the checks at the flops' data inputs whatever ``scan_en`` selects, so
+the port arcs of the shift views equal those of the functional views at the
+same corner to 0.01 ps, with two exceptions in the release 1.3 rebuild. The
+setup and hold arcs of ``scan_in[0]`` and ``scan_in[1]`` are lower in the
+shift views, setup by up to 6.0 ps at the slow corner and 7.0 ps at the fast
+one, and hold by up to 1.1 ps. At the clock pin, the pulse-width limits of
+``clk`` differ by up to 0.3 ps and its clock tree path by up to 0.4 ps. So the
+chip can time shift with either set, the functional views asking at most
+7.0 ps more of those two scan inputs, and the shift views are there for a
+timer that wants one view per mode.
 
 Checking the views
 ------------------
@@ -143,33 +148,33 @@ Checking the views
 The view check (``make views``) compares every arc of the five views with the
 routed block's own timing of the same port in the same mode and at the same
 corner, each in a session of its own, and the abstract with the final DEF.
-The figures below come from ``make views`` in the release 1.1 rebuild.
+The figures below come from ``make views`` in the release 1.3 rebuild.
 
 =====  =======  ===============  ======  ===========================
 Mode   Corner   Arcs             Points  Worst difference, view less
                                          block (ps)
 =====  =======  ===============  ======  ===========================
-func   slow     setup, hold      1,144   -1.6, +0.8
-func   slow     clock to output  344     -0.7, +0.5
-func   typical  setup, hold      1,144   -1.5, +0.8
-func   typical  clock to output  344     -0.5, +0.5
-func   fast     setup, hold      1,144   -1.5, +0.7
-func   fast     clock to output  344     -0.4, +0.5
-shift  slow     setup, hold      1,144   -1.6, +0.8
-shift  slow     clock to output  344     -0.7, +0.5
-shift  fast     setup, hold      1,144   -1.5, +0.7
-shift  fast     clock to output  344     -0.4, +0.5
+func   slow     setup, hold      1,144   -0.9, +0.8
+func   slow     clock to output  344     -0.9, +0.7
+func   typical  setup, hold      1,144   -0.9, +0.8
+func   typical  clock to output  344     -0.6, +0.4
+func   fast     setup, hold      1,144   -1.0, +0.9
+func   fast     clock to output  344     -0.5, +0.5
+shift  slow     setup, hold      1,144   -0.9, +0.8
+shift  slow     clock to output  344     -0.9, +0.7
+shift  fast     setup, hold      1,144   -1.0, +0.9
+shift  fast     clock to output  344     -0.5, +0.5
 =====  =======  ===============  ======  ===========================
 
 No point is over the check's 3 ps tolerance and none is unpaired. The largest
 differences come from interpolating the view's tables at the 30 ps input
 transition. Although the timer passes no rising edge through the clock gates
-in shift mode (see `Clocks`_), every port keeps the same arcs there as in the
-functional mode. The abstract matches the DEF in outline (285.12 x 142.56 um),
-in all 192 signal pins (count, edge, order, shape and layer) and in the 47 VDD
-and 47 VSS straps on M9. It blocks M1 to M8 over the outline, M8 included
-because the block's own M8 straps lie there, and leaves M9 free but for the
-supply straps.
+in shift mode (see `Clocks`_), every port but ``scan_in[0]`` and
+``scan_in[1]`` keeps the same arcs there as in the functional mode. The
+abstract matches the DEF in outline (285.12 x 142.56 um), in all 192 signal
+pins (count, edge, order, shape and layer) and in the 47 VDD and 47 VSS straps
+on M9. It blocks M1 to M8 over the outline, M8 included because the block's
+own M8 straps lie there, and leaves M9 free but for the supply straps.
 
 The block's side of each point is the timer's worst path through the port,
 timed with common-path credit turned off. The output budgets count from a
@@ -211,18 +216,19 @@ Mode   Clock         Registers  Mean arrival, slow / fast /        Pin's
                                                                    distance
                                                                    (ps)
 =====  ============  =========  =================================  ==========
-func   ``clk``       20,850     307.18 / 179.43 / 225.37           0.07
-func   ``ring_clk``  207        145.13 / 82.62 / 104.60            0.05
-shift  ``clk``       10,950     307.82 / 181.64 / 227.00           0.08
-shift  ``ring_clk``  207        145.13 / 82.62 / 104.60            0.05
+func   ``clk``       20,919     279.81 / 161.90 / 204.13           0.06
+func   ``ring_clk``  207        127.88 / 72.66 / 92.47             0.03
+shift  ``clk``       11,019     279.36 / 162.05 / 204.02           0.08
+shift  ``ring_clk``  207        127.88 / 72.66 / 92.47             0.03
 =====  ============  =========  =================================  ==========
 
-The pins are ``occupancy_q[0]`` of a level 4 heap node in bank 0 (functional
-``clk``), ``port_word_q[19]`` of bank 1's level 10 heap memory stage (shift
-``clk``) and ``hold_data[2]`` of the ring node (``ring_clk`` in both modes). In shift
-mode the mean of ``clk`` counts only the registers that the timer reaches,
-since the other 9,900 sit behind clock gates. The functional means agree with
-those of the sign-off run (see `Clocks`_).
+The pins are ``entry_q[22]`` of a level 6 heap node in bank 1 (functional
+``clk``), ``floor_2[20]`` of bank 1's eligibility logic (shift ``clk``) and
+``ring_req_wdata[10]`` of the ring node (``ring_clk`` in both modes). The
+register counts include the spare flops. In shift mode the mean of ``clk``
+counts only the registers that the timer reaches, since the other 9,900 sit
+behind clock gates. The functional means agree to 0.01 ps with those of the
+sign-off run (see `Clocks`_).
 
 We give a pin rather than numbers because the chip's timer then finds the
 start of each budget itself. A number holds at one corner only, so it would
@@ -244,8 +250,8 @@ time in a session of its own with one corner loaded: once with the block's
 constraints read with the helper, as the flow reads them, and once with the
 hand-off file alone. It compares the worst setup and hold slack from every
 input and to every output, and fails if a port has a path in one session and
-none in the other, or if a report can't be read. On the layouts with spare
-cells (commit a74712a) it gave:
+none in the other, or if a report can't be read. In the release 1.3 rebuild it
+gave:
 
 ================  =====  ======  =====  ===================  =============================
 Block             Mode   Corner  Ports  Worst slacks equal   Largest port difference (ps)
@@ -268,8 +274,9 @@ the two reference pins see the same mean arrival but a different spread of
 early and late arrivals. On release 1.2's layouts the same target gave up to
 2.2 ps (two banks) and 3.3 ps (one bank) at the slow corner. Its self-test
 (``make views-port-paths-selftest``) must reject a hand-off copy without the
-setup budget of ``gnt_ready`` and a cut-short report, and did. The typical
-corner is not compared.
+setup budget of ``gnt_ready`` and a cut-short report, and did on the layouts
+of commit a74712a. The release 1.3 rebuild did not run it. The typical corner
+is not compared.
 
 The view check reads each hand-off file alone in OpenSTA (``sta -no_init``),
 with the views' netlist and parasitics and the slow cell libraries, and no file
@@ -282,23 +289,27 @@ it. Both files were read cleanly:
 File                     Commands  Faults  Worst setup slack,   Worst hold slack,
                                            slow (ps)            slow (ps)
 =======================  ========  ======  ===================  ==================
-``kedah_esh_func.sdc``   53        0       32.93                16.10
-``kedah_esh_shift.sdc``  53        0       645.08               18.85
+``kedah_esh_func.sdc``   53        0       49.70                12.27
+``kedah_esh_shift.sdc``  53        0       621.92               16.40
 =======================  ========  ======  ===================  ==================
 
 The functional setup slack is the worst setup slack of the sign-off run
-(32.9 ps). Its worst hold slack (4.2 ps) lies at another corner, which this
+(49.7 ps). Its worst hold slack (5.4 ps) lies at another corner, which this
 session does not time. The self-test (``make views-check-selftest``) reads the
 constraints of a small block of its own. A copy that still sources the helper
 is rejected with three faults (the two lines that name it and its procedures
 in the session), and a copy whose ``set_load`` names a port that the block
 lacks is rejected with the timer's ``port 'z_out' not found``. The same
-constraints without either fault must pass, and did.
+constraints without either fault must pass. All three cases gave the expected
+result in CI on a clean clone of commit 4c36e45 (runs record "Rehearsal metal
+ECO r1"). The release 1.3 rebuild did not run the self-test.
 
-The six sessions that measure the arrivals take about 80 s each, so
-``make views`` now takes 5 min 48 s from an empty folder at ``-j4`` with
-``PNR_THREADS=1`` (on a machine shared with other runs), against about 70 s
-before.
+The six sessions that measure the arrivals took about 80 s each at commit
+b65ec38, where ``make views`` took 5 min 48 s from an empty folder at ``-j4``
+with ``PNR_THREADS=1`` (on a machine shared with other runs), against about
+70 s before. In the release 1.3 rebuild, where the sessions ran one after
+another beside the derivative's sign-off, they took 100 to 110 s each and
+``make views`` took 15 min 37 s.
 
 Clocks
 ------
@@ -328,28 +339,29 @@ mode.
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
 Clock       Corner  Sinks       Count   Min    Max    Mean   Skew  Driver
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
-``clk``     slow    registers   20,850  295.2  325.8  307.8  30.7  23.5
-``clk``     slow    macros      36      295.1  325.3  308.6  30.2  23.5
-``clk``     fast    registers   20,850  166.7  193.1  178.5  26.4  12.8
-``clk``     fast    macros      36      172.8  190.2  180.0  17.5  12.8
-ring_clk    slow    registers   207     144.6  147.0  145.7  2.3   31.6
-ring_clk    fast    registers   207     81.3   84.5   82.8   3.2   16.8
+``clk``     slow    registers   20,919  269.7  294.0  280.3  24.3  19.2
+``clk``     slow    macros      36      270.9  290.5  281.0  19.6  19.2
+``clk``     fast    registers   20,919  152.3  170.1  161.5  17.8  10.5
+``clk``     fast    macros      36      155.8  173.0  163.6  17.2  10.5
+ring_clk    slow    registers   207     123.6  128.3  127.0  4.7   21.1
+ring_clk    fast    registers   207     69.7   73.2   72.1   3.5   11.0
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
 
 (ps. The sinks are the clock pins of the registers and of the macros. Clock
-gates pass the clock on and are not counted.) Over all 20,886 sinks of
-``clk`` the skew is 30.7 ps at the slow corner and 26.4 ps at the fast one.
-The mean register latency agrees within 1 ps with the mean clock arrival of
-the whole sign-off run (307.2 and 179.4 ps for ``clk``, 145.1 and 82.6 ps for
-``ring_clk``), which uses parasitics of its own extraction.
+gates pass the clock on and are not counted.) Over all 20,955 sinks of
+``clk`` the skew is 24.3 ps at the slow corner and 20.7 ps at the fast one.
+The registers include the 69 spare flops. The mean register latency agrees
+within 1 ps with the mean clock arrival of the whole sign-off run (279.8 and
+161.9 ps for ``clk``, 127.9 and 72.7 ps for ``ring_clk``), which uses
+parasitics of its own extraction.
 
 In scan shift both clocks run at 100 MHz through the same trees, and every
-clock gate passes the clock. The shift mode was not measured. With
-``scan_en`` at 1 the clock gate's Liberty leaves only its two conditional
-falling arcs, and the timer then carries no rising edge through the gate. So
-9,900 of the 21,077 clock pins that the timer takes as registers (the macros
-among them) get no rising arrival in that mode, and the shift-mode timing does
-not reach them.
+clock gate passes the clock. ``make clock-latency`` does not measure the shift
+mode. With ``scan_en`` at 1 the clock gate's Liberty leaves only its two
+conditional falling arcs, and the timer then carries no rising edge through
+the gate. So in the shift-mode sessions of ``make views`` 9,900 of the 21,126
+register clock pins of the two clocks (the macros not counted) get no rising
+arrival, and the shift-mode timing does not reach them.
 
 Resets
 ------
@@ -384,9 +396,9 @@ section "Resets".
 Power
 -----
 
-The block draws 178.2 mW at the workload of the sign-off run, at the typical
-corner (0.70 V), which is 255 mA on each rail. The macros take 145.3 mW of
-it, the clock tree 8.6 mW, the other registers 18.3 mW and the logic 6.0 mW.
+The block draws 177.8 mW at the workload of the sign-off run, at the typical
+corner (0.70 V), which is 254 mA on each rail. The macros take 145.3 mW of
+it, the clock tree 8.1 mW, the other registers 18.4 mW and the logic 5.9 mW.
 The macro figure is each macro's Liberty power with the specification's
 estimate for the macro on top (31 mW for the twenty).
 
@@ -403,13 +415,13 @@ its own feed.
 =====  ============================  ============================  ==================
 Rail   Pad feed (588 points)         Single feed (33 points)       Limit
 =====  ============================  ============================  ==================
-VDD    17.5 mV, 2.51% (336 points)   25.8 mV, 3.69% (18 points)    21 mV, 3%
-VSS    17.0 mV, 2.43% (252 points)   23.5 mV, 3.35% (15 points)    21 mV, 3%
+VDD    17.7 mV, 2.52% (336 points)   26.0 mV, 3.71% (18 points)    21 mV, 3%
+VSS    16.8 mV, 2.40% (252 points)   23.3 mV, 3.33% (15 points)    21 mV, 3%
 =====  ============================  ============================  ==================
 
 Both columns come from ``make supply-drop``, the router's static analysis of
 the final DEF with the instance power of the whole sign-off run of the
-release 1.1 rebuild. The pad column matches that sign-off run's own IR
+release 1.3 rebuild. The pad column matches that sign-off run's own IR
 figures to 0.01 mV. The drop of the chip's grid above the block comes on top
 and must be budgeted by the chip.
 
@@ -440,22 +452,27 @@ Chain k enters at ``scan_in[k]`` on the west edge and leaves at
 ``scan_out[k]`` on the east edge. Scan uses ``SDFHx1`` flops, whose only
 output is QN, so a chain inverts at each flop. The lengths below are those of
 the scan stitch report and of the chain trace of the final netlist
-(``make scan-shift``), which agree.
+(``make scan-shift``), which agree. The 69 spare flops are counted among the
+registers, since each stands in a chain like any other.
 
 ==========  ============  ========================  ============================
 Chains      Clock         Registers per chain       Polarity at ``scan_out``
 ==========  ============  ========================  ============================
-0 to 15     ``clk``       1,302 to 1,305 (20,850)   true for chains 0 and 5,
-                                                    inverted for the others
+0 to 15     ``clk``       1,307 to 1,309 (20,919)   true for chains 3, 6, 7,
+                                                    11 and 13, inverted for the
+                                                    others
 16          ``ring_clk``  207                       inverted
 ==========  ============  ========================  ============================
 
-``scan_en`` reaches 21,567 loads (the flops and the clock gates' test enables)
-through a buffer tree of 4, 64 and 1,024 ``BUFx4`` buffers with a fanout of
-at most 24. It is 0 in the functional mode and 1 in shift, when both clocks
-run at 100 MHz. The gate-level shift simulation of the final netlist
-(``make scan-shift``, in the ``make signoff`` run of the release 1.1 rebuild) passed on
-all 17 chains.
+``scan_en`` reaches the flops and the clock gates' test enables through a
+buffer tree of 4, 64 and 1,024 ``BUFx4`` buffers with a fanout of at most 24.
+The scan stitch report gives the tree 20,491 loads. In that stage's DEF they
+are 19,993 flops, 494 clock gates and 4 inverters that global placement had
+put on the net, and the other 1,133 flops and 16 clock gates are driven
+through those inverters. ``scan_en`` is 0 in the functional mode and 1 in
+shift, when both clocks run at 100 MHz. The gate-level shift simulation of the
+final netlist (``make scan-shift``, in the ``make signoff`` run of the release
+1.3 rebuild) passed on all 17 chains.
 
 Configuration ring
 ------------------
@@ -514,8 +531,8 @@ other register, so it is shifted and balanced by the clock tree. Its name
 follows ``spare_<column>_<row>_<function>_<n>``, and
 ``build/BLOCK/layout/spares.csv`` lists each spare with its place.
 
-The figures below come from the spares stage of the layouts with spare cells
-(``make final`` at commit fd017b4), not yet from a release rebuild.
+The figures below come from the spares stage of the release 1.3 rebuild
+(its log and ``spares.csv``).
 
 =====================================  =============  ================
 Spares                                 ``kedah_esh``  ``kedah_esh_b1``
@@ -631,9 +648,17 @@ east   ``scan_out[0:16]``      M4     0.864       59.916     73.740
 =====  ======================  =====  ==========  =========  =======
 
 The port budgets are those of the two-bank block. The view check of the
-derivative (``make views BLOCK=kedah_esh_b1``, every arc within 2.1 ps of the block against a tolerance of 3 ps) compares its Liberty arcs with the routed block
-at every corner in both modes, its abstract with the final DEF, and reads both
-of its mode constraints alone in a clean timer session.
+derivative (``make views BLOCK=kedah_esh_b1``, whose worst arc is 2.0 ps from
+the block against a tolerance of 3 ps) compares its Liberty arcs with the
+routed block at every corner in both modes, its abstract with the final DEF,
+and reads both of its mode constraints alone in a clean timer session.
+
+Its shift views differ from its functional views at four ports. The setup and
+hold arcs of ``scan_in[0]``, ``scan_in[13]`` and ``scan_in[14]`` are lower in
+the shift views, setup by up to 8.9 ps and hold by up to 0.8 ps, but the hold
+arc of ``gnt_ready`` is 1.0 ps higher at both corners. A chip that times the
+derivative's shift mode with the functional views therefore leaves out 1.0 ps
+of the hold requirement of ``gnt_ready``, and should use the shift views.
 
 Both tunnel-state macros belong to the one bank, which keeps 4,096 words in
 them, split by the top index bit. They lie a quarter turn from their LEF as in
@@ -648,12 +673,13 @@ VSS row would fall off it. The derivative is therefore placed on the chip's
 bump lattice with its lowest VDD row 4.5 um above its origin (VDD at
 12.5 + 50i um across and 4.5 + 50j um up, VSS at 37.5 + 50i um and
 29.5 + 50j um), which gives each rail three rows, 18 VDD and 15 VSS bumps.
-With the two-bank rows sign-off's drop check failed at 4.32% on VSS.
+With the two-bank rows, a sign-off run of the derivative before release 1.2
+failed the drop check at 4.32% on VSS.
 
 =====  ============================  ============================  ==================
 Rail   Pad feed                      Single feed                   Limit
 =====  ============================  ============================  ==================
-VDD    13.2 mV, 1.89% (273 points)   24.4 mV, 3.48% (18 points)    21 mV, 3%
+VDD    13.1 mV, 1.87% (273 points)   23.5 mV, 3.36% (18 points)    21 mV, 3%
 VSS    17.8 mV, 2.55% (252 points)   27.3 mV, 3.90% (15 points)    21 mV, 3%
 =====  ============================  ============================  ==================
 
@@ -663,20 +689,22 @@ whole sign-off run, 154.3 mW at the workload of its testbench.)
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
 Clock       Corner  Sinks       Count   Min    Max    Mean   Skew  Driver
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
-``clk``     slow    registers   17,701  237.5  257.0  247.0  19.6  19.8
-``clk``     slow    macros      33      234.1  254.2  237.7  20.1  19.8
-ring_clk    slow    registers   207     158.8  162.4  160.4  3.6   6.7
-``clk``     fast    registers   17,701  131.4  148.1  140.1  16.6  10.6
-``clk``     fast    macros      33      134.2  146.6  137.4  12.5  10.6
-ring_clk    fast    registers   207     95.9   98.6   97.3   2.6   3.5
+``clk``     slow    registers   17,760  234.1  263.7  250.3  29.6  17.8
+``clk``     slow    macros      33      234.5  242.8  239.9  8.2   17.8
+ring_clk    slow    registers   207     164.6  168.7  167.5  4.1   8.5
+``clk``     fast    registers   17,760  130.6  151.8  143.1  21.2  9.5
+``clk``     fast    macros      33      136.0  143.2  140.2  7.2   9.5
+ring_clk    fast    registers   207     100.2  103.1  102.2  3.0   4.5
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
 
 (``make clock-latency BLOCK=kedah_esh_b1``, in ps, as for the two-bank
-block.) Over all 17,734 sinks of ``clk`` the skew is 22.9 ps at the slow
-corner. As for the two-bank block, the drop stays under 3% with the pad feed and
-exceeds it with a single feed point per bump.
+block.) Over all 17,793 sinks of ``clk`` the skew is 29.6 ps at the slow
+corner. The registers include the 59 spare flops. As for the two-bank block,
+the drop stays under 3% with the pad feed and exceeds it with a single feed
+point per bump.
 
 The derivative has 17 scan chains like the two-bank block: 16 on ``clk`` with
-1,106 or 1,107 registers each and one on ``ring_clk`` with 207. The shift
-simulation of the final netlist passed on all 17 (``make scan-shift
-BLOCK=kedah_esh_b1`` in the release 1.2 rebuild).
+1,109 to 1,111 registers each, the 59 spare flops among them, and one on
+``ring_clk`` with 207. The shift simulation of the final netlist passed on all
+17 (``make scan-shift BLOCK=kedah_esh_b1``, in the ``make signoff`` run of the
+release 1.3 rebuild).
