@@ -1,6 +1,126 @@
 KEDAH-ESH releases
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 of KEDAH-ESH is commit cf6e3bd. Both blocks are now ready for a
+change in metal alone: each base carries a lattice of spare cells, the
+``ID`` register's metal revision comes from tie cells, and the flow has a
+metal-only ECO stage, qualified by the rehearsal ECO ``r1`` on both blocks.
+The release was built once from a clean clone with an empty ``build/``:
+``make signoff SIGNOFF_FLAGS=--record`` for each block, ``make metal-eco
+ECO=r1`` and ``make metal-eco-signoff ECO=r1 SIGNOFF_FLAGS=--record`` for
+each, ``make views``, ``make views-port-paths``, ``make baseline``, ``make
+clock-latency``, ``make supply-drop`` and ``make metal-eco-scan-shift
+ECO=r1`` for each, and ``signoff run signoff/BLOCK.toml --release`` once for
+each base (runs record "Release 1.3 rebuild"). The commits after it change
+only records and documents, which no build step reads.
+
+Both blocks pass the sign-off command and exit criterion E3, and each meets
+its die-area goal. Both ``r1`` sign-offs pass with every base layer frozen.
+Neither block is signed off as a design, because both parts of exit
+criterion E2 still fail for both. ``r1`` is a rehearsal and not released
+function. The released function is release 1.2's, as the equivalence of the
+1.3 netlists with 1.2's RTL shows, and ``ID`` reads the same values.
+
+Changes from 1.2
+~~~~~~~~~~~~~~~~
+
+- *Spare cells.* A ``spares`` stage after the power grid places clusters of
+  14 cells (inverters, a buffer, a hold cell, NAND2, NOR2, AOI22, OAI22, XOR2,
+  a scan flop and a tie of each value) on a 19 um lattice: 69 clusters in
+  ``kedah_esh`` and 59 in ``kedah_esh_b1``, 106.6 and 91.2 um2, with every
+  second column left out over the roots. Gate inputs are tied, and the cells
+  are fixed and ``dont_touch``. The spare flops stand in the scan chains by
+  location. ``build/BLOCK/layout/spares.csv`` lists each spare (runs record
+  "Spare cells and revision tie cells").
+- *Metal revision.* ``ID`` bits 7:0 are the metal revision, 0x01 here, each
+  bit driven by its own tie cell with a tie of the other value beside it.
+  ``ID`` keeps its values (0x4B450001 and 0x4B450101), and both netlists were
+  proved equal to release 1.2's RTL (runs record "Metal revision field").
+- *Metal-only ECO.* ``make metal-eco ECO=NAME`` applies an ECO's RTL and
+  testbench patch to a copy, synthesizes it, and puts its netlist patch on
+  the nearest free spares of the final layout, rerouting only the touched
+  nets and keeping every cell and the fill. Each ECO has a sign-off
+  configuration of its own that freezes the base (integration notes, "Spare
+  cells and metal ECOs"; runs record "Rehearsal metal ECO r1").
+- *Sign-off configurations.* The block checks stand in
+  ``signoff/BLOCK.checks.toml``, which the base and ECO configurations
+  include. The derivative's die goal is now part of the locked limits.
+- *Hand-off views.* The view check times the block's ports without
+  common-path credit, which had picked a later path than the port's earliest
+  arrival on the new layout (runs record "View check on the spare-cell
+  layout"). ``make views-port-paths`` compares the hand-off constraints'
+  port paths with the block's own at the slow and fast corners.
+- *Testbench.* Both testbenches instantiate the block through one adapter.
+- *CI.* CI runs the ``r1`` ECO and its frozen check for both blocks and the
+  stage's self-test, and the slack, routing and frozen checks of both blocks
+  take turns for memory (runs record "CI memory with both blocks' layout
+  checks").
+
+The routed two-bank block with its spare cells, from its final DEF:
+
+.. image:: images/layout.png
+
+Figures
+~~~~~~~
+
+=====================================  ========================  ========================  ============================
+Figure                                 ``kedah_esh``             ``kedah_esh_b1``          Run
+=====================================  ========================  ========================  ============================
+Setup, worst slack (869 ps, SS, OCV)   +49.7 ps                  +46.6 ps                  sign-off
+Hold, worst slack (FF)                 +5.4 ps                   +4.4 ps                   sign-off
+Static IR drop, VDD and VSS            2.52%, 2.40% at 177.8 mW  1.87%, 2.55% at 154.3 mW  sign-off
+Static IR drop, single feed per bump   3.71%, 3.33%              3.36%, 3.90%              ``make supply-drop``
+Guard bands (70, 45, 25 ps)            +88.6, +49.4, +28.4 ps    +91.4, +68.3, +35.9 ps    ``make check-guard-bands``
+SLVT share                             21.3%                     19.4%                     ``make check-vt-final``
+Die (goal)                             40,646.7 um2 (40,650)     35,724.6 um2 (35,730)     sign-off (goals)
+Cells synthesized, macros              71,753, 20                51,610, 18                sign-off
+Spare clusters, cells, area            69, 966, 106.6 um2        59, 826, 91.2 um2         spares stage
+Utilization at the floorplan           61.99% (61.72% without    61.90% (61.64% without    spares stage
+                                       spares)                   spares)
+Grants per 1,000 cycles                1,000                     500                       sign-off (bench figure)
+Mutants, all and control               30 of 30, 19 of 20        28 of 30, 20 of 20        sign-off
+Router violations                      0                         0                         sign-off
+Nets over 20 um within 10% (E2)        68.9%                     69.5%                     ``make rc-correlation``
+Endpoints moving 25 ps or more (E2)    49, at most +42.9 ps      45, at most +48.8 ps      ``make endpoint-movement``
+Clock latency, mean and skew (slow)    280.3, 24.3 ps            250.3, 29.6 ps            ``make clock-latency``
+View check, worst arc                  1.0 ps                    2.0 ps                    ``make views``
+Port paths, largest difference         1.13 ps                   1.26 ps                   ``make views-port-paths``
+``r1``: verdict                        SIGNOFF PASS, 29 checks   SIGNOFF PASS, 29 checks   ``r1`` sign-off
+``r1``: frozen, cells changed          6 of 6, 0                 6 of 6, 0                 ``r1`` sign-off (frozen,
+                                                                                           goals)
+``r1``: spares taken, nets rerouted    6, 14                     5, 15                     ``make metal-eco``, ``r1``
+                                                                                           sign-off
+=====================================  ========================  ========================  ============================
+
+"Sign-off" is the whole run of ``make signoff`` in the release 1.3 rebuild,
+and "``r1`` sign-off" that of ``make metal-eco-signoff ECO=r1``.
+
+Open items
+~~~~~~~~~~
+
+- E2, both parts, for both blocks (listed misses in ``signoff/pending``),
+  measured again on the layouts with spare cells with the estimate and tables
+  unchanged. No new attempt was made.
+- Survivor 98 of the two-bank control draw, and survivors 1 and 3 of the
+  derivative's all draw, each explained in the README.
+- The testbench runs took 44 s (two banks) and 87 s (one bank) in the
+  rebuild's sign-off runs, with other runs beside them, against the 40 s aim.
+- The single-feed drop exceeds 3% for both blocks, while sign-off's pad feed
+  meets the limit.
+- The production tunnel-state memories must be compiled in the turned aspect
+  with the M4 clearance of the run-time abstract (design review row 22).
+- The metal-only ECO stage's self-test, which rejects a patch that asks for a
+  type no spare has or adds a cell, runs on the two-bank base only.
+- The shift views differ from the functional views at a few ``scan_in``
+  ports, and at the derivative's ``gnt_ready`` hold by 1.0 ps, so the
+  derivative's shift mode must be timed with its shift views.
+- The bounded-wait rules are checked by testbench and reasoning, not proof.
+- The hand-off constraints name one reference pin for all corners, and the
+  clock latency script measures the functional mode only.
+
 Release 1.2
 -----------
 

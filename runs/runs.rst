@@ -84,6 +84,20 @@ r1, metal ECO              21e9745   ``make metal-eco ECO=r1``      metal ECO   
 r1, sign-off               21e9745   ``make metal-eco-signoff``     sign-off         +49.7    0         +5.4   0         0      n/r
 r1, one bank, metal ECO    21e9745   same, ``BLOCK=kedah_esh_b1``   metal ECO        +39.8    0         +5.2   0         0      22,372
 r1, one bank, sign-off     21e9745   same                           sign-off         +46.6    0         +4.4   0         0      n/r
+release 1.3, placement     cf6e3bd   clean clone, ``make signoff``  placement        +88.6    0         +21.9  n/a       n/a    25,008
+release 1.3, clock tree    cf6e3bd   same                           clock tree       +49.4    0         +2.3   n/a       n/a    25,247
+release 1.3, global route  cf6e3bd   same                           global route     +28.4    0         +7.3   0         n/a    25,419
+release 1.3, final         cf6e3bd   same                           final            +43.1    0         +5.8   0         0      25,419
+release 1.3, sign-off      cf6e3bd   same                           sign-off         +49.7    0         +5.4   0         0      n/r
+b1 1.3, placement          cf6e3bd   same, ``BLOCK=kedah_esh_b1``   placement        +91.4    0         +26.0  n/a       n/a    22,015
+b1 1.3, clock tree         cf6e3bd   same                           clock tree       +68.3    0         +2.6   n/a       n/a    22,220
+b1 1.3, global route       cf6e3bd   same                           global route     +35.9    0         +6.7   0         n/a    22,372
+b1 1.3, final              cf6e3bd   same                           final            +39.8    0         +5.2   0         0      22,372
+b1 1.3, sign-off           cf6e3bd   same                           sign-off         +46.6    0         +4.4   0         0      n/r
+r1 1.3, metal ECO          cf6e3bd   ``make metal-eco ECO=r1``      metal ECO        +43.1    0         +5.8   0         0      25,419
+r1 1.3, sign-off           cf6e3bd   ``make metal-eco-signoff``     sign-off         +49.7    0         +5.4   0         0      n/r
+r1 1.3, b1, ECO            cf6e3bd   same, ``BLOCK=kedah_esh_b1``   metal ECO        +39.8    0         +5.2   0         0      22,372
+r1 1.3, b1, sign-off       cf6e3bd   same                           sign-off         +46.6    0         +4.4   0         0      n/r
 =========================  ========  =============================  ===============  =======  ========  =====  ========  =====  ======
 
 The synthesis slack is read without wires and with ideal clocks. From the
@@ -132,6 +146,13 @@ the same (SHA-256 db0bf454...213c). The endpoint movement check of that
 was run again with ``make endpoint-movement`` after the SPEF's date had been
 set after the DEF's. Its figures above come from that second run.
 
+The release 1.3 rebuild (runs record "Release 1.3 rebuild") ran ``make
+signoff SIGNOFF_FLAGS=--record`` for both blocks and ``make metal-eco-signoff
+ECO=r1 SIGNOFF_FLAGS=--record`` for both ``r1`` ECOs in a clean clone at
+commit cf6e3bd. It built the working build's final DEFs byte for byte, so its
+rows above repeat the figures of the spare-cell rows, and its four records
+are now those of ``runs/signoff.csv``.
+
 Records
 -------
 
@@ -153,3 +174,5 @@ Records
 - Spare cells and revision tie cells
 - View check on the spare-cell layout
 - Rehearsal metal ECO r1
+- CI memory with both blocks' layout checks
+- Release 1.3 rebuild

@@ -13,32 +13,31 @@ half the grant rate.
 
 ![Routed layout](doc/images/layout.png)
 
-Release 1.2 is commit 27e5d07 and is still the latest release. Since then
-both blocks have been made ready for a metal-only change after tape-out:
-each carries a lattice of spare cells, the `ID` register's revision field
-comes from tie cells that a metal change can swap, and the flow has a
-metal-only ECO stage (`make metal-eco`), qualified by the rehearsal ECO `r1`
-on both blocks. On these layouts the sign-off command passes for both blocks
-(SIGNOFF PASS, 28 checks each, in `make signoff`), and both `r1` sign-offs
-give SIGNOFF PASS (29 checks each) with the base layers frozen. The clean
-rebuild of release 1.3 has not been run yet. Neither block is **signed off**
-as a whole, because exit
-criterion E2 fails for both: the correlation of global-route capacitance
-with extraction and the endpoint movement between global route and
-sign-off. These stand in `signoff/pending` with their figures as listed
+Release 1.3 is commit cf6e3bd. It makes both blocks ready for a metal-only
+change after tape-out: each carries a lattice of spare cells, the `ID`
+register's revision field comes from tie cells that a metal change can swap,
+and the flow has a metal-only ECO stage (`make metal-eco`), qualified by the
+rehearsal ECO `r1` on both blocks. In the release's clean rebuild the
+sign-off command passes for both blocks (SIGNOFF PASS, 28 checks each, in
+`make signoff`, and 29 with `--release`), and both `r1` sign-offs give
+SIGNOFF PASS (29 checks each) with the base layers frozen. Neither block is
+**signed off** as a whole, because exit criterion E2 fails for both: the
+correlation of global-route capacitance with extraction and the endpoint
+movement between global route and sign-off. These stand in `signoff/pending` with their figures as listed
 misses, and the hand-off goes on from the routed databases.
 
 ## Targets and results
 
 Each figure names the run that gave it. "Sign-off" is the whole
-`signoff run signoff/BLOCK.toml` of `make signoff SIGNOFF_FLAGS=--record` on
-the layouts with spare cells, in the working build at commit a74712a for
-`kedah_esh` and c3ad920 for `kedah_esh_b1` (the layout inputs are the same at
-both), and "flow" the other targets of those runs. The `r1` columns come
-from `make metal-eco-signoff ECO=r1 SIGNOFF_FLAGS=--record` on those layouts
-(runs record "Rehearsal metal ECO r1"). All four runs wrote their main
-figures to `runs/signoff.csv`, to which later runs are held. Release 1.2's
-figures are in its section below.
+`signoff run signoff/BLOCK.toml` of `make signoff SIGNOFF_FLAGS=--record` in
+the release 1.3 rebuild (a clean clone at commit cf6e3bd), and "flow" the
+other targets of those runs. The `r1` columns come from `make
+metal-eco-signoff ECO=r1 SIGNOFF_FLAGS=--record` in the same rebuild. All
+four runs wrote their main figures to `runs/signoff.csv`, to which later runs
+are held. The working build's runs on the same layouts, at commits a74712a,
+c3ad920 and 21e9745, gave the same figures but for the testbench times
+(runs record "Release 1.3 rebuild"). Release 1.2's figures are in its section
+below.
 
 | Target | Specification | `kedah_esh` | `kedah_esh_b1` | `kedah_esh` r1 | `kedah_esh_b1` r1 | Run |
 |---|---|---|---|---|---|---|
@@ -55,7 +54,7 @@ figures are in its section below.
 | Static IR drop | 3% per rail | VDD 2.52%, VSS 2.40% at 177.8 mW | VDD 1.87%, VSS 2.55% at 154.3 mW | VDD 2.52%, VSS 2.40% at 177.8 mW | VDD 1.87%, VSS 2.55% at 154.3 mW | sign-off |
 | Throughput | 1,000 grants per 1,000 cycles (two banks), at least 500 (one bank) | 1,000 | 500 | 1,000 | 500 | sign-off (bench figure) |
 | Testbench | every run passes; mutants 26 of 30, 14 of 20 in control logic | 12 of 12 runs; 30 of 30 mutants, 19 of 20 in control logic | 12 of 12; 28 of 30, 20 of 20 | 12 of 12 (patched bench); 30 of 30, 19 of 20 | 12 of 12 (patched bench); 28 of 30, 20 of 20 | sign-off |
-| Testbench time | 40 s of runs for each block | 37 s | 58 s (open) | 37 s | 66 s (open) | sign-off |
+| Testbench time | 40 s of runs for each block | 44 s with other runs beside it (open; 37 s at commit a74712a) | 87 s with other runs beside it (open; 58 s at c3ad920) | 32 s | 75 s (open) | sign-off |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | 96.7%, 97.8% | 98.9%, 98.6% | 96.7%, 97.8% | sign-off |
 | Size | about 80,000 cells, 20 macros (two banks); about 53,000 cells, 18 macros (one bank) | 71,753 cells synthesized, 20 macros, 966 spare cells | 51,610 cells, 18 macros, 826 spare cells | 72,258 cells (patched synthesis); 6 spares taken | 51,767 cells (patched synthesis); 5 spares taken | sign-off, spares stage |
 | DRC and LVS | no class beyond a stock block's | pass | pass | passes | passes | sign-off |
@@ -91,13 +90,6 @@ spares do (runs record "Spare cells and revision tie cells").
 
 ## Open items
 
-- The clean rebuild of release 1.3 (both blocks' `make signoff`, `make
-  metal-eco ECO=r1` and both `r1` sign-offs, `make views`, `make baseline`,
-  the measurements and `signoff run --release` in one clean clone at one
-  commit) has not been run. The figures above come from the working build.
-  The integration notes' clock latency, supply drop and scan chain tables are
-  still those of releases 1.1 and 1.2, because `make clock-latency` and `make
-  supply-drop` were not run on the layouts with spares.
 - E2, capacitance: 68.9% of the two-bank block's nets over 20 um are within
   10% of extraction on its layout with spares (70.2% in releases 1.1 and
   1.2), against 90%. The global-route stage scales the router's estimate by
@@ -140,11 +132,11 @@ spares do (runs record "Spare cells and revision tie cells").
 - Sign-off's hold slack is +5.4 ps (two banks) and +4.4 ps (one bank),
   against +6.4 ps in release 1.0, because the post-route repair now mends
   only the ends that miss its 2 ps guard band instead of padding narrow ones.
-- With a single feed point per bump, the static drop of the release 1.2
-  layouts was 3.69% (VDD) and 3.35% (VSS) for the two-bank block and 3.48%
-  (VDD) and 3.90% (VSS) for the derivative, over the 3% limit. The sign-off
-  figure takes each bump as a 16 um pad. It was not measured again on the
-  layouts with spares.
+- With a single feed point per bump, the static drop of the release 1.3
+  layouts is 3.71% (VDD) and 3.33% (VSS) for the two-bank block and 3.36%
+  (VDD) and 3.90% (VSS) for the derivative, over the 3% limit (`make
+  supply-drop` in the release rebuild). The sign-off figure takes each bump
+  as a 16 um pad.
 - The turned tunnel-state macros of both blocks are routed with a run-time abstract whose M4 is
   clear for 0.2 um along the pin edge. The production memory must be compiled
   in the turned aspect with that clearance (design review row 22, integration
@@ -163,10 +155,28 @@ spares do (runs record "Spare cells and revision tie cells").
   which makes a waiting read take its frame two frames early at the same cost,
   which no port shows with one bank (runs record "Testbench of the one-bank
   derivative").
-- The derivative's twelve testbench runs take 58 s in its sign-off run with
-  spares (67 s in release 1.2's), against the 40 s aimed at for each block.
-  Its RTL simulates at a third of the two-bank rate, and the overload run
-  must span the 2^19-cycle idle-check interval.
+- The derivative's twelve testbench runs took 87 s in the release 1.3
+  rebuild's sign-off run, with the two-bank block's views and port-path
+  runs beside it, and 58 s in the working build's run of the same files
+  (67 s in release 1.2's), against the 40 s aimed at for each block. Its RTL
+  simulates at a third of the two-bank rate, and the overload run must span
+  the 2^19-cycle idle-check interval.
+- The two-bank block's testbench runs took 44 s in the release 1.3 rebuild's
+  sign-off run, with the derivative's layout runs beside it, against 37 s in
+  the working build's run of the same files (commit a74712a) and the 40 s
+  aim. They took 32 s in the rebuild's `r1` sign-off.
+- `scan_en` does not reach every load through the stitched buffer tree
+  alone. The timing repair of the first global placement put inverter pairs
+  on the net, and the scan stitch removes only buffers, so in its DEF 1,133
+  flops and 16 clock gates of the two-bank block (990 flops and one clock
+  gate of the derivative) hang behind them (integration notes, "Scan"). The
+  final two-bank netlist has 15 such inverters in the tree. Shift passes on
+  every chain of both blocks and of both `r1` netlists, and sign-off times
+  the shift mode.
+- The shift views of both blocks differ from the functional views at a few
+  `scan_in` ports, and at the derivative's `gnt_ready` hold by 1.0 ps, so a
+  chip must time the derivative's shift mode with its shift views
+  (integration notes, "Checking the views" and "One-bank derivative").
 - The forced idle-check interval is checked at the ports at one bank only.
   A 2^20-cycle window does not fit the two-bank time budget.
 - The clock latency script measures the functional mode only: with `scan_en`
@@ -175,8 +185,7 @@ spares do (runs record "Spare cells and revision tie cells").
 
 ## Spare cells and the metal-only ECO
 
-This is the work toward release 1.3, which has landed but has not had its
-clean rebuild. The `spares` stage places 69 clusters of 14 spare cells in
+Release 1.3 brings these to both blocks. The `spares` stage places 69 clusters of 14 spare cells in
 `kedah_esh` and 59 in `kedah_esh_b1` (106.6 and 91.2 um2), which take the
 utilization at the floorplan from 61.72% to 61.99% and from 61.64% to 61.90%
 (runs record "Spare cells and revision tie cells"). The `ID` register's
@@ -197,7 +206,7 @@ and metal ECOs").
 | Hand-off views and view check | closed (worst arc -1.0 ps) | closed |
 | Port paths of the hand-off SDCs, slow and fast | closed (at most 1.13 ps apart) | closed (at most 1.26 ps apart) |
 | CI with the ECO | closed (39.5 min on a clean clone, both blocks) | closed |
-| Clean rebuild, `--release`, release note | open | open |
+| Clean rebuild, `--release`, release note | closed (release 1.3) | closed (release 1.3) |
 
 ## RTL freeze and the outline
 
@@ -223,6 +232,41 @@ macros at 62% give 267.30 x 133.65 um with the core from (1.08, 1.08) to
 holds the die to 35,730 um2. The configuration index fix that followed (runs
 record "Block ID and idle-check interval at one bank") left the outline as it
 was, at 61.9% at the floorplan.
+
+## Release 1.3
+
+Release 1.3 is commit cf6e3bd, built once in a clean clone with an empty
+`build/`: for each block `make signoff SIGNOFF_FLAGS=--record`, `make
+metal-eco ECO=r1`, `make metal-eco-signoff ECO=r1 SIGNOFF_FLAGS=--record`,
+`make metal-eco-scan-shift ECO=r1`, `make views`, `make views-port-paths`,
+`make baseline`, `make clock-latency` and `make supply-drop`, and then
+`signoff run signoff/BLOCK.toml --release` once for each base (runs record
+"Release 1.3 rebuild"). The commits after it change only records and
+documents. `doc/release.rst` lists what changed from 1.2: spare cells in
+both bases, the metal revision field, the metal-only ECO stage with its
+rehearsal `r1`, the view check without common-path credit, the port-path
+comparison of the hand-off constraints, and CI for both blocks' ECOs.
+
+| Result | `kedah_esh` | `kedah_esh_b1` |
+|---|---|---|
+| `make signoff` | SIGNOFF PASS (28 checks, record written); own checks: guard bands, scan shift, SLVT share pass, RC correlation and endpoint movement fail (E2) | SIGNOFF PASS (28 checks, record written); own checks as for the two-bank block |
+| `signoff run --release` | SIGNOFF PASS, 29 checks, the record check finding the written figures again (it does not judge E2, the project's own scripts) | SIGNOFF PASS, 29 checks, the record check finding the written figures again |
+| `make metal-eco-signoff ECO=r1` | SIGNOFF PASS, 29 checks, frozen 6 of 6, no cell added, removed, resized or moved | SIGNOFF PASS, 29 checks, frozen 6 of 6, no cell added, removed, resized or moved |
+| Final DEF | SHA-256 db0bf454...213c, the working build's | SHA-256 91faaa5c...3519, the working build's |
+| Hand-off views | built; view check passes (arcs within 1.0 ps of the block); port paths within 1.13 ps of sign-off's | built; view check passes (within 2.0 ps); port paths within 1.26 ps |
+| Production baseline | built | built |
+
+What is closed and open for each block:
+
+| Item | `kedah_esh` | `kedah_esh_b1` |
+|---|---|---|
+| Sign-off command, E1 targets, die-area goal | closed | closed |
+| E3, checkpoints | closed | closed |
+| E2, capacitance and endpoint movement | open (listed misses) | open (listed misses, measured with the two-bank fit) |
+| Spare cells, metal revision, metal-only ECO rehearsed | closed | closed |
+| Testbench and mutants | closed; survivor 98 in the control draw explained; runs took 44 s in the rebuild against 40 s (open) | closed; survivors 1 and 3 in the all draw explained; runs took 87 s against 40 s (open) |
+| Single-feed drop over 3% | open | open |
+| Production memories in the turned aspect | open | open |
 
 ## Release 1.2
 
