@@ -65,7 +65,11 @@ Check                                     Time (s)
 ``kedah_esh_r1`` frozen                   156
 ========================================  ========
 
-CI now takes about 40 minutes, over the 30 that it aims at. Two locks, one
+A clean clone of commit 1729765, which adds only records and documents to
+cf6e3bd, passed again with nothing else running, in 2,120 s (35.3 min) at a
+peak of 20.2 GB.
+
+CI now takes 35 to 40 minutes, over the 30 that it aims at. Two locks, one
 for the slack checks and one for the routing checks, would let a slack check
 run beside a routing check, for about 10 GB more at the peak. That was not
 tried.
