@@ -23,8 +23,9 @@ sign-off command passes for both blocks (SIGNOFF PASS, 28 checks each, in
 SIGNOFF PASS (29 checks each) with the base layers frozen. Neither block is
 **signed off** as a whole, because exit criterion E2 fails for both: the
 correlation of global-route capacitance with extraction and the endpoint
-movement between global route and sign-off. These stand in `signoff/pending` with their figures as listed
-misses, and the hand-off goes on from the routed databases.
+movement between global route and sign-off. These stand in
+`signoff/pending` with their figures as listed misses, and the hand-off goes
+on from the routed databases.
 
 ## Targets and results
 
@@ -185,8 +186,9 @@ spares do (runs record "Spare cells and revision tie cells").
 
 ## Spare cells and the metal-only ECO
 
-Release 1.3 brings these to both blocks. The `spares` stage places 69 clusters of 14 spare cells in
-`kedah_esh` and 59 in `kedah_esh_b1` (106.6 and 91.2 um2), which take the
+Release 1.3 brings these to both blocks. The `spares` stage places 69
+clusters of 14 spare cells in `kedah_esh` and 59 in `kedah_esh_b1` (106.6
+and 91.2 um2), which take the
 utilization at the floorplan from 61.72% to 61.99% and from 61.64% to 61.90%
 (runs record "Spare cells and revision tie cells"). The `ID` register's
 revision field is 0x01, one tie cell per bit, and the 1.3 netlists of both
