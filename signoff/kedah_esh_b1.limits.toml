@@ -10,6 +10,9 @@ ir_drop_pct = 3.0              # static drop per rail
 top_layer = "M7"               # signals on M1 to M7
 top_supply_layer = "M9"        # M8 and M9 carry power only
 
+[power]
+workload = "test=workload"     # activity of the sustained workload run, whole run
+
 [power.macro_mw]               # estimated macro power
 fakeregfile_128x64 = 1.5
 fakeram7_2048x39 = 3.0
