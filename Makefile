@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_POWER := signoff/$(BLOCK).power.toml
 SIGNOFF_DIR ?= $(BLOCK_BUILD)/signoff
 
-.PHONY: all signoff signoff-run ci-metal-eco check-vt-final check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-equivalence xcheck tools-check floorplan pdn spares scan place route-trial layout-picture check-floorplan check-spares check-floorplan-selftest power-sources check-power-sources check-power-sources-selftest clean-layout FORCE
+.PHONY: all signoff signoff-run slow-power power-breakdown ci-metal-eco check-vt-final check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-equivalence xcheck tools-check floorplan pdn spares scan place route-trial layout-picture check-floorplan check-spares check-floorplan-selftest power-sources check-power-sources check-power-sources-selftest clean-layout FORCE
 
 all: place
 
@@ -110,7 +110,7 @@ ci-metal-eco: $(LAYOUT_DIR)/final.odb
 # The sign-off command judges the routed layout, and the project's own checks
 # cover what it does not measure. Every part runs, and the target fails if
 # any part failed.
-SIGNOFF_CHECKS := signoff-run check-guard-bands scan-shift check-vt-final rc-correlation endpoint-movement
+SIGNOFF_CHECKS := signoff-run slow-power check-guard-bands scan-shift check-vt-final rc-correlation endpoint-movement
 
 signoff: final gds
 	@$(call run_parts,signoff,$(SIGNOFF_CHECKS))
@@ -121,6 +121,20 @@ SIGNOFF_FLAGS ?=
 
 signoff-run: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(BLOCK) $(SIGNOFF_FLAGS)
+
+# Power at the slow corner with the workload of the sign-off run, judged by
+# its own configuration's goal on the standard-cell leakage. The bench and
+# placement checks give the figures of the locked goals. Both runs' cell power
+# is then summed by kind, unit and register group.
+SIGNOFF_SLOW_POWER := signoff/$(BLOCK)_slow_power.toml
+
+slow-power: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_SLOW_POWER) --only lock,design,bench,placement,power,goals --out $(SIGNOFF_DIR)/slow_power
+	python3 scripts/power_breakdown.py $(SIGNOFF_DIR)/slow_power/power/instances.tsv > $(SIGNOFF_DIR)/slow_power/breakdown.md
+	@sed -n 1,2p $(SIGNOFF_DIR)/slow_power/breakdown.md
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_DIR)/$(BLOCK)/power/instances.tsv
 
 check-vt-final: $(LAYOUT_DIR)/final.def
 	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.def

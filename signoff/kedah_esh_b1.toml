@@ -10,3 +10,11 @@ patience = 3
 synth = "build/kedah_esh_b1/synth/kedah_esh_b1.v"
 def = "build/kedah_esh_b1/layout/final.def"
 gds = "build/kedah_esh_b1/layout/final.gds"
+
+# Standard-cell power at the typical corner with the workload of this run.
+# Release 1.3 gave 154.28 - 133.60 = 20.68 mW (runs record "Power of release
+# 1.3"), and the goal is 85% of that.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.58
