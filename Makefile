@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_POWER := signoff/$(BLOCK).power.toml
 SIGNOFF_DIR ?= $(BLOCK_BUILD)/signoff
 
-.PHONY: all signoff signoff-run slow-power power-breakdown ci-metal-eco check-vt-final check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-equivalence xcheck tools-check floorplan pdn spares scan place route-trial layout-picture check-floorplan check-spares check-floorplan-selftest power-sources check-power-sources check-power-sources-selftest clean-layout FORCE
+.PHONY: all unit-tests signoff signoff-run slow-power power-breakdown ci-metal-eco check-vt-final check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-equivalence xcheck tools-check floorplan pdn spares scan place route-trial layout-picture check-floorplan check-spares check-floorplan-selftest power-sources check-power-sources check-power-sources-selftest clean-layout FORCE
 
 all: place
 
@@ -151,6 +151,20 @@ check-guard-bands-selftest:
 # Four-state check that no control output is unknown after reset
 xcheck:
 	$(MAKE) --no-print-directory sim BENCH_TOP=esh_xcheck_tb BENCH_FILES="tb/esh_dut.sv tb/esh_xcheck_tb.sv"
+
+# Unit testbenches in tb/unit, each run even after another fails. Those that
+# follow ESH_BANKS run a second time for the one-bank block.
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+UNIT_BENCHES_B1 := esh_config_tb esh_grant_table_tb esh_tunnel_state_tb
+
+unit-tests:
+	@$(call run_parts,unit-tests,$(addprefix unit-,$(UNIT_BENCHES)) $(addprefix unit-b1-,$(UNIT_BENCHES_B1)))
+
+unit-b1-%:
+	$(MAKE) --no-print-directory sim BLOCK=kedah_esh_b1 BENCH_TOP=$* BENCH_FILES=tb/unit/$*.sv
+
+unit-%:
+	$(MAKE) --no-print-directory sim BENCH_TOP=$* BENCH_FILES=tb/unit/$*.sv
 
 tools-check:
 	@for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIVALENCE)) $(SIGNOFF) openroad; do \

@@ -110,6 +110,7 @@ module esh_bank_tb;
   int          model_profile [TUNNELS_PER_BANK];
   bit          model_outstanding [TUNNELS_PER_BANK];
   logic [31:0] model_key_given [TUNNELS_PER_BANK];
+  logic [31:0] model_heap_key [TUNNELS_PER_BANK];
   bit          model_deferred [TUNNELS_PER_BANK];
   int          model_deferred_length [TUNNELS_PER_BANK];
   bit          touched [TUNNELS_PER_BANK];
@@ -132,6 +133,12 @@ module esh_bank_tb;
 
   int fb_latency_min = 6;
   int fb_latency_max = 6;
+
+  // Grant keys are checked only where no key falls behind time32 - burst,
+  // since the model does not know whether a granted root was removed
+  // before its feedback, and the two cases then insert different keys.
+  bit check_grant_keys = 0;
+  int grant_keys_checked;
 
   int expected_zero_length;
   int expected_wrong_parity;
@@ -180,6 +187,7 @@ module esh_bank_tb;
       model_length[t] = 0;
       model_profile[t] = 0;
       model_outstanding[t] = 0;
+      model_heap_key[t] = '0;
       model_deferred[t] = 0;
       touched[t] = 0;
       packet_head[t] = 0;
@@ -199,6 +207,8 @@ module esh_bank_tb;
     expected_duplicate = 0;
     expected_unmatched = 0;
     expected_grants = 0;
+    grant_keys_checked = 0;
+    check_grant_keys = 0;
     packets_added = 0;
     max_backlog_gap = 0;
     last_backlog_transfer = -1;
@@ -213,6 +223,7 @@ module esh_bank_tb;
     if (model_length[tunnel] != 0) begin
       expected_duplicate++;
     end else begin
+      model_heap_key[tunnel] = later32(model_next[tunnel], time32 - 32'(profile_burst[profile]));
       model_next[tunnel] = later32(model_next[tunnel], time32 - 32'(profile_burst[profile]))
                            + 32'(charge(length, profile_cost[profile]));
       model_length[tunnel] = stored(length);
@@ -254,6 +265,7 @@ module esh_bank_tb;
     void'(grant_order.pop_front());
     profile = model_profile[tunnel];
     base = later32(model_key_given[tunnel], time32 - 32'(profile_burst[profile]));
+    model_heap_key[tunnel] = base;
     model_next[tunnel] = base + 32'(charge(length, profile_cost[profile]));
     model_length[tunnel] = stored(length);
     model_outstanding[tunnel] = 0;
@@ -300,11 +312,16 @@ module esh_bank_tb;
           fail($sformatf("tunnel %0d granted before its key %0d at %0d", tunnel, cand_key, time32[17:0]));
         end else if (packet_count[tunnel] == 0) begin
           fail($sformatf("tunnel %0d granted with no packet queued", tunnel));
+        end else if (check_grant_keys && cand_key != model_heap_key[tunnel][17:0]) begin
+          fail($sformatf("tunnel %0d granted at key %0d, expected %0d", tunnel, cand_key,
+                         model_heap_key[tunnel][17:0]));
         end else begin
+          grant_keys_checked += int'(check_grant_keys);
           packet_head[tunnel] = (packet_head[tunnel] + 1) % PACKET_SLOTS;
           packet_count[tunnel]--;
           model_outstanding[tunnel] = 1;
           model_key_given[tunnel] = model_next[tunnel];
+          model_heap_key[tunnel] = model_next[tunnel];
           grant_order.push_back(tunnel);
           feedback_queue.push_back('{tunnel: tunnel,
                                      due: cycle + $urandom_range(fb_latency_max, fb_latency_min)});
@@ -741,6 +758,56 @@ module esh_bank_tb;
     check_final("drops");
   endtask
 
+  // Feedback that finds its root removed inserts the tunnel again through
+  // the insert queue, and backlog inserts that meet a waiting one queue
+  // behind it. Long feedback latency removes most granted roots, and new
+  // backlog arrives while the feedback returns. Every grant is checked at
+  // the key that the model gives, and the profile and next of each queued
+  // word show in the charges of the final states.
+  task automatic test_insert_queue();
+    int first_tunnel;
+    int waiting;
+    reset_bank();
+    time32 <= 32'd300000;
+    set_profile(1, 16'h0100, 4095);
+    set_profile(2, 16'h0400, 4095);
+    set_profile(3, 16'h0800, 4095);
+    first_tunnel = 40;
+    for (int t = 0; t < 24; t++) begin
+      set_tunnel_profile(first_tunnel + t, 1 + t % 3);
+    end
+    check_grant_keys = 1;
+    fb_latency_min = 20;
+    fb_latency_max = 90;
+    for (int round = 0; round < 4; round++) begin
+      for (int step = 0; step < 600; step++) begin
+        @(posedge clk);
+        if ($urandom_range(5, 0) == 0) begin
+          add_packet(first_tunnel + $urandom_range(23, 0), $urandom_range(1000, 64));
+        end
+      end
+
+      // Time moves on only while no grant is outstanding, and by less than
+      // the burst, so that no key falls behind time32 - burst
+      for (int wait_step = 0; wait_step < 40; wait_step++) begin
+        wait_quiet(150);
+        waiting = 0;
+        for (int t = 0; t < 24; t++) begin
+          waiting += packet_count[first_tunnel + t];
+        end
+        if (waiting == 0) begin
+          break;
+        end
+        time32 <= time32 + 32'd1500;
+      end
+    end
+    check_final("insert_queue");
+    $display("insert_queue: %0d grant keys checked", grant_keys_checked);
+    if (grant_keys_checked < 200) begin
+      fail("insert_queue: too few grants");
+    end
+  endtask
+
   // Mixed traffic with random feedback latency and grant permission
   task automatic test_random();
     reset_bank();
@@ -806,6 +873,7 @@ module esh_bank_tb;
     if (test == "all" || test == "held") test_held();
     if (test == "all" || test == "offsets") test_offsets();
     if (test == "all" || test == "config_profile") test_config_profile();
+    if (test == "all" || test == "insert_queue") test_insert_queue();
     if (test == "all" || test == "full_rate") test_full_rate();
     if (test == "all" || test == "random") test_random();
     if (errors != 0) begin

@@ -397,6 +397,12 @@ derivative into `build/kedah_esh_b1/` with its own layout settings
 (`signoff/kedah_esh_b1.toml`). Without it the targets build `kedah_esh` into
 `build/` as before.
 
+`make unit-tests` runs every unit testbench in `tb/unit` against the RTL, and
+the configuration, grant table and tunnel-state testbenches a second time for
+the one-bank block. Each testbench ends with `BENCH PASS` or `BENCH FAIL`, and
+the target ends with the count of runs that passed and failed. The ten runs
+take about 6 seconds.
+
 The test command, which CI runs through `.ci/run`, is
 
     make ci
