@@ -258,9 +258,11 @@ check-spares: $(LAYOUT_DIR)/final.odb
 # finding them (exit 1) rather than by failing to read it (exit 2). Among them
 # must be the faults of its spare cells and revision tie cells: too few
 # clusters, a loose spare, one over a macro's halo, one moved from its listed
-# place, an input left open, and a revision pair apart.
+# place, an input left open, and a revision pair apart. A flop whose scan
+# enable hangs behind an inverter pair must be found too.
 FLOORPLAN_FAULTS := "1 spare clusters" "every spare cell is fixed" "no spare cell stands over" \
-  "is there as listed" "every spare input is on" "both tie cells of u_config.u_revision.g_bit"
+  "is there as listed" "every spare input is on" "both tie cells of u_config.u_revision.g_bit" \
+  "no inverter between scan_en and the scan enable pins"
 
 check-floorplan-selftest: $(TECH_FILES)
 	@mkdir -p $(LAYOUT_DIR)

@@ -246,7 +246,8 @@ proc split_groups {sinks limit} {
     [split_groups [lrange $sorted $half end] $limit]
 }
 
-# Buffers that timing-driven placement put on the enable are taken out first.
+# Buffers on the enable are taken out first. An inverter there means that
+# repair got past the enable's dont_touch, and its pair would stay in the tree.
 proc enable_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -254,7 +255,11 @@ proc enable_loads {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match *INV* $master]} {
+      error "scan_en reaches [$inst getName], a $master, before the stitch"
+    }
+    if {[string match BUF* $master]} {
       set output [$inst findITerm Y]
       set inner [$output getNet]
       lappend loads {*}[enable_loads $inner]
@@ -268,12 +273,14 @@ proc enable_loads {net} {
 }
 
 set enable_net [port_net scan_en]
+$enable_net setDoNotTouch 0
 set sinks {}
 foreach iterm [enable_loads $enable_net] {
   $iterm connect $enable_net
   lappend sinks [list $iterm {*}[location [$iterm getInst]]]
 }
 puts "scan stitch: scan_en has [llength $sinks] loads"
+set tree_nets [list $enable_net]
 set level 0
 set enable_buffer_master [[ord::get_db] findMaster $scan_enable_buffer_master]
 while {[llength $sinks] > $scan_enable_fanout} {
@@ -282,6 +289,7 @@ while {[llength $sinks] > $scan_enable_fanout} {
   foreach group [split_groups $sinks $scan_enable_fanout] {
     set buffer [odb::dbInst_create $block $enable_buffer_master "scan_en_buffer_${level}_$group_index"]
     set net [odb::dbNet_create $block "scan_en_${level}_$group_index"]
+    lappend tree_nets $net
     [$buffer findITerm Y] connect $net
     set sum_x 0.0
     set sum_y 0.0
@@ -304,6 +312,12 @@ while {[llength $sinks] > $scan_enable_fanout} {
   puts "scan stitch: scan_en level $level has $group_index buffers"
   set sinks $next_sinks
   incr level
+}
+
+# The tree's nets stay dont_touch to the end, so that no later repair buffers
+# them. Its buffers are left free to be sized.
+foreach net $tree_nets {
+  $net setDoNotTouch 1
 }
 
 global_connect

@@ -40,6 +40,11 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped registers now $scan_flop_master"
 
+# The enable is dont_touch until the scan stitch builds its own tree over it.
+# Timing-driven placement would otherwise buffer it with inverter pairs, which
+# the stitch can't take out.
+$scan_enable setDoNotTouch 1
+
 global_connect
 
 save_stage scan_swap

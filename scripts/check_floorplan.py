@@ -445,6 +445,60 @@ def check_scan(check, design, settings):
                      f"the {len(clock_chains)} core-clock chains are balanced ({min(clock_chains)} to {max(clock_chains)})")
 
 
+def check_scan_enable(check, design):
+    components = design["components"]
+    pin_net = {}
+    start = None
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN" and pin == "scan_en":
+                start = net
+            elif inst in components:
+                pin_net[(inst, pin)] = net
+    if start is None:
+        check.misses.append("port scan_en drives a net")
+        return
+
+    def repeater(inst):
+        return components[inst]["master"].startswith(("BUF", "HB", "INV", "CKINV"))
+
+    # Fan-out of the port, level by level through buffers and inverters
+    level = [start]
+    seen = {start}
+    loads_per_level = []
+    widest = 0
+    inverters = []
+    flops = gates = 0
+    while level:
+        following = []
+        loads = 0
+        for net in level:
+            # A routed DEF also gives wire points in brackets, which name no cell.
+            net_loads = [(inst, pin) for inst, pin in design["nets"].get(net, [])
+                         if inst in components and not (pin == "Y" and repeater(inst))]
+            loads += len(net_loads)
+            widest = max(widest, len(net_loads))
+            for inst, pin in net_loads:
+                master = components[inst]["master"]
+                if repeater(inst) and pin == "A":
+                    if master.startswith(("INV", "CKINV")):
+                        inverters.append(inst)
+                    output = pin_net.get((inst, "Y"))
+                    if output is not None and output not in seen:
+                        seen.add(output)
+                        following.append(output)
+                elif pin == "SE" and master.startswith("ICG"):
+                    gates += 1
+                elif pin == "SE":
+                    flops += 1
+        loads_per_level.append(loads)
+        level = following
+    print(f"check_floorplan: scan_en loads per level {' '.join(str(count) for count in loads_per_level)}, "
+          f"at most {widest} on a net, {flops} flops and {gates} clock gates, {len(inverters)} inverters")
+    check.expect(not inverters, f"no inverter between scan_en and the scan enable pins "
+                                f"({len(inverters)} found, {sorted(inverters)[:2]})")
+
+
 def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
@@ -585,6 +639,7 @@ def main():
         check_pins(check, placed, settings)
         check_layers(check, signal_layers)
         check_scan(check, placed, settings)
+        check_scan_enable(check, placed)
         check_spares(check, placed, settings, sizes, classes, inputs, listed)
         check_revision_ties(check, placed, settings, sizes)
     except (ParseError, OSError, ValueError, KeyError) as error:
