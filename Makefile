@@ -47,7 +47,7 @@ CI_PARTS := ci-function xcheck place check-floorplan-selftest check-floorplan ch
   endpoint-movement-selftest views-check-selftest clock-latency-selftest supply-drop-selftest \
   scan-shift scan-shift-selftest ci-layout ci-routing ci-equivalence ci-metal-eco metal-eco-selftest
 CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources ci-early final gds \
-  check-spares check-guard-bands scan-shift ci-layout ci-routing ci-equivalence ci-metal-eco
+  check-spares check-guard-bands scan-shift ci-layout ci-routing ci-equivalence ci-metal-eco metal-eco-selftest
 
 # The parts of both blocks run side by side in one job pool, each as soon as
 # the layout stage that it reads is done, after the files that both blocks

@@ -5,20 +5,11 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/route_settings.tcl
-set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
-source $tech_dir/files.tcl
 
-set corner $::env(LATENCY_CORNER)
-set libs [dict get [dict create slow $slow_libs fast $fast_libs] $corner]
-foreach lib $libs {
-  read_liberty $lib
-}
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-read_def $::env(LATENCY_DEF)
-read_spef $::env(LATENCY_SPEF)
+set session_corner $::env(LATENCY_CORNER)
+set session_def $::env(LATENCY_DEF)
+set session_spef $::env(LATENCY_SPEF)
+source $flow_dir/sta_session.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -49,7 +49,7 @@ rc-crowding-fit: $(LAYOUT_DIR)/rc/extracted.spef
 # that it belongs to it.
 SIGNOFF_SPEF ?= $(SIGNOFF_DIR)/$(BLOCK)/parasitics/SS.spef
 
-endpoint-movement: $(LAYOUT_DIR)/final.def
+endpoint-movement: $(LAYOUT_DIR)/final.def flow/endpoint_slack.tcl flow/sta_session.tcl
 	@test -f $(SIGNOFF_SPEF) || { echo "endpoint-movement: no sign-off SPEF $(SIGNOFF_SPEF)"; exit 1; }
 	@test $(SIGNOFF_SPEF) -nt $(LAYOUT_DIR)/final.def \
 	  || { echo "endpoint-movement: $(SIGNOFF_SPEF) is older than $(LAYOUT_DIR)/final.def"; exit 1; }

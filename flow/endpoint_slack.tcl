@@ -2,18 +2,10 @@
 # the parasitics that sign-off extracted
 # Inputs: SLACK_DEF (routed DEF), SLACK_SPEF, SLACK_OUT (TSV), SDC, TECH_DIR
 
-set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
-source $tech_dir/files.tcl
-
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-read_def $::env(SLACK_DEF)
-read_spef $::env(SLACK_SPEF)
+set session_corner slow
+set session_def $::env(SLACK_DEF)
+set session_spef $::env(SLACK_SPEF)
+source [file join [file dirname [info script]] sta_session.tcl]
 
 # The port budgets count from the mean clock arrival at the registers, which
 # the constraints take from the timer as they are read, so the parasitics come

@@ -37,7 +37,7 @@ $(VIEWS_DIR)/$(BLOCK).gds: $(LAYOUT_DIR)/final.gds
 HAND_OFF_ARRIVALS := $(foreach mode,$(HAND_OFF_MODES),\
   $(foreach corner,$(HAND_OFF_CORNERS),$(VIEW_WORK)/arrivals_$(mode)_$(corner).tsv))
 
-$(HAND_OFF_ARRIVALS): $(VIEW_WORK)/arrivals_%.tsv: $(VIEWS_DIR)/$(BLOCK).v $(VIEWS_DIR)/$(BLOCK)_slow.spef flow/handoff_arrivals.tcl \
+$(HAND_OFF_ARRIVALS): $(VIEW_WORK)/arrivals_%.tsv: $(VIEWS_DIR)/$(BLOCK).v $(VIEWS_DIR)/$(BLOCK)_slow.spef flow/handoff_arrivals.tcl flow/sta_session.tcl \
     $(foreach mode,$(HAND_OFF_MODES),constraints/$(mode).sdc) $(TECH_FILES)
 	@mkdir -p $(@D)
 	HANDOFF_NETLIST=$(VIEWS_DIR)/$(BLOCK).v HANDOFF_SPEF=$(VIEWS_DIR)/$(BLOCK)_slow.spef \
@@ -182,7 +182,7 @@ port_path_session = PORT_PATHS_NETLIST=$(VIEWS_DIR)/$(BLOCK).v PORT_PATHS_SPEF=$
   openroad -no_init -no_splash -threads 1 -exit flow/port_paths.tcl > $(5:.txt=.log) 2>&1
 
 define port_path_rule
-$(PORT_PATH_DIR)/$(1)_$(2)_$(3).txt: flow/port_paths.tcl $(TECH_FILES) FORCE
+$(PORT_PATH_DIR)/$(1)_$(2)_$(3).txt: flow/port_paths.tcl flow/sta_session.tcl $(TECH_FILES) FORCE
 	@mkdir -p $$(@D)
 	$$(call port_path_session,$(1),$(2),$(3),$(4),$$@) || { tail -20 $$(@:.txt=.log); exit 1; }
 	mv $$@.new $$@

@@ -3,25 +3,11 @@
 # Inputs: BLOCK, HANDOFF_NETLIST, HANDOFF_SPEF, HANDOFF_SDC, HANDOFF_CORNER,
 # HANDOFF_ARRIVALS (output), TECH_DIR
 
-set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
-source $tech_dir/files.tcl
-
-# One corner a session, as sign-off times them. With the fast libraries read
-# as a second corner, the XOR, XNOR and half-adder cells lose arcs that the
-# slow libraries lack.
 set corner $::env(HANDOFF_CORNER)
-foreach lib [set ${corner}_libs] {
-  read_liberty $lib
-}
-
-# The LEF masters tell the port budget helper which cells are macros.
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-read_verilog $::env(HANDOFF_NETLIST)
-link_design $::env(BLOCK)
-read_spef $::env(HANDOFF_SPEF)
+set session_corner $corner
+set session_netlist $::env(HANDOFF_NETLIST)
+set session_spef $::env(HANDOFF_SPEF)
+source [file join [file dirname [info script]] sta_session.tcl]
 
 # The mode's constraints as sign-off reads them, helper included
 set ::clock_tree_built 1

@@ -15,7 +15,7 @@ LATENCY_SPEF ?= $(LAYOUT_DIR)/final.spef
 LATENCY_RUNS := func_slow func_fast
 LATENCY_TABLES := $(foreach run,$(LATENCY_RUNS),$(INTEGRATION_DIR)/clock_$(run).tsv)
 
-$(INTEGRATION_DIR)/clock_%.tsv: $(LAYOUT_DIR)/final.def $(LATENCY_SPEF) flow/clock_latency.tcl $(TECH_FILES)
+$(INTEGRATION_DIR)/clock_%.tsv: $(LAYOUT_DIR)/final.def $(LATENCY_SPEF) flow/clock_latency.tcl flow/sta_session.tcl $(TECH_FILES)
 	@mkdir -p $(@D)
 	SDC=constraints/$(word 1,$(subst _, ,$*)).sdc LATENCY_CORNER=$(word 2,$(subst _, ,$*)) \
 	  LATENCY_DEF=$(LAYOUT_DIR)/final.def LATENCY_SPEF=$(LATENCY_SPEF) LATENCY_OUT=$@.new \
@@ -28,7 +28,7 @@ clock-latency: $(LATENCY_TABLES)
 
 # A small layout whose ring clock reaches no register must be rejected for
 # that reason, not by a failed run.
-clock-latency-selftest: flow/clock_latency.tcl $(TECH_FILES)
+clock-latency-selftest: flow/clock_latency.tcl flow/sta_session.tcl $(TECH_FILES)
 	@mkdir -p $(INTEGRATION_DIR)
 	@SDC=tests/cases/clock_latency/idle_ring_clock.sdc LATENCY_CORNER=slow \
 	  LATENCY_DEF=tests/cases/clock_latency/idle_ring_clock.def LATENCY_SPEF=tests/cases/clock_latency/idle_ring_clock.spef \

@@ -4,23 +4,11 @@
 # PORT_PATHS_MODE, PORT_PATHS_CORNER, PORT_PATHS_CONSTRAINTS (block, handoff),
 # PORT_PATHS_OUT (output), TECH_DIR
 
-set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
-source $tech_dir/files.tcl
-
-# One corner a session, as sign-off times them
 set corner $::env(PORT_PATHS_CORNER)
-foreach lib [set ${corner}_libs] {
-  read_liberty $lib
-}
-
-# The LEF masters tell the port budget helper which cells are macros.
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-read_verilog $::env(PORT_PATHS_NETLIST)
-link_design $::env(BLOCK)
-read_spef $::env(PORT_PATHS_SPEF)
+set session_corner $corner
+set session_netlist $::env(PORT_PATHS_NETLIST)
+set session_spef $::env(PORT_PATHS_SPEF)
+source [file join [file dirname [info script]] sta_session.tcl]
 
 # The block's constraints take the tree's state from this flag, as sign-off
 # sets it. The hand-off files set their clocks propagated themselves.
