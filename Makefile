@@ -44,10 +44,11 @@ draw_picture = mkdir -p $(dir $(2)); \
 SIGNOFF ?= signoff
 CI_PARTS := ci-function xcheck place check-floorplan-selftest check-floorplan check-power-sources \
   check-power-sources-selftest ci-early final gds check-spares check-guard-bands check-guard-bands-selftest \
-  endpoint-movement-selftest views-check-selftest clock-latency-selftest supply-drop-selftest \
-  scan-shift scan-shift-selftest ci-layout ci-routing ci-equivalence ci-metal-eco metal-eco-selftest
+  check-clock-masters check-clock-masters-selftest endpoint-movement-selftest views-check-selftest \
+  clock-latency-selftest supply-drop-selftest scan-shift scan-shift-selftest ci-layout ci-routing ci-equivalence \
+  ci-metal-eco metal-eco-selftest
 CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources ci-early final gds \
-  check-spares check-guard-bands scan-shift ci-layout ci-routing ci-equivalence ci-metal-eco metal-eco-selftest
+  check-spares check-guard-bands check-clock-masters scan-shift ci-layout ci-routing ci-equivalence ci-metal-eco metal-eco-selftest
 
 # The parts of both blocks run side by side in one job pool, each as soon as
 # the layout stage that it reads is done, after the files that both blocks

@@ -98,8 +98,10 @@ SLVT share
 The gateway's leakage budget allows SLVT on at most 35% of the instances.
 Synthesis, the floorplan and global placement bar every SLVT cell, so the
 netlist starts with none. Setup repair at placement, after the clock tree and
-after routing may use them, and ``scripts/check_vt.py`` counts the shares in a netlist or DEF after
-each such step and fails above 35%. Fill, decap and tap cells are left out of
+after global routing runs first with SLVT still barred, and a second pass with
+SLVT free takes only the paths that LVT cells leave short.
+``scripts/check_vt.py`` counts the shares in a netlist or DEF after each such
+step and fails above 35%. Fill, decap and tap cells are left out of
 the count, which makes the share a little stricter. The check fails on
 ``tests/cases/check_vt_over_cap.v``, whose logic is 60% SLVT.
 
@@ -239,6 +241,79 @@ post-route repair      0           2          nothing, since it times the extrac
 Sign-off adds no margin of its own. The 25 ps after global route is the move
 that E2 allows the worst 1,000 endpoints between that stage and sign-off, so
 the last margin holds only while that part of E2 does.
+
+Leakage recovery
+----------------
+
+After its repair, the clock tree stage and the global route stage each give
+back the setup slack that the paths do not need, in two steps
+(``flow/recovery.tcl``). First the repair's own power recovery downsizes
+cells within their threshold. Then cells are swapped to the next higher
+threshold of the same footprint (``_SL`` to ``_L``, ``_L`` to ``_R``), the
+leakiest first, in rounds until no swap is left. A change is kept only if the
+cell keeps a setup slack of at least the stage's recovery margin, and if its
+hold slack at the fast corner stays at the stage's hold margin. A change is
+also taken back where a timing end nearby is newly under the margin, since a
+slower side input or a lighter clock pin moves paths that do not pass the
+changed cell. Clock tree cells, clock gates, hold cells and the buffers of
+hold repair, spare cells, revision tie cells and every dont_touch cell keep
+their masters.
+
+The recovery margin is the stage's guard band plus the setup slack that the
+paths of release 1.3 lost from that checkpoint to the next one, so that a
+recovered path still meets the next guard band. From global route to the
+final layout both blocks gained slack, so that stage keeps its guard band
+alone. The values live in ``flow/route_settings.tcl``.
+
+============  ==========  ===========================  ===========================
+Stage         Guard (ps)  Loss to next checkpoint      Recovery margin
+                          (two banks, one bank, ps)    (two banks, one bank, ps)
+============  ==========  ===========================  ===========================
+clock tree    45          21.0, 32.4                   66, 78
+global route  25          gain, gain                   25, 25
+============  ==========  ===========================  ===========================
+
+Each stage writes its figures to ``reports/cts.recovery.rpt`` and
+``reports/global_route.recovery.rpt``: the margins, the standard-cell leakage
+at the slow corner before the recovery, after the downsizing and after the
+swaps (``leakage_*_uw``), the number of downsized and swapped cells
+(``downsized``, ``slvt_to_lvt``, ``lvt_to_rvt``), the worst setup and hold
+slack after it and its run time. No stage after global route changes a
+master for power. The clock tree stage lists the master of every clock tree
+cell and clock gate in ``reports/cts.clock_masters.rpt`` after its repair, and
+``make check-clock-masters`` fails if the final DEF lacks one of them, has
+another master for one, or has a clock tree cell that the list does not
+name. Its self-test gives one clock buffer of the final DEF another size and
+must see that rejected, as well as a missing list.
+
+The first run, on the release 1.3 netlists of both blocks from the floorplan
+to the final layout, gave the figures below. Leakage is that of the standard
+cells at the slow corner, as the stage estimates it, in
+uW.
+
+==================================================  ====================  ====================
+Figure                                              Two banks             One bank
+==================================================  ====================  ====================
+Setup slack after placement (ps)                    +88.0                 +91.7
+Setup slack after clock tree (ps)                   +57.7                 +62.6
+Setup slack after global route (ps)                 +25.0                 +25.0
+Setup slack of the final layout (ps)                +7.1                  +5.5
+Hold slack at clock tree, global route, final (ps)  +1.9, +7.5, +4.7      +3.9, +7.3, +7.1
+Clock tree leakage: before, downsized, swapped      887.3, 878.6, 606.4   1145.9, 1130.8, 672.4
+Clock tree downsizes, SLVT to LVT, LVT to RVT       903, 4798, 6627       766, 4933, 6048
+Global route leakage: before, downsized, swapped    607.9, 601.1, 492.2   673.1, 657.7, 470.8
+Global route downsizes, SLVT to LVT, LVT to RVT     961, 1675, 2473       1145, 1870, 3350
+SLVT share of the final layout                      5.0%                  5.8%
+Run time of placement, clock tree, global route     31, 72, 127 s         17, 44, 80 s
+==================================================  ====================  ====================
+
+Release 1.3 had 1,318 uW (two banks) and 1,100 uW (one bank) after its clock
+tree, 21.3% and 19.4% SLVT, and took 10, 18 and 47 s (7, 18 and 36 s) for the
+same stages. Note that the final slack is much smaller than in release 1.3
+(+43.1 and +39.8 ps). On the global route checkpoint of release 1.3, routed
+again, two setup ends of the two-bank block had under 40 ps, and now 3,402
+do (1,723 of the one-bank block), 236 of them under 30 ps (92). The worst move of so many ends from the
+estimate to extraction sets the final slack, and it was 18 and 20 ps.
 
 Correlation with extraction (E2)
 --------------------------------

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/route_setup.tcl
+source $flow_dir/recovery.tcl
 load_stage place_repair
 add_fast_corner
 
@@ -89,6 +90,10 @@ report_clock_skew -digits 1 > $report_dir/cts.skew.rpt
 report_clock_skew -hold -digits 1 >> $report_dir/cts.skew.rpt
 
 repair_design
+
+# Setup, LVT before SLVT
+# SLVT is freed only for the paths that LVT cells leave short.
+repair_timing -setup -setup_margin $cts_setup_guard_band
 unset_dont_use $tech_slvt_cells
 repair_timing -setup -setup_margin $cts_setup_guard_band
 
@@ -99,9 +104,22 @@ unset_dont_use $tech_hold_cells
 repair_timing -hold -hold_margin $hold_guard_band -setup_margin $cts_setup_guard_band
 set_dont_use $tech_hold_cells
 
+# Clock tree masters
+# No later step may change these, and make check-clock-masters holds the
+# final layout to this list.
+set listing [open $report_dir/cts.clock_masters.rpt w]
+foreach inst [clock_tree_insts] {
+  puts $listing "[$inst getName] [[$inst getMaster] getName]"
+}
+close $listing
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Leakage
+recover_leakage cts $cts_recovery_margin $hold_guard_band {} {estimate_parasitics -placement}
+check_placement -verbose
 
 write_stage_paths cts
 report_clock_skew -digits 1 >> $report_dir/cts.skew.rpt

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/route_setup.tcl
 source $flow_dir/crowding_estimate.tcl
 source $flow_dir/macro_access.tcl
+source $flow_dir/recovery.tcl
 load_stage cts
 add_fast_corner
 
@@ -28,9 +29,15 @@ estimate_crowded_parasitics $report_dir/global_route
 read_sdc $::env(SDC)
 puts "global route: wns [sta::worst_slack -max] hold [sta::worst_slack -min] before repair"
 
-# Repair
+# Repair, LVT before SLVT
+# Unsetting the SLVT list also frees the weak SLVT cells that the production
+# list bars, so that list is set again for the second pass.
 global_route -start_incremental
 repair_design
+set_dont_use $tech_slvt_cells
+repair_timing -setup -setup_margin $route_setup_guard_band
+unset_dont_use $tech_slvt_cells
+set_dont_use $tech_dont_use
 repair_timing -setup -setup_margin $route_setup_guard_band
 
 # Hold
@@ -48,6 +55,15 @@ global_route -end_incremental -congestion_report_file $report_dir/global_route.c
 # Repair re-estimates the nets that it changed without the crowding model, so
 # every net is estimated again here.
 estimate_crowded_parasitics $report_dir/global_route
+
+# Leakage
+# Downsized cells get their nets routed and estimated again before they are
+# checked. Threshold swaps keep the footprint and so the routes.
+recover_leakage global_route $route_recovery_margin $route_hold_guard_band \
+  {global_route -start_incremental} \
+  "global_route -end_incremental -congestion_report_file $report_dir/global_route.congestion.rpt
+   estimate_crowded_parasitics $report_dir/global_route"
+check_placement -verbose
 
 # Worst setup endpoints at the slow corner, for the movement check against
 # sign-off. The path count is per path group, so the list is cut after sorting.

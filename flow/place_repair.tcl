@@ -90,8 +90,10 @@ repair_design
 
 # Setup
 # Repair aims past zero by the checkpoint's guard band, which stands in for the
-# clock tree and the detour of real routes. SLVT cells are free from here on,
-# and the share is checked on the DEF against its 35% cap.
+# clock tree and the detour of real routes. LVT cells go first, and SLVT cells
+# are freed only for the paths that they leave short. The share is checked on
+# the DEF against its 35% cap.
+repair_timing -setup -setup_margin $setup_guard_band
 unset_dont_use $tech_slvt_cells
 repair_timing -setup -setup_margin $setup_guard_band
 

@@ -5,12 +5,13 @@ ifndef layout_stage
 $(error flow/route.mk must be included after the Makefile's layout_stage)
 endif
 
-.PHONY: cts global-route detailed-route eco fill final gds layout-picture-routed
+.PHONY: cts global-route detailed-route eco fill final gds layout-picture-routed check-clock-masters \
+  check-clock-masters-selftest
 
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/route_settings.tcl flow/route_setup.tcl
 
-cts_inputs := flow/cts.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/place_repair.odb
-global_route_inputs := flow/global_route.tcl flow/macro_access.tcl flow/crowding_estimate.tcl flow/rc_crowding.tsv scripts/rc_crowding.py $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/cts.odb
+cts_inputs := flow/cts.tcl flow/recovery.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/place_repair.odb
+global_route_inputs := flow/global_route.tcl flow/recovery.tcl flow/macro_access.tcl flow/crowding_estimate.tcl flow/rc_crowding.tsv scripts/rc_crowding.py $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/cts.odb
 detailed_route_inputs := flow/detailed_route.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/global_route.odb
 eco_inputs := flow/eco.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/detailed_route.odb
 fill_inputs := flow/fill.tcl $(ROUTE_COMMON) $(SDC) $(LAYOUT_DIR)/eco.odb
@@ -31,6 +32,26 @@ fill: $(LAYOUT_DIR)/fill.odb
 	@cat $(LAYOUT_DIR)/reports/fill.summary.rpt
 final: $(LAYOUT_DIR)/final.odb
 	@cat $(LAYOUT_DIR)/reports/final.summary.rpt
+
+# Clock tree masters
+# The clock tree stage lists the master of every clock tree cell and clock
+# gate, and the final layout must still have each of them, with no cell added.
+CLOCK_MASTERS := $(LAYOUT_DIR)/reports/cts.clock_masters.rpt
+
+check-clock-masters: $(LAYOUT_DIR)/final.odb
+	python3 scripts/check_clock_masters.py $(CLOCK_MASTERS) $(LAYOUT_DIR)/final.def
+
+# The check must find a clock buffer of the final layout given another size
+# (exit 1), and must fail without its listing.
+check-clock-masters-selftest: $(LAYOUT_DIR)/final.odb
+	@sed -E '0,/^( *- clkbuf_[^ ]+ )BUFx12_ASAP7_75t_L /s//\1BUFx8_ASAP7_75t_L /' $(LAYOUT_DIR)/final.def \
+	  | python3 scripts/check_clock_masters.py $(CLOCK_MASTERS) /dev/stdin > $(LAYOUT_DIR)/bad_clock_masters.txt 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIR)/bad_clock_masters.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q "^CHANGED clkbuf_.* BUFx12_ASAP7_75t_L, now BUFx8_ASAP7_75t_L" $(LAYOUT_DIR)/bad_clock_masters.txt; then \
+	    echo "changed clock buffer not found (exit $$status)"; exit 1; fi
+	@if python3 scripts/check_clock_masters.py $(LAYOUT_DIR)/reports/no_such_listing.rpt $(LAYOUT_DIR)/final.def; then \
+	  echo "missing listing not rejected"; exit 1; fi
+	@echo "changed clock buffer and missing listing rejected"
 
 # GDS
 # The merge reads the final DEF with the same LEF files as the layout, in

@@ -8,9 +8,19 @@ set cts_max_slew          75
 set cts_setup_guard_band  45
 set macro_clock_pin_names {clk rclk wclk}
 
+# Clock tree leakage recovery
+# Downsizes and threshold swaps keep each changed cell's setup slack at the
+# guard band plus what the release 1.3 paths lost to the next checkpoint, in ps.
+set cts_recovery_margins(kedah_esh)    66 ;# 45 + 21.0 lost from clock tree to global route
+set cts_recovery_margins(kedah_esh_b1) 78 ;# 45 + 32.4 lost from clock tree to global route, rounded up
+set cts_recovery_margin $cts_recovery_margins($block_name)
+
 # Global route
 set route_setup_guard_band 25
 set route_hold_guard_band  5
+
+# Global route leakage recovery
+set route_recovery_margin 25 ;# guard band alone, since both blocks gained slack from global route to final
 
 # Detailed route
 set antenna_ratio_margin 10

@@ -20,6 +20,28 @@ proc macro_insts {} {
   return [find_insts_of [concat $heap_ram_masters [list $state_ram_master $profile_ram_master]]]
 }
 
+# Clock tree cells and clock gates: the drivers of clock nets, and every ICG
+proc clock_tree_insts {} {
+  set block [ord::get_db_block]
+  set insts [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set insts [$iterm getInst] 1
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      dict set insts $inst 1
+    }
+  }
+  return [lsort -command compare_inst_names [dict keys $insts]]
+}
+
 # Cells that a repair step adds, such as the buffers of hold repair. The step
 # runs in the caller's scope.
 proc count_added_cells {step} {
