@@ -369,6 +369,13 @@ its synchronizer, also in shift mode. The first placement counted about
 207. Every clock gate is an
 ``ICGx1`` behind ``esh_clock_gate``, with ``scan_en`` on its test enable.
 
+Clock gates sit on the heap nodes and on the data registers that change only
+when they are written: the grant table entries, the write buffer entries, the
+held root word, the insert register, the insert queue entries, the event
+counters and the output FIFO entries, with one gate for each entry or counter.
+The enable of a gate is the OR of every write of its registers and the
+synchronous reset. Valid bits, pointers and counts are not gated.
+
 Memories
 --------
 

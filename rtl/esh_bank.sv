@@ -249,6 +249,7 @@ module esh_bank
   ) u_tunnel_state (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .frame          (bank_frame),
     .sweep_done     (state_sweep_done),
     .read_request   (read_request),
@@ -305,6 +306,7 @@ module esh_bank
   ) u_grant_table (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .push          (table_push),
     .push_index    (table_push_index),
     .push_key      (table_push_key),
@@ -371,13 +373,13 @@ module esh_bank
 
   logic [31:0] feedback_reference_1;
 
-  logic [INSERT_DEPTH-1:0] insert_valid;
-  logic [INDEX_BITS-1:0]   insert_queue_index [INSERT_DEPTH];
-  logic [17:0]             insert_queue_key [INSERT_DEPTH];
-  tunnel_state_t           insert_queue_word [INSERT_DEPTH];
-  logic [1:0]              insert_head;
-  logic [1:0]              insert_tail;
-  logic [2:0]              insert_count;
+  logic [INSERT_DEPTH-1:0]                 insert_valid;
+  logic [INSERT_DEPTH-1:0][INDEX_BITS-1:0] insert_queue_index;
+  logic [INSERT_DEPTH-1:0][17:0]           insert_queue_key;
+  tunnel_state_t [INSERT_DEPTH-1:0]        insert_queue_word;
+  logic [1:0]                              insert_head;
+  logic [1:0]                              insert_tail;
+  logic [2:0]                              insert_count;
 
   // A tunnel is busy while a job for it has not yet written its new state,
   // or while its insert waits in the queue.
@@ -901,11 +903,25 @@ module esh_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (insert_push) begin
-      insert_queue_index[insert_tail] <= stage[STAGES].index;
-      insert_queue_key[insert_tail] <= result_base[17:0];
-      insert_queue_word[insert_tail] <= result_word;
+  // Insert queue entries, one clock gate per entry. An entry also loads in
+  // reset, which is harmless because its valid bit is cleared.
+  for (genvar q = 0; q < INSERT_DEPTH; q++) begin : g_insert_entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = rst | (insert_push && insert_tail == 2'(q));
+
+    esh_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      insert_queue_index[q] <= stage[STAGES].index;
+      insert_queue_key[q] <= result_base[17:0];
+      insert_queue_word[q] <= result_word;
     end
   end
 

@@ -10,6 +10,7 @@ module esh_config #(
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   // Handshake from the ring node, held while ring_req is high
   input  logic                          ring_req,
@@ -148,13 +149,24 @@ module esh_config #(
     end
   end
 
+  // One clock gate per counter, open in reset, on a clear and on an event
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_counters
     for (genvar number = 0; number < COUNTERS; number++) begin : g_counter
       logic clear;
+      logic counter_enable;
+      logic counter_clk;
 
       assign clear = clear_counter && counter_bank == bank && counter_number == number;
+      assign counter_enable = rst | clear | events_q[bank][number];
 
-      always_ff @(posedge clk) begin
+      esh_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (counter_enable),
+        .test_enable (scan_en),
+        .gated_clk   (counter_clk)
+      );
+
+      always_ff @(posedge counter_clk) begin
         if (rst) begin
           counters[bank][number] <= '0;
         end else if (clear) begin

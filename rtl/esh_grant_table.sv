@@ -8,6 +8,7 @@ module esh_grant_table #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  push,
   input  logic [INDEX_BITS-1:0] push_index,
@@ -39,11 +40,11 @@ module esh_grant_table #(
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  logic [DEPTH-1:0]      entry_valid;
-  logic [INDEX_BITS-1:0] entry_index [DEPTH];
-  logic [31:0]           entry_key [DEPTH];
-  logic [5:0]            entry_profile [DEPTH];
-  logic [DEPTH-1:0]      entry_removed;
+  logic [DEPTH-1:0]                 entry_valid;
+  logic [DEPTH-1:0][INDEX_BITS-1:0] entry_index;
+  logic [DEPTH-1:0][31:0]           entry_key;
+  logic [DEPTH-1:0][5:0]            entry_profile;
+  logic [DEPTH-1:0]                 entry_removed;
 
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;
@@ -91,17 +92,35 @@ module esh_grant_table #(
   // A patch in the cycle of a push also applies to the new entry
   assign push_profile_patched = (patch && patch_index == push_index) ? patch_profile : push_profile;
 
-  // Entry data
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (patch && entry_valid[i] && entry_index[i] == patch_index) begin
+  // Entry data, one clock gate per entry. The gate opens for a push at the
+  // tail and for a profile patch of the entry, so key and index keep their
+  // push condition.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_push;
+    logic entry_patch;
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_push = push && tail == POINTER_BITS'(i);
+    assign entry_patch = patch && entry_valid[i] && entry_index[i] == patch_index;
+    assign entry_enable = rst | entry_push | entry_patch;
+
+    esh_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_patch) begin
         entry_profile[i] <= patch_profile;
       end
-    end
-    if (push) begin
-      entry_index[tail] <= push_index;
-      entry_key[tail] <= push_key;
-      entry_profile[tail] <= push_profile_patched;
+      if (entry_push) begin
+        entry_index[i] <= push_index;
+        entry_key[i] <= push_key;
+        entry_profile[i] <= push_profile_patched;
+      end
     end
   end
 

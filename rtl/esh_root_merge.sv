@@ -9,6 +9,7 @@ module esh_root_merge #(
 ) (
   input  logic                               clk,
   input  logic                               rst,
+  input  logic                               scan_en,
   input  logic                               enable,
 
   // Bank side
@@ -114,9 +115,23 @@ module esh_root_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_id;
+  // FIFO entries, one clock gate per entry. An entry also loads in reset,
+  // while gnt_valid is low.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = rst | (push && write_pointer == POINTER_BITS'(i));
+
+    esh_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[i] <= push_id;
     end
   end
 

@@ -18,6 +18,7 @@ module esh_tunnel_state #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  frame,
   output logic                  sweep_done,
 
@@ -105,12 +106,12 @@ module esh_tunnel_state #(
   end
 
   // Write buffer
-  logic [BUFFER_DEPTH-1:0] entry_valid;
-  logic [INDEX_BITS-1:0]   entry_index [BUFFER_DEPTH];
-  logic [38:0]             entry_word [BUFFER_DEPTH];
-  logic [POINTER_BITS-1:0] head;
-  logic [POINTER_BITS-1:0] tail;
-  logic [$clog2(BUFFER_DEPTH):0] entry_count;
+  logic [BUFFER_DEPTH-1:0]                 entry_valid;
+  logic [BUFFER_DEPTH-1:0][INDEX_BITS-1:0] entry_index;
+  logic [BUFFER_DEPTH-1:0][38:0]           entry_word;
+  logic [POINTER_BITS-1:0]                 head;
+  logic [POINTER_BITS-1:0]                 tail;
+  logic [$clog2(BUFFER_DEPTH):0]           entry_count;
 
   logic                    drain;
   logic [BUFFER_DEPTH-1:0] match0;
@@ -162,22 +163,43 @@ module esh_tunnel_state #(
   // Writes in the register count as buffer places
   assign buffer_count = entry_count + ($clog2(BUFFER_DEPTH)+1)'(write0_q) + ($clog2(BUFFER_DEPTH)+1)'(write1_q);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BUFFER_DEPTH; i++) begin
-      if (write0_q && match0[i]) begin
+  // Buffer entries, one clock gate per entry
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_entry
+    logic entry_replace0;
+    logic entry_replace1;
+    logic entry_append0;
+    logic entry_append1;
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_replace0 = write0_q && match0[i];
+    assign entry_replace1 = write1_q && match1[i];
+    assign entry_append0 = append0 && slot0 == POINTER_BITS'(i);
+    assign entry_append1 = append1 && slot1 == POINTER_BITS'(i);
+    assign entry_enable = rst | entry_replace0 | entry_replace1 | entry_append0 | entry_append1;
+
+    esh_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_replace0) begin
         entry_word[i] <= write0_word_q;
       end
-      if (write1_q && match1[i]) begin
+      if (entry_replace1) begin
         entry_word[i] <= write1_word_q;
       end
-    end
-    if (append0) begin
-      entry_index[slot0] <= write0_index_q;
-      entry_word[slot0] <= write0_word_q;
-    end
-    if (append1) begin
-      entry_index[slot1] <= write1_index_q;
-      entry_word[slot1] <= write1_word_q;
+      if (entry_append0) begin
+        entry_index[i] <= write0_index_q;
+        entry_word[i] <= write0_word_q;
+      end
+      if (entry_append1) begin
+        entry_index[i] <= write1_index_q;
+        entry_word[i] <= write1_word_q;
+      end
     end
   end
 
@@ -361,11 +383,24 @@ module esh_tunnel_state #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (insert_started) begin
-      insert_index_q <= insert_index;
-      insert_word_q <= insert_word;
-    end
+  // Insert register, gated
+  logic insert_enable;
+  logic insert_clk;
+
+  assign insert_enable = rst | insert_started;
+
+  esh_clock_gate u_insert_clock_gate (
+    .clk         (clk),
+    .enable      (insert_enable),
+    .test_enable (scan_en),
+    .gated_clk   (insert_clk)
+  );
+
+  // The register also loads in reset, where nothing reads it because
+  // insert_check is low.
+  always_ff @(posedge insert_clk) begin
+    insert_index_q <= insert_index;
+    insert_word_q <= insert_word;
   end
 
   // The held word takes a root write from the register, one cycle after the
@@ -375,7 +410,20 @@ module esh_tunnel_state #(
   assign root_write1 = write1_q && write1_index_q == root_index;
   assign root_write_pending = (root_write0 || root_write1) && !prefetch_q && !insert_is_root;
 
-  always_ff @(posedge clk) begin
+  // Held word, gated
+  logic held_enable;
+  logic held_clk;
+
+  assign held_enable = rst | root_write0 | root_write1 | prefetch_q | insert_is_root;
+
+  esh_clock_gate u_held_clock_gate (
+    .clk         (clk),
+    .enable      (held_enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (root_write1) begin
       held_word <= write1_word_q;
     end else if (root_write0) begin

@@ -124,6 +124,7 @@ module kedah_esh #(
   ) u_config (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .ring_req         (ring_req),
     .ring_req_write   (ring_req_write),
     .ring_req_address (ring_req_address),
@@ -273,6 +274,7 @@ module kedah_esh #(
   esh_root_merge #(.BANKS(BANKS)) u_root_merge (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .enable      (port_enable),
     .frame       (frame),
     .cand_valid  (cand_valid),

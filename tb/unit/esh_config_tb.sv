@@ -44,8 +44,6 @@ module esh_config_tb;
   logic [INDEX_BITS-1:0]  cfg_req_index;
   logic [31:0]            cfg_req_wdata;
 
-  // The wildcard ties scan_en low where the module has that port, and
-  // connects nothing where it has not.
   logic scan_en = 1'b0;
 
   esh_config #(
@@ -75,7 +73,7 @@ module esh_config_tb;
     .cfg_req_ready    ({BANKS{1'b1}}),
     .cfg_resp_valid   ({BANKS{1'b0}}),
     .cfg_resp_rdata   ('0),
-    .*
+    .scan_en          (scan_en)
   );
 
   // ---------------------------------------------------------------------

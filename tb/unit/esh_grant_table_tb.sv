@@ -51,8 +51,6 @@ module esh_grant_table_tb;
   logic [INDEX_BITS-1:0] patch_index = '0;
   logic [5:0]            patch_profile = '0;
 
-  // The wildcard ties scan_en low where the module has that port, and
-  // connects nothing where it has not.
   logic scan_en = 1'b0;
 
   esh_grant_table #(
@@ -81,7 +79,7 @@ module esh_grant_table_tb;
     .patch         (patch),
     .patch_index   (patch_index),
     .patch_profile (patch_profile),
-    .*
+    .scan_en       (scan_en)
   );
 
   // ---------------------------------------------------------------------

@@ -25,6 +25,7 @@ module esh_root_merge_tb;
   esh_root_merge #(.BANKS(BANKS)) dut (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (1'b0),
     .enable      (enable),
     .frame       (frame),
     .cand_valid  (cand_valid),

@@ -59,8 +59,6 @@ module esh_tunnel_state_tb;
   logic [INDEX_BITS-1:0] idle_index;
   logic                  idle_due;
 
-  // The wildcard ties scan_en low where the module has that port, and
-  // connects nothing where it has not.
   logic scan_en = 1'b0;
 
   esh_tunnel_state #(
@@ -97,7 +95,7 @@ module esh_tunnel_state_tb;
     .idle_index         (idle_index),
     .idle_due           (idle_due),
     .idle_taken         (1'b0),
-    .*
+    .scan_en            (scan_en)
   );
 
   // SRAM ports, seen at the macros
