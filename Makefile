@@ -42,7 +42,7 @@ draw_picture = mkdir -p $(dir $(2)); \
 
 # Continuous integration
 SIGNOFF ?= signoff
-CI_PARTS := ci-function xcheck place check-floorplan-selftest check-floorplan check-power-sources \
+CI_PARTS := ci-function xcheck unit-tests place check-floorplan-selftest check-floorplan check-power-sources \
   check-power-sources-selftest ci-early final gds check-spares check-guard-bands check-guard-bands-selftest \
   check-clock-masters check-clock-masters-selftest endpoint-movement-selftest views-check-selftest \
   clock-latency-selftest supply-drop-selftest scan-shift scan-shift-selftest ci-layout ci-routing ci-equivalence \
@@ -56,14 +56,18 @@ CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources ci-e
 # its output, and the output of each part is shown when it ends.
 CI_JOBS ?= 12
 
-# The slack, routing and frozen checks of both blocks take turns. A slack
-# check alone peaks at 18 GB at one bank, and two of them beside a routing
-# check and both mutant runs used up the machine's 48 GB.
-CI_TURN ?=
+# The slack checks of both blocks take turns, and so do their routing and
+# frozen checks. A slack check alone peaks at 18 GB at one bank and a routing
+# check at 10 GB, so one of each fits beside the mutant runs, where two slack
+# checks beside a routing check and both mutant runs used up the machine's
+# 48 GB.
+CI_SLACK_TURN ?=
+CI_ROUTE_TURN ?=
 
 ci: tools-check
 	@$(MAKE) --no-print-directory tech build/sim/cell_models.v
-	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) --output-sync=target CI_TURN="flock build/ci_layout_checks.lock" \
+	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) --output-sync=target CI_SLACK_TURN="flock build/ci_slack.lock" \
+	  CI_ROUTE_TURN="flock build/ci_route.lock" \
 	  ci-kedah_esh ci-kedah_esh_b1
 
 .PHONY: ci-kedah_esh ci-kedah_esh_b1 ci-block-parts ci-routing
@@ -91,12 +95,12 @@ ci-early: $(LAYOUT_DIR)/place_repair.def
 # Unconstrained endpoints and constraints that match nothing are judged by the
 # early run on the placed design, which takes a tenth of the time.
 ci-layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-	$(CI_TURN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,antenna,slack \
+	$(CI_SLACK_TURN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,antenna,slack \
 	  --out $(SIGNOFF_DIR)/layout
 
 # The routing check takes longest, so it starts as soon as the layout is done.
 ci-routing: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-	$(CI_TURN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only routing --out $(SIGNOFF_DIR)/routing
+	$(CI_ROUTE_TURN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only routing --out $(SIGNOFF_DIR)/routing
 
 # The routed netlist against the RTL
 ci-equivalence: $(LAYOUT_DIR)/final.odb
