@@ -10,8 +10,9 @@ review of the corrected plan. Rows 18 to 21 were found later, by the first
 routing trial, the workload run, the first whole sign-off run and the
 testbench, and row 22 by the review at the close of the layout. Rows 24 to
 28 come from the review of the one-bank derivative ``kedah_esh_b1``, and rows
-29 to 33 from the review of the ECO-ready base and the metal-only ECO. The
-last column names the testbench run or the flow stage that shows the fix.
+29 to 33 from the review of the ECO-ready base and the metal-only ECO. Rows
+34 to 38 come from the review of the power recovery of release 1.4. The last
+column names the testbench run or the flow stage that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -341,3 +342,63 @@ last column names the testbench run or the flow stage that shows the fix.
        root's worst paths. The global-route margin is judged first.
      - ``make check-guard-bands`` on both bases (+70, +45 and +25 ps at
        every checkpoint), with the spare count and lattice of each block
+   * - 34
+     - The slow-corner leakage target counted the macros. Their typical-only
+       Liberty gives each 128.9 uW at every corner, 2.578 mW for the twenty,
+       against about 1.5 mW of cell leakage at SS. At 60% of a 4.1 mW total
+       the target lay below the macros alone, so no cell change could meet
+       it.
+     - high
+     - The target is the standard-cell leakage, ``leakage_power_mw`` less
+       the macros' fixed leakage.
+     - slow-corner power configuration of each block (``make slow-power``,
+       goal ``cell_leakage_mw``), runs records "Power of release 1.3" and
+       "Power recovery"
+   * - 35
+     - A threshold swap after the post-route repair works at that stage's
+       0 ps margin. Endpoints that start at +28 ps at global route could
+       lose 28 ps or more by sign-off, and leave zero-slack paths in a base
+       whose metal ECO may not resize. LVT clock buffers swapped to RVT add
+       about 4.8 ps a stage at FF against +5.4 ps of hold.
+     - high
+     - The swaps run inside the clock tree and global route stages before
+       their reports, and no later step changes a master for power. Clock
+       tree cells, clock gates, hold cells and spares keep their masters.
+     - ``make check-guard-bands`` and ``make check-clock-masters`` on both
+       blocks, hold at the fast corner in sign-off, ``make
+       endpoint-movement``
+   * - 36
+     - Recovery down to each guard band is undone at the next checkpoint. In
+       release 1.3 the two-bank worst slack fell 39.2 ps from placement to
+       the clock tree, and the derivative's 32.4 ps from the clock tree to
+       global route. A path recovered to +70 ps at placement reaches the
+       clock tree near +31 ps, and the next repair upsizes it again.
+     - medium
+     - Recovery keeps the stage's guard band plus the slack that release
+       1.3's paths lost to the next checkpoint (66 and 78 ps after the clock
+       tree, 25 ps at global route).
+     - guard bands at every checkpoint of both blocks, and the recovery
+       reports of the clock tree and global route stages (cells swapped and
+       sized, leakage before and after)
+   * - 37
+     - A clock gate on a valid bit loses a second writer. The grant table's
+       profile is loaded by a push and by a configuration patch of every
+       outstanding entry of the tunnel. With the clock off in a patch cycle
+       without a push, the entry keeps its old profile and the feedback
+       charges the wrong cost. A gated group with a synchronous reset keeps
+       a random start value.
+     - medium
+     - A gate's enable is the OR of every load condition of its group: each
+       writer, configuration writes and the synchronous reset.
+     - ``make unit-tests`` (each writer of each gated group alone, among
+       them a profile patch while the tunnel has an outstanding grant), the
+       top-level testbench at both bank counts, ``make xcheck``
+   * - 38
+     - CI ran 35.3 and 39.5 minutes in release 1.3 against its 30, and the
+       recovery adds flow time to every CI run.
+     - medium
+     - The slow-corner power run and the measurements stay in ``make
+       signoff``, and CI is timed before and after the change, with a
+       timeline of its parts.
+     - CI on a clean clone with an empty HOME, runs record "CI time and its
+       timeline"

@@ -727,3 +727,37 @@ band, and placement repair now uses SLVT cells, 18% of the instances against
 the limit of 35%. The port
 budgets, the power and the IR drop stay planned until the run records give
 measured values, and the SRAM-based figures remain estimates even then.
+
+RTL freeze and outline
+----------------------
+
+The RTL was frozen at commit 015fa02. At freeze, synthesis (``make synth``)
+gave 71,642 cells (sign-off's count, buffers and ties aside) and 22,802.5 um2
+with the macros, of which 11,350.2 um2 are the 20 macros and 11,452.3 um2
+standard cells. From there on an RTL change needs a reason from a report, a
+review or a failing test, recorded in ``runs/``.
+
+The first change, at commit 09c7b9e, followed a testbench run that failed: a
+backlog event could wait 21 cycles and more against the specified 20 (runs
+record "Write room and the bounded wait", design review row 21). Synthesis
+then gave 72,293 cells by sign-off's count and 22,876.6 um2 with the same
+macros. The outline at 62% utilization of that netlist, 285.12 x 142.56 um
+with the core from (1.08, 1.08) to (284.04, 141.48) um, is frozen. The
+floorplan takes it from ``flow/blocks/kedah_esh.tcl``, the floorplan check
+holds the layout to it, and sign-off's goal holds the die to 40,650 um2.
+
+The derivative's outline was frozen from its first netlist (commit 2a0b2ba)
+by the same rule: 10,493.9 um2 of cells at scan flop size and 11,075.2 um2 of
+macros at 62% give 267.30 x 133.65 um with the core from (1.08, 1.08) to
+(266.22, 132.57) um, in ``flow/blocks/kedah_esh_b1.tcl``, and its sign-off
+goal holds the die to 35,730 um2. The configuration index fix that followed
+(runs record "Block ID and idle-check interval at one bank") left the
+outline as it was.
+
+The second change, at commit fd6a2df, puts clock gates on the data
+registers that are clocked in every cycle but written in few: the grant
+table, write buffer, insert queue, event counter and grant FIFO entries and
+the held root word (section "Clocks, resets and modes"). Its reason is the
+power report of release 1.3 (runs record "Power of release 1.3"). Synthesis
+gives 71,931 cells and 22,779.1 um2 at two banks and 50,832 cells and
+19,928.1 um2 at one, inside both frozen outlines.
