@@ -34,6 +34,15 @@ The netlist patch of each block (``kedah_esh.netlist``,
 netlist. Where a net has a synthesized name, it is named by the pin of the
 cell that drives or reads it, since cell names survive the layout.
 
+Synthesized names do not survive a new synthesis, so the patches must be
+rewritten whenever the base layout is rebuilt from changed RTL. Each net is
+found again by tracing from registers and ports, whose names stay. For
+example, ``hit_status`` is the AND of the ``request_address`` register bits
+that decodes 0x0001, ``init_done`` the AND of the banks' ``init_done``
+registers, and the other terms of read data bit 2 are found from the loads of
+revision bit 2's tie net. The names below are those of the base layouts with
+clock gates on the event counters and bank registers.
+
 Two-bank block:
 
 =================  ==========  ==============================================
@@ -44,18 +53,20 @@ Label              Spare       Function
 ``seen``           SDFHx1      ``timer_held_seen``, D reconnected only
 ``seen_true``      INVx2       ``seen`` from the flop's QN
 ``seen_kept``      NAND2x1     not (``seen`` and ``init_done``), where
-                               ``init_done`` is the output of ``_073624_``
+                               ``init_done`` is the output of ``_074138_``
 ``seen_next``      NAND2x1     ``timer_held`` or (``seen`` and ``init_done``),
                                from the held register's QN
-``bit2_terms``     INVx2       the other terms of read data bit 2 (output of
-                               ``_100172_``), made active high
+``bit2_terms``     INVx2       the other terms of read data bit 2 (``ID``,
+                               ``TIME``, ``RING_BUSY_DROPS`` and bank 0
+                               counter 4), made active high from the output
+                               of ``_102641_``
 ``bit2_read``      AOI22x1     not (``hit_status`` and ``seen``, or the other
                                terms), where ``hit_status`` is the output of
-                               ``_100134_``; it takes the place of
-                               ``_100172_`` at pin C1 of ``_105729_``
+                               ``_107075_``; it takes the place of
+                               ``_102641_`` at pin A of ``_111386_``
 =================  ==========  ==============================================
 
-One-bank derivative, whose netlist has no single ``hit_status`` net:
+One-bank derivative:
 
 =================  ==========  ==============================================
 Label              Spare       Function
@@ -64,16 +75,24 @@ Label              Spare       Function
 (tie)              TIEHIx1     revision bit 1 net moved from its low tie
 ``seen``           SDFHx1      ``timer_held_seen``, D reconnected only
 ``seen_next``      OAI22x1     ``timer_held`` or (``seen`` and ``init_done``),
-                               from the QN of the held, init-done and
-                               ``seen`` registers
-``seen_status``    NOR2x1      address bit 0 and ``seen``
-``bit2_terms``     INVx2       the ID term of read data bit 2 (output of
-                               ``_070566_``), made active high
-``bit2_read``      AOI22x1     not (address bits 15:1 zero, output of
-                               ``_066925_``, and ``seen_status``, or the ID
-                               term); it takes the place of ``_070566_`` at
-                               pin C of ``_070567_``
+                               from the QN of the held and ``seen``
+                               registers and a copy of the init-done
+                               register's QN (output of ``rebuffer7797``)
+``seen_true``      INVx2       ``seen`` from the flop's QN
+``bit2_terms``     INVx2       the other terms of read data bit 2 (``ID``,
+                               ``TIME``, ``DROPPED_TICKS`` and
+                               ``RING_BUSY_DROPS``), made active high from
+                               the output of ``_070726_``
+``bit2_read``      AOI22x1     not (``hit_status`` and ``seen``, or the other
+                               terms), where ``hit_status`` is the output of
+                               ``_061373_``; it takes the place of
+                               ``_070726_`` at pin C2 of ``_070727_``
 =================  ==========  ==============================================
+
+The init-done register of the one-bank derivative starts its worst setup
+paths, with about 10 ps to spare. A spare pin on its QN, about 40 um away,
+took that slack to -23 ps, so ``seen_next`` reads the copy of the QN that
+timing repair made for a branch with about 660 ps of slack.
 
 Each gate goes on the nearest free spare of its type. The spare-use record
 (``build/BLOCK/eco/r1/spare_use.csv``) gives the spare taken for each label,

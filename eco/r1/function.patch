@@ -1,6 +1,6 @@
 --- a/rtl/esh_config.sv
 +++ b/rtl/esh_config.sv
-@@ -169,10 +169,20 @@
+@@ -181,10 +181,20 @@
    // Metal revision
    logic [7:0] revision;
  
@@ -22,7 +22,7 @@
    // Register read data
    logic [31:0] register_rdata;
  
-@@ -182,7 +192,7 @@
+@@ -194,7 +204,7 @@
        register_rdata = {BLOCK_NAME, CONFIGURATION, revision};
      end
      if (hit_status) begin

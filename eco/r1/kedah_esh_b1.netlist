@@ -8,12 +8,14 @@ tie u_core.u_config.u_revision.g_bit[1] high
 
 # Timer held since the end of the init sweep, on a spare flop:
 # seen <= held | (seen & init_done)
+# init_done is taken from the repair's copy of its QN (rebuffer7797), because
+# the register's own QN starts the worst setup paths of the block.
 flop seen D=eco_seen_next
-gate seen_next OAI22x1 A1=%seen:QN A2=@u_core.u_bank0.init_done$_SDFF_PP0_:QN B1=@u_core.u_timer.held$_SDFF_PP0_:QN B2=@u_core.u_timer.held$_SDFF_PP0_:QN Y=eco_seen_next
+gate seen_next OAI22x1 A1=%seen:QN A2=@rebuffer7797:Y B1=@u_core.u_timer.held$_SDFF_PP0_:QN B2=@u_core.u_timer.held$_SDFF_PP0_:QN Y=eco_seen_next
 
-# STATUS bit 2: the ID term of read data bit 2, now also hit_status & seen,
-# where hit_status is address bits 15:1 zero and bit 0 one
-gate seen_status NOR2x1 A=@u_core.u_config.request_address[0]$_DFFE_PP_:QN B=%seen:QN Y=eco_seen_status
-gate bit2_terms INVx2 A=@_070566_:Y Y=eco_bit2_terms
-gate bit2_read AOI22x1 A1=@_066925_:Y A2=eco_seen_status B1=eco_bit2_terms B2=eco_bit2_terms Y=eco_bit2_read_n
-move @_070567_:C eco_bit2_read_n
+# STATUS bit 2: the ID, TIME, DROPPED_TICKS and RING_BUSY_DROPS terms of read
+# data bit 2, now also hit_status & seen
+gate seen_true INVx2 A=%seen:QN Y=eco_seen
+gate bit2_terms INVx2 A=@_070726_:Y Y=eco_bit2_terms
+gate bit2_read AOI22x1 A1=@_061373_:Y A2=eco_seen B1=eco_bit2_terms B2=eco_bit2_terms Y=eco_bit2_read_n
+move @_070727_:C2 eco_bit2_read_n
