@@ -98,6 +98,16 @@ r1 1.3, metal ECO          cf6e3bd   ``make metal-eco ECO=r1``      metal ECO   
 r1 1.3, sign-off           cf6e3bd   ``make metal-eco-signoff``     sign-off         +49.7    0         +5.4   0         0      n/r
 r1 1.3, b1, ECO            cf6e3bd   same, ``BLOCK=kedah_esh_b1``   metal ECO        +39.8    0         +5.2   0         0      22,372
 r1 1.3, b1, sign-off       cf6e3bd   same                           sign-off         +46.6    0         +4.4   0         0      n/r
+power, placement           fd6a2df   ``make signoff``               placement        +86.7    0         +20.8  n/a       n/a    25,045
+power, clock tree          fd6a2df   same                           clock tree       +61.9    0         +2.4   n/a       n/a    25,318
+power, global route        fd6a2df   same                           global route     +25.2    0         +6.9   0         n/a    25,454
+power, final               fd6a2df   same                           final            +9.7     0         +6.8   0         0      25,454
+power, sign-off            9fabf33   same                           sign-off         +26.8    0         +6.3   0         0      n/r
+b1 power, placement        fd6a2df   same, ``BLOCK=kedah_esh_b1``   placement        +89.7    0         +26.6  n/a       n/a    21,977
+b1 power, clock tree       fd6a2df   same                           clock tree       +65.2    0         +2.2   n/a       n/a    22,194
+b1 power, global route     fd6a2df   same                           global route     +25.2    0         +5.1   0         n/a    22,310
+b1 power, final            fd6a2df   same                           final            +10.1    0         +5.5   0         0      22,310
+b1 power, sign-off         9fabf33   same                           sign-off         +26.8    0         +5.1   0         0      n/r
 =========================  ========  =============================  ===============  =======  ========  =====  ========  =====  ======
 
 The synthesis slack is read without wires and with ideal clocks. From the
@@ -176,3 +186,6 @@ Records
 - Rehearsal metal ECO r1
 - CI memory with both blocks' layout checks
 - Release 1.3 rebuild
+- Power of release 1.3
+- Power recovery
+- CI time and its timeline
