@@ -396,11 +396,32 @@ section "Resets".
 Power
 -----
 
-The block draws 177.8 mW at the workload of the sign-off run, at the typical
-corner (0.70 V), which is 254 mA on each rail. The macros take 145.3 mW of
-it, the clock tree 8.1 mW, the other registers 18.4 mW and the logic 5.9 mW.
-The macro figure is each macro's Liberty power with the specification's
-estimate for the macro on top (31 mW for the twenty).
+The block has one supply, VDD with VSS, and every standard cell and macro
+draws from it. The figures below come from the sign-off runs of the layouts
+after the power recovery (working build at commit 9fabf33, runs record
+"Power recovery"), at the workload of the sign-off run, and are not yet those
+of a release. The rest of these notes still describe the release 1.3
+layouts.
+
+===================================================  ===============  ================
+Figure                                               ``kedah_esh``    ``kedah_esh_b1``
+===================================================  ===============  ================
+Standard cells on VDD, typical corner (0.70 V)       23.2 mW          16.4 mW
+Of that, clock tree and clock gates                  6.5 mW           6.5 mW
+Standard-cell leakage, slow corner (0.63 V, 100 C)   0.56 mW          0.52 mW
+Macros, the specification's estimate                 31.0 mW          29.0 mW
+Macros, placeholder Liberty (not a real figure)      114.3 mW         104.6 mW
+Whole block as sign-off reports it, typical          168.5 mW         150.0 mW
+===================================================  ===============  ================
+
+The macro models are placeholders. Their Liberty charges 1.345 pJ on every
+edge of every clock pin, whether or not the macro is enabled, and gives each
+macro a fixed leakage of 128.9 uW at every corner. Sign-off adds the
+specification's estimate for each macro on top (1.5 mW for a two-port
+memory, 3 mW for a 2048x39, 0.5 mW for a 64x28). The chip should budget the
+standard cells and the estimate, and replace the macro figure with that of
+the production memories. Release 1.3 drew 177.8 mW (two banks) and 154.3 mW
+(one bank), with 32.4 and 20.7 mW of standard cells.
 
 The chip's grid reaches the block at the gateway's bump sites, one for each
 rail every 50 um (VDD at 12.5 + 50i um, VSS at 37.5 + 50j um from the block's

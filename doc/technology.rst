@@ -286,34 +286,33 @@ another master for one, or has a clock tree cell that the list does not
 name. Its self-test gives one clock buffer of the final DEF another size and
 must see that rejected, as well as a missing list.
 
-The first run, on the release 1.3 netlists of both blocks from the floorplan
-to the final layout, gave the figures below. Leakage is that of the standard
-cells at the slow corner, as the stage estimates it, in
-uW.
+The layouts of the power recovery (runs record "Power recovery", built from
+commit fd6a2df) gave the figures below. Leakage is that of the standard
+cells at the slow corner, as the stage estimates it, in uW.
 
 ==================================================  ====================  ====================
 Figure                                              Two banks             One bank
 ==================================================  ====================  ====================
-Setup slack after placement (ps)                    +88.0                 +91.7
-Setup slack after clock tree (ps)                   +57.7                 +62.6
-Setup slack after global route (ps)                 +25.0                 +25.0
-Setup slack of the final layout (ps)                +7.1                  +5.5
-Hold slack at clock tree, global route, final (ps)  +1.9, +7.5, +4.7      +3.9, +7.3, +7.1
-Clock tree leakage: before, downsized, swapped      887.3, 878.6, 606.4   1145.9, 1130.8, 672.4
-Clock tree downsizes, SLVT to LVT, LVT to RVT       903, 4798, 6627       766, 4933, 6048
-Global route leakage: before, downsized, swapped    607.9, 601.1, 492.2   673.1, 657.7, 470.8
-Global route downsizes, SLVT to LVT, LVT to RVT     961, 1675, 2473       1145, 1870, 3350
-SLVT share of the final layout                      5.0%                  5.8%
-Run time of placement, clock tree, global route     31, 72, 127 s         17, 44, 80 s
+Setup slack after placement (ps)                    +86.7                 +89.7
+Setup slack after clock tree (ps)                   +61.9                 +65.2
+Setup slack after global route (ps)                 +25.2                 +25.2
+Setup slack of the final layout (ps)                +9.7                  +10.1
+Hold slack at clock tree, global route, final (ps)  +2.4, +6.9, +6.8      +2.2, +5.1, +5.5
+Clock tree leakage: before, downsized, swapped      909.6, 897.2, 587.3   867.3, 862.5, 647.7
+Clock tree downsizes, SLVT to LVT, LVT to RVT       1492, 4639, 7885      565, 2920, 4907
+Global route leakage: before, downsized, swapped    589.5, 582.8, 477.7   648.6, 640.1, 460.2
+Global route downsizes, SLVT to LVT, LVT to RVT     1060, 1824, 3615      962, 1948, 3167
+SLVT share of the final layout                      4.4%                  5.6%
+Run time of placement, clock tree, global route     23, 59, 125 s         17, 49, 80 s
 ==================================================  ====================  ====================
 
-Release 1.3 had 1,318 uW (two banks) and 1,100 uW (one bank) after its clock
-tree, 21.3% and 19.4% SLVT, and took 10, 18 and 47 s (7, 18 and 36 s) for the
-same stages. Note that the final slack is much smaller than in release 1.3
-(+43.1 and +39.8 ps). On the global route checkpoint of release 1.3, routed
-again, two setup ends of the two-bank block had under 40 ps, and now 3,402
-do (1,723 of the one-bank block), 236 of them under 30 ps (92). The worst move of so many ends from the
-estimate to extraction sets the final slack, and it was 18 and 20 ps.
+Release 1.3 took 10, 18 and 47 s (7, 18 and 36 s) for the same stages. Note
+that the final slack is much smaller than in release 1.3 (+43.1 and +39.8
+ps). The recovery leaves thousands of endpoints near the global-route guard
+band (3,402 under 40 ps at two banks in a trial on the release 1.3 netlist,
+where release 1.3 had 2), and the worst move of so many ends from the
+estimate to extraction sets the final slack. Sign-off reads +26.8 ps on both
+blocks.
 
 Correlation with extraction (E2)
 --------------------------------
