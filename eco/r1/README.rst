@@ -89,10 +89,11 @@ Label              Spare       Function
                                ``_070726_`` at pin C2 of ``_070727_``
 =================  ==========  ==============================================
 
-The init-done register of the one-bank derivative starts its worst setup
-paths, with about 10 ps to spare. A spare pin on its QN, about 40 um away,
-took that slack to -23 ps, so ``seen_next`` reads the copy of the QN that
-timing repair made for a branch with about 660 ps of slack.
+In the one-bank derivative, paths from the init-done register have about
+51 ps of setup slack. A spare pin on the register's own QN, about 45 um away,
+slowed the QN from 74 to 128 ps and left those paths at -23 ps. For this
+reason ``seen_next`` reads the copy of the QN that timing repair made
+(``rebuffer7797``), whose branch has about 640 ps of slack.
 
 Each gate goes on the nearest free spare of its type. The spare-use record
 (``build/BLOCK/eco/r1/spare_use.csv``) gives the spare taken for each label,

@@ -8,8 +8,8 @@ tie u_core.u_config.u_revision.g_bit[1] high
 
 # Timer held since the end of the init sweep, on a spare flop:
 # seen <= held | (seen & init_done)
-# init_done is taken from the repair's copy of its QN (rebuffer7797), because
-# the register's own QN starts the worst setup paths of the block.
+# init_done comes from the repair's copy of its QN (rebuffer7797). A pin on
+# the register's own QN, far from the spare, failed setup by 23 ps.
 flop seen D=eco_seen_next
 gate seen_next OAI22x1 A1=%seen:QN A2=@rebuffer7797:Y B1=@u_core.u_timer.held$_SDFF_PP0_:QN B2=@u_core.u_timer.held$_SDFF_PP0_:QN Y=eco_seen_next
 
