@@ -1,0 +1,59 @@
+CI time and its timeline
+========================
+
+CI took 35.3 and 39.5 minutes on clean clones in release 1.3, against the 30
+minutes aimed at. Both runs were clean clones with an empty HOME, as CI runs
+them, and the memory figures are those of the whole machine.
+
+Before the change
+-----------------
+
+A clean clone of commit ec30837 (release 1.3's build with its records)
+passed in 2,556 s (42.6 minutes) at a peak of 31.4 GB. It shared the machine
+with the two slow-corner power runs of runs record "Power of release 1.3" and
+with synthesis, simulation and layout runs of other work trees, so the load
+stood between 12 and 28 on 15 cores, and the time is longer than the 35.3
+minutes that release 1.3 measured alone. Its process samples did not record
+working folders, so only the sign-off runs could be told apart from the
+other work, and they gave the shape of the run: the six layout checks of both
+blocks (slack, routing and frozen), which took turns under one lock, ran one
+after another from the eighth minute to the end.
+
+After the change
+----------------
+
+The slack checks now take turns under one lock, and the routing and frozen
+checks under another, so one slack check (at most 18 GB) runs beside one
+routing or frozen check (at most 10 GB). The unit testbenches joined CI, and
+the layout stages carry the leakage recovery, which adds about two minutes to
+the two-bank block's flow. A clean clone of commit 031623f passed in 1,400 s
+(23.3 minutes) at a peak of 26.4 GB, with only a small ECO equivalence job
+and two picture runs beside it. The timeline below comes from process
+samples every 10 s (``scripts/ci_samples.sh``, then
+``scripts/ci_timeline.py``), in minutes from the start:
+
+===================================  ==========  ======  ======
+Part                                 Block       Start   End
+===================================  ==========  ======  ======
+Function checks (bench, mutants)     both        0.2     9.7
+Layout, floorplan to final           one bank    0.9     6.0
+Layout, floorplan to final           two banks   0.9     8.3
+Early sign-off run                   one bank    1.5     4.1
+Early sign-off run                   two banks   2.4     5.6
+Metal ECO ``r1``                     one bank    6.3     7.5
+Metal ECO ``r1``                     two banks   7.5     9.7
+Slack check                          one bank    7.9     11.4
+Routing check                        one bank    7.9     12.7
+Slack check (waited from 10.1)       two banks   11.6    15.8
+Frozen check (waited from 9.3)       one bank    12.8    14.7
+Routing check (waited from 10.1)     two banks   14.9    20.7
+Frozen check (waited from 11.6)      two banks   20.9    23.2
+===================================  ==========  ======  ======
+
+The routing lock now sets the end: the two-bank routing check waits about
+five minutes behind the derivative's routing and frozen checks, and its own
+frozen check follows it. Taking the frozen checks out of the lock would save
+about two minutes, at the cost of a third sign-off run beside the slack and
+routing checks. The function checks end by the tenth minute, so the mutant
+runs meet only the derivative's first slack and routing checks, for under
+two minutes, which the 26.4 GB peak includes.
