@@ -135,3 +135,42 @@ Static IR drop             2.52% / 2.40%                 1.87% / 2.55%
 The slack and drop equal the base's, because the worst paths and the worst
 drop lie away from the few rerouted nets. No ``except`` entry was needed in
 either frozen table.
+
+On the bases after the power recovery
+-------------------------------------
+
+The power recovery changed the RTL and so both base netlists, and the old
+netlist patches named gates that no longer meant the same, or no longer
+existed. Both patches were written again against the new base netlists, with
+the same function, by tracing each signal from its register or from the
+revision tie cells. The function patch was regenerated without offsets. On
+the derivative, ``init_done`` is taken from the timing repair's copy of its
+register output, because the first try, which loaded the register's own
+output with the spare 45 um away, missed setup by 23.0 ps.
+
+``make metal-eco ECO=r1``, ``make metal-eco-scan-shift ECO=r1`` and ``make
+metal-eco-signoff ECO=r1 SIGNOFF_FLAGS=--record`` ran for each block in the
+working build (commits 0429260 and e9140c9). Excerpts are in
+``runs/signoff_excerpt_power.txt``.
+
+=========================  ============================  ============================
+Figure                     ``kedah_esh_r1``              ``kedah_esh_b1_r1``
+=========================  ============================  ============================
+Verdict                    SIGNOFF PASS, 29 checks       SIGNOFF PASS, 29 checks
+Frozen                     6 of 6                        6 of 6
+Cells added, removed,      0, 0, 0, 0                    0, 0, 0, 0
+resized, moved
+Spares taken               6                             5
+Nets rerouted (frozen)     13                            15
+Setup / hold (ps)          +26.8 / +6.3, as the base     +26.8 / +5.1, as the base
+Scan shift                 17 chains pass                17 chains pass
+Testbench                  12 of 12 runs, 34 s           12 of 12 runs, 74 s
+Mutants                    30 of 30, 19 of 20            28 of 30, 20 of 20
+=========================  ============================  ============================
+
+The project's own ``make equivalence``, pointed at an ECO netlist and the
+patched RTL, gives no answer (exit 2) on both blocks, because it finds no
+partner for the spare flop that now holds the new register. With the flop
+renamed to the RTL register's name in a copy of the netlist it proves both
+equal, in 21 and 16 s. The sign-off command's ``equiv`` and ``rtl`` checks
+prove the ECO layouts against the patched synthesis and RTL without that.

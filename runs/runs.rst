@@ -108,6 +108,10 @@ b1 power, clock tree       fd6a2df   same                           clock tree  
 b1 power, global route     fd6a2df   same                           global route     +25.2    0         +5.1   0         n/a    22,310
 b1 power, final            fd6a2df   same                           final            +10.1    0         +5.5   0         0      22,310
 b1 power, sign-off         9fabf33   same                           sign-off         +26.8    0         +5.1   0         0      n/r
+r1 power, metal ECO        0429260   ``make metal-eco ECO=r1``      metal ECO        +9.7     0         +6.8   0         0      25,454
+r1 power, sign-off         0429260   ``make metal-eco-signoff``     sign-off         +26.8    0         +6.3   0         0      n/r
+r1 power, b1, ECO          e9140c9   same, ``BLOCK=kedah_esh_b1``   metal ECO        +10.1    0         +5.5   0         0      22,310
+r1 power, b1, sign-off     e9140c9   same                           sign-off         +26.8    0         +5.1   0         0      n/r
 =========================  ========  =============================  ===============  =======  ========  =====  ========  =====  ======
 
 The synthesis slack is read without wires and with ideal clocks. From the

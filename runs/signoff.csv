@@ -30,30 +30,30 @@ kedah_esh_b1,synth_cells,50814
 kedah_esh_b1,timed_endpoints,76604
 kedah_esh_b1,wire_length_um,449115
 kedah_esh_b1_r1,bench_grants_per_kcycle,500
-kedah_esh_b1_r1,cell_area_um2,11170.7
+kedah_esh_b1_r1,cell_area_um2,11108.8
 kedah_esh_b1_r1,core_area_um2,34863.3
 kedah_esh_b1_r1,die_area_um2,35724.6
 kedah_esh_b1_r1,excepted_endpoints,476
 kedah_esh_b1_r1,exceptions,14
-kedah_esh_b1_r1,hold_slack_ns,0.004413
+kedah_esh_b1_r1,hold_slack_ns,0.005091
 kedah_esh_b1_r1,max_delays_ns,0.869
 kedah_esh_b1_r1,period_ns,0.869
-kedah_esh_b1_r1,power_mw,154.282
-kedah_esh_b1_r1,setup_slack_ns,0.046552
-kedah_esh_b1_r1,synth_cells,51767
-kedah_esh_b1_r1,timed_endpoints,76494
-kedah_esh_b1_r1,wire_length_um,463099
+kedah_esh_b1_r1,power_mw,150.036
+kedah_esh_b1_r1,setup_slack_ns,0.02679
+kedah_esh_b1_r1,synth_cells,51643
+kedah_esh_b1_r1,timed_endpoints,76606
+kedah_esh_b1_r1,wire_length_um,449297
 kedah_esh_r1,bench_grants_per_kcycle,1000
-kedah_esh_r1,cell_area_um2,13924.8
+kedah_esh_r1,cell_area_um2,13959.1
 kedah_esh_r1,core_area_um2,39727.6
 kedah_esh_r1,die_area_um2,40646.7
 kedah_esh_r1,excepted_endpoints,476
 kedah_esh_r1,exceptions,14
-kedah_esh_r1,hold_slack_ns,0.005397
+kedah_esh_r1,hold_slack_ns,0.006339
 kedah_esh_r1,max_delays_ns,0.869
 kedah_esh_r1,period_ns,0.869
-kedah_esh_r1,power_mw,177.778
-kedah_esh_r1,setup_slack_ns,0.049704
-kedah_esh_r1,synth_cells,72258
-kedah_esh_r1,timed_endpoints,88242
-kedah_esh_r1,wire_length_um,601422
+kedah_esh_r1,power_mw,168.545
+kedah_esh_r1,setup_slack_ns,0.026825
+kedah_esh_r1,synth_cells,70399
+kedah_esh_r1,timed_endpoints,88458
+kedah_esh_r1,wire_length_um,596867
