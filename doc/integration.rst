@@ -495,6 +495,12 @@ shift, when both clocks run at 100 MHz. The gate-level shift simulation of the
 final netlist (``make scan-shift``, in the ``make signoff`` run of the release
 1.3 rebuild) passed on all 17 chains.
 
+The flow since keeps placement repair off ``scan_en`` until the stitch, and
+the layouts of the power recovery have no inverter in the tree: 4, 64 and
+1,024 buffers drive all 21,126 flops (spare flops included) and 618 clock
+gates of the two-bank block (17,967 and 1,079 at one bank), with at most 22
+loads on a net (``make check-floorplan``).
+
 Configuration ring
 ------------------
 
