@@ -13,7 +13,7 @@ import sys
 from collections import defaultdict
 
 
-def part_of(args):
+def part_of(args, cwd):
     if args.startswith("flock "):
         match = re.search(r"--out (\S+)", args)
         return ("lock", match.group(1) if match else args[:60])
@@ -21,12 +21,15 @@ def part_of(args):
         match = re.search(r"--out (\S+)", args)
         early = " --early" if "--early" in args else ""
         return ("sign-off check", (match.group(1) if match else "?") + early)
-    match = re.search(r"flow/(\w+)\.tcl", args)
-    if match and re.search(r"\b(laypnr|openroad)\b", args):
+    match = re.search(r"-exit\s+\S*flow/(\w+)\.tcl", args)
+    if match:
         return ("layout", match.group(1))
-    for tool, name in (("gatesyn", "synthesis"), ("eqcheck", "equivalence"), ("merge_gds", "GDS merge")):
-        if tool in args:
-            return ("step", name)
+    if "tools/synth.tcl" in args:
+        return ("step", "synthesis")
+    if "/equivalence" in cwd:
+        return ("step", "equivalence")
+    if "merge_gds" in args:
+        return ("step", "GDS merge")
     return None
 
 
@@ -49,7 +52,7 @@ def main():
                 continue
             start = epoch if start is None else min(start, epoch)
             end = epoch if end is None else max(end, epoch)
-            part = part_of(args)
+            part = part_of(args, cwd)
             if part is None:
                 continue
             block = "kedah_esh_b1" if "kedah_esh_b1" in args or "/kedah_esh_b1" in cwd else "kedah_esh"
