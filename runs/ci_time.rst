@@ -57,3 +57,8 @@ about two minutes, at the cost of a third sign-off run beside the slack and
 routing checks. The function checks end by the tenth minute, so the mutant
 runs meet only the derivative's first slack and routing checks, for under
 two minutes, which the 26.4 GB peak includes.
+
+A second clean clone, of commit fb93da7 (records and the README after
+031623f), passed in 1,432 s (23.9 minutes) at a peak of 29.4 GB, with the
+two-bank block's port-path runs and the clock latency and drop measurements
+of runs record "Power recovery" beside it.

@@ -111,5 +111,35 @@ most 4.1 ps), where all of release 1.3's gained. Placement, the clock tree
 and global route take 23, 59 and 125 s at two banks (release 1.3: 10, 18
 and 47 s) and 17, 49 and 80 s at one (7, 18 and 36 s).
 
-Not run on these layouts: the hand-off views, port paths, clock latency and
-supply drop, and the ``--release`` runs.
+Measurements of the new layouts
+-------------------------------
+
+After the sign-off runs, the working build ran ``make views``, ``make
+views-port-paths``, ``make clock-latency``, ``make supply-drop`` and
+``make baseline`` for both blocks:
+
+===========================================  ======================  ======================
+Figure                                       Two banks               One bank
+===========================================  ======================  ======================
+View check, worst arc against the block      1.1 ps, 0 over          1.8 ps, 0 over
+Port paths, hand-off against block           within 4.25 ps, PASS    within 0.89 ps, PASS
+Clock latency at SS, mean and skew (ps)      287.7, 28.9             287.0, 28.2
+(release 1.3)                                (280.3, 24.3)           (250.3, 29.6)
+Clock latency at FF, mean and skew (ps)      166.9, 17.0             163.0, 21.6
+Drop with the pad feed, VDD and VSS          2.22%, 2.28%            1.74%, 2.54%
+Drop with a single feed, VDD and VSS         3.37%, 3.31%            3.36%, 3.88%
+(release 1.3)                                (3.71%, 3.33%)          (3.36%, 3.90%)
+Production baseline                          19 files                19 files
+===========================================  ======================  ======================
+
+The two-bank block's largest port-path difference is at ``fb1_data[17]``
+setup at the slow corner, where the hand-off file gives 4.25 ps less slack
+than the block's own constraints (1.13 ps in release 1.3). The hand-off
+file's reference pin for ``clk`` is now another register than the one that
+the sign-off helper picks, and the spread of clock arrivals behind the new
+gates shows in the difference. It errs on the safe side.
+
+The gated subtrees lengthen the derivative's clock insertion by 37 ps at SS,
+since its tree now has 880 buffers against 619. The single-feed drop stays
+over 3% on both blocks, as in release 1.3. Not run on these layouts: the
+``--release`` runs.

@@ -64,7 +64,7 @@ built from fd6a2df), which wrote its main figures to `runs/signoff.csv`, and
 | Metal ECO self-test (patch with a missing spare type, patch adding a cell) | closed (in CI) | closed (in CI) |
 | `r1` ECO on the new base, frozen check | closed (SIGNOFF PASS, 29 checks, frozen 6 of 6, 0 cells added, removed, resized or moved, 13 nets rerouted) | closed (the same, 15 nets rerouted) |
 | Hand-off views and view check of the new layout | closed (within 1.1 ps) | closed (within 1.8 ps) |
-| Port paths of the hand-off constraints, clock latency, supply drop of the new layout | not yet run | port paths closed (within 0.89 ps); clock latency and drop not yet run |
+| Port paths of the hand-off constraints at slow and fast, clock latency, supply drop, baseline of the new layout | closed (port paths within 4.25 ps; clock at SS 287.7 ps mean, 28.9 ps skew; pad drop 2.28%) | closed (within 0.89 ps; 287.0 ps, 28.2 ps; 2.54%) |
 | Clean rebuild, `--release`, release note 1.4 | not run | not run |
 | CI within 30 minutes | closed (23.3 minutes on a clean clone, both blocks) | closed |
 
@@ -93,8 +93,9 @@ notes:
   bit 1 of the tunnel-state wait count in the forced-frame compare, which
   no port shows with one bank (runs record "Testbench of the one-bank
   derivative").
-- With a single feed point per bump, the static drop of release 1.3 was over
-  3% on both blocks. The sign-off figure takes each bump as a 16 um pad.
+- With a single feed point per bump, the static drop is over 3% on both
+  blocks (3.37% and 3.88% on the worst rail, `make supply-drop`). The
+  sign-off figure takes each bump as a 16 um pad.
 - The production tunnel-state memory must be compiled in the turned aspect
   (design review row 22, integration notes).
 - The bounded waits of the bank and of a configuration access were checked
