@@ -115,7 +115,8 @@ ci-metal-eco: $(LAYOUT_DIR)/final.odb
 # The sign-off command judges the routed layout, and the project's own checks
 # cover what it does not measure. Every part runs, and the target fails if
 # any part failed.
-SIGNOFF_CHECKS := signoff-run slow-power check-guard-bands scan-shift check-vt-final rc-correlation endpoint-movement
+SIGNOFF_CHECKS := signoff-run slow-power check-guard-bands check-clock-masters scan-shift check-vt-final rc-correlation \
+  endpoint-movement
 
 signoff: final gds
 	@$(call run_parts,signoff,$(SIGNOFF_CHECKS))

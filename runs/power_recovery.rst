@@ -95,8 +95,10 @@ The leakage figures are the stages' own, from the slow corner's Liberty with
 the estimated wires, and not the sign-off figure. Downsizing saves little
 (about 1% of the leakage at each stage); the swaps save the rest. The clock
 tree stage takes a third of the leakage and global route another fifth. No
-clock tree cell changed master from the tree's listing to the final layout
-(``make check-clock-masters`` on both blocks).
+clock tree cell changed master from the tree's listing to the final layout:
+``make check-clock-masters`` found all 1,554 listed clock tree cells and
+clock gates of the two-bank block, and all 1,959 of the derivative, with
+their masters. It now runs in ``make signoff`` and in CI.
 
 What it costs
 -------------
