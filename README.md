@@ -123,7 +123,7 @@ result from a clean checkout into `build/`, which is never committed.
 | Command | What it does |
 |---|---|
 | `make synth`, `make place`, `make final gds` | synthesis, layout to placement, layout to GDS |
-| `make signoff` | layout to GDS, the whole sign-off, the slow-corner power run, and the project's own checks: guard bands, scan shift, SLVT share, RC correlation, endpoint movement |
+| `make signoff` | layout to GDS, the whole sign-off, the slow-corner power run, and the project's own checks: guard bands, clock tree masters, scan shift, SLVT share, RC correlation, endpoint movement |
 | `make unit-tests`, `make xcheck` | unit testbenches of both bank counts, four-state reset check |
 | `make equivalence` | routed or synthesized netlist against the RTL |
 | `make views`, `make views-port-paths`, `make baseline` | hand-off views and their checks, production baseline |
