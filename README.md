@@ -28,7 +28,8 @@ still to be run.
 "Sign-off" is the whole `signoff run signoff/BLOCK.toml` of `make signoff
 SIGNOFF_FLAGS=--record` in the working build at commit 9fabf33 (layouts
 built from fd6a2df), which wrote its main figures to `runs/signoff.csv`, and
-"flow" the other targets of that run. Release 1.3's figures, where they changed, are in brackets.
+"flow" the other targets of that run. Release 1.3's figures, where they
+changed, are in brackets.
 
 | Target | Specification | `kedah_esh` | `kedah_esh_b1` | Run |
 |---|---|---|---|---|
@@ -68,8 +69,7 @@ built from fd6a2df), which wrote its main figures to `runs/signoff.csv`, and
 | Clean rebuild, `--release`, release note 1.4 | not run | not run |
 | CI within 30 minutes | closed (23.3 minutes on a clean clone, both blocks) | closed |
 
-Open items, each with its reason in `signoff/pending` or in the integration
-notes:
+Open items (the E2 and testbench-time rows also stand in `signoff/pending`):
 
 - E2 misses on both blocks. The estimate and tables are unchanged since
   release 1.0's fifth attempt.
