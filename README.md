@@ -78,9 +78,9 @@ Open items (the E2 and testbench-time rows also stand in `signoff/pending`):
   release 1.3 (+9.7 and +10.1 ps by the flow's estimate, +26.8 ps at
   sign-off on both blocks), and a few endpoints lose up to 4.1 ps from
   global route to sign-off, where release 1.3's all gained.
-- The derivative's testbench runs take longer than the 40 s aimed at, and
-  the two-bank block's meet it only on a quiet machine (pending rows
-  `bench_time_b1` and `bench_time`).
+- The derivative's testbench runs take 73 s against the 40 s aimed at
+  (pending row `bench_time_b1`). The two-bank block's took 37 s in its
+  sign-off run and 34 s in its `r1` sign-off.
 - One mutant of the two-bank control draw survives (98): bank 0's frame
   stuck at 0 for the outstanding-grant register `outstanding_q`. From the
   mutant check's all-ones start the register reads 1 at every removal, and
