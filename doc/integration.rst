@@ -7,14 +7,12 @@ pipe and joins the chip's configuration ring. Port behaviour, the register map
 and reset behaviour are given in the interface specification. These notes
 cover what the chip around the block must provide and what it can rely on.
 
-The figures of both blocks come from the release 1.3 rebuild, a clean clone
-with an empty ``build/`` at commit cf6e3bd: its ``make signoff``, ``make
+The figures of both blocks come from the release 1.4 rebuild, a clean clone
+with an empty ``build/`` at commit b4c376c: its ``make signoff``, ``make
 views``, ``make views-port-paths``, ``make clock-latency`` and ``make
 supply-drop``, each run once for ``kedah_esh`` and once with
-``BLOCK=kedah_esh_b1``, unless the text names another run. Both final DEFs
-are the same byte for byte as those of the working build's layouts with spare
-cells. The one-bank derivative ``kedah_esh_b1`` has a section of its own at
-the end.
+``BLOCK=kedah_esh_b1``, unless the text names another run. The one-bank
+derivative ``kedah_esh_b1`` has a section of its own at the end.
 
 Outline and pins
 ----------------
@@ -98,14 +96,14 @@ scan, shift mode    ``scan_in``, ``scan_out``, ``scan_en``  both       4 ns
 
 The hand-off timing views give each port's arcs against the clock at the
 block's pin, so the clock insertion delay of the section below is part of
-them. With the chip's tree balanced to the mean insertion delay (280.3 ps for
-``clk`` and 127.0 ps for ``ring_clk`` at the slow corner), an input budget
+them. With the chip's tree balanced to the mean insertion delay (287.7 ps for
+``clk`` and 146.2 ps for ``ring_clk`` at the slow corner), an input budget
 leaves the view a setup arc of at most the period less the budget and that
 delay, and an output budget a clock-to-output arc of at most the delay plus
 the period less the budget. The table sets the worst arcs of the views
 against those bounds (ps). Hold is read at the fast corner, where the
-neighbour's launch clock arrives with the mean delay of 161.5 ps (``clk``) or
-72.1 ps (``ring_clk``), so a hold arc under that needs no delay outside the
+neighbour's launch clock arrives with the mean delay of 166.9 ps (``clk``) or
+84.1 ps (``ring_clk``), so a hold arc under that needs no delay outside the
 block.
 
 ==================  ===========  =========  =========  ===============  =========  ===========
@@ -113,19 +111,23 @@ Interface           Setup, slow  Bound      Hold,      Clock to output  Bound   
                                             fast       late, slow                  output
                                                                                    early, fast
 ==================  ===========  =========  =========  ===============  =========  ===========
-backlog             65.8         198.7      124.0      562.1            759.3      243.8
-feedback            43.7         238.7      129.1      618.4            799.3      249.9
-grants              -19.2        158.7      111.0      559.3            719.3      225.5
-configuration ring  54.3         2,273.0    43.5       469.1            2,527.0    140.9
+backlog             108.0        191.3      131.7      653.9            766.7      235.5
+feedback            113.2        231.3      130.2      676.8            806.7      243.4
+grants              -5.0         151.3      127.8      636.0            726.7      220.1
+configuration ring  28.4         2,253.8    54.5       487.6            2,546.2    157.6
 ==================  ===========  =========  =========  ===============  =========  ===========
 
 (worst arcs of ``kedah_esh_slow.lib`` and ``kedah_esh_fast.lib`` over each
 interface's ports, at input transitions of 0 and 30 ps and the output loads of
-the constraints, from ``make views`` in the release 1.3 rebuild.) These
-are the functional views. They carry the block's 5% early and late derates, so
-the chip must not derate the block's arcs again. The asynchronous inputs
-(``tick``, ``rst_n``, ``ring_rst_n``) have no arc, because the constraints
-bound them by ``set_max_delay`` alone.
+the constraints, from ``make views`` and ``make clock-latency`` in the release
+1.4 rebuild, printed by ``python3 scripts/view_port_arcs.py
+build/views/kedah_esh_slow.lib build/views/kedah_esh_fast.lib --sdc
+build/views/kedah_esh_func.sdc --latency
+build/integration/clock_func_slow.tsv``.) These are the functional views. They
+carry the block's 5% early and late derates, so the chip must not derate the
+block's arcs again. The asynchronous inputs (``tick``, ``rst_n``,
+``ring_rst_n``) have no arc, because the constraints bound them by
+``set_max_delay`` alone.
 
 Scan shift has views of its own at the slow and fast corners
 (``kedah_esh_shift_slow.lib`` and ``kedah_esh_shift_fast.lib``), written in
@@ -133,14 +135,13 @@ the same way from the shift constraints, where both clocks run at 100 MHz and
 ``scan_en`` is 1. A Liberty arc does not depend on the period, and the timer
 keeps the checks at the flops' data inputs whatever ``scan_en`` selects, so
 the port arcs of the shift views equal those of the functional views at the
-same corner to 0.01 ps, with two exceptions in the release 1.3 rebuild. The
-setup and hold arcs of ``scan_in[0]`` and ``scan_in[1]`` are lower in the
-shift views, setup by up to 6.0 ps at the slow corner and 7.0 ps at the fast
-one, and hold by up to 1.1 ps. At the clock pin, the pulse-width limits of
-``clk`` differ by up to 0.3 ps and its clock tree path by up to 0.4 ps. So the
-chip can time shift with either set, the functional views asking at most
-7.0 ps more of those two scan inputs, and the shift views are there for a
-timer that wants one view per mode.
+same corner to 0.01 ps, with one exception in the release 1.4 rebuild. The
+setup arc of ``scan_in[0]`` is lower in the shift views, by up to 10.2 ps at
+the slow corner and 7.7 ps at the fast one. At the clock pin, the pulse-width
+limits of ``clk`` differ by up to 0.3 ps and its clock tree path by up to
+0.4 ps. So the chip can time shift with either set, the functional views
+asking at most 10.2 ps more of ``scan_in[0]``, and the shift views are there
+for a timer that wants one view per mode.
 
 Checking the views
 ------------------
@@ -148,33 +149,33 @@ Checking the views
 The view check (``make views``) compares every arc of the five views with the
 routed block's own timing of the same port in the same mode and at the same
 corner, each in a session of its own, and the abstract with the final DEF.
-The figures below come from ``make views`` in the release 1.3 rebuild.
+The figures below come from ``make views`` in the release 1.4 rebuild.
 
 =====  =======  ===============  ======  ===========================
 Mode   Corner   Arcs             Points  Worst difference, view less
                                          block (ps)
 =====  =======  ===============  ======  ===========================
-func   slow     setup, hold      1,144   -0.9, +0.8
-func   slow     clock to output  344     -0.9, +0.7
-func   typical  setup, hold      1,144   -0.9, +0.8
-func   typical  clock to output  344     -0.6, +0.4
-func   fast     setup, hold      1,144   -1.0, +0.9
-func   fast     clock to output  344     -0.5, +0.5
-shift  slow     setup, hold      1,144   -0.9, +0.8
-shift  slow     clock to output  344     -0.9, +0.7
-shift  fast     setup, hold      1,144   -1.0, +0.9
-shift  fast     clock to output  344     -0.5, +0.5
+func   slow     setup, hold      1,144   -0.8, +0.9
+func   slow     clock to output  344     -1.0, +0.9
+func   typical  setup, hold      1,144   -0.8, +0.5
+func   typical  clock to output  344     -0.6, +0.5
+func   fast     setup, hold      1,144   -0.8, +0.8
+func   fast     clock to output  344     -0.6, +0.5
+shift  slow     setup, hold      1,144   -0.8, +0.9
+shift  slow     clock to output  344     -1.0, +0.9
+shift  fast     setup, hold      1,144   -0.8, +1.1
+shift  fast     clock to output  344     -0.6, +0.5
 =====  =======  ===============  ======  ===========================
 
 No point is over the check's 3 ps tolerance and none is unpaired. The largest
 differences come from interpolating the view's tables at the 30 ps input
 transition. Although the timer passes no rising edge through the clock gates
-in shift mode (see `Clocks`_), every port but ``scan_in[0]`` and
-``scan_in[1]`` keeps the same arcs there as in the functional mode. The
-abstract matches the DEF in outline (285.12 x 142.56 um), in all 192 signal
-pins (count, edge, order, shape and layer) and in the 47 VDD and 47 VSS straps
-on M9. It blocks M1 to M8 over the outline, M8 included because the block's
-own M8 straps lie there, and leaves M9 free but for the supply straps.
+in shift mode (see `Clocks`_), every port but ``scan_in[0]`` keeps the same
+arcs there as in the functional mode. The abstract matches the DEF in outline
+(285.12 x 142.56 um), in all 192 signal pins (count, edge, order, shape and
+layer) and in the 47 VDD and 47 VSS straps on M9. It blocks M1 to M8 over the
+outline, M8 included because the block's own M8 straps lie there, and leaves
+M9 free but for the supply straps.
 
 The block's side of each point is the timer's worst path through the port,
 timed with common-path credit turned off. The output budgets count from a
@@ -216,17 +217,17 @@ Mode   Clock         Registers  Mean arrival, slow / fast /        Pin's
                                                                    distance
                                                                    (ps)
 =====  ============  =========  =================================  ==========
-func   ``clk``       20,919     279.81 / 161.90 / 204.13           0.06
-func   ``ring_clk``  207        127.88 / 72.66 / 92.47             0.03
-shift  ``clk``       11,019     279.36 / 162.05 / 204.02           0.08
-shift  ``ring_clk``  207        127.88 / 72.66 / 92.47             0.03
+func   ``clk``       20,919     287.60 / 167.58 / 210.59           0.05
+func   ``ring_clk``  207        143.97 / 83.36 / 104.99            0.38
+shift  ``clk``       5,941      288.11 / 168.71 / 211.46           0.12
+shift  ``ring_clk``  207        143.97 / 83.36 / 104.99            0.38
 =====  ============  =========  =================================  ==========
 
-The pins are ``entry_q[22]`` of a level 6 heap node in bank 1 (functional
-``clk``), ``floor_2[20]`` of bank 1's eligibility logic (shift ``clk``) and
-``ring_req_wdata[10]`` of the ring node (``ring_clk`` in both modes). The
+The pins are ``occupancy_q[6]`` of a level 3 heap node in bank 0 (functional
+``clk``), ``entry_count[2]`` of bank 1's tunnel state (shift ``clk``) and
+``ring_req_address[5]`` of the ring node (``ring_clk`` in both modes). The
 register counts include the spare flops. In shift mode the mean of ``clk``
-counts only the registers that the timer reaches, since the other 9,900 sit
+counts only the registers that the timer reaches, since the other 14,978 sit
 behind clock gates. The functional means agree to 0.01 ps with those of the
 sign-off run (see `Clocks`_).
 
@@ -250,33 +251,36 @@ time in a session of its own with one corner loaded: once with the block's
 constraints read with the helper, as the flow reads them, and once with the
 hand-off file alone. It compares the worst setup and hold slack from every
 input and to every output, and fails if a port has a path in one session and
-none in the other, or if a report can't be read. In the release 1.3 rebuild it
+none in the other, or if a report can't be read. In the release 1.4 rebuild it
 gave:
 
-================  =====  ======  =====  ===================  =============================
+================  =====  ======  =====  ===================  ===================================
 Block             Mode   Corner  Ports  Worst slacks equal   Largest port difference (ps)
-================  =====  ======  =====  ===================  =============================
-``kedah_esh``     func   slow    189    setup and hold       -1.13 (``bl1_data[17]`` hold)
-``kedah_esh``     func   fast    189    hold                 -0.34 (``fb1_data[12]`` setup)
-``kedah_esh``     shift  slow    161    setup and hold       +0.68 (``bl0_data[14]`` hold)
-``kedah_esh``     shift  fast    161    setup and hold       +0.27 (``bl1_data[0]`` hold)
-``kedah_esh_b1``  func   slow    129    setup and hold       -0.28 (``bl0_ready`` hold)
-``kedah_esh_b1``  func   fast    129    hold                 +1.26 (``gnt_id[3]`` hold)
-``kedah_esh_b1``  shift  slow    105    setup and hold       -0.22 (``scan_in[7]`` hold)
-``kedah_esh_b1``  shift  fast    105    setup and hold       +0.08 (``fb0_data[1]`` setup)
-================  =====  ======  =====  ===================  =============================
+================  =====  ======  =====  ===================  ===================================
+``kedah_esh``     func   slow    189    setup and hold       -4.25 (``fb1_data[17]`` setup)
+``kedah_esh``     func   fast    189    hold                 +0.32 (``ring_in_data[1]`` setup)
+``kedah_esh``     shift  slow    161    setup and hold       -1.11 (``bl1_data[27]`` setup)
+``kedah_esh``     shift  fast    161    setup and hold       -0.91 (``bl1_data[22]`` hold)
+``kedah_esh_b1``  func   slow    129    setup and hold       -0.15 (``ring_out_data[5]`` hold)
+``kedah_esh_b1``  func   fast    129    hold                 -0.89 (``bl0_data[6]`` hold)
+``kedah_esh_b1``  shift  slow    106    setup and hold       +0.74 (``bl0_data[1]`` setup)
+``kedah_esh_b1``  shift  fast    106    setup and hold       -0.10 (``ring_out_data[6]`` hold)
+================  =====  ======  =====  ===================  ===================================
 
 At the fast corner in the functional mode the worst setup path is itself a
-port path, so the worst setup slack moves with it (262.62 against 262.96 ps,
-and 261.45 against 262.70 ps). Each session's difference is close to one
+port path, so the worst setup slack moves with it (244.22 against 244.28 ps,
+and 243.22 against 242.36 ps). Each session's difference is close to one
 offset for all ports of a clock, inputs one way and outputs the other, since
 the two reference pins see the same mean arrival but a different spread of
-early and late arrivals. On release 1.2's layouts the same target gave up to
-2.2 ps (two banks) and 3.3 ps (one bank) at the slow corner. Its self-test
+early and late arrivals. The largest offset is that of ``clk`` at two banks in
+the functional mode at the slow corner, where the hand-off file gives the
+inputs on ``clk`` about 4.25 ps less slack and the outputs as much more.
+Release 1.3's layouts gave up to 1.13 ps (two banks) and 1.26 ps (one bank),
+and release 1.2's up to 2.2 ps and 3.3 ps at the slow corner. Its self-test
 (``make views-port-paths-selftest``) must reject a hand-off copy without the
 setup budget of ``gnt_ready`` and a cut-short report, and did on the layouts
-of commit a74712a. The release 1.3 rebuild did not run it. The typical corner
-is not compared.
+of commit a74712a. Neither the release 1.4 rebuild nor CI runs it. The typical
+corner is not compared.
 
 The view check reads each hand-off file alone in OpenSTA (``sta -no_init``),
 with the views' netlist and parasitics and the slow cell libraries, and no file
@@ -289,12 +293,12 @@ it. Both files were read cleanly:
 File                     Commands  Faults  Worst setup slack,   Worst hold slack,
                                            slow (ps)            slow (ps)
 =======================  ========  ======  ===================  ==================
-``kedah_esh_func.sdc``   53        0       49.70                12.27
-``kedah_esh_shift.sdc``  53        0       621.92               16.40
+``kedah_esh_func.sdc``   53        0       26.81                17.46
+``kedah_esh_shift.sdc``  53        0       578.82               19.79
 =======================  ========  ======  ===================  ==================
 
 The functional setup slack is the worst setup slack of the sign-off run
-(49.7 ps). Its worst hold slack (5.4 ps) lies at another corner, which this
+(26.8 ps). Its worst hold slack (6.3 ps) lies at the fast corner, which this
 session does not time. The self-test (``make views-check-selftest``) reads the
 constraints of a small block of its own. A copy that still sources the helper
 is rejected with three faults (the two lines that name it and its procedures
@@ -302,7 +306,7 @@ in the session), and a copy whose ``set_load`` names a port that the block
 lacks is rejected with the timer's ``port 'z_out' not found``. The same
 constraints without either fault must pass. All three cases gave the expected
 result in CI on a clean clone of commit 4c36e45 (runs record "Rehearsal metal
-ECO r1"). The release 1.3 rebuild did not run the self-test.
+ECO r1"). The self-test runs in CI and not in the release 1.4 rebuild.
 
 The six sessions that measure the arrivals took about 80 s each at commit
 b65ec38, where ``make views`` took 5 min 48 s from an empty folder at ``-j4``
@@ -339,27 +343,28 @@ mode.
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
 Clock       Corner  Sinks       Count   Min    Max    Mean   Skew  Driver
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
-``clk``     slow    registers   20,919  269.7  294.0  280.3  24.3  19.2
-``clk``     slow    macros      36      270.9  290.5  281.0  19.6  19.2
-``clk``     fast    registers   20,919  152.3  170.1  161.5  17.8  10.5
-``clk``     fast    macros      36      155.8  173.0  163.6  17.2  10.5
-ring_clk    slow    registers   207     123.6  128.3  127.0  4.7   21.1
-ring_clk    fast    registers   207     69.7   73.2   72.1   3.5   11.0
+``clk``     slow    registers   20,919  276.4  301.2  287.7  24.8  17.3
+``clk``     slow    macros      36      272.3  299.0  280.0  26.6  17.3
+``clk``     fast    registers   20,919  158.5  174.7  166.9  16.2  9.3
+``clk``     fast    macros      36      160.7  175.5  166.2  14.9  9.3
+ring_clk    slow    registers   207     144.3  147.7  146.2  3.4   21.0
+ring_clk    fast    registers   207     83.3   85.0   84.1   1.6   11.4
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
 
 (ps. The sinks are the clock pins of the registers and of the macros. Clock
 gates pass the clock on and are not counted.) Over all 20,955 sinks of
-``clk`` the skew is 24.3 ps at the slow corner and 20.7 ps at the fast one.
+``clk`` the skew is 28.9 ps at the slow corner and 17.0 ps at the fast one.
 The registers include the 69 spare flops. The mean register latency agrees
-within 1 ps with the mean clock arrival of the whole sign-off run (279.8 and
-161.9 ps for ``clk``, 127.9 and 72.7 ps for ``ring_clk``), which uses
-parasitics of its own extraction.
+within 1 ps with the mean clock arrival of the whole sign-off run (287.6 and
+167.6 ps for ``clk``, 144.0 and 83.4 ps for ``ring_clk``), which uses
+parasitics of its own extraction. The one exception is ``ring_clk`` at the
+slow corner, whose mean latency here is 2.2 ps higher.
 
 In scan shift both clocks run at 100 MHz through the same trees, and every
 clock gate passes the clock. ``make clock-latency`` does not measure the shift
 mode. With ``scan_en`` at 1 the clock gate's Liberty leaves only its two
 conditional falling arcs, and the timer then carries no rising edge through
-the gate. So in the shift-mode sessions of ``make views`` 9,900 of the 21,126
+the gate. So in the shift-mode sessions of ``make views`` 14,978 of the 21,126
 register clock pins of the two clocks (the macros not counted) get no rising
 arrival, and the shift-mode timing does not reach them.
 
@@ -397,11 +402,11 @@ Power
 -----
 
 The block has one supply, VDD with VSS, and every standard cell and macro
-draws from it. The figures below come from the sign-off runs of the layouts
-after the power recovery (working build at commit 9fabf33, runs record
-"Power recovery"), at the workload of the sign-off run, and are not yet those
-of a release. The rest of these notes still describe the release 1.3
-layouts.
+draws from it. The figures below come from the sign-off runs of the release
+1.4 rebuild (``make signoff`` for each block), at the workload of the sign-off
+run. The leakage comes from the slow-corner run ``make slow-power``, which is
+part of ``make signoff``. The runs record "Power recovery" describes how
+release 1.4 lowered the standard-cell power.
 
 ===================================================  ===============  ================
 Figure                                               ``kedah_esh``    ``kedah_esh_b1``
@@ -436,13 +441,13 @@ its own feed.
 =====  ============================  ============================  ==================
 Rail   Pad feed (588 points)         Single feed (33 points)       Limit
 =====  ============================  ============================  ==================
-VDD    17.7 mV, 2.52% (336 points)   26.0 mV, 3.71% (18 points)    21 mV, 3%
-VSS    16.8 mV, 2.40% (252 points)   23.3 mV, 3.33% (15 points)    21 mV, 3%
+VDD    15.5 mV, 2.22% (336 points)   23.6 mV, 3.37% (18 points)    21 mV, 3%
+VSS    16.0 mV, 2.28% (252 points)   23.2 mV, 3.31% (15 points)    21 mV, 3%
 =====  ============================  ============================  ==================
 
 Both columns come from ``make supply-drop``, the router's static analysis of
-the final DEF with the instance power of the whole sign-off run of the
-release 1.3 rebuild. The pad column matches that sign-off run's own IR
+the final DEF with the instance power of the whole sign-off run of the release
+1.4 rebuild (168.5 mW). The pad column matches that sign-off run's own IR
 figures to 0.01 mV. The drop of the chip's grid above the block comes on top
 and must be budgeted by the chip.
 
@@ -479,27 +484,25 @@ registers, since each stands in a chain like any other.
 ==========  ============  ========================  ============================
 Chains      Clock         Registers per chain       Polarity at ``scan_out``
 ==========  ============  ========================  ============================
-0 to 15     ``clk``       1,307 to 1,309 (20,919)   true for chains 3, 6, 7,
-                                                    11 and 13, inverted for the
+0 to 15     ``clk``       1,307 to 1,309 (20,919)   true for chains 3, 7, 9,
+                                                    11 and 14, inverted for the
                                                     others
 16          ``ring_clk``  207                       inverted
 ==========  ============  ========================  ============================
 
 ``scan_en`` reaches the flops and the clock gates' test enables through a
-buffer tree of 4, 64 and 1,024 ``BUFx4`` buffers with a fanout of at most 24.
-The scan stitch report gives the tree 20,491 loads. In that stage's DEF they
-are 19,993 flops, 494 clock gates and 4 inverters that global placement had
-put on the net, and the other 1,133 flops and 16 clock gates are driven
-through those inverters. ``scan_en`` is 0 in the functional mode and 1 in
-shift, when both clocks run at 100 MHz. The gate-level shift simulation of the
-final netlist (``make scan-shift``, in the ``make signoff`` run of the release
-1.3 rebuild) passed on all 17 chains.
-
-The flow since keeps placement repair off ``scan_en`` until the stitch, and
-the layouts of the power recovery have no inverter in the tree: 4, 64 and
-1,024 buffers drive all 21,126 flops (spare flops included) and 618 clock
-gates of the two-bank block (17,967 and 1,079 at one bank), with at most 22
-loads on a net (``make check-floorplan``).
+buffer tree of 4, 64 and 1,024 ``BUFx4`` buffers, with at most 22 loads on a
+net where the stitch allows 24. The scan stitch report gives the tree 21,744
+loads, which are all 21,126 flops (spare flops included) and all 618 clock
+gates. No inverter lies in the tree, in the rebuild's placed or final layout
+(the check of ``make check-floorplan`` and ``make check-spares``, run on those
+DEFs, since the rebuild runs neither target; CI runs both on its own layouts).
+Release 1.3 still had 4 inverters on the net, put there by global placement
+and driving 1,133 flops and 16 clock gates, and the flow has since kept
+placement repair off ``scan_en`` until the stitch. ``scan_en`` is 0 in the
+functional mode and 1 in shift, when both clocks run at 100 MHz. The
+gate-level shift simulation of the final netlist (``make scan-shift``, in the
+``make signoff`` run of the release 1.4 rebuild) passed on all 17 chains.
 
 Configuration ring
 ------------------
@@ -558,7 +561,7 @@ other register, so it is shifted and balanced by the clock tree. Its name
 follows ``spare_<column>_<row>_<function>_<n>``, and
 ``build/BLOCK/layout/spares.csv`` lists each spare with its place.
 
-The figures below come from the spares stage of the release 1.3 rebuild
+The figures below come from the spares stage of the release 1.4 rebuild
 (its log and ``spares.csv``).
 
 =====================================  =============  ================
@@ -567,11 +570,11 @@ Spares                                 ``kedah_esh``  ``kedah_esh_b1``
 Clusters                               69             59
 Cells                                  966            826
 Area (um2)                             106.6          91.2
-Utilization at the floorplan, without  61.72%         61.64%
-Utilization at the floorplan, with     61.99%         61.90%
+Utilization at the floorplan, without  61.65%         61.37%
+Utilization at the floorplan, with     61.92%         61.64%
 =====================================  =============  ================
 
-``ID`` bits 7:0 are the metal revision, 0x01 in the base of release 1.3. Each
+``ID`` bits 7:0 are the metal revision, 0x01 in the base of release 1.4. Each
 bit is driven by its own tie cell, with a tie of the other value abutting it,
 near the ``ID`` read logic. To raise the revision, a patch moves a bit's net
 to its other tie. Software reads the configuration from bits 15:8 (interface
@@ -675,17 +678,16 @@ east   ``scan_out[0:16]``      M4     0.864       59.916     73.740
 =====  ======================  =====  ==========  =========  =======
 
 The port budgets are those of the two-bank block. The view check of the
-derivative (``make views BLOCK=kedah_esh_b1``, whose worst arc is 2.0 ps from
+derivative (``make views BLOCK=kedah_esh_b1``, whose worst arc is 1.8 ps from
 the block against a tolerance of 3 ps) compares its Liberty arcs with the
 routed block at every corner in both modes, its abstract with the final DEF,
 and reads both of its mode constraints alone in a clean timer session.
 
-Its shift views differ from its functional views at four ports. The setup and
-hold arcs of ``scan_in[0]``, ``scan_in[13]`` and ``scan_in[14]`` are lower in
-the shift views, setup by up to 8.9 ps and hold by up to 0.8 ps, but the hold
-arc of ``gnt_ready`` is 1.0 ps higher at both corners. A chip that times the
-derivative's shift mode with the functional views therefore leaves out 1.0 ps
-of the hold requirement of ``gnt_ready``, and should use the shift views.
+Its shift views differ from its functional views at three ports. The setup
+and hold arcs of ``scan_in[0]``, ``scan_in[13]`` and ``scan_in[14]`` are lower
+in the shift views, setup by up to 9.1 ps and hold by up to 0.8 ps. No arc is
+higher in the shift views, so as for the two-bank block the chip can time the
+derivative's shift mode with either set.
 
 Both tunnel-state macros belong to the one bank, which keeps 4,096 words in
 them, split by the top index bit. They lie a quarter turn from their LEF as in
@@ -706,32 +708,34 @@ failed the drop check at 4.32% on VSS.
 =====  ============================  ============================  ==================
 Rail   Pad feed                      Single feed                   Limit
 =====  ============================  ============================  ==================
-VDD    13.1 mV, 1.87% (273 points)   23.5 mV, 3.36% (18 points)    21 mV, 3%
-VSS    17.8 mV, 2.55% (252 points)   27.3 mV, 3.90% (15 points)    21 mV, 3%
+VDD    12.2 mV, 1.74% (273 points)   23.5 mV, 3.36% (18 points)    21 mV, 3%
+VSS    17.8 mV, 2.54% (252 points)   27.2 mV, 3.88% (15 points)    21 mV, 3%
 =====  ============================  ============================  ==================
 
 (``make supply-drop BLOCK=kedah_esh_b1``, with the instance power of its
-whole sign-off run, 154.3 mW at the workload of its testbench.)
+whole sign-off run, 150.0 mW at the workload of its testbench.)
 
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
 Clock       Corner  Sinks       Count   Min    Max    Mean   Skew  Driver
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
-``clk``     slow    registers   17,760  234.1  263.7  250.3  29.6  17.8
-``clk``     slow    macros      33      234.5  242.8  239.9  8.2   17.8
-ring_clk    slow    registers   207     164.6  168.7  167.5  4.1   8.5
-``clk``     fast    registers   17,760  130.6  151.8  143.1  21.2  9.5
-``clk``     fast    macros      33      136.0  143.2  140.2  7.2   9.5
-ring_clk    fast    registers   207     100.2  103.1  102.2  3.0   4.5
+``clk``     slow    registers   17,760  277.0  304.3  287.0  27.4  25.2
+``clk``     slow    macros      33      276.1  289.9  280.6  13.8  25.2
+ring_clk    slow    registers   207     164.7  167.8  166.0  3.1   5.5
+``clk``     fast    registers   17,760  154.0  175.7  163.0  21.6  13.9
+``clk``     fast    macros      33      157.9  169.4  163.5  11.5  13.9
+ring_clk    fast    registers   207     99.3   102.1  100.5  2.8   2.9
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
 
 (``make clock-latency BLOCK=kedah_esh_b1``, in ps, as for the two-bank
-block.) Over all 17,793 sinks of ``clk`` the skew is 29.6 ps at the slow
+block.) Over all 17,793 sinks of ``clk`` the skew is 28.2 ps at the slow
 corner. The registers include the 59 spare flops. As for the two-bank block,
 the drop stays under 3% with the pad feed and exceeds it with a single feed
 point per bump.
 
 The derivative has 17 scan chains like the two-bank block: 16 on ``clk`` with
 1,109 to 1,111 registers each, the 59 spare flops among them, and one on
-``ring_clk`` with 207. The shift simulation of the final netlist passed on all
+``ring_clk`` with 207. Its ``scan_en`` tree has the same three levels of
+buffers and no inverter, and drives 17,967 flops and 1,079 clock gates with at
+most 19 loads on a net. The shift simulation of the final netlist passed on all
 17 (``make scan-shift BLOCK=kedah_esh_b1``, in the ``make signoff`` run of the
-release 1.3 rebuild).
+release 1.4 rebuild).

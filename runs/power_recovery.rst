@@ -134,12 +134,19 @@ Drop with a single feed, VDD and VSS         3.37%, 3.31%            3.36%, 3.88
 Production baseline                          19 files                19 files
 ===========================================  ======================  ======================
 
-The two-bank block's largest port-path difference is at ``fb1_data[17]``
-setup at the slow corner, where the hand-off file gives 4.25 ps less slack
-than the block's own constraints (1.13 ps in release 1.3). The hand-off
-file's reference pin for ``clk`` is now another register than the one that
-the sign-off helper picks, and the spread of clock arrivals behind the new
-gates shows in the difference. It errs on the safe side.
+The two-bank block's largest port-path difference is at ``fb1_data[17]`` setup
+at the slow corner, where the hand-off file gives 4.25 ps less slack than the
+block's own constraints (1.13 ps in release 1.3). The hand-off file's
+reference pin for ``clk`` is now another register than the one that the
+sign-off helper picks. Both lie at the mean arrival, midway between early and
+late, but the timer takes a reference pin's late arrival for the maximum port
+delays and its early arrival for the minimum, and the hand-off pin's arrivals
+spread wider. In a full clock report of the same path, from a timer session on
+the views that is not kept as a script, its late arrival is 311.09 ps, against
+306.84 ps for the helper's pin, behind a clock gate and one more buffer. So
+the offset is nearly the same for every port of ``clk``: the inputs get about
+4.25 ps less setup and hold slack and the outputs as much more, which is
+optimistic for the outputs (listed as open in the README).
 
 The gated subtrees lengthen the derivative's clock insertion by 37 ps at SS,
 since its tree now has 880 buffers against 619. The single-feed drop stays
