@@ -112,6 +112,20 @@ r1 power, metal ECO        0429260   ``make metal-eco ECO=r1``      metal ECO   
 r1 power, sign-off         0429260   ``make metal-eco-signoff``     sign-off         +26.8    0         +6.3   0         0      n/r
 r1 power, b1, ECO          e9140c9   same, ``BLOCK=kedah_esh_b1``   metal ECO        +10.1    0         +5.5   0         0      22,310
 r1 power, b1, sign-off     e9140c9   same                           sign-off         +26.8    0         +5.1   0         0      n/r
+release 1.4, placement     b4c376c   clean clone, ``make signoff``  placement        +86.7    0         +20.8  n/a       n/a    25,045
+release 1.4, clock tree    b4c376c   same                           clock tree       +61.9    0         +2.4   n/a       n/a    25,318
+release 1.4, global route  b4c376c   same                           global route     +25.2    0         +6.9   0         n/a    25,454
+release 1.4, final         b4c376c   same                           final            +9.7     0         +6.8   0         0      25,454
+release 1.4, sign-off      b4c376c   same                           sign-off         +26.8    0         +6.3   0         0      n/r
+b1 1.4, placement          b4c376c   same, ``BLOCK=kedah_esh_b1``   placement        +89.7    0         +26.6  n/a       n/a    21,977
+b1 1.4, clock tree         b4c376c   same                           clock tree       +65.2    0         +2.2   n/a       n/a    22,194
+b1 1.4, global route       b4c376c   same                           global route     +25.2    0         +5.1   0         n/a    22,310
+b1 1.4, final              b4c376c   same                           final            +10.1    0         +5.5   0         0      22,310
+b1 1.4, sign-off           b4c376c   same                           sign-off         +26.8    0         +5.1   0         0      n/r
+r1 1.4, metal ECO          b4c376c   ``make metal-eco ECO=r1``      metal ECO        +9.7     0         +6.8   0         0      25,454
+r1 1.4, sign-off           b4c376c   ``make metal-eco-signoff``     sign-off         +26.8    0         +6.3   0         0      n/r
+r1 1.4, b1, ECO            b4c376c   same, ``BLOCK=kedah_esh_b1``   metal ECO        +10.1    0         +5.5   0         0      22,310
+r1 1.4, b1, sign-off       b4c376c   same                           sign-off         +26.8    0         +5.1   0         0      n/r
 =========================  ========  =============================  ===============  =======  ========  =====  ========  =====  ======
 
 The synthesis slack is read without wires and with ideal clocks. From the
@@ -167,6 +181,12 @@ commit cf6e3bd. It built the working build's final DEFs byte for byte, so its
 rows above repeat the figures of the spare-cell rows, and its four records
 are now those of ``runs/signoff.csv``.
 
+The release 1.4 rebuild (runs record "Release 1.4 rebuild") ran the same
+steps in a clean clone at commit b4c376c. It built the working build's final
+DEFs of commit fd6a2df byte for byte, so its rows above repeat the figures of
+the power rows, and its four record runs wrote the same figures to
+``runs/signoff.csv``, so the file did not change.
+
 Records
 -------
 
@@ -193,3 +213,4 @@ Records
 - Power of release 1.3
 - Power recovery
 - CI time and its timeline
+- Release 1.4 rebuild
