@@ -1,6 +1,141 @@
 KEDAH-ESH releases
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 of KEDAH-ESH is commit b4c376c. It lowers the standard-cell
+power of both blocks at release 1.3's function, ports, clocks, outline and
+targets. The release was built once from a clean clone with an empty
+``build/``: ``make signoff SIGNOFF_FLAGS=--record`` for each block, with its
+slow-corner power run, ``make metal-eco ECO=r1`` and ``make
+metal-eco-signoff ECO=r1 SIGNOFF_FLAGS=--record`` for each, ``make views``,
+``make views-port-paths``, ``make baseline``, ``make clock-latency``, ``make
+supply-drop`` and ``make metal-eco-scan-shift ECO=r1`` for each, and
+``signoff run signoff/BLOCK.toml --release`` once for each base (runs record
+"Release 1.4 rebuild"). The commits after it change only records,
+documents and a script that prints a table of the integration notes, none of
+which a build step reads.
+
+Both blocks pass the sign-off command with their power goals, and exit
+criterion E3, and each base passes ``--release`` with its record of 17
+figures. Standard-cell power at the typical corner is 71.6% of release
+1.3's at two banks and 79.4% at one, against the 85% goal, and standard-cell
+leakage at the slow corner 37.5% and 43.2%, against 60%. Both ``r1``
+sign-offs pass with every base layer frozen. Neither block is signed off as a
+design, because both parts of exit criterion E2 still fail for both.
+
+Changes from 1.3
+~~~~~~~~~~~~~~~~
+
+- *Clock gates on data registers.* The grant table entries, the tunnel-state
+  write buffer entries, the held root word and insert register, the insert
+  queue entries, the event counters and the grant FIFO entries each have a
+  clock gate through ``esh_clock_gate``, whose enable is the OR of every write
+  of its registers and the synchronous reset. Valid bits and control
+  registers stay ungated. Unit testbenches drive each writer of each gated
+  group alone, and ``make unit-tests`` runs them at both bank counts. The
+  registers on the ungated clock fell from 10,950 to 5,872 at two banks and
+  from 5,969 to 3,361 at one (runs records "Power of release 1.3" and "Power
+  recovery").
+- *Leakage recovery.* Setup repair at placement, after the clock tree and at
+  global route takes LVT before SLVT. After the repair of the clock tree and
+  global route stages, the flow downsizes and then swaps SLVT to LVT and LVT
+  to RVT, leakiest first, keeping each stage's guard band plus what release
+  1.3's paths lost to the next checkpoint. No stage after global route
+  changes a master for power, and ``make check-clock-masters`` holds the
+  final layout to the clock tree's list of masters (technology notes,
+  "Leakage recovery").
+- *Power goals.* Each block's sign-off configuration holds a goal on the
+  standard-cell power at the typical corner, and its slow-corner power
+  configuration one on the standard-cell leakage, each with release 1.3's
+  figure and the derivation in a comment. ``make slow-power`` runs the slow
+  corner in ``make signoff`` and sums the cell power by kind, unit and
+  register group.
+- *Scan enable.* Placement repair leaves ``scan_en`` alone until the scan
+  stitch builds its own buffer tree, and the floorplan and scan check fails
+  on any inverter in that tree.
+- *Scripts.* The port path, hand-off arrival, clock latency and endpoint slack
+  scripts share one timer session file. The metal ECO stage's self-test runs
+  on the derivative too.
+- *CI.* The slack checks take turns under one lock and the routing and frozen
+  checks under another, and the unit testbenches run. A clean clone of
+  031623f passed in 23.3 minutes (runs record "CI time and its timeline").
+- *README.* The README is short again, and the sections of releases 1.0 to
+  1.3 stand here.
+
+Figures
+~~~~~~~
+
+=====================================  ========================  ========================  ============================
+Figure                                 ``kedah_esh``             ``kedah_esh_b1``          Run
+=====================================  ========================  ========================  ============================
+Setup, worst slack (869 ps, SS, OCV)   +26.8 ps                  +26.8 ps                  sign-off
+Hold, worst slack (FF)                 +6.3 ps                   +5.1 ps                   sign-off
+Standard-cell power, TT                23.21 mW, 71.6% of 1.3    16.42 mW, 79.4% of 1.3    sign-off (goal
+                                                                                           ``cell_power_mw``)
+Standard-cell leakage, SS              0.556 mW, 37.5% of 1.3    0.524 mW, 43.2% of 1.3    ``make slow-power`` (goal
+                                                                                           ``cell_leakage_mw``)
+Block power, TT                        168.5 mW                  150.0 mW                  sign-off
+Static IR drop, VDD and VSS            2.21%, 2.28%              1.74%, 2.54%              sign-off
+Static IR drop, single feed per bump   3.37%, 3.31%              3.36%, 3.88%              ``make supply-drop``
+Guard bands (70, 45, 25 ps)            +86.7, +61.9, +25.2 ps    +89.7, +65.2, +25.2 ps    ``make check-guard-bands``
+SLVT share                             4.4%                      5.6%                      ``make check-vt-final``
+Clock tree cells and gates, changed    1,554, none               1,959, none               ``make check-clock-masters``
+Die (goal)                             40,646.7 um2 (40,650)     35,724.6 um2 (35,730)     sign-off (goals)
+Cells synthesized, macros              71,911, 20                50,814, 18                sign-off
+Spare clusters, cells, area            69, 966, 106.6 um2        59, 826, 91.2 um2         spares stage
+Utilization at the floorplan           61.92% (61.65% without    61.64% (61.37% without    spares stage
+                                       spares)                   spares)
+Grants per 1,000 cycles                1,000                     500                       sign-off (bench figure)
+Testbench runs                         12 of 12, 44 s            12 of 12, 96 s            sign-off
+Mutants, all and control               30 of 30, 19 of 20        28 of 30, 20 of 20        sign-off
+Router violations                      0                         0                         sign-off
+Nets over 20 um within 10% (E2)        65.3%                     63.3%                     ``make rc-correlation``
+Endpoints moving 25 ps or more (E2)    35, at most +58.2 ps      6, at most +43.1 ps       ``make endpoint-movement``
+Clock latency, mean and skew (slow)    287.7, 28.9 ps            287.0, 28.2 ps            ``make clock-latency``
+View check, worst arc                  1.1 ps                    1.8 ps                    ``make views``
+Port paths, largest difference         4.25 ps                   0.89 ps                   ``make views-port-paths``
+``r1``: verdict                        SIGNOFF PASS, 29 checks   SIGNOFF PASS, 29 checks   ``r1`` sign-off
+``r1``: frozen, cells changed          6 of 6, 0                 6 of 6, 0                 ``r1`` sign-off (frozen,
+                                                                                           goals)
+``r1``: spares taken, nets rerouted    6, 13                     5, 15                     ``make metal-eco``, ``r1``
+                                                                                           sign-off
+=====================================  ========================  ========================  ============================
+
+"Sign-off" is the whole run of ``make signoff`` in the release 1.4 rebuild,
+and "``r1`` sign-off" that of ``make metal-eco-signoff ECO=r1``. Release
+1.3's figures are in its section below.
+
+Open items
+~~~~~~~~~~
+
+- E2, both parts, for both blocks (listed misses in ``signoff/pending``),
+  measured again on the new layouts with the estimate and tables unchanged.
+  No new attempt was made.
+- The leakage recovery leaves many endpoints at the global-route guard band,
+  so the final setup slack is +26.8 ps at sign-off on both blocks against
+  +49.7 and +46.6 ps in release 1.3, and a few endpoints lose up to 4.1 ps
+  from global route to sign-off.
+- The two-bank hand-off constraints name another reference pin for ``clk``
+  than the block's own, whose late arrival at the slow corner is 4.25 ps
+  later. Every output on ``clk`` gets about 4.25 ps more slack in the
+  hand-off file than in the block's own constraints, so a chip that times the
+  block with it must keep that margin (integration notes, "Mode
+  constraints").
+- Survivor 98 of the two-bank control draw, and survivors 1 and 3 of the
+  derivative's all draw, each explained in the README.
+- The testbench runs took 44 s (two banks) and 96 s (one bank) in the
+  rebuild's sign-off runs, with other runs beside them, against the 40 s aim.
+- The single-feed drop exceeds 3% for both blocks, while sign-off's pad feed
+  meets the limit.
+- The production tunnel-state memories must be compiled in the turned aspect
+  with the M4 clearance of the run-time abstract (design review row 22).
+- The shift views differ from the functional views at a few ``scan_in``
+  ports.
+- The data pipeline registers of the banks are still clocked in every cycle.
+- The bounded-wait rules are checked by testbench and reasoning, not proof.
+
 Release 1.3
 -----------
 
