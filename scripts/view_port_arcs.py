@@ -8,12 +8,11 @@ import re
 import sys
 from pathlib import Path
 
-from check_views import Unreadable, format_rst, interpolate, numbers, parse_group, tokens
+from check_views import Unreadable, format_rst, read_liberty, tokens
 
 INTERFACES = (("backlog", "bl"), ("feedback", "fb"), ("grants", "gnt_"), ("configuration ring", "ring_"))
 SLEWS = (0.0, 30.0)
-TABLES = {"setup_rising": ("setup", ("rise_constraint", "fall_constraint")),
-          "hold_rising": ("hold", ("rise_constraint", "fall_constraint"))}
+KINDS = {"setup": "setup", "hold": "hold", "clock_to_output_max": "late", "clock_to_output_min": "early"}
 
 
 def fail(message):
@@ -27,31 +26,6 @@ def read_text(path):
         fail(f"cannot read {path}: {error.strerror}")
 
 
-def table_value(table, templates, point, where):
-    attributes = table["attributes"]
-    template = table["arguments"][0] if table["arguments"] else None
-    if template not in templates:
-        raise Unreadable(f"{where}: unknown template {template}")
-    variables, indices = templates[template]
-    try:
-        own = [numbers(attributes[key]) for key in ("index_1", "index_2") if key in attributes]
-        values = numbers(attributes.get("values", []))
-    except ValueError as error:
-        raise Unreadable(f"{where}: {error}")
-    indices = own or indices
-    size = 1
-    for index in indices:
-        size *= len(index)
-    if len(indices) != len(variables) or not values or len(values) != size:
-        raise Unreadable(f"{where}: {len(values)} values for indices of {[len(index) for index in indices]}")
-    axes = [point[variable] for variable in variables]
-    if len(axes) == 1:
-        return interpolate(indices[0], values, axes[0])
-    width = len(indices[1])
-    rows = [interpolate(indices[1], values[row * width:(row + 1) * width], axes[1]) for row in range(len(indices[0]))]
-    return interpolate(indices[0], rows, axes[0])
-
-
 def read_view(path, load_rules):
     """Every port arc of the view at each input transition, as
     (port, kind) -> [(value, clock)], kind setup, hold, late or early."""
@@ -60,54 +34,29 @@ def read_view(path, load_rules):
         raise Unreadable("no library group")
     if items.count("{") != items.count("}") or items.count("(") != items.count(")"):
         raise Unreadable("groups or parentheses not closed, the file may be cut short")
-    library, _ = parse_group(items, items.index("{") + 1)
-
-    templates = {}
-    for group in library["groups"]:
-        if group["kind"] == "lu_table_template":
-            attributes = group["attributes"]
-            variables = [attributes[key] for key in ("variable_1", "variable_2") if key in attributes]
-            indices = [numbers(attributes[key]) for key in ("index_1", "index_2") if key in attributes]
-            templates[group["arguments"][0]] = (variables, indices)
-    cells = [group for group in library["groups"] if group["kind"] == "cell"]
-    if len(cells) != 1:
-        raise Unreadable(f"{len(cells)} cells, expected one")
-
-    pins = []
-    for group in cells[0]["groups"]:
-        if group["kind"] == "pin":
-            pins.append(group)
-        elif group["kind"] == "bus":
-            pins += [child for child in group["groups"] if child["kind"] == "pin"]
+    tables, _, capacitances = read_liberty(path)
 
     arcs = {}
-    for pin in pins:
-        port = pin["arguments"][0]
-        for timing in pin["groups"]:
-            if timing["kind"] != "timing":
-                continue
-            kind = timing["attributes"].get("timing_type")
-            clock = timing["attributes"].get("related_pin")
-            if kind in TABLES:
-                check, names = TABLES[kind]
-            elif kind == "rising_edge":
-                check = "early" if "sdf_cond" in timing["attributes"] else "late"
-                names = ("cell_rise", "cell_fall")
-            else:
-                continue
-            # The load axis counts the port's own capacitance, as the view check does
-            load = None
-            if check in ("late", "early"):
-                loads = [value for matcher, value in load_rules if matcher.fullmatch(port)]
-                if not loads:
-                    raise Unreadable(f"no set_load for output {port} in the constraints")
-                load = loads[-1] + float(pin["attributes"].get("capacitance", 0.0))
-            for table in (group for group in timing["groups"] if group["kind"] in names):
-                where = f"{port} {kind} {table['kind']}"
-                for slew in SLEWS:
-                    point = {"related_pin_transition": slew, "constrained_pin_transition": slew,
-                             "input_net_transition": slew, "total_output_net_capacitance": load}
-                    arcs.setdefault((port, check), []).append((table_value(table, templates, point, where), clock))
+    for (port, clock, check, edge), table in tables.items():
+        kind = KINDS[check]
+        size = 1
+        for index in table.indices:
+            size *= len(index)
+        if len(table.indices) != len(table.variables) or not table.values or len(table.values) != size:
+            raise Unreadable(f"{port} {check} {edge}: {len(table.values)} values for indices of "
+                             f"{[len(index) for index in table.indices]}")
+
+        # The load axis counts the port's own capacitance, as the view check does
+        load = None
+        if kind in ("late", "early"):
+            loads = [value for matcher, value in load_rules if matcher.fullmatch(port)]
+            if not loads:
+                raise Unreadable(f"no set_load for output {port} in the constraints")
+            load = loads[-1] + capacitances[port]
+        for slew in SLEWS:
+            point = {"related_pin_transition": slew, "constrained_pin_transition": slew,
+                     "input_net_transition": slew, "total_output_net_capacitance": load}
+            arcs.setdefault((port, kind), []).append((table.at(**point), clock))
     return arcs
 
 
@@ -168,7 +117,7 @@ def main():
             views[corner] = read_view(path, load_rules)
         except Unreadable as error:
             fail(f"{path}: {error}")
-        except (ValueError, IndexError, KeyError) as error:
+        except (OSError, ValueError, IndexError, KeyError, TypeError) as error:
             fail(f"{path}: cannot parse the Liberty ({error!r})")
 
     rows = []
