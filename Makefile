@@ -56,18 +56,19 @@ CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources ci-e
 # its output, and the output of each part is shown when it ends.
 CI_JOBS ?= 12
 
-# The slack checks of both blocks take turns, and so do their routing and
-# frozen checks. A slack check alone peaks at 18 GB at one bank and a routing
-# check at 10 GB, so one of each fits beside the mutant runs, where two slack
-# checks beside a routing check and both mutant runs used up the machine's
-# 48 GB.
+# The slack checks of both blocks take turns, and so do their routing checks
+# and their frozen checks. A slack check alone peaks at 18 GB at one bank, a
+# routing check at 10 GB and a frozen check at 5 GB, so one of each fits
+# beside the mutant runs, where two slack checks beside a routing check and
+# both mutant runs used up the machine's 48 GB.
 CI_SLACK_TURN ?=
 CI_ROUTE_TURN ?=
+CI_FROZEN_TURN ?=
 
 ci: tools-check
 	@$(MAKE) --no-print-directory tech build/sim/cell_models.v
 	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) --output-sync=target CI_SLACK_TURN="flock build/ci_slack.lock" \
-	  CI_ROUTE_TURN="flock build/ci_route.lock" \
+	  CI_ROUTE_TURN="flock build/ci_route.lock" CI_FROZEN_TURN="flock build/ci_frozen.lock" \
 	  ci-kedah_esh ci-kedah_esh_b1
 
 .PHONY: ci-kedah_esh ci-kedah_esh_b1 ci-block-parts ci-routing

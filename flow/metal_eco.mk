@@ -66,7 +66,7 @@ metal-eco-signoff: metal-eco
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_BUILD)/signoff $(SIGNOFF_FLAGS)
 
 metal-eco-frozen: metal-eco
-	$(CI_ROUTE_TURN) $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(ECO_BUILD)/frozen
+	$(CI_FROZEN_TURN) $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(ECO_BUILD)/frozen
 
 # Scan shift through every chain of the ECO's netlist, whose spare flops
 # stay in their chains with only D reconnected
