@@ -13,9 +13,9 @@ metal-eco-signoff ECO=r1 SIGNOFF_FLAGS=--record`` for each, ``make views``,
 ``make views-port-paths``, ``make baseline``, ``make clock-latency``, ``make
 supply-drop`` and ``make metal-eco-scan-shift ECO=r1`` for each, and
 ``signoff run signoff/BLOCK.toml --release`` once for each base (runs record
-"Release 1.4 rebuild"). The commits after it change only records,
-documents and a script that prints a table of the integration notes, none of
-which a build step reads.
+"Release 1.4 rebuild"). The commits after it change records, documents, a
+script that prints a table of the integration notes, and the lock of CI's
+frozen checks, none of which changes what a release step builds.
 
 Both blocks pass the sign-off command with their power goals, and exit
 criterion E3, and each base passes ``--release`` with its record of 17
@@ -59,8 +59,11 @@ Changes from 1.3
   scripts share one timer session file. The metal ECO stage's self-test runs
   on the derivative too.
 - *CI.* The slack checks take turns under one lock and the routing and frozen
-  checks under another, and the unit testbenches run. A clean clone of
-  031623f passed in 23.3 minutes (runs record "CI time and its timeline").
+  checks under another, and the unit testbenches run. The release commit
+  passed CI in 23.4 minutes, and in 30.9 minutes on a clean clone on the
+  slower machine that replaced CI's first. After the release, the frozen
+  checks took a lock of their own, and a clean clone of 98cda80 passed there
+  in 27.8 minutes (runs record "CI time and its timeline").
 - *README.* The README is short again, and the sections of releases 1.0 to
   1.3 stand here.
 
@@ -125,8 +128,10 @@ Open items
   constraints").
 - Survivor 98 of the two-bank control draw, and survivors 1 and 3 of the
   derivative's all draw, each explained in the README.
-- The testbench runs took 44 s (two banks) and 96 s (one bank) in the
-  rebuild's sign-off runs, with other runs beside them, against the 40 s aim.
+- The testbench runs took 44 to 50 s (two banks) and 89 to 96 s (one bank)
+  in the rebuild's sign-off runs, against the 40 s aim. The two-bank block's
+  row had left the pending list at b4c376c after 37 s and 34 s in the
+  working build, so that miss is listed here and in the README only.
 - The single-feed drop exceeds 3% for both blocks, while sign-off's pad feed
   meets the limit.
 - The production tunnel-state memories must be compiled in the turned aspect

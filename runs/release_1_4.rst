@@ -29,11 +29,13 @@ Phase  Main run                                        Beside it
        --release``
 =====  ==============================================  ============================================
 
-The rebuild took 3 hours 35 minutes, from 23:33 to 03:09 UTC. ``make signoff``
-includes the slow-corner power run (``make slow-power``) and the project's own
-checks. No commit after b4c376c changes a file that a build step reads. The
-four record runs wrote the figures of ``runs/signoff.csv`` again, and ``git
-status`` in the clone showed no change after any phase.
+The rebuild took 3 hours 35 minutes, from 23:33 to 03:09 UTC. ``make
+signoff`` includes the slow-corner power run (``make slow-power``) and the
+project's own checks. The commits after b4c376c change records, documents, a
+script that prints a table of the integration notes, and, in 98cda80, the
+``ci`` recipe and the lock of the ``r1`` frozen check, which no step of the
+rebuild runs. The four record runs wrote the figures of ``runs/signoff.csv``
+again, and ``git status`` in the clone showed no change after any phase.
 
 Both final DEFs are those of the working build's layouts of commit fd6a2df,
 byte for byte (SHA-256):

@@ -13,23 +13,23 @@ half the grant rate.
 
 ![Routed layout](doc/images/layout.png)
 
-The last release is 1.3 (commit cf6e3bd, `doc/release.rst`). The work since
-lowers the standard-cell power of both blocks at the same function, ports,
-clocks and outline: clock gates on the data registers that are clocked in
-every cycle but written in few, setup repair that takes LVT before SLVT, and
-a leakage recovery after the clock tree and at global route (runs records
-"Power of release 1.3" and "Power recovery"). Both blocks and both `r1`
-ECOs pass the sign-off command with their power goals met. Release 1.4 is
-not yet built: its clean rebuild at one commit and the `--release` runs are
-still to be run.
+The last release is 1.4 (commit b4c376c, `doc/release.rst`). It lowers the
+standard-cell power of both blocks at release 1.3's function, ports, clocks
+and outline: clock gates on the data registers that are clocked in every
+cycle but written in few, setup repair that takes LVT before SLVT, and a
+leakage recovery after the clock tree and at global route (runs records
+"Power of release 1.3" and "Power recovery"). Both blocks and both `r1` ECOs
+pass the sign-off command with their power goals met, and the release was
+rebuilt from a clean clone and passed `--release` for both blocks (runs
+record "Release 1.4 rebuild"). Since the release, only records, documents
+and CI's locks have changed.
 
 ## Targets and results
 
 "Sign-off" is the whole `signoff run signoff/BLOCK.toml` of `make signoff
-SIGNOFF_FLAGS=--record` in the working build at commit 9fabf33 (layouts
-built from fd6a2df), which wrote its main figures to `runs/signoff.csv`, and
-"flow" the other targets of that run. Release 1.3's figures, where they
-changed, are in brackets.
+SIGNOFF_FLAGS=--record` in the release 1.4 rebuild, which wrote its main
+figures to `runs/signoff.csv`, and "flow" the other targets of that run.
+Release 1.3's figures, where they changed, are in brackets.
 
 | Target | Specification | `kedah_esh` | `kedah_esh_b1` | Run |
 |---|---|---|---|---|
@@ -45,7 +45,7 @@ changed, are in brackets.
 | Static IR drop | 3% per rail | 2.28% at 168.5 mW [2.52%] | 2.54% at 150.0 mW [2.55%] | sign-off |
 | Signal layers, DRC, LVS | M1 to M7; no class beyond a stock block's | 0 router violations; pass | 0 router violations; pass | sign-off |
 | Throughput | 1,000 grants per 1,000 cycles (two banks), at least 500 (one bank) | 1,000 | 500 | sign-off (bench figure) |
-| Testbench | every run passes, 40 s of runs; mutants 26 of 30, 14 of 20 in control logic | 12 of 12 runs in 37 s; 30 of 30, 19 of 20 | 12 of 12 runs in 73 s (40 s aimed at, open); 28 of 30, 20 of 20 | sign-off |
+| Testbench | every run passes, 40 s of runs; mutants 26 of 30, 14 of 20 in control logic | 12 of 12 runs in 44 s (40 s aimed at, open); 30 of 30, 19 of 20 | 12 of 12 runs in 96 s (open); 28 of 30, 20 of 20 | sign-off |
 | Coverage | 90% of lines and branches | 98.9%, 98.6% | 96.7%, 97.8% | sign-off |
 | Scan | full scan, shift at 100 MHz | 17 chains shift | 17 chains shift | `make scan-shift` |
 | Outline | frozen at RTL freeze | 285.12 x 142.56 um (40,646.7 um2, goal 40,650) | 267.30 x 133.65 um (goal 35,730) | sign-off (goals) |
@@ -66,10 +66,11 @@ changed, are in brackets.
 | `r1` ECO on the new base, frozen check | closed (SIGNOFF PASS, 29 checks, frozen 6 of 6, 0 cells added, removed, resized or moved, 13 nets rerouted) | closed (the same, 15 nets rerouted) |
 | Hand-off views and view check of the new layout | closed (within 1.1 ps) | closed (within 1.8 ps) |
 | Port paths of the hand-off constraints at slow and fast, clock latency, supply drop, baseline of the new layout | closed (port paths within 4.25 ps; clock at SS 287.7 ps mean, 28.9 ps skew; pad drop 2.28%) | closed (within 0.89 ps; 287.0 ps, 28.2 ps; 2.54%) |
-| Clean rebuild, `--release`, release note 1.4 | not run | not run |
-| CI within 30 minutes | closed (23.3 minutes on a clean clone, both blocks) | closed |
+| Clean rebuild, `--release`, release note 1.4 | closed (SIGNOFF PASS with `--release`, 29 checks, record 17 of 17) | closed (the same) |
+| CI within 30 minutes | closed (27.8 minutes on a clean clone of 98cda80, both blocks) | closed |
 
-Open items (the E2 and testbench-time rows also stand in `signoff/pending`):
+Open items (the E2 rows and the derivative's testbench-time row also stand in
+`signoff/pending`):
 
 - E2 misses on both blocks. The estimate and tables are unchanged since
   release 1.0's fifth attempt.
@@ -78,9 +79,14 @@ Open items (the E2 and testbench-time rows also stand in `signoff/pending`):
   release 1.3 (+9.7 and +10.1 ps by the flow's estimate, +26.8 ps at
   sign-off on both blocks), and a few endpoints lose up to 4.1 ps from
   global route to sign-off, where release 1.3's all gained.
-- The derivative's testbench runs take 73 s against the 40 s aimed at
-  (pending row `bench_time_b1`). The two-bank block's took 37 s in its
-  sign-off run and 34 s in its `r1` sign-off.
+- The testbench runs took longer than the 40 s aimed at in the release 1.4
+  rebuild: 44 s and 50 s for the two-bank block in its `make signoff` and
+  `--release` runs, and 96 s and 91 s for the derivative (pending row
+  `bench_time_b1`). The sign-off command runs them beside its other checks,
+  so the time follows the load. The two-bank block's took 37 s and 34 s in
+  the working build's sign-off and `r1` sign-off runs, so its row was taken
+  out of the pending list at the release commit. It is open again, and is
+  listed here only.
 - One mutant of the two-bank control draw survives (98): bank 0's frame
   stuck at 0 for the outstanding-grant register `outstanding_q`. From the
   mutant check's all-ones start the register reads 1 at every removal, and
@@ -102,6 +108,17 @@ Open items (the E2 and testbench-time rows also stand in `signoff/pending`):
   by the testbench and by reasoning, not by a formal proof, and the
   interface specification does not bound how long an eligible tunnel waits
   for its grant.
+- The two-bank block's hand-off constraints name another reference pin for
+  `clk` than the register that the sign-off helper picks. Both lie at the
+  mean arrival, midway between early and late, but the timer takes a
+  reference pin's late arrival for the maximum port delays and its early one
+  for the minimum, and the hand-off pin's arrivals spread wider: its late
+  arrival at the slow corner is 4.25 ps later (311.09 against 306.84 ps in a
+  full clock report through `fb1_data[17]`). So the hand-off file gives every
+  input on `clk` 4.25 ps less slack and every output as much more than the
+  block's own constraints (release 1.3: 1.13 ps), and a chip that times the
+  block with it should keep 4.25 ps of margin on the outputs (integration
+  notes, "Mode constraints"). The derivative's differ by at most 0.89 ps.
 - The shift views differ from the functional views at a few `scan_in` ports
   (integration notes, "Checking the views").
 - The forced idle-check interval is checked at the ports at one bank only,
@@ -141,11 +158,14 @@ It runs the sign-off command's function checks, the unit testbenches and
 the four-state reset check, the flow to GDS with the floorplan, scan, clock
 tree and guard band checks and their self-tests, the sign-off command's
 early, layout, timing and routing checks, equivalence, and the rehearsal ECO
-`r1` with its frozen check, for both blocks side by side. Slack checks take
-turns under one lock, and routing and frozen checks under another, to keep
-within the machine's memory. A clean clone of commit 031623f with an empty
-HOME passed in 23.3 minutes at a memory peak of 26.4 GB (runs record "CI
-time and its timeline").
+`r1` with its frozen check, for both blocks side by side. To keep within
+the machine's memory, the slack checks take turns under one lock, the
+routing checks under another and the frozen checks under a third. The release
+commit passed CI in 23.4 minutes, and in 30.9 minutes on a clean clone with
+an empty HOME on the slower machine that replaced CI's first. With the frozen
+checks under their own lock, a clean clone of commit 98cda80 passed there in
+27.8 minutes at a memory peak of 29.2 GB (runs record "CI time and its
+timeline").
 
 ## Repository
 
