@@ -14,8 +14,10 @@ metal-eco-signoff ECO=r1 SIGNOFF_FLAGS=--record`` for each, ``make views``,
 supply-drop`` and ``make metal-eco-scan-shift ECO=r1`` for each, and
 ``signoff run signoff/BLOCK.toml --release`` once for each base (runs record
 "Release 1.4 rebuild"). The commits after it change records, documents, a
-script that prints a table of the integration notes, and the lock of CI's
-frozen checks, none of which changes what a release step builds.
+script that prints a table of the integration notes, the lock of CI's
+frozen checks, and the testbench-time rows of ``signoff/pending``, whose keys
+the sign-off command does not judge. None of them changes what a release
+step builds.
 
 Both blocks pass the sign-off command with their power goals, and exit
 criterion E3, and each base passes ``--release`` with its record of 17
@@ -129,9 +131,9 @@ Open items
 - Survivor 98 of the two-bank control draw, and survivors 1 and 3 of the
   derivative's all draw, each explained in the README.
 - The testbench runs took 44 to 50 s (two banks) and 89 to 96 s (one bank)
-  in the rebuild's sign-off runs, against the 40 s aim. The two-bank block's
-  row had left the pending list at b4c376c after 37 s and 34 s in the
-  working build, so that miss is listed here and in the README only.
+  in the rebuild's sign-off runs, against the 40 s aim (pending rows
+  ``bench_time`` and ``bench_time_b1``, the first taken out at b4c376c after
+  37 s and 34 s in the working build and put back after the rebuild).
 - The single-feed drop exceeds 3% for both blocks, while sign-off's pad feed
   meets the limit.
 - The production tunnel-state memories must be compiled in the turned aspect

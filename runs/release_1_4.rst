@@ -29,13 +29,15 @@ Phase  Main run                                        Beside it
        --release``
 =====  ==============================================  ============================================
 
-The rebuild took 3 hours 35 minutes, from 23:33 to 03:09 UTC. ``make
-signoff`` includes the slow-corner power run (``make slow-power``) and the
-project's own checks. The commits after b4c376c change records, documents, a
-script that prints a table of the integration notes, and, in 98cda80, the
-``ci`` recipe and the lock of the ``r1`` frozen check, which no step of the
-rebuild runs. The four record runs wrote the figures of ``runs/signoff.csv``
-again, and ``git status`` in the clone showed no change after any phase.
+The rebuild took 3 hours 35 minutes, from 23:33 to 03:09 UTC. ``make signoff``
+includes the slow-corner power run (``make slow-power``) and the project's own
+checks. The commits after b4c376c change records, documents, a script that
+prints a table of the integration notes, and, in 98cda80, the ``ci`` recipe
+and the lock of the ``r1`` frozen check, which no step of the rebuild runs,
+and the testbench-time rows of ``signoff/pending``, whose keys the sign-off
+command does not judge. The four record runs wrote the figures of
+``runs/signoff.csv`` again, and ``git status`` in the clone showed no change
+after any phase.
 
 Both final DEFs are those of the working build's layouts of commit fd6a2df,
 byte for byte (SHA-256):
@@ -96,8 +98,9 @@ The testbench runs took 44 s (two banks) and 96 s (one bank) in the ``make
 signoff`` runs, 44 s and 89 s in the ``r1`` sign-offs, and 50 s and 91 s in
 the ``--release`` runs, against the 40 s aimed at. The sign-off command notes
 this and passes. The two-bank figure is over the aim again: the working
-build's runs took 37 s and 34 s, and the pending row for it was taken out at
-b4c376c, so the README lists it as open.
+build's runs took 37 s and 34 s, and the pending row for it, taken out at
+b4c376c, was put back after the rebuild. Its key is the project's own, which
+the sign-off command does not judge, so no rebuild result depends on it.
 
 ``make signoff`` ends with exit status 2 for both blocks, because the two E2
 checks (``make rc-correlation`` and ``make endpoint-movement``) fail as the

@@ -21,15 +21,16 @@ leakage recovery after the clock tree and at global route (runs records
 "Power of release 1.3" and "Power recovery"). Both blocks and both `r1` ECOs
 pass the sign-off command with their power goals met, and the release was
 rebuilt from a clean clone and passed `--release` for both blocks (runs
-record "Release 1.4 rebuild"). Since the release, only records, documents
-and CI's locks have changed.
+record "Release 1.4 rebuild"). Since the release, only records, documents,
+CI's locks and the testbench-time rows of the pending list have changed.
 
 ## Targets and results
 
 "Sign-off" is the whole `signoff run signoff/BLOCK.toml` of `make signoff
-SIGNOFF_FLAGS=--record` in the release 1.4 rebuild, which wrote its main
-figures to `runs/signoff.csv`, and "flow" the other targets of that run.
-Release 1.3's figures, where they changed, are in brackets.
+SIGNOFF_FLAGS=--record` in the release 1.4 rebuild, a clean clone of commit
+b4c376c, which wrote its main figures to `runs/signoff.csv`. "Flow" and a
+`make` target name the other parts of that run, or the rebuild's own step of
+that name. Release 1.3's figures, where they changed, are in brackets.
 
 | Target | Specification | `kedah_esh` | `kedah_esh_b1` | Run |
 |---|---|---|---|---|
@@ -69,8 +70,7 @@ Release 1.3's figures, where they changed, are in brackets.
 | Clean rebuild, `--release`, release note 1.4 | closed (SIGNOFF PASS with `--release`, 29 checks, record 17 of 17) | closed (the same) |
 | CI within 30 minutes | closed (27.8 minutes on a clean clone of 98cda80, both blocks) | closed |
 
-Open items (the E2 rows and the derivative's testbench-time row also stand in
-`signoff/pending`):
+Open items (the E2 and testbench-time rows also stand in `signoff/pending`):
 
 - E2 misses on both blocks. The estimate and tables are unchanged since
   release 1.0's fifth attempt.
@@ -81,12 +81,11 @@ Open items (the E2 rows and the derivative's testbench-time row also stand in
   global route to sign-off, where release 1.3's all gained.
 - The testbench runs took longer than the 40 s aimed at in the release 1.4
   rebuild: 44 s and 50 s for the two-bank block in its `make signoff` and
-  `--release` runs, and 96 s and 91 s for the derivative (pending row
-  `bench_time_b1`). The sign-off command runs them beside its other checks,
-  so the time follows the load. The two-bank block's took 37 s and 34 s in
-  the working build's sign-off and `r1` sign-off runs, so its row was taken
-  out of the pending list at the release commit. It is open again, and is
-  listed here only.
+  `--release` runs, and 96 s and 91 s for the derivative (pending rows
+  `bench_time` and `bench_time_b1`). The sign-off command runs them beside
+  its other checks, so the time follows the load. The two-bank block's took
+  37 s and 34 s in the working build's sign-off and `r1` sign-off runs, and
+  its row, taken out at the release commit, is back.
 - One mutant of the two-bank control draw survives (98): bank 0's frame
   stuck at 0 for the outstanding-grant register `outstanding_q`. From the
   mutant check's all-ones start the register reads 1 at every removal, and
