@@ -218,7 +218,8 @@ module esh_bank
   );
 
   logic                  state_sweep_done;
-  logic                  read_request;
+  logic [2:0]            read_requests;
+  logic [2:0]            read_kinds;
   logic                  read_issue;
   logic [INDEX_BITS-1:0] read_index;
   logic                  read_slot;
@@ -231,6 +232,10 @@ module esh_bank
   logic                  prefetch_busy;
   logic                  force_frame;
   logic                  force_next;
+  logic [2:0]            waited_out;
+  logic                  bl_waited;
+  logic                  cfg_waited;
+  logic                  idle_waited;
   logic                  write0;
   logic [INDEX_BITS-1:0] write0_index;
   tunnel_state_t         write0_word;
@@ -252,7 +257,8 @@ module esh_bank
     .scan_en        (scan_en),
     .frame          (bank_frame),
     .sweep_done     (state_sweep_done),
-    .read_request   (read_request),
+    .read_requests  (read_requests),
+    .read_kinds     (read_kinds),
     .read           (read_issue),
     .read_index     (read_index),
     .read_slot      (read_slot),
@@ -267,6 +273,7 @@ module esh_bank
     .prefetch_busy  (prefetch_busy),
     .force_frame    (force_frame),
     .force_next     (force_next),
+    .waited_out     (waited_out),
     .write0         (write0),
     .write0_index   (write0_index),
     .write0_word    (write0_word),
@@ -279,6 +286,10 @@ module esh_bank
     .idle_due       (idle_due),
     .idle_taken     (idle_taken)
   );
+
+  assign bl_waited = waited_out[0];
+  assign cfg_waited = waited_out[1];
+  assign idle_waited = waited_out[2];
 
   logic                  table_push;
   logic [INDEX_BITS-1:0] table_push_index;
@@ -432,17 +443,20 @@ module esh_bank
 
   // Feedback keeps two write places and one insert place of its own, so it
   // is never held back by backlog, configuration or idle work. A read that
-  // has waited its 8 frames may take one of those write places, since steady
-  // feedback can keep the buffer just above the others' limit.
+  // has waited its 8 frames may take one of those write places, and a
+  // backlog read that has waited so long also the insert place, since steady
+  // reinserting feedback can keep both just above the others' limit.
+  // Feedback then waits for the lower limit until the read is in, unless the
+  // read waits for a job of its own tunnel, which feedback does not delay.
   logic write_room_other;
+  logic write_room_waited;
   logic write_room_feedback;
   logic insert_room_backlog;
   logic insert_room_feedback;
 
-  assign write_room_other = writes_reserved <= 5'(force_frame ? BUFFER_DEPTH - 2 : BUFFER_DEPTH - 3);
-  assign write_room_feedback = writes_reserved <= 5'(force_frame ? BUFFER_DEPTH - 3 : BUFFER_DEPTH - 2);
-  assign insert_room_backlog = inserts_reserved <= 4'(INSERT_DEPTH - 2);
-  assign insert_room_feedback = inserts_reserved <= 4'(INSERT_DEPTH - 1);
+  assign write_room_other = writes_reserved <= 5'(BUFFER_DEPTH - 3);
+  assign write_room_waited = writes_reserved <= 5'(BUFFER_DEPTH - 2);
+  assign insert_room_backlog = inserts_reserved <= 4'(bl_waited ? INSERT_DEPTH - 1 : INSERT_DEPTH - 2);
 
   // ---------------------------------------------------------------------
   // Configuration request register
@@ -490,6 +504,11 @@ module esh_bank
   logic        bl_issue;
   logic        cfg_needs_read;
   logic        cfg_ready_to_issue;
+  logic        bl_ready_to_issue;
+  logic        idle_ready_to_issue;
+  logic        bl_first;
+  logic        cfg_first;
+  logic        idle_first;
   logic        idle_issue;
   logic [INDEX_BITS-1:0] cfg_tunnel;
 
@@ -505,34 +524,82 @@ module esh_bank
   assign cfg_tunnel = cfg_index;
   assign cfg_needs_read = cfg_target != 2'(CFG_PROFILE_WORD);
 
+  // A tunnel access or idle check gives way to a backlog event of the same
+  // tunnel, whose read has the tighter bound and would otherwise wait for
+  // their job.
+  logic bl_unheld;
+  logic cfg_gives_way;
+  logic idle_gives_way;
+
+  assign bl_unheld = bl_legal && !bl_outstanding;
+  assign cfg_gives_way = bl_unheld && bl_index == cfg_tunnel;
+  assign idle_gives_way = bl_unheld && bl_index == idle_index;
+
   always_comb begin
     cfg_ready_to_issue = 1'b0;
     if (cfg_valid && !bank_frame) begin
       if (!cfg_needs_read) begin
         cfg_ready_to_issue = 1'b1;
       end else begin
-        cfg_ready_to_issue = read_slot && !tunnel_busy(cfg_tunnel, busy_valid, busy_index) && write_room_other;
+        cfg_ready_to_issue = read_slot && !tunnel_busy(cfg_tunnel, busy_valid, busy_index) && !cfg_gives_way
+                             && (cfg_waited ? write_room_waited : write_room_other);
       end
     end
   end
 
-  assign cfg_issue = cfg_ready_to_issue;
-
-  assign bl_issue = !bank_frame && !cfg_issue && bl_legal && !bl_outstanding && read_slot
-                    && !tunnel_busy(bl_index, busy_valid, busy_index) && write_room_other && insert_room_backlog;
+  assign bl_ready_to_issue = !bank_frame && bl_legal && !bl_outstanding && read_slot
+                             && !tunnel_busy(bl_index, busy_valid, busy_index)
+                             && (bl_waited ? write_room_waited : write_room_other)
+                             && insert_room_backlog;
 
   // Idle checks take a free slot B, and one is due every 2^20 cycles so
   // that every tunnel is checked even at the full grant rate. A sweep then
   // takes 2^31 cycles, well inside the 2^32 cycles that an idle next needs
   // to fall from 2^30 to 2^31 ticks behind at one tick per four cycles.
-  assign idle_issue = !bank_frame && !cfg_issue && !bl_issue && read_slot
-                      && (idle_due || (!bl_event_valid && !cfg_valid && writes_reserved <= 5'd2))
-                      && !tunnel_busy(idle_index, busy_valid, busy_index) && write_room_other;
+  assign idle_ready_to_issue = !bank_frame && read_slot
+                               && (idle_due || (!bl_event_valid && !cfg_valid && writes_reserved <= 5'd2))
+                               && !tunnel_busy(idle_index, busy_valid, busy_index) && !idle_gives_way
+                               && (idle_waited ? write_room_waited : write_room_other);
+
+  // Slot B goes to configuration, then backlog, then idle work, except that
+  // a read that has waited its 8 frames comes first, backlog ahead of
+  // configuration, whose bound is one frame longer.
+  assign bl_first = bl_waited && bl_ready_to_issue;
+  assign cfg_first = cfg_waited && cfg_ready_to_issue;
+  assign idle_first = idle_waited && idle_ready_to_issue;
+
+  always_comb begin
+    if (bl_first || cfg_first || idle_first) begin
+      bl_issue = bl_first;
+      cfg_issue = cfg_first && !bl_first;
+      idle_issue = idle_first && !bl_first && !cfg_first;
+    end else begin
+      cfg_issue = cfg_ready_to_issue;
+      bl_issue = bl_ready_to_issue && !cfg_ready_to_issue;
+      idle_issue = idle_ready_to_issue && !cfg_ready_to_issue && !bl_ready_to_issue;
+    end
+  end
 
   assign idle_taken = idle_issue;
   assign bl_take = bl_drop || bl_issue;
 
-  assign read_request = (bl_legal && !bl_outstanding) || (cfg_valid && cfg_needs_read) || idle_due;
+  // Feedback's lower limits, while a read at the end of its wait can use the
+  // places
+  logic bl_waited_free;
+  logic cfg_waited_free;
+  logic idle_waited_free;
+
+  assign bl_waited_free = bl_waited && !tunnel_busy(bl_index, busy_valid, busy_index);
+  assign cfg_waited_free = cfg_waited && !tunnel_busy(cfg_tunnel, busy_valid, busy_index);
+  assign idle_waited_free = idle_waited && !tunnel_busy(idle_index, busy_valid, busy_index);
+
+  assign write_room_feedback = writes_reserved
+                               <= 5'((bl_waited_free || cfg_waited_free || idle_waited_free) ? BUFFER_DEPTH - 3
+                                                                                              : BUFFER_DEPTH - 2);
+  assign insert_room_feedback = inserts_reserved <= 4'(bl_waited_free ? INSERT_DEPTH - 2 : INSERT_DEPTH - 1);
+
+  assign read_requests = {idle_due, cfg_valid && cfg_needs_read, bl_legal && !bl_outstanding};
+  assign read_kinds = {idle_issue, cfg_issue && cfg_needs_read, bl_issue};
   assign read_issue = bl_issue || (cfg_issue && cfg_needs_read) || idle_issue;
 
   always_comb begin

@@ -22,8 +22,10 @@ module esh_tunnel_state #(
   input  logic                  frame,
   output logic                  sweep_done,
 
-  // Reads in slot B
-  input  logic                  read_request,
+  // Reads in slot B, with the waiting requests and the read's kind
+  // (backlog event, configuration access, idle check)
+  input  logic [2:0]            read_requests,
+  input  logic [2:0]            read_kinds,
   input  logic                  read,
   input  logic [INDEX_BITS-1:0] read_index,
   output logic                  read_slot,
@@ -40,6 +42,7 @@ module esh_tunnel_state #(
   output logic                  prefetch_busy,
   output logic                  force_frame,
   output logic                  force_next,
+  output logic [2:0]            waited_out,
 
   // State writes
   input  logic                  write0,
@@ -435,20 +438,34 @@ module esh_tunnel_state #(
     end
   end
 
-  // Bounded wait: count the frames in which a read waits, for slot B or for
-  // write room, and keep the next slot A free of replace-top and remove-top
-  // once the count reaches its limit.
-  logic [$clog2(WAIT_FRAMES):0] wait_count;
-  logic [$clog2(WAIT_FRAMES):0] wait_count_next;
+  // Bounded wait: count, for each kind of request, the frames in which its
+  // read waits, for slot B or for write or insert room, and keep the next
+  // slot A free of replace-top and remove-top while any count is at its
+  // limit. Each kind keeps its own count, so a read served in a forced frame
+  // does not restart the wait of another kind.
+  localparam int WAIT_BITS = $clog2(WAIT_FRAMES) + 1;
+
+  logic [2:0][WAIT_BITS-1:0] wait_count;
+  logic [2:0][WAIT_BITS-1:0] wait_count_next;
+  logic [2:0]                waited_out_next;
 
   always_comb begin
-    wait_count_next = wait_count;
-    if (!frame) begin
-      if (!read_request || job_read) begin
-        wait_count_next = '0;
-      end else if (!force_frame) begin
-        wait_count_next = wait_count + 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      waited_out[k] = wait_count[k] >= WAIT_BITS'(WAIT_FRAMES - 1);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      wait_count_next[k] = wait_count[k];
+      if (!frame) begin
+        if (!read_requests[k] || (job_read && read_kinds[k])) begin
+          wait_count_next[k] = '0;
+        end else if (!waited_out[k]) begin
+          wait_count_next[k] = wait_count[k] + 1'b1;
+        end
       end
+      waited_out_next[k] = wait_count_next[k] >= WAIT_BITS'(WAIT_FRAMES - 1);
     end
   end
 
@@ -460,11 +477,11 @@ module esh_tunnel_state #(
     end
   end
 
-  assign force_frame = wait_count >= ($clog2(WAIT_FRAMES)+1)'(WAIT_FRAMES - 1);
+  assign force_frame = |waited_out;
 
   // The candidate shown before a frame must see the force of that frame,
   // not the one just served, or a second frame is lost.
-  assign force_next = wait_count_next >= ($clog2(WAIT_FRAMES)+1)'(WAIT_FRAMES - 1);
+  assign force_next = |waited_out_next;
 
   // Idle check sweep
   logic [IDLE_PERIOD_BITS-1:0] idle_timer;

@@ -4,7 +4,15 @@
 module esh_bank_tb;
   import esh_pkg::*;
 
-  localparam int TUNNELS_PER_BANK = 2047;
+  // Heap banks, 2 unless the build gives ESH_BANKS
+`ifdef ESH_BANKS
+  localparam int BANKS = `ESH_BANKS;
+`else
+  localparam int BANKS = 2;
+`endif
+
+  localparam int INDEX_BITS = esh_pkg::index_bits(BANKS);
+  localparam int TUNNELS_PER_BANK = esh_pkg::TUNNELS / BANKS;
   localparam int WATCHDOG_CYCLES = 600000;
 
   // Clock and cycle count
@@ -45,7 +53,7 @@ module esh_bank_tb;
   logic        cfg_req_valid;
   logic        cfg_req_write;
   logic [1:0]  cfg_req_target;
-  logic [10:0] cfg_req_index;
+  logic [INDEX_BITS-1:0] cfg_req_index;
   logic [31:0] cfg_req_wdata;
   logic        cfg_req_ready;
   logic        cfg_resp_valid;
@@ -58,7 +66,10 @@ module esh_bank_tb;
   logic        cnt_grants;
 
   esh_bank #(
-    .BANK (0)
+    .BANK        (0),
+    .LEVELS      (esh_pkg::heap_levels(BANKS)),
+    .FLOP_LEVELS (esh_pkg::flop_levels(BANKS)),
+    .INDEX_BITS  (INDEX_BITS)
   ) dut (
     .clk              (clk),
     .rst              (rst),
@@ -134,6 +145,19 @@ module esh_bank_tb;
   int fb_latency_min = 6;
   int fb_latency_max = 6;
 
+  // Feedback held back until the grant table is full, then sent as one
+  // burst. With fb_stream the next feedback is offered in the cycle of a
+  // transfer, so the port sees back-to-back events.
+  localparam longint WITHHELD = 64'h7fff_ffff_ffff_ffff;
+  bit     fb_withhold = 0;
+  bit     fb_stream = 0;
+  int     bursts;
+  int     full_bursts;
+
+  // Where time32 moves during a test, the bank takes it some cycles after
+  // the model, so a tunnel's next may lie up to next_slack ticks later.
+  int next_slack = 0;
+
   // Grant keys are checked only where no key falls behind time32 - burst,
   // since the model does not know whether a granted root was removed
   // before its feedback, and the two cases then insert different keys.
@@ -175,6 +199,19 @@ module esh_bank_tb;
     product = longint'(length) * longint'(cost);
     rounded = (product + 4095) / 4096;
     return (rounded > 32767) ? 32767 : int'(rounded);
+  endfunction
+
+  // Bank 0 takes the even IDs of two banks, or every ID of one
+  function automatic logic [11:0] tunnel_id(int tunnel);
+    return 12'(tunnel * BANKS);
+  endfunction
+
+  function automatic int id_tunnel(logic [11:0] id);
+    return int'(id) / BANKS;
+  endfunction
+
+  function automatic bit id_in_bank(logic [11:0] id);
+    return BANKS == 1 || id[0] == 1'b0;
   endfunction
 
   function automatic int stored(int length);
@@ -232,20 +269,22 @@ module esh_bank_tb;
 
   function automatic void backlog_transfer(logic [27:0] word);
     int id;
+    int tunnel;
     int length;
     id = int'(word[11:0]);
+    tunnel = id_tunnel(word[11:0]);
     length = int'(word[27:12]);
     if (length == 0) begin
       expected_zero_length++;
-    end else if (id % 2 != 0) begin
+    end else if (!id_in_bank(word[11:0])) begin
       expected_wrong_parity++;
     end else if (id >= 4094) begin
       expected_bad_id++;
-    end else if (model_outstanding[id / 2]) begin
-      model_deferred[id / 2] = 1;
-      model_deferred_length[id / 2] = length;
+    end else if (model_outstanding[tunnel]) begin
+      model_deferred[tunnel] = 1;
+      model_deferred_length[tunnel] = length;
     end else begin
-      apply_backlog(id / 2, length);
+      apply_backlog(tunnel, length);
     end
   endfunction
 
@@ -257,8 +296,8 @@ module esh_bank_tb;
     logic [31:0] base;
     id = int'(word[11:0]);
     length = int'(word[27:12]);
-    tunnel = id / 2;
-    if (id % 2 != 0 || id >= 4094 || grant_order.size() == 0 || grant_order[0] != tunnel) begin
+    tunnel = id_tunnel(word[11:0]);
+    if (!id_in_bank(word[11:0]) || id >= 4094 || grant_order.size() == 0 || grant_order[0] != tunnel) begin
       expected_unmatched++;
       return;
     end
@@ -280,7 +319,7 @@ module esh_bank_tb;
     touched[tunnel] = 1;
     packets_added++;
     if (packet_count[tunnel] == 0) begin
-      backlog_queue.push_back({16'(length), 12'(tunnel * 2)});
+      backlog_queue.push_back({16'(length), tunnel_id(tunnel)});
     end
     if (packet_count[tunnel] == PACKET_SLOTS) begin
       fail("packet model overflow");
@@ -300,9 +339,9 @@ module esh_bank_tb;
       // Grants
       if (grant_push) begin
         int tunnel;
-        tunnel = int'(grant_id[11:1]);
+        tunnel = id_tunnel(grant_id);
         seen_grants++;
-        if (grant_id[0] != 1'b0) begin
+        if (!id_in_bank(grant_id)) begin
           fail($sformatf("grant of odd ID %0d", grant_id));
         end else if (model_outstanding[tunnel]) begin
           fail($sformatf("tunnel %0d granted with a grant outstanding", tunnel));
@@ -324,15 +363,32 @@ module esh_bank_tb;
           model_heap_key[tunnel] = model_next[tunnel];
           grant_order.push_back(tunnel);
           feedback_queue.push_back('{tunnel: tunnel,
-                                     due: cycle + $urandom_range(fb_latency_max, fb_latency_min)});
+                                     due: fb_withhold ? WITHHELD
+                                                      : cycle + $urandom_range(fb_latency_max, fb_latency_min)});
         end
+      end
+
+      // Burst of withheld feedback once the grant table is full. A full
+      // burst is one in which every feedback reports a next packet.
+      if (fb_withhold && feedback_queue.size() == GRANT_TABLE_DEPTH && feedback_queue[0].due == WITHHELD) begin
+        bit full;
+        full = 1;
+        foreach (feedback_queue[i]) begin
+          feedback_queue[i].due = cycle;
+          if (packet_count[feedback_queue[i].tunnel] == 0) begin
+            full = 0;
+          end
+        end
+        bursts++;
+        full_bursts += int'(full);
       end
 
       // Feedback port
       if (fb_valid && fb_ready) begin
         feedback_transfer(fb_data);
         fb_valid <= 1'b0;
-      end else if (!fb_valid) begin
+      end
+      if (!fb_valid || (fb_ready && fb_stream)) begin
         if (extra_feedback.size() != 0) begin
           fb_valid <= 1'b1;
           fb_data <= extra_feedback.pop_front();
@@ -345,12 +401,12 @@ module esh_bank_tb;
           // A head packet still announced by a waiting backlog event is
           // reported by that event alone, or it would be counted twice.
           foreach (backlog_queue[i]) begin
-            if (backlog_queue[i][11:0] == 12'(tunnel * 2)) begin
+            if (backlog_queue[i][11:0] == tunnel_id(tunnel)) begin
               length = 0;
             end
           end
           fb_valid <= 1'b1;
-          fb_data <= {16'(length), 12'(tunnel * 2)};
+          fb_data <= {16'(length), tunnel_id(tunnel)};
         end
       end
 
@@ -413,6 +469,103 @@ module esh_bank_tb;
   end
 
   // ---------------------------------------------------------------------
+  // Moving time and wait bounds
+
+  // time32 steps by one every tick_min to tick_max cycles while ticking is set
+  bit ticking = 0;
+  int tick_min = 4;
+  int tick_max = 4;
+  int tick_countdown = 0;
+
+  // While watch_bounds is set, every wait of these kinds is measured in
+  // cycles and checked against the bound of the interface specification
+  localparam int WAIT_KINDS = 4;
+  localparam int WAIT_BACKLOG_READ = 0;
+  localparam int WAIT_BACKLOG_READY = 1;
+  localparam int WAIT_CONFIG_READ = 2;
+  localparam int WAIT_FEEDBACK = 3;
+
+  int     wait_bound [WAIT_KINDS] = '{16, 20, 18, 8};
+  string  wait_name [WAIT_KINDS] = '{"backlog read", "bl_ready low", "configuration read", "fb accept"};
+  bit     watch_bounds = 0;
+  int     longest_wait [WAIT_KINDS];
+  int     round_longest [WAIT_KINDS];
+  int     waits_seen [WAIT_KINDS];
+  int     waits_missed [WAIT_KINDS];
+  longint backlog_read_from = -1;
+  bit     backlog_read_held;
+  longint backlog_low_from = -1;
+  bit     backlog_low_held;
+  longint config_read_from = -1;
+  bit     config_read_held;
+  int     config_held_longest;
+  longint feedback_last = -1;
+  longint feedback_offer = -1;
+
+  // Frame trace: slot A with the wait counts, the reserved write places,
+  // the write buffer and the insert places, then the read in slot B
+  bit    trace_frames = 0;
+  string frame_trace [$];
+  bit    frame_trace_marked [$];
+  string slot_a_text;
+  bit    slot_a_marked;
+
+  function automatic void judge_wait(int kind, longint waited, bit excused);
+    if (excused) begin
+      return;
+    end
+    waits_seen[kind]++;
+    if (debug) begin
+      $display("%0d %s %0d cycles", cycle, wait_name[kind], waited);
+    end
+    if (int'(waited) > longest_wait[kind]) begin
+      longest_wait[kind] = int'(waited);
+    end
+    if (int'(waited) > round_longest[kind]) begin
+      round_longest[kind] = int'(waited);
+    end
+    if (waited > longint'(wait_bound[kind])) begin
+      waits_missed[kind]++;
+      if (waits_missed[kind] <= 4) begin
+        fail($sformatf("%s took %0d cycles, bound %0d", wait_name[kind], waited, wait_bound[kind]));
+      end else begin
+        errors++;
+      end
+    end
+  endfunction
+
+  function automatic void begin_bounds();
+    for (int k = 0; k < WAIT_KINDS; k++) begin
+      longest_wait[k] = 0;
+      round_longest[k] = 0;
+      waits_seen[k] = 0;
+      waits_missed[k] = 0;
+    end
+    config_held_longest = 0;
+    watch_bounds = 1;
+  endfunction
+
+  // A wait still open at the end is judged only once it is past its bound
+  function automatic void end_bounds(string name);
+    if (backlog_read_from >= 0 && cycle - backlog_read_from > wait_bound[WAIT_BACKLOG_READ]) begin
+      judge_wait(WAIT_BACKLOG_READ, cycle - backlog_read_from, backlog_read_held);
+    end
+    if (backlog_low_from >= 0 && cycle - backlog_low_from > wait_bound[WAIT_BACKLOG_READY]) begin
+      judge_wait(WAIT_BACKLOG_READY, cycle - backlog_low_from, backlog_low_held);
+    end
+    if (config_read_from >= 0 && cycle - config_read_from > wait_bound[WAIT_CONFIG_READ]) begin
+      judge_wait(WAIT_CONFIG_READ, cycle - config_read_from, config_read_held);
+    end
+    watch_bounds = 0;
+    for (int k = 0; k < WAIT_KINDS; k++) begin
+      if (waits_seen[k] != 0) begin
+        $display("%s: %s longest %0d cycles (bound %0d), %0d measured, %0d over", name, wait_name[k],
+                 longest_wait[k], wait_bound[k], waits_seen[k], waits_missed[k]);
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
   // Configuration accesses
 
   // Requests are driven and sampled at the falling edge, away from the DUT's own edge
@@ -422,7 +575,7 @@ module esh_bank_tb;
     cfg_req_valid = 1'b1;
     cfg_req_write = write;
     cfg_req_target = 2'(target);
-    cfg_req_index = 11'(index);
+    cfg_req_index = INDEX_BITS'(index);
     cfg_req_wdata = wdata;
     while (!cfg_req_ready) begin
       @(negedge clk);
@@ -459,14 +612,18 @@ module esh_bank_tb;
   task automatic check_tunnel(int tunnel);
     logic [31:0] status;
     logic [31:0] next;
+    logic [31:0] full_next;
+    logic [31:0] next_offset;
     int expected_field;
     bit expected_in_heap;
     cfg_access(0, 2, tunnel, '0, status);
     cfg_access(0, 3, tunnel, '0, next);
     expected_in_heap = model_length[tunnel] != 0;
     expected_field = expected_in_heap ? model_length[tunnel] : int'(model_next[tunnel][31:18]);
+    full_next = {expected_in_heap ? model_next[tunnel][31:18] : status[13:0], next[17:0]};
+    next_offset = full_next - model_next[tunnel];
     if (status[20] != expected_in_heap || int'(status[19:14]) != model_profile[tunnel]
-        || int'(status[13:0]) != expected_field || next[17:0] != model_next[tunnel][17:0]) begin
+        || (expected_in_heap && int'(status[13:0]) != expected_field) || next_offset > 32'(next_slack)) begin
       fail($sformatf("tunnel %0d state in_heap %0d profile %0d field %0d next %0d, expected %0d %0d %0d %0d",
                      tunnel, status[20], status[19:14], status[13:0], next[17:0],
                      expected_in_heap, model_profile[tunnel], expected_field, model_next[tunnel][17:0]));
@@ -745,12 +902,14 @@ module esh_bank_tb;
     check_final("config_profile");
   endtask
 
-  // Events dropped at the port
+  // Events dropped at the port. One bank takes odd IDs, so 4095 is a bad ID there.
   task automatic test_drops();
     reset_bank();
     time32 <= 32'd5000;
     backlog_queue.push_back({16'd0, 12'd40});
-    backlog_queue.push_back({16'd10, 12'd41});
+    if (BANKS == 2) begin
+      backlog_queue.push_back({16'd10, 12'd41});
+    end
     backlog_queue.push_back({16'd10, 12'd4094});
     backlog_queue.push_back({16'd10, 12'd4095});
     backlog_queue.push_back({16'd0, 12'd4095});
@@ -833,7 +992,7 @@ module esh_bank_tb;
         tunnel = 3 * $urandom_range(39, 0);
         waiting = 0;
         foreach (backlog_queue[i]) begin
-          if (backlog_queue[i][11:0] == 12'(tunnel * 2)) begin
+          if (backlog_queue[i][11:0] == tunnel_id(tunnel)) begin
             waiting = 1;
           end
         end
@@ -844,6 +1003,481 @@ module esh_bank_tb;
     end
     grant_allow <= 1'b1;
     check_final("random");
+  endtask
+
+  // Offsets for the rounds of a test, drawn from low to high without repeats
+  function automatic void draw_offsets(int low, int high, int count, ref int picked [$]);
+    int pool [$];
+    int pick;
+    picked.delete();
+    for (int offset = low; offset <= high; offset++) begin
+      pool.push_back(offset);
+    end
+    for (int n = 0; n < count && pool.size() != 0; n++) begin
+      pick = $urandom_range(pool.size() - 1, 0);
+      picked.push_back(pool[pick]);
+      pool.delete(pick);
+    end
+  endfunction
+
+  function automatic string offset_list(int offsets [$]);
+    string text;
+    text = "";
+    foreach (offsets[i]) begin
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", offsets[i])};
+    end
+    return text;
+  endfunction
+
+  // Every queued backlog event transferred and its state read
+  task automatic wait_backlog_read(string name);
+    int limit;
+    limit = 0;
+    while (backlog_queue.size() != 0 || bl_valid || backlog_read_from >= 0) begin
+      @(posedge clk);
+      limit++;
+      if (limit > 2000) begin
+        fail($sformatf("%s: backlog events not taken", name));
+        return;
+      end
+    end
+  endtask
+
+  task automatic keep_backlogged(int tunnels, int low, int refill, int length_min, int length_max);
+    for (int t = 0; t < tunnels; t++) begin
+      if (packet_count[t] < low) begin
+        repeat (refill) begin
+          add_packet(t, $urandom_range(length_max, length_min));
+        end
+      end
+    end
+  endtask
+
+  // 40 tunnels on profile 0 as the sweep leaves it (no charge, no burst)
+  // always have packets queued. Feedback is withheld until the grant table
+  // holds 32 grants, by which time every granted root that came back has
+  // been removed, and then the 32 feedbacks come back to back in grant
+  // order, each with a next packet, so each inserts its tunnel again. Four
+  // backlog events for idle tunnels follow 0 to 19 cycles into the burst.
+  // Their tunnels go empty at their grants, so the rounds skip the bursts
+  // that carry those feedbacks of length 0.
+  task automatic test_feedback_burst_backlog();
+    localparam int BACKLOGGED = 40;
+    localparam int ROUNDS = 12;
+    int offsets [$];
+    int idle_tunnel;
+    int bursts_before;
+    int full_before;
+    longint wait_start;
+    process stimulus;
+    stimulus = process::self();
+    stimulus.srandom(1401);
+    draw_offsets(0, 19, ROUNDS, offsets);
+    reset_bank();
+    time32 <= 32'd20000;
+    next_slack = 32;
+    tick_min = 4;
+    tick_max = 10;
+    ticking = 1;
+    fb_stream = 1;
+    fb_withhold = 1;
+    keep_backlogged(BACKLOGGED, 1, 16, 64, 1500);
+    wait_backlog_read("feedback_burst_backlog");
+    idle_tunnel = 100;
+    bursts_before = bursts;
+    begin_bounds();
+    for (int round = 0; round < ROUNDS; round++) begin
+      keep_backlogged(BACKLOGGED, 8, 8, 64, 1500);
+      full_before = full_bursts;
+      wait_start = cycle;
+      while (full_bursts == full_before) begin
+        @(posedge clk);
+        if (cycle - wait_start > 20000) begin
+          fail("feedback_burst_backlog: no full feedback burst");
+          break;
+        end
+      end
+      wait_cycles(offsets[round]);
+      repeat (4) begin
+        add_packet(idle_tunnel, $urandom_range(1500, 64));
+        idle_tunnel++;
+      end
+      wait_backlog_read("feedback_burst_backlog");
+      if (debug) begin
+        $display("feedback_burst_backlog: round %0d, events %0d cycles into the burst", round, offsets[round]);
+      end
+    end
+    end_bounds("feedback_burst_backlog");
+    $display("feedback_burst_backlog: %0d bursts, %0d rounds, offsets %s", bursts - bursts_before, ROUNDS,
+             offset_list(offsets));
+
+    // Feedback as usual for the drain
+    fb_withhold = 0;
+    fb_latency_min = 4;
+    fb_latency_max = 40;
+    foreach (feedback_queue[i]) begin
+      if (feedback_queue[i].due == WITHHELD) begin
+        feedback_queue[i].due = cycle + $urandom_range(fb_latency_max, fb_latency_min);
+      end
+    end
+    check_final("feedback_burst_backlog");
+    ticking = 0;
+    fb_stream = 0;
+    next_slack = 0;
+  endtask
+
+  // Grants run at the full rate from 128 tunnels (256 at one bank) that
+  // always have 32-byte packets queued, at one tick per byte and a tick
+  // every 4 cycles, with feedback 5 to 55 cycles after each grant. In each
+  // round a configuration read of an idle tunnel's status reaches the bank,
+  // and two backlog events for idle tunnels come from 5 cycles before to
+  // 24 cycles after it, the second waiting at the port while the first
+  // waits for its read.
+  task automatic test_config_beside_backlog();
+    localparam int ROUNDS = 14;
+    int backlogged;
+    int offsets [$];
+    int status_tunnel;
+    int event_tunnel;
+    int grants_start;
+    longint window_start;
+    int frames;
+    process stimulus;
+    backlogged = 256 / BANKS;
+    stimulus = process::self();
+    stimulus.srandom(1402);
+    draw_offsets(-5, 24, ROUNDS, offsets);
+    reset_bank();
+    time32 <= 32'd30000;
+    set_profile(0, 16'h1000, 4095);
+    next_slack = 32;
+    fb_stream = 1;
+    fb_latency_min = 5;
+    fb_latency_max = 55;
+    tick_min = 4;
+    tick_max = 4;
+    ticking = 1;
+    keep_backlogged(backlogged, 1, 6, 32, 32);
+    wait_backlog_read("config_beside_backlog");
+    wait_cycles(200);
+    status_tunnel = 1000;
+    event_tunnel = 1100;
+    grants_start = seen_grants;
+    window_start = cycle;
+    begin_bounds();
+    for (int round = 0; round < ROUNDS; round++) begin
+      keep_backlogged(backlogged, 3, 4, 32, 32);
+      touched[status_tunnel] = 1;
+      fork
+        begin
+          logic [31:0] status;
+          wait_cycles(5);
+          cfg_access(0, 2, status_tunnel, '0, status);
+          if (status != '0) begin
+            fail($sformatf("config_beside_backlog: idle tunnel %0d status %h", status_tunnel, status));
+          end
+        end
+        begin
+          wait_cycles(5 + offsets[round]);
+          add_packet(event_tunnel, 32);
+          add_packet(event_tunnel + 1, 32);
+        end
+      join
+      wait_backlog_read("config_beside_backlog");
+      status_tunnel++;
+      event_tunnel += 2;
+      wait_cycles($urandom_range(40, 20));
+    end
+    end_bounds("config_beside_backlog");
+    frames = int'(cycle - window_start) / 2;
+    $display("config_beside_backlog: %0d grants in %0d frames, %0d rounds, offsets %s", seen_grants - grants_start,
+             frames, ROUNDS, offset_list(offsets));
+    if ((seen_grants - grants_start) * 100 < frames * 80) begin
+      fail("config_beside_backlog: grants below 80% of frames, so the rounds did not run at the full rate");
+    end
+    check_final("config_beside_backlog");
+    ticking = 0;
+    fb_stream = 0;
+    next_slack = 0;
+  endtask
+
+  // Waits until a cycle offset from the start of a feedback burst. An
+  // offset below 0 is counted back from the grant that fills the grant
+  // table, at two cycles a grant, once the previous burst has been sent.
+  task automatic wait_burst_offset(string name, int offset);
+    int bursts_before;
+    int grants_left;
+    longint wait_start;
+    bursts_before = bursts;
+    wait_start = cycle;
+    grants_left = (offset < 0) ? (1 - offset) / 2 : 0;
+    while (bursts == bursts_before && cycle - wait_start < 20000) begin
+      @(posedge clk);
+    end
+    if (offset < 0) begin
+      while (feedback_queue.size() != 0 && feedback_queue[0].due != WITHHELD && cycle - wait_start < 20000) begin
+        @(posedge clk);
+      end
+      while (feedback_queue.size() < GRANT_TABLE_DEPTH - grants_left && cycle - wait_start < 20000) begin
+        @(posedge clk);
+      end
+    end
+    if (cycle - wait_start >= 20000) begin
+      fail($sformatf("%s: no feedback burst", name));
+    end
+    wait_cycles(offset + 2 * grants_left);
+  endtask
+
+  // The forced idle check falls due once in 2^20 cycles (2^19 at one bank),
+  // so the test sets the idle timer of the bank to its last count by a
+  // hierarchical force and release. The check is then due from the next
+  // cycle, as at the end of a real period.
+  task automatic make_idle_check_due();
+    @(negedge clk);
+    force dut.u_tunnel_state.idle_timer = '1;
+    release dut.u_tunnel_state.idle_timer;
+  endtask
+
+  // Frame trace lines from the first to the last forced frame, waiting
+  // feedback or read, with two frames either side
+  function automatic string frame_trace_text();
+    string text;
+    int first;
+    int last;
+    text = "";
+    first = -1;
+    last = -1;
+    foreach (frame_trace_marked[i]) begin
+      if (frame_trace_marked[i]) begin
+        if (first < 0) begin
+          first = i;
+        end
+        last = i;
+      end
+    end
+    if (first < 0) begin
+      return text;
+    end
+    first = (first >= 2) ? first - 2 : 0;
+    last = (last + 2 < frame_trace.size()) ? last + 2 : frame_trace.size() - 1;
+    for (int i = first; i <= last; i++) begin
+      text = {text, "\n  ", frame_trace[i]};
+    end
+    return text;
+  endfunction
+
+  // A backlog event for an idle tunnel, a configuration access and a due
+  // idle check start to wait together, around bursts of reinserting
+  // feedback at the full port rate, so that all three wait out in the same
+  // or neighbouring frames, and a second backlog event waits at the port
+  // behind the first. The access is a status read or a profile number
+  // write, with a profile word write just before or just after it. Time
+  // lies past 2^30, so that every idle check finds its word stale and
+  // writes it.
+  //
+  // In the first 36 rounds the access goes to the tunnel of the first
+  // backlog event, so that its read waits out behind that event's job, at
+  // every pair of shifts from the backlog event of -2 to 3 cycles for the
+  // access and -3 to 2 for the idle check, 12 to 47 cycles into a burst.
+  // The other 12 rounds arrive from 16 cycles before a burst (counted back
+  // in grants at the full rate) to 11 cycles into it, with shifts of -4 to
+  // 4 cycles, and the access goes to an idle tunnel, to a tunnel whose
+  // feedback comes 3 to 7 events later, or to the tunnel of the first
+  // backlog event, which is then also the tunnel of the next idle check.
+  task automatic test_all_kinds_waiting();
+    localparam int BACKLOGGED = 40;
+    localparam int SPREAD_ROUNDS = 12;
+    localparam int LEAD = 8;
+    localparam int SPARE_PROFILE = 9;
+    localparam int TARGET_IDLE = 0;
+    localparam int TARGET_FEEDBACK = 1;
+    localparam int TARGET_EVENT = 2;
+    localparam int TARGET_EVENT_IDLE = 3;
+    string name;
+    int offsets [$];
+    int spread_offsets [$];
+    int config_shifts [$];
+    int idle_shifts [$];
+    int targets [$];
+    bit used [TUNNELS_PER_BANK];
+    int fresh_tunnel;
+    int worst_wait [WAIT_KINDS];
+    string worst_text [WAIT_KINDS];
+    string worst_trace [WAIT_KINDS];
+    process stimulus;
+    name = "all_kinds_waiting";
+    stimulus = process::self();
+    stimulus.srandom(1403);
+    draw_offsets(12, 47, 36, offsets);
+    for (int config_shift = -2; config_shift <= 3; config_shift++) begin
+      for (int idle_shift = -3; idle_shift <= 2; idle_shift++) begin
+        config_shifts.push_back(config_shift);
+        idle_shifts.push_back(idle_shift);
+        targets.push_back(TARGET_EVENT);
+      end
+    end
+    draw_offsets(-16, 11, SPREAD_ROUNDS, spread_offsets);
+    for (int round = 0; round < SPREAD_ROUNDS; round++) begin
+      offsets.push_back(spread_offsets[round]);
+      config_shifts.push_back(int'($urandom_range(8, 0)) - 4);
+      idle_shifts.push_back(int'($urandom_range(8, 0)) - 4);
+      targets.push_back((round % 3 == 0) ? TARGET_IDLE : ((round % 3 == 1) ? TARGET_FEEDBACK : TARGET_EVENT_IDLE));
+    end
+    reset_bank();
+    next_slack = 32;
+    tick_min = 4;
+    tick_max = 10;
+
+    // Ticks start a cycle after the time is set, since a tick in the same
+    // cycle would overwrite it
+    time32 <= 32'h4000_0000 + 32'd20000;
+    @(posedge clk);
+    ticking = 1;
+    fb_stream = 1;
+    fb_withhold = 1;
+    keep_backlogged(BACKLOGGED, 1, 16, 64, 1500);
+    wait_backlog_read(name);
+    for (int t = 0; t < TUNNELS_PER_BANK; t++) begin
+      used[t] = t < BACKLOGGED;
+    end
+    fresh_tunnel = 100;
+    foreach (worst_wait[k]) begin
+      worst_wait[k] = 0;
+    end
+    begin_bounds();
+    for (int round = 0; round < offsets.size(); round++) begin
+      int config_shift;
+      int idle_shift;
+      bit access_write;
+      bit word_write_first;
+      int target;
+      int event_tunnel;
+      int second_tunnel;
+      int idle_tunnel;
+      string round_text;
+      config_shift = config_shifts[round];
+      idle_shift = idle_shifts[round];
+      target = targets[round];
+      access_write = $urandom_range(1, 0);
+      word_write_first = $urandom_range(1, 0);
+      keep_backlogged(BACKLOGGED, 8, 8, 64, 1500);
+      wait_burst_offset(name, offsets[round]);
+      for (int k = 0; k < WAIT_KINDS; k++) begin
+        round_longest[k] = 0;
+      end
+      frame_trace.delete();
+      frame_trace_marked.delete();
+      trace_frames = 1;
+
+      // Event tunnels. Where the first goes to the tunnel of the next idle
+      // check, that tunnel must not be in use yet.
+      while (used[fresh_tunnel]) begin
+        fresh_tunnel++;
+      end
+      event_tunnel = fresh_tunnel;
+      idle_tunnel = int'(dut.u_tunnel_state.idle_index);
+      if (target == TARGET_EVENT_IDLE && idle_tunnel < TUNNELS_PER_BANK && !used[idle_tunnel]) begin
+        event_tunnel = idle_tunnel;
+      end
+      used[event_tunnel] = 1;
+      while (used[fresh_tunnel]) begin
+        fresh_tunnel++;
+      end
+      second_tunnel = fresh_tunnel;
+      used[second_tunnel] = 1;
+      round_text = "";
+      fork
+        begin
+          wait_cycles(LEAD);
+          add_packet(event_tunnel, $urandom_range(1500, 64));
+          add_packet(second_tunnel, $urandom_range(1500, 64));
+        end
+        begin
+          int tunnel;
+          logic [31:0] rdata;
+          logic [31:0] word;
+          word = {4'd0, 16'($urandom_range(16'hffff, 0)), 12'($urandom_range(4095, 0))};
+          if (word_write_first) begin
+            wait_cycles(LEAD + config_shift - 6);
+            cfg_access(1, 0, SPARE_PROFILE, word, rdata);
+          end else begin
+            wait_cycles(LEAD + config_shift);
+          end
+          if (target == TARGET_FEEDBACK && feedback_queue.size() > 7) begin
+            tunnel = feedback_queue[$urandom_range(7, 3)].tunnel;
+          end else if (target == TARGET_EVENT || target == TARGET_EVENT_IDLE) begin
+            tunnel = event_tunnel;
+          end else begin
+            while (used[fresh_tunnel]) begin
+              fresh_tunnel++;
+            end
+            tunnel = fresh_tunnel;
+            used[tunnel] = 1;
+          end
+          round_text = $sformatf("%s tunnel %0d", access_write ? "profile write of" : "status read of", tunnel);
+          if (access_write) begin
+            cfg_access(1, 1, tunnel, 32'(model_profile[tunnel]), rdata);
+          end else begin
+            cfg_access(0, 2, tunnel, '0, rdata);
+            if (int'(rdata[19:14]) != model_profile[tunnel]) begin
+              fail($sformatf("%s: tunnel %0d status %h", name, tunnel, rdata));
+            end
+          end
+          if (!word_write_first) begin
+            cfg_access(1, 0, SPARE_PROFILE, word, rdata);
+          end
+          profile_cost[SPARE_PROFILE] = int'(word[27:12]);
+          profile_burst[SPARE_PROFILE] = int'(word[11:0]);
+        end
+        begin
+          wait_cycles(LEAD + idle_shift - 1);
+          make_idle_check_due();
+        end
+      join
+      wait_backlog_read(name);
+      wait_cycles(4);
+      trace_frames = 0;
+      round_text = $sformatf("round %0d at %0d cycles, shifts %0d %0d, word write %s, %s, events %0d %0d, idle index %0d",
+                             round, offsets[round], config_shift, idle_shift, word_write_first ? "first" : "after",
+                             round_text, event_tunnel, second_tunnel, idle_tunnel);
+      if (debug) begin
+        $display("%s: %s: fb %0d, backlog read %0d, bl_ready low %0d, configuration %0d%s", name, round_text,
+                 round_longest[WAIT_FEEDBACK], round_longest[WAIT_BACKLOG_READ], round_longest[WAIT_BACKLOG_READY],
+                 round_longest[WAIT_CONFIG_READ], frame_trace_text());
+      end
+      for (int k = 0; k < WAIT_KINDS; k++) begin
+        if (round_longest[k] > worst_wait[k]) begin
+          worst_wait[k] = round_longest[k];
+          worst_text[k] = round_text;
+          worst_trace[k] = frame_trace_text();
+        end
+      end
+    end
+    end_bounds(name);
+    $display("%s: %0d rounds, offsets %s, configuration read of a busy tunnel longest %0d cycles", name,
+             offsets.size(), offset_list(offsets), config_held_longest);
+
+    // Round and frames of the longest wait of each kind that broke its bound
+    for (int k = 0; k < WAIT_KINDS; k++) begin
+      if (worst_wait[k] > wait_bound[k] || (debug && worst_wait[k] != 0)) begin
+        $display("%s: %s %0d cycles in %s; frames with waits as backlog/configuration/idle counts:%s", name,
+                 wait_name[k], worst_wait[k], worst_text[k], worst_trace[k]);
+      end
+    end
+
+    // Feedback as usual for the drain
+    fb_withhold = 0;
+    fb_latency_min = 4;
+    fb_latency_max = 40;
+    foreach (feedback_queue[i]) begin
+      if (feedback_queue[i].due == WITHHELD) begin
+        feedback_queue[i].due = cycle + $urandom_range(fb_latency_max, fb_latency_min);
+      end
+    end
+    check_final(name);
+    ticking = 0;
+    fb_stream = 0;
+    next_slack = 0;
   endtask
 
   // ---------------------------------------------------------------------
@@ -863,6 +1497,8 @@ module esh_bank_tb;
     bl_data = '0;
     fb_data = '0;
     debug = $test$plusargs("debug");
+    $display("esh_bank_tb: %0d bank(s), %0d tunnels in the bank, %0d heap levels", BANKS, TUNNELS_PER_BANK,
+             esh_pkg::heap_levels(BANKS));
     if (!$value$plusargs("test=%s", test)) begin
       test = "all";
     end
@@ -876,12 +1512,131 @@ module esh_bank_tb;
     if (test == "all" || test == "insert_queue") test_insert_queue();
     if (test == "all" || test == "full_rate") test_full_rate();
     if (test == "all" || test == "random") test_random();
+    if (test == "all" || test == "feedback_burst_backlog") test_feedback_burst_backlog();
+    if (test == "all" || test == "config_beside_backlog") test_config_beside_backlog();
+    if (test == "all" || test == "all_kinds_waiting") test_all_kinds_waiting();
     if (errors != 0) begin
       $display("BENCH FAIL %0d errors", errors);
       $fatal(1, "bench failed");
     end
     $display("BENCH PASS");
     $finish;
+  end
+
+  // ---------------------------------------------------------------------
+  // Ticks and wait monitors. These processes come after the main sequence,
+  // since each process takes its random seed in order of declaration and
+  // the tests above keep the stimulus that they had without them.
+
+  always @(posedge clk) begin
+    if (ticking) begin
+      if (tick_countdown <= 1) begin
+        time32 <= time32 + 32'd1;
+        tick_countdown = $urandom_range(tick_max, tick_min);
+      end else begin
+        tick_countdown--;
+      end
+    end
+  end
+
+  // The state reads show at no port, so they are taken from the bank's own
+  // issue signals. A held backlog event excuses its read wait and ready time.
+  always @(posedge clk) begin
+    longint feedback_from;
+    if (rst || !watch_bounds) begin
+      backlog_read_from = -1;
+      backlog_low_from = -1;
+      config_read_from = -1;
+      feedback_last = -1;
+      feedback_offer = -1;
+    end else begin
+      // Backlog read and ready
+      if (dut.bl_event_valid && dut.bl_legal && dut.bl_outstanding) begin
+        backlog_read_held = 1;
+        backlog_low_held = 1;
+      end
+      if (backlog_read_from >= 0 && dut.bl_issue) begin
+        judge_wait(WAIT_BACKLOG_READ, cycle - backlog_read_from, backlog_read_held);
+        backlog_read_from = -1;
+      end
+      if (backlog_low_from >= 0 && bl_ready) begin
+        judge_wait(WAIT_BACKLOG_READY, cycle - backlog_low_from, backlog_low_held);
+        backlog_low_from = -1;
+      end
+      if (bl_valid && bl_ready) begin
+        backlog_low_from = cycle;
+        backlog_low_held = 0;
+        if (bl_data[27:12] != '0 && id_in_bank(bl_data[11:0]) && bl_data[11:0] < 12'd4094) begin
+          backlog_read_from = cycle;
+          backlog_read_held = 0;
+        end
+      end
+
+      // Configuration read, from the request's transfer. An access whose
+      // tunnel has a job or insert of its own in flight also waits for that
+      // job, which excuses it from the bound.
+      if (config_read_from >= 0 && dut.cfg_valid && dut.cfg_needs_read) begin
+        for (int e = 0; e < $bits(dut.busy_valid); e++) begin
+          if (dut.busy_valid[e] && dut.busy_index[e] == dut.cfg_tunnel) begin
+            config_read_held = 1;
+          end
+        end
+      end
+      if (config_read_from >= 0 && dut.cfg_issue) begin
+        if (config_read_held && int'(cycle - config_read_from) > config_held_longest) begin
+          config_held_longest = int'(cycle - config_read_from);
+        end
+        judge_wait(WAIT_CONFIG_READ, cycle - config_read_from, config_read_held);
+        config_read_from = -1;
+      end
+      if (cfg_req_valid && cfg_req_ready) begin
+        config_read_from = cycle;
+        config_read_held = 0;
+      end
+
+      // Feedback, from the previous transfer or from the cycle before the
+      // event was first seen, whichever is later
+      if (fb_valid && feedback_offer < 0) begin
+        feedback_offer = cycle;
+      end
+      if (fb_valid && fb_ready) begin
+        feedback_from = (feedback_last > feedback_offer - 1) ? feedback_last : feedback_offer - 1;
+        judge_wait(WAIT_FEEDBACK, cycle - feedback_from, 0);
+        feedback_last = cycle;
+        feedback_offer = -1;
+      end
+    end
+  end
+
+  // Frame trace of slot A and the read in slot B
+  always @(posedge clk) begin
+    string slot_b;
+    if (trace_frames && !rst) begin
+      if (dut.bank_frame) begin
+        slot_a_text = $sformatf("%0d waits %0d/%0d/%0d%s reserved %0d buffer %0d inserts %0d %s, fb %s", cycle,
+                                dut.u_tunnel_state.wait_count[0], dut.u_tunnel_state.wait_count[1],
+                                dut.u_tunnel_state.wait_count[2], dut.force_frame ? " forced" : "",
+                                dut.writes_reserved, dut.buffer_count, dut.inserts_reserved,
+                                dut.do_insert ? "insert"
+                                              : (dut.do_replace ? "grant" : (dut.do_remove ? "remove" : "none")),
+                                dut.fb_issue ? "taken" : (dut.fb_event_valid ? "waits" : "none"));
+        slot_a_marked = dut.force_frame || (dut.fb_event_valid && !dut.fb_take);
+      end else begin
+        if (dut.u_tunnel_state.prefetch) begin
+          slot_b = "prefetch";
+        end else if (dut.bl_issue) begin
+          slot_b = "backlog read";
+        end else if (dut.cfg_issue) begin
+          slot_b = dut.cfg_needs_read ? "configuration read" : "profile word";
+        end else if (dut.idle_issue) begin
+          slot_b = "idle check";
+        end else begin
+          slot_b = "free";
+        end
+        frame_trace.push_back({slot_a_text, ", slot B ", slot_b});
+        frame_trace_marked.push_back(slot_a_marked || dut.bl_issue || dut.cfg_issue || dut.idle_issue);
+      end
+    end
   end
 
 endmodule
