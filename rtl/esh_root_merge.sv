@@ -66,10 +66,11 @@ module esh_root_merge #(
 
     if (BANKS == 2) begin : g_pair
       // A bank shows its candidate only before its own frame, so the other bank's
-      // claim is the candidate it showed a cycle ago and was refused for.
+      // claim is the candidate it showed a cycle ago. It claims the place whether
+      // or not it was allowed then, because its next root is no earlier than that
+      // candidate and stays earlier than ours while the key is.
       assign deciding = frame[1 - bank];
       assign other_claims = waiting[1 - bank]
-                          && !allowed[1 - bank]
                           && esh_pkg::key_earlier(waiting_key[1 - bank], cand_key[bank]);
     end else begin : g_single
       assign deciding = !frame[bank];
