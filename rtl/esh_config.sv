@@ -3,7 +3,8 @@
 // held request when the synchronized req is high, serves a block register itself or
 // passes a profile or tunnel access to its bank, and raises ack with the result held.
 // A req that falls during the access cancels the ack, and after a core reset a req
-// still high is served again.
+// still high is served again. The agent echoes the req level it has seen, and is
+// taken to see req high while in reset, so that the node can withdraw a request.
 module esh_config #(
   parameter int BANKS      = 2,
   parameter int INDEX_BITS = 11
@@ -19,6 +20,7 @@ module esh_config #(
   input  logic [31:0]                   ring_req_wdata,
   input  logic [31:0]                   ring_req_drops,
   output logic                          ring_ack,
+  output logic                          ring_req_seen,
   output logic                          ring_ack_error,
   output logic [31:0]                   ring_ack_rdata,
 
@@ -238,6 +240,10 @@ module esh_config #(
   assign bank_accepted = cfg_req_valid[bank_select] && cfg_req_ready[bank_select];
 
   // Access sequence
+  always_ff @(posedge clk) begin
+    ring_req_seen <= rst || req_synced;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= STATE_IDLE;

@@ -4,6 +4,9 @@
 // other request goes on with its hop decremented, and everything else goes on as it
 // came. A taken request crosses to the core by a four-phase req/ack handshake with
 // held data, and its response packet is sent in the next gap of the forwarded stream.
+// The core echoes the request level it has seen, and the node changes the level
+// only after the core has seen the last change, also across a ring reset, so the
+// core never takes held data that may change or answers a request it never saw.
 module esh_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst,
@@ -21,6 +24,7 @@ module esh_ring_node (
   output logic [31:0] ring_req_wdata,
   output logic [31:0] ring_req_drops,
   input  logic        ring_ack,
+  input  logic        ring_req_seen,
   input  logic        ring_ack_error,
   input  logic [31:0] ring_ack_rdata
 );
@@ -114,9 +118,13 @@ module esh_ring_node (
     end
   end
 
-  // Taken request fields
-  logic taking;
-  logic taken;
+  // Taken request fields, kept apart from the held fields, which the core
+  // may still be reading after a ring reset
+  logic        taking;
+  logic        taken;
+  logic        take_write;
+  logic [15:0] take_address;
+  logic [31:0] take_wdata;
 
   assign taking = hold_valid && kind == KIND_TAKE;
   assign taken = taking && hold_position == 3'd7;
@@ -124,13 +132,13 @@ module esh_ring_node (
   always_ff @(posedge ring_clk) begin
     if (taking) begin
       case (hold_position)
-        3'd1: ring_req_write <= (hold_data == OPCODE_WRITE);
-        3'd2: ring_req_address[15:8] <= hold_data;
-        3'd3: ring_req_address[7:0] <= hold_data;
-        3'd4: ring_req_wdata[31:24] <= hold_data;
-        3'd5: ring_req_wdata[23:16] <= hold_data;
-        3'd6: ring_req_wdata[15:8] <= hold_data;
-        3'd7: ring_req_wdata[7:0] <= hold_data;
+        3'd1: take_write <= (hold_data == OPCODE_WRITE);
+        3'd2: take_address[15:8] <= hold_data;
+        3'd3: take_address[7:0] <= hold_data;
+        3'd4: take_wdata[31:24] <= hold_data;
+        3'd5: take_wdata[23:16] <= hold_data;
+        3'd6: take_wdata[15:8] <= hold_data;
+        3'd7: take_wdata[7:0] <= hold_data;
         default: ;
       endcase
     end
@@ -138,6 +146,7 @@ module esh_ring_node (
 
   // Handshake
   logic ack_synced;
+  logic seen_synced;
 
   esh_sync #(.WIDTH(1)) u_ack_sync (
     .clk      (ring_clk),
@@ -145,21 +154,34 @@ module esh_ring_node (
     .sync_out (ack_synced)
   );
 
-  // A new request waits for ack low, which also covers a core still finishing
-  // the transfer that a ring reset cut short.
-  logic request_pending;
-  logic response_ready;
+  esh_sync #(.WIDTH(1)) u_seen_sync (
+    .clk      (ring_clk),
+    .async_in (ring_req_seen),
+    .sync_out (seen_synced)
+  );
+
+  // A new request is raised once the core has seen the last request
+  // withdrawn and has dropped its ack. A ring reset can't drop a request that
+  // the core may not have seen yet, since with its clock stopped or slow the
+  // core could take it later with other data held, or answer the next request
+  // with its result. Such a request is cut short: it is withdrawn once the
+  // core has seen it or answered it, and its answer is not sent.
+  logic        request_pending;
+  logic        request_raise;
+  logic        request_release;
+  logic        cut_short;
+  logic        response_ready;
   logic        response_error;
   logic [31:0] response_data;
 
+  assign request_raise = request_pending && !ring_req && !seen_synced && !ack_synced;
+  assign request_release = seen_synced || ack_synced;
+
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      request_pending <= 1'b0;
-      ring_req <= 1'b0;
-    end else if (taken) begin
-      request_pending <= 1'b1;
-    end else if (request_pending && !ack_synced) begin
-      request_pending <= 1'b0;
+    if (ring_rst || cut_short) begin
+      ring_req <= ring_req && !request_release;
+      cut_short <= ring_req && !request_release;
+    end else if (request_raise) begin
       ring_req <= 1'b1;
     end else if (ring_req && ack_synced) begin
       ring_req <= 1'b0;
@@ -167,13 +189,26 @@ module esh_ring_node (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (request_pending && !ack_synced) begin
+    if (ring_rst) begin
+      request_pending <= 1'b0;
+    end else if (taken) begin
+      request_pending <= 1'b1;
+    end else if (request_raise) begin
+      request_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (request_raise) begin
+      ring_req_write <= take_write;
+      ring_req_address <= take_address;
+      ring_req_wdata <= take_wdata;
       ring_req_drops <= drops;
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    if (ring_req && ack_synced) begin
+    if (ring_req && ack_synced && !cut_short) begin
       response_error <= ring_ack_error;
       response_data <= ring_ack_rdata;
     end
@@ -185,7 +220,7 @@ module esh_ring_node (
   logic [3:0] emit_index;
   logic [7:0] emit_byte;
 
-  assign serving = request_pending || ring_req || response_ready;
+  assign serving = request_pending || (ring_req && !cut_short) || response_ready;
   assign emit_start = response_ready && !emitting && !in_valid && !middle_valid && !hold_valid && !out_valid;
 
   always_ff @(posedge ring_clk) begin
@@ -194,7 +229,7 @@ module esh_ring_node (
       emitting <= 1'b0;
       emit_index <= '0;
     end else begin
-      if (ring_req && ack_synced) begin
+      if (ring_req && ack_synced && !cut_short) begin
         response_ready <= 1'b1;
       end
       if (emit_start) begin

@@ -84,6 +84,7 @@ module kedah_esh #(
   logic [31:0] ring_req_wdata;
   logic [31:0] ring_req_drops;
   logic        ring_ack;
+  logic        ring_req_seen;
   logic        ring_ack_error;
   logic [31:0] ring_ack_rdata;
 
@@ -100,6 +101,7 @@ module kedah_esh #(
     .ring_req_wdata   (ring_req_wdata),
     .ring_req_drops   (ring_req_drops),
     .ring_ack         (ring_ack),
+    .ring_req_seen        (ring_req_seen),
     .ring_ack_error   (ring_ack_error),
     .ring_ack_rdata   (ring_ack_rdata)
   );
@@ -131,6 +133,7 @@ module kedah_esh #(
     .ring_req_wdata   (ring_req_wdata),
     .ring_req_drops   (ring_req_drops),
     .ring_ack         (ring_ack),
+    .ring_req_seen        (ring_req_seen),
     .ring_ack_error   (ring_ack_error),
     .ring_ack_rdata   (ring_ack_rdata),
     .init_done        (init_done),

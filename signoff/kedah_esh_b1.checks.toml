@@ -63,8 +63,8 @@ reason = "the timer tick is an asynchronous toggle from outside the block"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_ring_node.ring_req", "u_core.u_config.ring_ack"]
-reason = "request and acknowledge levels of the four-phase handshake between ring_clk and clk"
+from = ["u_core.u_ring_node.ring_req", "u_core.u_config.ring_ack", "u_core.u_config.ring_req_seen"]
+reason = "request, acknowledge and seen levels of the four-phase handshake between ring_clk and clk"
 
 [[crossing]]
 scheme = "reset"

@@ -35,6 +35,7 @@ module esh_config_tb;
   logic [15:0]            ring_req_address = '0;
   logic [31:0]            ring_req_wdata = '0;
   logic                   ring_ack;
+  logic                   ring_req_seen;
   logic                   ring_ack_error;
   logic [31:0]            ring_ack_rdata;
   logic [BANKS-1:0][5:0]  bank_events = '0;
@@ -58,6 +59,7 @@ module esh_config_tb;
     .ring_req_wdata   (ring_req_wdata),
     .ring_req_drops   (32'd0),
     .ring_ack         (ring_ack),
+    .ring_req_seen        (ring_req_seen),
     .ring_ack_error   (ring_ack_error),
     .ring_ack_rdata   (ring_ack_rdata),
     .init_done        (1'b1),
