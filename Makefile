@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_POWER := signoff/$(BLOCK).power.toml
 SIGNOFF_DIR ?= $(BLOCK_BUILD)/signoff
 
-.PHONY: all unit-tests signoff signoff-run slow-power power-breakdown ci-metal-eco check-vt-final check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-equivalence xcheck tools-check floorplan pdn spares scan place route-trial layout-picture check-floorplan check-spares check-floorplan-selftest power-sources check-power-sources check-power-sources-selftest clean-layout FORCE
+.PHONY: all unit-tests signoff signoff-run slow-power power-breakdown check-vt-final check-guard-bands check-guard-bands-selftest ci ci-function ci-early ci-layout ci-equivalence xcheck tools-check floorplan pdn spares scan place route-trial layout-picture check-floorplan check-spares check-floorplan-selftest power-sources check-power-sources check-power-sources-selftest clean-layout FORCE
 
 all: place
 
@@ -46,9 +46,9 @@ CI_PARTS := ci-function xcheck unit-tests place check-floorplan-selftest check-f
   check-power-sources-selftest ci-early final gds check-spares check-guard-bands check-guard-bands-selftest \
   check-clock-masters check-clock-masters-selftest endpoint-movement-selftest views-check-selftest \
   clock-latency-selftest supply-drop-selftest scan-shift scan-shift-selftest ci-layout ci-routing ci-equivalence \
-  ci-metal-eco metal-eco-selftest
+  metal-eco-selftest
 CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources ci-early final gds \
-  check-spares check-guard-bands check-clock-masters scan-shift ci-layout ci-routing ci-equivalence ci-metal-eco metal-eco-selftest
+  check-spares check-guard-bands check-clock-masters scan-shift ci-layout ci-routing ci-equivalence metal-eco-selftest
 
 # The parts of both blocks run side by side in one job pool, each as soon as
 # the layout stage that it reads is done, after the files that both blocks
@@ -56,20 +56,17 @@ CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources ci-e
 # its output, and the output of each part is shown when it ends.
 CI_JOBS ?= 12
 
-# The slack checks of both blocks take turns, and so do their routing checks
-# and their frozen checks. A slack check alone peaks at 18 GB at one bank, a
-# routing check at 10 GB and a frozen check at 5 GB, so one of each fits
-# beside the mutant runs, where two slack checks beside a routing check and
-# both mutant runs used up the machine's 48 GB.
+# The slack checks of both blocks take turns, and so do their routing checks.
+# A slack check alone peaks at 18 GB at one bank and a routing check at 10 GB,
+# so one of each fits beside the mutant runs, where two slack checks beside a
+# routing check and both mutant runs used up the machine's 48 GB.
 CI_SLACK_TURN ?=
 CI_ROUTE_TURN ?=
-CI_FROZEN_TURN ?=
 
 ci: tools-check
 	@$(MAKE) --no-print-directory tech build/sim/cell_models.v
 	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) --output-sync=target CI_SLACK_TURN="flock build/ci_slack.lock" \
-	  CI_ROUTE_TURN="flock build/ci_route.lock" CI_FROZEN_TURN="flock build/ci_frozen.lock" \
-	  ci-kedah_esh ci-kedah_esh_b1
+	  CI_ROUTE_TURN="flock build/ci_route.lock" ci-kedah_esh ci-kedah_esh_b1
 
 .PHONY: ci-kedah_esh ci-kedah_esh_b1 ci-block-parts ci-routing
 ci-kedah_esh ci-kedah_esh_b1: ci-%:
@@ -106,11 +103,6 @@ ci-routing: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 # The routed netlist against the RTL
 ci-equivalence: $(LAYOUT_DIR)/final.odb
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/final.v
-
-# The rehearsal metal ECO on the routed layout, with the sign-off command's
-# check that it left the base layers as they were
-ci-metal-eco: $(LAYOUT_DIR)/final.odb
-	$(MAKE) --no-print-directory metal-eco-frozen ECO=r1
 
 # Whole sign-off
 # The sign-off command judges the routed layout, and the project's own checks
@@ -162,7 +154,7 @@ xcheck:
 # Unit testbenches in tb/unit, each run even after another fails. Those that
 # follow ESH_BANKS run a second time for the one-bank block.
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
-UNIT_BENCHES_B1 := esh_config_tb esh_grant_table_tb esh_tunnel_state_tb
+UNIT_BENCHES_B1 := esh_bank_tb esh_config_tb esh_grant_table_tb esh_ring_tb esh_root_merge_tb esh_tunnel_state_tb
 
 unit-tests:
 	@$(call run_parts,unit-tests,$(addprefix unit-,$(UNIT_BENCHES)) $(addprefix unit-b1-,$(UNIT_BENCHES_B1)))

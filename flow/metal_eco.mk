@@ -61,12 +61,12 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/merge_gds.py $(TECH_FILES)
 	$(KLAYOUT_PYTHON) flow/merge_gds.py --tech-dir $(TECH_DIR) --def $< --out $@ \
 	  > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 
-# Sign-off of the ECO, and its frozen check alone for CI
+# Sign-off of the ECO, and its frozen check alone
 metal-eco-signoff: metal-eco
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_BUILD)/signoff $(SIGNOFF_FLAGS)
 
 metal-eco-frozen: metal-eco
-	$(CI_FROZEN_TURN) $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(ECO_BUILD)/frozen
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(ECO_BUILD)/frozen
 
 # Scan shift through every chain of the ECO's netlist, whose spare flops
 # stay in their chains with only D reconnected
