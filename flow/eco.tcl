@@ -28,6 +28,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# The design rules are repaired on the extracted wires first, with a margin,
+# since many hold buffers into the heap macros drive two macro pins near the
+# slew limit, and the estimate of the global route can miss a slow edge. They
+# are repaired once more on that estimate with the other changes.
+repair_design -slew_margin $eco_slew_margin
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_guard_band
@@ -45,6 +50,11 @@ set hold_buffers [count_added_cells {
   }
   set_dont_use $tech_hold_cells
 }]
+
+# Design rules after the hold buffers
+# A hold buffer has slow edges, and one that drives a long wire can miss the
+# slew limit, so the design rules are repaired once more.
+repair_design
 
 # Legalize only what changed
 # Unchanged cells are locked, so that only new and resized cells move and the
@@ -139,4 +149,9 @@ check_slvt_share eco
 
 if {$violations > 0 || $antennas > 0} {
   error "$violations router violations and $antennas antenna violations left"
+}
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+if {$slews > 0 || $loads > 0} {
+  error "$slews slew and $loads capacitance violations left on extracted wires"
 }

@@ -28,6 +28,7 @@ set antenna_ratio_margin 10
 # Post-route repair
 set eco_setup_guard_band 0
 set eco_hold_guard_band  2
+set eco_slew_margin      10 ;# percent, for the hold buffers that settle near the limit once rerouted
 
 # Fill and hand-off
 set hand_off_corners {slow fast typical}
