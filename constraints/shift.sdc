@@ -8,10 +8,6 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# Scan enable is high while shifting, which selects the scan input of every
-# flop and opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -31,6 +27,23 @@ set_load 10 [get_ports {ring_out_valid ring_out_data*}]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
+
+# Scan enable is high while shifting, which selects the scan input of every
+# flop and opens every clock gate through its test enable, and low for the
+# capture cycles. It is not held at either value here, so that its own
+# budget is timed to every scan flop and clock gate of both clocks, where it
+# changes between shift and capture, together with the shift paths and the
+# capture paths at the tester's clock.
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+
+# Each half of the scan_en budget holds at the flops of its own clock. Where
+# scan_en timed against one clock reaches the other clock's flops, it gets
+# the shift period, not the crossing bound of the functional handshake below.
+set_max_delay 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay 10000 -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Scan chains, 0 to 15 on the core clock and 16 on the ring clock
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]

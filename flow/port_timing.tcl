@@ -60,6 +60,16 @@ foreach slew $::env(PORT_SLEWS) {
         puts $dump "\n@ input $port $edge $delay $slew"
         close $dump
         report_checks -${edge}_from [get_ports $port] -path_delay $delay -format json -digits 6 >> $::env(PORT_TIMING)
+
+        # A port with a budget against each clock (scan_en in shift) has an
+        # arc for each, and its worst path shows only one of them.
+        foreach clock [all_clocks] {
+          set dump [open $::env(PORT_TIMING) a]
+          puts $dump "\n@ input $port $edge $delay $slew"
+          close $dump
+          report_checks -from $clock -${edge}_through [get_ports $port] -to $clock -path_delay $delay \
+            -format json -digits 6 >> $::env(PORT_TIMING)
+        }
       }
     }
   }
