@@ -31,8 +31,32 @@ foreach inst [$block getInsts] {
 # The design rules are repaired on the extracted wires first, with a margin,
 # since many hold buffers into the heap macros drive two macro pins near the
 # slew limit, and the estimate of the global route can miss a slow edge. They
-# are repaired once more on that estimate with the other changes.
+# are repaired once more on that estimate with the other changes. The
+# functional constraints hold scan_en at 0, which leaves its buffer tree out
+# of the repair, although its edges must meet the limits in shift mode, so
+# the constant is lifted for the first pass.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin
+
+# scan_en tree drivers over the slew limit
+# Each buffer of the tree drives up to 16 buffers over long wires, and the
+# repair leaves the tree as it is, so a tree buffer that drives a pin over
+# the limit becomes a BUFx12f.
+with_output_to_variable violators {report_check_types -max_slew -violators}
+set tree_drivers {}
+foreach {line pin} [regexp -all -line -inline {^(\S+/\S+)\s.*VIOLATED} $violators] {
+  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {[string match scan_en_buffer_* $name] && $name ni $tree_drivers} {
+      lappend tree_drivers $name
+    }
+  }
+}
+foreach name $tree_drivers {
+  replace_cell $name BUFx12f_ASAP7_75t_R
+  puts "eco: scan_en tree buffer $name over the slew limit, now a BUFx12f"
+}
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_guard_band
@@ -150,8 +174,10 @@ check_slvt_share eco
 if {$violations > 0 || $antennas > 0} {
   error "$violations router violations and $antennas antenna violations left"
 }
+unset_case_analysis [get_ports scan_en]
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
+set_case_analysis 0 [get_ports scan_en]
 if {$slews > 0 || $loads > 0} {
   error "$slews slew and $loads capacitance violations left on extracted wires"
 }
