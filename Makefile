@@ -56,17 +56,18 @@ CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources ci-e
 # its output, and the output of each part is shown when it ends.
 CI_JOBS ?= 12
 
-# The slack checks of both blocks take turns, and so do their routing checks.
-# A slack check alone peaks at 18 GB at one bank and a routing check at 10 GB,
-# so one of each fits beside the mutant runs, where two slack checks beside a
-# routing check and both mutant runs used up the machine's 48 GB.
+# The slack checks of both blocks take turns, since two slack checks beside a
+# routing check and both mutant runs used up the machine's 48 GB. A slack
+# check alone peaks at 18 GB at one bank and a routing check at 10 GB, so the
+# routing checks run side by side, without the frozen checks of the rehearsal
+# ECO that shared the machine before.
 CI_SLACK_TURN ?=
 CI_ROUTE_TURN ?=
 
 ci: tools-check
 	@$(MAKE) --no-print-directory tech build/sim/cell_models.v
 	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) --output-sync=target CI_SLACK_TURN="flock build/ci_slack.lock" \
-	  CI_ROUTE_TURN="flock build/ci_route.lock" ci-kedah_esh ci-kedah_esh_b1
+	  ci-kedah_esh ci-kedah_esh_b1
 
 .PHONY: ci-kedah_esh ci-kedah_esh_b1 ci-block-parts ci-routing
 ci-kedah_esh ci-kedah_esh_b1: ci-%:

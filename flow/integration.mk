@@ -8,9 +8,7 @@ INTEGRATION_DIR ?= $(BLOCK_BUILD)/integration
 # Clock insertion delay and skew
 # One session for each corner, on the final DEF and its extracted parasitics.
 # A session fails when a clock or its sinks are missing. Shift mode is left
-# out: the tree is the same, but with scan_en at 1 the clock gates' Liberty
-# keeps only their conditional falling arcs, so the timer sees no rising edge
-# at the gated registers.
+# out, since its clocks run through the same trees.
 LATENCY_SPEF ?= $(LAYOUT_DIR)/final.spef
 LATENCY_RUNS := func_slow func_fast
 LATENCY_TABLES := $(foreach run,$(LATENCY_RUNS),$(INTEGRATION_DIR)/clock_$(run).tsv)
