@@ -25,7 +25,9 @@ the grant rate is one every two cycles, the ``ID`` register reads 0x4B450101,
 and the registers of bank 1 answer with an error. Every other rule of this
 specification holds for both blocks, with bank 0 standing for the one bank.
 Where a rule names ``bl1``, ``fb1`` or bank 1, it does not apply to the
-derivative.
+derivative. ``kedah_esh`` built with ``BANKS`` = 1 keeps the ``bl1`` and
+``fb1`` ports, ignores their inputs and holds ``bl1_ready`` and ``fb1_ready``
+low.
 
 Ports
 -----
@@ -239,7 +241,9 @@ the stored ``length`` of its head packet, its ``profile`` number and
 empty. While a tunnel is idle (``in_heap`` = 0) the length field holds
 ``next[31:18]``, so the block keeps ``next`` as a full 32-bit time. The
 updates below use ``time32`` of some cycle between the event's transfer and
-the write of the new state.
+the write of the new state. The new state is written within 12 cycles of a
+feedback's transfer and within 5 cycles of a backlog event's state read, and
+a tunnel that the event inserts enters the heap within 4 cycles of that write.
 
 Backlog events
 --------------
@@ -255,7 +259,7 @@ order of precedence, when:
 3. ``id`` is 4094 or 4095 (``bad_id``).
 
 Exactly one counter is incremented for a dropped event. A dropped event is
-still a transfer and does not slow the port.
+still a transfer, and the port can take the next event two cycles later.
 
 A legal event for tunnel T is held while T has an outstanding grant, that is a
 grant whose feedback has not yet been applied, counting a feedback already
@@ -277,7 +281,8 @@ in heap, length not 0                  duplicate, dropped and counted (``duplica
 
 A backlog event that is not held gets its state read within 8 frames of its
 bank (16 cycles). Outside reset and the sweep the port is ready again within
-20 cycles of a transfer, unless the event is held.
+20 cycles of a transfer, unless the event is held, and within 22 cycles of
+the transfer of the feedback that releases a held event.
 
 Feedback
 --------
@@ -322,9 +327,9 @@ Because ``key_given`` is a 32-bit time, a feedback that arrives after a long
 stall of the scheduler starts the next charge from ``time32 - burst`` and can't
 take an old key for a future time.
 
-Outside reset and the sweep, a ``fb`` port accepts a waiting event within
-8 cycles of the previous transfer, whatever the backlog port and ``gnt_ready``
-do.
+Outside reset and the sweep, a ``fb`` port accepts an event within 8 cycles
+of the previous transfer and within 2 cycles of the rise of its valid,
+whichever is later, whatever the backlog port and ``gnt_ready`` do.
 
 Grants
 ------
@@ -337,19 +342,26 @@ tunnels with equal keys the one with the lowest ID comes first.
   output FIFO and a grant table entry is made.
 * R is empty (length 0): R is removed from the heap, its ``in_heap`` is
   cleared and its ``next`` is kept as a 32-bit time.
-* R still has an outstanding grant: R is removed and its grant table entry is
-  marked removed. Its feedback inserts it again.
+* R still has an outstanding grant: R is removed, its ``in_heap`` is cleared
+  and its grant table entry is marked removed. Its feedback inserts it again.
 
-A bank starts no grant while its grant table holds 32 entries.
+A root as in the first case is granted in its bank's next frame unless an
+insert waits, the frame is kept for a backlog read, configuration access or
+idle check that has waited 7 frames or more, the grant table holds 32
+entries, the output FIFO has no place left for the grant, an event for R waits
+at the bank's ports, or an event, configuration access or idle check of R is
+still in progress in the bank.
 
 ``gnt_valid`` and ``gnt_id`` come from the head of the output FIFO and stay
 stable until the transfer. ``gnt_ready`` can fall in any cycle and no grant is
 lost, because a bank starts a grant only when the FIFO has room for all grants
 already in flight. When room is left for exactly one more grant, the place is
-reserved for the bank whose eligible root is earlier, and the other bank skips
-its turn. With ``gnt_ready`` high every second cycle and both banks backlogged
-with the same number of tunnels of one profile, each bank therefore gets
-between 40% and 60% of the grants over any 1,000 cycles.
+reserved for the earlier root. A bank then skips its turn if the root that the
+other bank could grant one cycle earlier has an earlier key than its own,
+whether that root was granted or not. With equal keys the order is free. With
+``gnt_ready`` high every second cycle and both banks backlogged with the same
+number of tunnels of one profile, each bank therefore gets between 40% and 60%
+of the grants over any 1,000 cycles.
 
 Grants of one bank leave in the order in which the bank started them. A
 tunnel is not granted while it has an outstanding grant, and each granted
@@ -383,39 +395,46 @@ Opcode      Meaning
 ==========  ===========================================================
 0x01        write request
 0x02        read request (data bytes are ignored)
-0x81        write done, carries the written data
+0x81        write done, carries the request's data unchanged
 0x82        read data
 0x83        error, carries the request's address and data unchanged
 ==========  ===========================================================
 
 A request (0x01 or 0x02) with hop count 0 is taken by this node. A request
 with a larger hop count is forwarded with the count decreased by one.
-Responses and all other opcodes are forwarded unchanged. Forwarding has a
-fixed latency of 4 ``ring_clk`` cycles and keeps the bytes of a packet on
-consecutive cycles.
+Responses and all other opcodes are forwarded unchanged. Forwarding keeps the
+bytes of a packet on consecutive cycles, and a byte sampled at ``ring_in_*``
+at one ``ring_clk`` edge is sampled by the next node 4 edges later.
 
 A taken request is answered with one response packet of hop count 0 and the
 request's address, sent once the access in the core has finished. The
-response does not overlap a forwarded packet. Outside a core reset and the
-sweep, the response starts within 64 ``ring_clk`` cycles of the request's
-last byte, also while grants run at the full rate.
+response waits for 4 idle cycles at ``ring_in_*``, so it does not overlap a
+forwarded packet, and packets that pass with shorter gaps delay it without
+bound. Outside a core reset and the sweep, and with no other packet reaching
+the node until it starts, the response starts within 64 ``ring_clk`` cycles
+of the request's last byte, also while grants run at the full rate.
 
 Profile words and tunnel registers are held in the bank's SRAMs. A bank
 takes such an access in the cycle after the request reaches it, and a
-profile word access reads in the bank's next slot B. A tunnel access reads
-the tunnel-state SRAM in slot B, which the root prefetch takes in every frame
-at the full grant rate, so the bank counts the frames in which the access
-waits and keeps the eighth free of a grant and a removal. An access to a
-tunnel with no event, feedback or insert of its own in flight therefore reads
+profile word access reads in the first of the bank's next three slots B that
+no backlog read or idle check at the end of its wait takes. A tunnel access
+reads the tunnel-state SRAM in slot B, which the root prefetch takes in every
+frame at the full grant rate, so the bank counts the frames in which the
+access waits and keeps the eighth free of a grant and a removal. An access to
+a tunnel with no event, feedback or insert of its own in flight, and no legal
+backlog event of its own waiting unheld at the ``bl`` port, therefore reads
 within 9 frames of its bank (18 ``clk`` cycles), whatever the traffic at the
 ``bl``, ``fb`` and ``gnt`` ports and whatever writes for other tunnels are in
-flight. The ninth frame covers a forced frame in which feedback has just taken
-the last write place. An access to a tunnel with a job of its own in flight
-also waits until that job has written the tunnel's state.
+flight. The ninth frame covers a backlog read that reaches the end of its wait
+in the same frame, because that read comes first. An access to a tunnel with
+a job of its own in flight also waits until that job has written the tunnel's
+state and its insert has entered the heap, and one whose tunnel has such a
+backlog event waiting gives way to that event.
 
-With no other packet on the ring, the response to a bank access starts
-within the sum of the parts below after the edge that samples the request's
-last byte. The synchronizers are counted at their longest.
+With no other packet on the ring, and with the core done with any request that
+a ring reset cut short, the response to a bank access starts within the sum of
+the parts below after the edge that samples the request's last byte. The
+synchronizers are counted at their longest.
 
 .. list-table::
    :header-rows: 1
@@ -442,10 +461,16 @@ The response leaves on a ``ring_clk`` edge, so at the rated clocks (``clk``
 cycles is answered within 10 + floor(28 x 0.869 / 4) = 16 ``ring_clk``
 cycles of the request's last byte, and one that reads at once within 12.
 
-The master keeps one request in flight. A request that reaches the node while
-it still serves one is dropped without a response and counted in
-``RING_BUSY_DROPS``. So is any packet that arrives while the node sends its
-own response, which takes 9 cycles with its trailing idle cycle.
+The master keeps one request in flight. A request with hop count 0 that
+reaches the node while it still serves one is dropped without a response and
+counted in ``RING_BUSY_DROPS``, and a request with a larger hop count is still
+forwarded. The node also drops and counts any packet whose first byte is
+sampled at ``ring_in_*`` from 2 cycles before to 4 cycles after the edge at
+which the next node samples the first byte of the node's own response. A
+packet that starts earlier is forwarded whole, or dropped whole if it is a
+request with hop count 0, and the response waits for the gap after it. One
+that starts later is handled as usual, so a request that a one-hop master
+sends as soon as it has the response is taken.
 
 Register map
 ------------
@@ -488,7 +513,7 @@ read-only register, gets an error response.
      - ``RING_BUSY_DROPS``
      - RO
      - 0
-     - requests dropped while the node was busy
+     - packets dropped by the node (see Configuration ring)
    * - 0x0010 + 8b + k
      - bank b counter k
      - RO, write clears
@@ -560,13 +585,17 @@ writes all tunnel states idle with ``next`` 0 and profile 0, and all profile
 words to 0. It takes 2,048 cycles. From three edges after ``rst_n`` falls until
 the sweep ends, ``bl0_ready``, ``bl1_ready``, ``fb0_ready``, ``fb1_ready`` and
 ``gnt_valid`` are low. Events accepted in the cycles before the reset takes
-effect are lost, and so are grants still in the FIFO. Each port's ready
-first rises 2,048 to 2,060 cycles after ``rst_n`` rises. Ring requests wait
-until the sweep ends, and their response starts within 64 ``ring_clk`` cycles
-of its end. A request that had passed to the
-core when the reset began is served after the sweep, so a write may take
-effect twice, which has the same result as once. A core reset alone leaves the
-ring node forwarding packets.
+effect are lost, and so are grants still in the FIFO. Each port's ready is
+first high 2,048 to 2,060 cycles after ``rst_n`` rises, counted in ``clk``
+edges from the first edge after ``rst_n`` rises to the first edge at which
+the ready is high. Ring requests wait until the sweep ends, and their
+response starts within 64 ``ring_clk`` cycles of its end. A request that the
+core had answered when the reset began gets its response during the reset,
+and a write that it made is swept. One that it had not answered is served
+after the sweep, so a write may take effect twice, which has the same result
+as once. One answered less than a ``ring_clk`` cycle before the reset takes
+effect may go either way. A core reset alone leaves the ring node forwarding
+packets.
 
 A ring reset clears the ring node and ``RING_BUSY_DROPS``. From three
 ``ring_clk`` edges after ``ring_rst_n`` falls until the reset ends,
@@ -574,9 +603,12 @@ A ring reset clears the ring node and ``RING_BUSY_DROPS``. From three
 the first rising ``ring_clk`` edge at which ``ring_rst_n`` is high. The node
 takes a packet whose first byte is sampled at that edge or later, and ignores
 in full a packet that started earlier. A request whose response was not sent
-when the reset began may or may not have been performed, and gets no
-response. A ring reset alone leaves the core running, with grants and
-feedback unaffected.
+when the reset began is cut short. It may be performed, also after the reset
+has ended, or not at all, and gets no response. The node takes the next
+request even while the core still holds the one cut short, and answers it
+with its own result once the core is done with that one, so with ``clk``
+stopped its response waits until ``clk`` runs. A ring reset alone leaves the
+core running, with grants and feedback unaffected.
 
 After a core reset alone, the queue manager may still send feedback for
 grants made before the reset. Each such event finds an empty grant table and
@@ -606,7 +638,7 @@ Cases where requests meet
        idle and inserts it with key ``later(next, time32 - burst)``. If the
        event is first, the root is no longer empty and keeps its key. Either
        way the tunnel is in the heap exactly once, and a read of its status
-       before its next feedback shows ``in_heap`` 1 and the event's stored
+       before its next grant shows ``in_heap`` 1 and the event's stored
        length.
    * - Feedback that matches no outstanding grant
      - Dropped and counted as ``unmatched``, also after a core reset alone.

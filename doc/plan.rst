@@ -237,17 +237,27 @@ no heap operation  backlog event, config       config write or idle-time correct
 
 After an insert no prefetch is needed, because the new root is either the old
 root, whose state is held, or the inserted tunnel, whose state was just
-computed. At the full grant rate every
-frame carries a replace-top, so backlog reads and configuration accesses would
-never get a slot. A request that has waited 8 frames therefore takes the next
-frame ahead of a grant, which costs at most one grant in 9 frames while such
-requests are waiting. The wait counts every frame in which the request did not
-get its read, whether slot B went to the prefetch or the write buffer had no
-room. During the forced frame the request may take one of the two write
-places that feedback otherwise keeps for itself, and feedback waits for the
-lower limit until the request is in, because steady feedback can hold the
-buffer just above the limit of the other requests. The init sweep writes in both slots and covers the 2,048
-words in 2,048 cycles.
+computed. At the full grant rate every frame carries a replace-top, so backlog
+reads, configuration accesses and forced idle checks would never get a slot.
+Each of these three kinds of request therefore counts its own waiting frames
+(``wait_count``), that is every frame in which its read did not issue,
+whatever held it back. A backlog event counts only while it is not held.
+While any count is at its limit (``waited_out``) the frame is forced. Its
+slot A starts no replace-top or remove-top, so slot B is free in the eighth
+frame of a request's wait. In a forced frame a read that has waited out comes
+first, backlog ahead of configuration ahead of idle check, so a backlog read
+gets its slot in the eighth frame and a configuration access that waits out
+in the same frame gets it in the ninth. Otherwise slot B goes to
+configuration, then backlog, then idle work. A forced frame costs one grant,
+and a kind counts again from 0 once its read is in, so each kind of waiting
+request costs at most one grant in 8 frames, unless its read also waits for
+its own tunnel.
+
+A read waits for its own tunnel while a job for that tunnel is in the
+pipeline or its insert is in the insert queue. A tunnel access or idle check
+also gives way to a legal backlog event for its tunnel that waits unheld at
+the port, because the backlog read has the tighter bound and would otherwise
+wait for their job.
 
 A write of a tunnel's state also updates the held root word when the
 tunnel is the root. States that are computed but not yet written pass a
@@ -255,9 +265,19 @@ one-cycle write register and then wait in a write buffer of 8 entries, one per
 tunnel, and are written in arrival order. Reads take their word from the
 register or the buffer before the SRAM. A later event for the same tunnel
 therefore sees the newer value, and events for one tunnel take effect in
-arrival order.
-Feedback keeps two buffer places and one insert place of its own, so backlog,
-configuration and idle work can't hold it back.
+arrival order. The init sweep writes in both slots and covers the 2,048 words
+in 2,048 cycles.
+
+Feedback keeps two places of the write buffer and one of the insert queue for
+itself, so that backlog, configuration and idle work can't hold it back. Steady
+feedback that reinserts tunnels can in turn hold the buffer and the insert
+queue just above the limits of the other requests. A read that has waited out
+may therefore take one of feedback's two write places (``write_room_waited``),
+and a waited-out backlog read also its insert place. No other read takes them.
+Feedback keeps to the write limit of the other requests while the tunnel of
+some waited-out read has no job in flight, and to their insert limit while the
+tunnel of the waited-out backlog read has none, so a read that waits for its
+own tunnel does not hold feedback back.
 
 Grant loop
 ~~~~~~~~~~
@@ -272,7 +292,9 @@ c + 1  the new root R is registered and its state read in slot B,
        the root merge chooses among the banks that can start in c + 2
 c + 2  R's state arrives. If R is backlogged, eligible and has no
        outstanding grant, a replace-top starts with key ``next`` and
-       the grant is pushed. Otherwise a remove-top starts.
+       the grant is pushed. If R is empty or has an outstanding grant,
+       a remove-top starts. Otherwise R stays at the root until it can
+       be granted.
 c + 3  ``gnt_valid`` can rise
 =====  ===============================================================
 
@@ -291,9 +313,11 @@ so a feedback can't restore an old profile.
 
 Grants leave through the output FIFO. The merge starts a grant only when the
 FIFO has room for all grants already in flight, so ``gnt_ready`` can fall in
-any cycle. When one place is left, it is reserved for the bank with the
-earlier eligible root, which keeps one bank from taking all grants when the
-scheduler takes one grant every two cycles.
+any cycle. When exactly one place is left, the deciding bank is refused if
+the candidate that the other bank showed in the cycle before is earlier than
+its own, whether or not the other bank was allowed then. The place thus goes
+to the earlier root, and when the scheduler takes one grant every two cycles
+the grants follow the keys instead of going to whichever bank decides first.
 
 Eligibility and the key window
 ------------------------------
@@ -340,21 +364,38 @@ Clocks, resets and modes
 ``clk`` runs at 1.15 GHz and ``ring_clk`` at 250 MHz, asynchronous to each
 other. Setup uncertainty is 25 ps and hold uncertainty 8 ps. Configuration
 accesses cross between the clocks by a four-phase request and acknowledge
-handshake with held data. ``tick`` is a toggle that enters through a
-two-flop synchronizer, at most one toggle per four core cycles.
+handshake with held data. The agent also returns ``ring_req_seen``, a
+register of its synchronized request that is held at 1 while the core is in
+reset. The ring node keeps a taken request in take registers of its own. It
+raises the request, loading the held fields from the take registers, only
+while the request is low and its synchronized seen and acknowledge are both
+low, that is once the core has seen the last request withdrawn. Seen falls at
+the same ``clk`` edge as the acknowledge, so a request that follows a response
+waits no longer than for the acknowledge. ``tick`` is a toggle that enters
+through a two-flop synchronizer, at most one toggle per four core cycles.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each goes through
 ``esh_reset_sync`` (two synchronizer flops and an output register) and acts
 as a synchronous reset, because the scan flops have no asynchronous reset.
 The minimum length of 8 cycles of the reset's own clock covers the three
 edges that the reset needs to take effect, one more for a late synchronizer
-resolution, and four cycles with the reset asserted. One cycle of reset
-clears all control registers. The ring side of the configuration handshake
-leaves reset waiting for the acknowledge to fall. The core side leaves reset
-with its acknowledge low, so it serves a request still pending from before
-the reset once the sweep has ended. A core reset clears the
-heaps and then sweeps all SRAMs, and no port is ready until the sweep ends.
-A ring reset alone clears the ring node and leaves grants running.
+resolution, and four cycles with the reset asserted. One cycle of reset clears
+all control registers, except that a ring reset can't simply drop the request
+to the core. With ``clk`` stopped or slow the core may not have seen that
+request yet, and could later take it with other data held or answer the next
+request with its result. A ring reset therefore withdraws the request at once
+only if the synchronized seen or acknowledge is high. Otherwise the request
+stays raised, marked cut short (``cut_short``), and is withdrawn once seen or
+the acknowledge is seen high. Either way its answer is not sent. While a
+request is cut short the node is not serving, so it takes a new hop-0 request,
+which waits in the take registers. With ``clk`` stopped, a request sent after
+a ring reset is thus answered once ``clk`` runs, with its own result, and the
+request cut short may be performed and gets no response. The core side leaves
+reset with its acknowledge low and seen following the request, so it serves a
+request still pending from before the reset once the sweep has ended. A core
+reset clears the heaps and then sweeps all SRAMs, and no port is ready until
+the sweep ends. A ring reset alone clears the ring node and leaves grants
+running.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz, ``scan_en`` is 1, and each clock gate passes the clock through its
