@@ -11,7 +11,8 @@ routing trial, the workload run, the first whole sign-off run and the
 testbench, and row 22 by the review at the close of the layout. Rows 24 to
 28 come from the review of the one-bank derivative ``kedah_esh_b1``, and rows
 29 to 33 from the review of the ECO-ready base and the metal-only ECO. Rows
-34 to 38 come from the review of the power recovery of release 1.4. The last
+34 to 38 come from the review of the power recovery of release 1.4, and rows
+39 to 43 from cases run against release 1.4 at both bank counts. The last
 column names the testbench run or the flow stage that shows the fix.
 
 .. list-table::
@@ -142,7 +143,8 @@ column names the testbench run or the flow stage that shows the fix.
      - high
      - The last free FIFO place is reserved for the bank with the earlier
        eligible root.
-     - ``test=stall``
+     - ``test=stall``, root merge unit testbench
+       (``test_half_rate_earlier_bank``, see row 41)
    * - 17
      - After a long scheduler stall the 18-bit key given is more than 2^17
        behind ``now``, so the re-key takes it for a future time and the
@@ -195,7 +197,9 @@ column names the testbench run or the flow stage that shows the fix.
      - The wait counts every frame without the read, and during a forced
        frame the waiting read may take a write place that feedback keeps,
        while feedback waits for the lower limit.
-     - ``test=burst``, run record "Write room and the bounded wait"
+     - ``test=burst``, run record "Write room and the bounded wait", bank
+       unit testbench (``test_feedback_burst_backlog`` and
+       ``test_config_beside_backlog``, see rows 39 and 40)
    * - 22
      - The native ``fakeram7_2048x39`` is taller than the die, so both
        tunnel-state macros are placed a quarter turn from their LEF. A FinFET
@@ -402,3 +406,63 @@ column names the testbench run or the flow stage that shows the fix.
        timeline of its parts.
      - CI on a clean clone with an empty HOME, runs record "CI time and its
        timeline"
+   * - 39
+     - A feedback burst reinserts a tunnel in every frame, so the insert
+       queue holds three inserts, one above the limit of backlog reads. The
+       forced frame of row 21 lifted only the write limit of the waiting
+       read. In the bank unit testbench a backlog event for an idle tunnel
+       waited up to 65 cycles for its read, and ``bl_ready`` stayed low up to
+       66 cycles, against 16 and 20.
+     - medium
+     - A backlog read that has waited its 8 frames may also take the insert
+       place that feedback keeps, and feedback waits for the lower insert
+       limit until the read is in.
+     - bank unit testbench ``test_feedback_burst_backlog`` at both bank
+       counts
+   * - 40
+     - A configuration access and a backlog read wait for slot B together.
+       The bank had one wait count, which any read cleared, so after the
+       configuration access took the forced frame the backlog read waited a
+       second 8 frames, and ``bl_ready`` stayed low up to 32 cycles in the bank
+       unit testbench.
+     - medium
+     - Backlog reads, configuration accesses and forced idle checks each
+       count their own frames. In a forced frame a read at the end of its
+       wait goes first, backlog ahead of configuration, and only such a read
+       may take feedback's write places.
+     - bank unit testbench ``test_config_beside_backlog`` at both bank
+       counts
+   * - 41
+     - With ``gnt_ready`` high every second cycle, the merge counted the other
+       bank's claim on the last FIFO place only when that bank had been
+       refused in the cycle before. When it had been allowed, the bank with
+       the later roots took the place, and got up to half of the grants while
+       the other bank's roots were earlier.
+     - high
+     - The other bank claims the last place whenever the root it showed in
+       the cycle before is earlier, granted or not, because its next root is
+       no earlier than that one.
+     - root merge unit testbench ``test_half_rate_earlier_bank``
+   * - 42
+     - A ring reset while ``clk`` is stopped drops the request level before
+       the agent has seen it fall. When ``clk`` runs again the agent ends the
+       old access and raises its acknowledge, which the node takes as the
+       answer to the next request. That request gets the old request's data
+       and is never performed.
+     - high
+     - The agent echoes the request level that it has seen. The node raises
+       a request only after the agent has seen the last one fall, keeps a
+       request that the agent has not yet seen raised through a ring reset
+       and withdraws it once the agent has seen or answered it, without a
+       response, and holds a request taken meanwhile in registers of its own.
+     - ring unit testbench ``test_ring_reset_core_stopped`` and
+       ``test_ring_reset_core_slow`` at both bank counts
+   * - 43
+     - Both modes held ``scan_en`` constant, so no path from it was timed and
+       its 4 ns budget in shift mode was checked nowhere. It drives every scan
+       flop and every clock gate's test enable.
+     - medium
+     - The shift constraints give ``scan_en`` its budget against each clock
+       instead of a constant, so its paths to the flops and clock gates of
+       each clock are timed with the shift and capture paths.
+     - sign-off ``slack`` and ``sdc`` in the shift mode
