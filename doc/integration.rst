@@ -7,12 +7,15 @@ pipe and joins the chip's configuration ring. Port behaviour, the register map
 and reset behaviour are given in the interface specification. These notes
 cover what the chip around the block must provide and what it can rely on.
 
-The figures of both blocks come from the release 1.4 rebuild, a clean clone
-with an empty ``build/`` at commit b4c376c: its ``make signoff``, ``make
-views``, ``make views-port-paths``, ``make clock-latency`` and ``make
+The figures of both blocks come from the working build of the release 1.5
+commits, called the release 1.5 build below, which was not rebuilt from a
+clean clone. They come from its ``make signoff SIGNOFF_FLAGS=--record`` on the
+final layout, ``make views``, ``make clock-latency`` and ``make
 supply-drop``, each run once for ``kedah_esh`` and once with
-``BLOCK=kedah_esh_b1``, unless the text names another run. The one-bank
-derivative ``kedah_esh_b1`` has a section of its own at the end.
+``BLOCK=kedah_esh_b1``, unless the text names another run. The
+release 1.4 rebuild that some figures name was a clean clone of commit b4c376c
+with an empty ``build/``. The one-bank derivative ``kedah_esh_b1`` has a
+section of its own at the end.
 
 Outline and pins
 ----------------
@@ -96,14 +99,14 @@ scan, shift mode    ``scan_in``, ``scan_out``, ``scan_en``  both       4 ns
 
 The hand-off timing views give each port's arcs against the clock at the
 block's pin, so the clock insertion delay of the section below is part of
-them. With the chip's tree balanced to the mean insertion delay (287.7 ps for
-``clk`` and 146.2 ps for ``ring_clk`` at the slow corner), an input budget
+them. With the chip's tree balanced to the mean insertion delay (310.1 ps for
+``clk`` and 134.7 ps for ``ring_clk`` at the slow corner), an input budget
 leaves the view a setup arc of at most the period less the budget and that
 delay, and an output budget a clock-to-output arc of at most the delay plus
 the period less the budget. The table sets the worst arcs of the views
 against those bounds (ps). Hold is read at the fast corner, where the
-neighbour's launch clock arrives with the mean delay of 166.9 ps (``clk``) or
-84.1 ps (``ring_clk``), so a hold arc under that needs no delay outside the
+neighbour's launch clock arrives with the mean delay of 177.7 ps (``clk``) or
+77.7 ps (``ring_clk``), so a hold arc under that needs no delay outside the
 block.
 
 ==================  ===========  =========  =========  ===============  =========  ===========
@@ -111,16 +114,16 @@ Interface           Setup, slow  Bound      Hold,      Clock to output  Bound   
                                             fast       late, slow                  output
                                                                                    early, fast
 ==================  ===========  =========  =========  ===============  =========  ===========
-backlog             108.0        191.3      131.7      653.9            766.7      235.5
-feedback            113.2        231.3      130.2      676.8            806.7      243.4
-grants              -5.0         151.3      127.8      636.0            726.7      220.1
-configuration ring  28.4         2,253.8    54.5       487.6            2,546.2    157.6
+backlog             83.1         168.9      130.4      695.0            789.1      260.5
+feedback            127.6        208.9      139.6      721.6            829.1      276.8
+grants              -6.8         128.9      126.0      659.2            749.1      237.4
+configuration ring  121.7        2,265.3    46.6       603.0            2,534.7    163.1
 ==================  ===========  =========  =========  ===============  =========  ===========
 
 (worst arcs of ``kedah_esh_slow.lib`` and ``kedah_esh_fast.lib`` over each
 interface's ports, at input transitions of 0 and 30 ps and the output loads of
 the constraints, from ``make views`` and ``make clock-latency`` in the release
-1.4 rebuild, printed by ``python3 scripts/view_port_arcs.py
+1.5 build, printed by ``python3 scripts/view_port_arcs.py
 build/views/kedah_esh_slow.lib build/views/kedah_esh_fast.lib --sdc
 build/views/kedah_esh_func.sdc --latency
 build/integration/clock_func_slow.tsv``.) These are the functional views. They
@@ -132,16 +135,15 @@ block's arcs again. The asynchronous inputs (``tick``, ``rst_n``,
 Scan shift has views of its own at the slow and fast corners
 (``kedah_esh_shift_slow.lib`` and ``kedah_esh_shift_fast.lib``), written in
 the same way from the shift constraints, where both clocks run at 100 MHz and
-``scan_en`` is 1. A Liberty arc does not depend on the period, and the timer
-keeps the checks at the flops' data inputs whatever ``scan_en`` selects, so
-the port arcs of the shift views equal those of the functional views at the
-same corner to 0.01 ps, with one exception in the release 1.4 rebuild. The
-setup arc of ``scan_in[0]`` is lower in the shift views, by up to 10.2 ps at
-the slow corner and 7.7 ps at the fast one. At the clock pin, the pulse-width
-limits of ``clk`` differ by up to 0.3 ps and its clock tree path by up to
-0.4 ps. So the chip can time shift with either set, the functional views
-asking at most 10.2 ps more of ``scan_in[0]``, and the shift views are there
-for a timer that wants one view per mode.
+``scan_en`` has its 4 ns budget against each clock. A Liberty arc does not
+depend on the period, so every port arc of the shift views equals that of the
+functional view at the same corner to 0.01 ps, and so do the pulse-width
+limits and the clock tree path at the clock pins. The shift views add the
+setup and hold arcs of ``scan_en`` against ``clk`` and against ``ring_clk``,
+which the functional views lack because ``scan_en`` is held at 0 there. At
+the slow corner its largest setup arc is 469.6 ps (against ``ring_clk``),
+where the budget leaves 5,865.3 ps. The chip can therefore time shift with
+either set for every other port, and needs the shift views for ``scan_en``.
 
 Checking the views
 ------------------
@@ -149,33 +151,33 @@ Checking the views
 The view check (``make views``) compares every arc of the five views with the
 routed block's own timing of the same port in the same mode and at the same
 corner, each in a session of its own, and the abstract with the final DEF.
-The figures below come from ``make views`` in the release 1.4 rebuild.
+The figures below come from ``make views`` in the release 1.5 build.
 
 =====  =======  ===============  ======  ===========================
 Mode   Corner   Arcs             Points  Worst difference, view less
                                          block (ps)
 =====  =======  ===============  ======  ===========================
-func   slow     setup, hold      1,144   -0.8, +0.9
-func   slow     clock to output  344     -1.0, +0.9
-func   typical  setup, hold      1,144   -0.8, +0.5
+func   slow     setup, hold      1,144   -1.0, +0.8
+func   slow     clock to output  344     -0.7, +1.0
+func   typical  setup, hold      1,144   -1.1, +0.3
 func   typical  clock to output  344     -0.6, +0.5
-func   fast     setup, hold      1,144   -0.8, +0.8
-func   fast     clock to output  344     -0.6, +0.5
-shift  slow     setup, hold      1,144   -0.8, +0.9
-shift  slow     clock to output  344     -1.0, +0.9
-shift  fast     setup, hold      1,144   -0.8, +1.1
-shift  fast     clock to output  344     -0.6, +0.5
+func   fast     setup, hold      1,144   -1.1, +0.9
+func   fast     clock to output  344     -0.4, +0.5
+shift  slow     setup, hold      1,160   -1.0, +0.9
+shift  slow     clock to output  344     -0.7, +1.0
+shift  fast     setup, hold      1,160   -1.1, +0.9
+shift  fast     clock to output  344     -0.4, +0.5
 =====  =======  ===============  ======  ===========================
 
-No point is over the check's 3 ps tolerance and none is unpaired. The largest
-differences come from interpolating the view's tables at the 30 ps input
-transition. Although the timer passes no rising edge through the clock gates
-in shift mode (see `Clocks`_), every port but ``scan_in[0]`` keeps the same
-arcs there as in the functional mode. The abstract matches the DEF in outline
-(285.12 x 142.56 um), in all 192 signal pins (count, edge, order, shape and
-layer) and in the 47 VDD and 47 VSS straps on M9. It blocks M1 to M8 over the
-outline, M8 included because the block's own M8 straps lie there, and leaves
-M9 free but for the supply straps.
+No point is over the check's 3 ps tolerance and none is unpaired. The
+largest, -1.1 ps at the setup arc of ``fb0_data[17]``, lies at the 30 ps
+input transition, where the view's tables are interpolated. The shift views
+have 16 points more, the setup and hold arcs of ``scan_en`` against each
+clock. The abstract matches the DEF in outline (285.12 x 142.56 um), in all
+192 signal pins (count, edge, order, shape and layer) and in the 47 VDD and
+47 VSS straps on M9. It blocks M1 to M8 over the outline, M8 included because
+the block's own M8 straps lie there, and leaves M9 free but for the supply
+straps.
 
 The block's side of each point is the timer's worst path through the port,
 timed with common-path credit turned off. The output budgets count from a
@@ -217,19 +219,19 @@ Mode   Clock         Registers  Mean arrival, slow / fast /        Pin's
                                                                    distance
                                                                    (ps)
 =====  ============  =========  =================================  ==========
-func   ``clk``       20,919     287.60 / 167.58 / 210.59           0.05
-func   ``ring_clk``  207        143.97 / 83.36 / 104.99            0.38
-shift  ``clk``       5,941      288.11 / 168.71 / 211.46           0.12
-shift  ``ring_clk``  207        143.97 / 83.36 / 104.99            0.38
+func   ``clk``       20,936     306.70 / 176.55 / 223.51           0.03
+func   ``ring_clk``  259        131.87 / 76.59 / 96.44             0.02
+shift  ``clk``       20,936     306.70 / 176.55 / 223.51           0.03
+shift  ``ring_clk``  259        131.87 / 76.59 / 96.44             0.02
 =====  ============  =========  =================================  ==========
 
-The pins are ``occupancy_q[6]`` of a level 3 heap node in bank 0 (functional
-``clk``), ``entry_count[2]`` of bank 1's tunnel state (shift ``clk``) and
-``ring_req_address[5]`` of the ring node (``ring_clk`` in both modes). The
-register counts include the spare flops. In shift mode the mean of ``clk``
-counts only the registers that the timer reaches, since the other 14,978 sit
-behind clock gates. The functional means agree to 0.01 ps with those of the
-sign-off run (see `Clocks`_).
+The pins are ``out_carried[16]`` of heap level 7 in bank 0 (``clk``) and
+``take_wdata[17]`` of the ring node (``ring_clk``), in both modes. The
+register counts include the spare flops. In shift mode ``scan_en`` is timed
+against both clocks rather than held at a constant, so the timer reaches the
+registers behind the clock gates there too, and both modes give the same
+means and pins. The means agree to 0.01 ps with those of the sign-off run (see
+`Clocks`_).
 
 We give a pin rather than numbers because the chip's timer then finds the
 start of each budget itself. A number holds at one corner only, so it would
@@ -279,7 +281,7 @@ Release 1.3's layouts gave up to 1.13 ps (two banks) and 1.26 ps (one bank),
 and release 1.2's up to 2.2 ps and 3.3 ps at the slow corner. Its self-test
 (``make views-port-paths-selftest``) must reject a hand-off copy without the
 setup budget of ``gnt_ready`` and a cut-short report, and did on the layouts
-of commit a74712a. Neither the release 1.4 rebuild nor CI runs it. The typical
+of commit a74712a. Neither the release 1.5 build nor CI runs it. The typical
 corner is not compared.
 
 The view check reads each hand-off file alone in OpenSTA (``sta -no_init``),
@@ -293,12 +295,12 @@ it. Both files were read cleanly:
 File                     Commands  Faults  Worst setup slack,   Worst hold slack,
                                            slow (ps)            slow (ps)
 =======================  ========  ======  ===================  ==================
-``kedah_esh_func.sdc``   53        0       26.81                17.46
-``kedah_esh_shift.sdc``  53        0       578.82               19.79
+``kedah_esh_func.sdc``   53        0       22.74                16.55
+``kedah_esh_shift.sdc``  58        0       641.01               16.55
 =======================  ========  ======  ===================  ==================
 
 The functional setup slack is the worst setup slack of the sign-off run
-(26.8 ps). Its worst hold slack (6.3 ps) lies at the fast corner, which this
+(22.7 ps). Its worst hold slack (5.8 ps) lies at the fast corner, which this
 session does not time. The self-test (``make views-check-selftest``) reads the
 constraints of a small block of its own. A copy that still sources the helper
 is rejected with three faults (the two lines that name it and its procedures
@@ -306,7 +308,7 @@ in the session), and a copy whose ``set_load`` names a port that the block
 lacks is rejected with the timer's ``port 'z_out' not found``. The same
 constraints without either fault must pass. All three cases gave the expected
 result in CI on a clean clone of commit 4c36e45 (runs record "Rehearsal metal
-ECO r1"). The self-test runs in CI and not in the release 1.4 rebuild.
+ECO r1"). The self-test runs in CI and not in the release 1.5 build.
 
 The six sessions that measure the arrivals took about 80 s each at commit
 b65ec38, where ``make views`` took 5 min 48 s from an empty folder at ``-j4``
@@ -343,30 +345,28 @@ mode.
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
 Clock       Corner  Sinks       Count   Min    Max    Mean   Skew  Driver
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
-``clk``     slow    registers   20,919  276.4  301.2  287.7  24.8  17.3
-``clk``     slow    macros      36      272.3  299.0  280.0  26.6  17.3
-``clk``     fast    registers   20,919  158.5  174.7  166.9  16.2  9.3
-``clk``     fast    macros      36      160.7  175.5  166.2  14.9  9.3
-ring_clk    slow    registers   207     144.3  147.7  146.2  3.4   21.0
-ring_clk    fast    registers   207     83.3   85.0   84.1   1.6   11.4
+``clk``     slow    registers   20,936  297.8  323.7  310.1  25.9  22.6
+``clk``     slow    macros      36      296.4  319.9  306.5  23.5  22.6
+``clk``     fast    registers   20,936  169.3  188.4  177.7  19.1  12.3
+``clk``     fast    macros      36      169.8  185.5  177.0  15.6  12.3
+ring_clk    slow    registers   259     133.6  136.2  134.7  2.7   24.9
+ring_clk    fast    registers   259     76.2   79.1   77.7   2.9   13.5
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
 
 (ps. The sinks are the clock pins of the registers and of the macros. Clock
-gates pass the clock on and are not counted.) Over all 20,955 sinks of
-``clk`` the skew is 28.9 ps at the slow corner and 17.0 ps at the fast one.
-The registers include the 69 spare flops. The mean register latency agrees
-within 1 ps with the mean clock arrival of the whole sign-off run (287.6 and
-167.6 ps for ``clk``, 144.0 and 83.4 ps for ``ring_clk``), which uses
-parasitics of its own extraction. The one exception is ``ring_clk`` at the
-slow corner, whose mean latency here is 2.2 ps higher.
+gates pass the clock on and are not counted.) Over all 20,972 sinks of
+``clk`` the skew is 27.3 ps at the slow corner and 19.1 ps at the fast one.
+The registers include the 69 spare flops. The mean register latency lies
+above the mean clock arrival of the whole sign-off run, which uses parasitics
+of its own extraction, by 3.4 and 1.2 ps for ``clk`` (306.7 and 176.5 ps at
+the slow and fast corners in sign-off) and by 2.8 and 1.1 ps for ``ring_clk``
+(131.9 and 76.6 ps).
 
 In scan shift both clocks run at 100 MHz through the same trees, and every
 clock gate passes the clock. ``make clock-latency`` does not measure the shift
-mode. With ``scan_en`` at 1 the clock gate's Liberty leaves only its two
-conditional falling arcs, and the timer then carries no rising edge through
-the gate. So in the shift-mode sessions of ``make views`` 14,978 of the 21,126
-register clock pins of the two clocks (the macros not counted) get no rising
-arrival, and the shift-mode timing does not reach them.
+mode. The shift-mode sessions of ``make views`` reach all 21,195 register
+clock pins of the two clocks (the macros not counted), with the same mean
+arrivals as the functional ones (see `Mode constraints`_).
 
 Resets
 ------
@@ -374,7 +374,10 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asserted low and asynchronous at the pins.
 Each is synchronized in its own domain and acts as a synchronous reset three
 clock edges after the pin changes, so the chip can assert and release either
-at any time, alone or together, with the other clock running or stopped.
+at any time, alone or together, with the other clock running or stopped. At
+power-up both must be asserted, and ``rst_n`` must see ``clk`` edges while
+``ring_rst_n`` is low, because the ring node withdraws a request level that
+comes up high only once the core in reset shows that it has seen it.
 
 ==============  ===========================  ===========================================
 Reset           Minimum length               Alone, it
@@ -389,34 +392,40 @@ Reset           Minimum length               Alone, it
                                              running
 ==============  ===========================  ===========================================
 
-After ``rst_n`` rises, each port's ready first rises 2,048 to 2,060 cycles
-later, so the queue manager needs no timer of its own. Ring requests wait for
-the end of the sweep. A request whose response was not sent when a ring reset
-began gets no response and may or may not have been performed, so the ring
-master must not wait for that response and can read the register back.
-Feedback for grants made before a core reset is dropped and counted as
-unmatched. The interface specification gives the full behaviour in its
-section "Resets".
+After ``rst_n`` rises, each port's ready is first high 2,048 to 2,060 cycles
+later, counted in ``clk`` edges from the first edge after the rise, so the
+queue manager needs no timer of its own. A ring request in flight when a core
+reset begins is either answered during the reset, with a write that it made
+swept, or served after the sweep, where a write may take effect twice with the
+same result as once. A request whose response was not sent when a ring reset
+began gets no response, and may be performed, also after the reset, or not at
+all. The ring master must therefore not wait for that response, and can read
+the register back. The next request is taken and answered with its own result
+once the core is done with the earlier one, so with ``clk`` stopped its
+response waits until ``clk`` runs. Feedback for grants made before a core
+reset is dropped and counted as unmatched. The interface specification gives
+the full behaviour in its section "Resets".
 
 Power
 -----
 
 The block has one supply, VDD with VSS, and every standard cell and macro
-draws from it. The figures below come from the sign-off runs of the release
-1.4 rebuild (``make signoff`` for each block), at the workload of the sign-off
-run. The leakage comes from the slow-corner run ``make slow-power``, which is
-part of ``make signoff``. The runs record "Power recovery" describes how
-release 1.4 lowered the standard-cell power.
+draws from it. The figures below come from the sign-off run of the release
+1.5 build for ``kedah_esh`` (``make signoff SIGNOFF_FLAGS=--record``) and for
+``kedah_esh_b1`` (the same with ``BLOCK=kedah_esh_b1``), each at the workload
+of its sign-off run. The leakage comes from the slow-corner run
+``make slow-power``, which is part of ``make signoff``. The runs record "Power
+recovery" describes how release 1.4 lowered the standard-cell power.
 
 ===================================================  ===============  ================
 Figure                                               ``kedah_esh``    ``kedah_esh_b1``
 ===================================================  ===============  ================
-Standard cells on VDD, typical corner (0.70 V)       23.2 mW          16.4 mW
-Of that, clock tree and clock gates                  6.5 mW           6.5 mW
-Standard-cell leakage, slow corner (0.63 V, 100 C)   0.56 mW          0.52 mW
+Standard cells on VDD, typical corner (0.70 V)       23.7 mW          15.9 mW
+Of that, clock tree and clock gates                  6.6 mW           5.8 mW
+Standard-cell leakage, slow corner (0.63 V, 100 C)   0.65 mW          0.52 mW
 Macros, the specification's estimate                 31.0 mW          29.0 mW
 Macros, placeholder Liberty (not a real figure)      114.3 mW         104.6 mW
-Whole block as sign-off reports it, typical          168.5 mW         150.0 mW
+Whole block as sign-off reports it, typical          169.0 mW         149.5 mW
 ===================================================  ===============  ================
 
 The macro models are placeholders. Their Liberty charges 1.345 pJ on every
@@ -441,13 +450,13 @@ its own feed.
 =====  ============================  ============================  ==================
 Rail   Pad feed (588 points)         Single feed (33 points)       Limit
 =====  ============================  ============================  ==================
-VDD    15.5 mV, 2.22% (336 points)   23.6 mV, 3.37% (18 points)    21 mV, 3%
-VSS    16.0 mV, 2.28% (252 points)   23.2 mV, 3.31% (15 points)    21 mV, 3%
+VDD    17.5 mV, 2.50% (336 points)   25.7 mV, 3.67% (18 points)    21 mV, 3%
+VSS    15.9 mV, 2.27% (252 points)   23.4 mV, 3.34% (15 points)    21 mV, 3%
 =====  ============================  ============================  ==================
 
 Both columns come from ``make supply-drop``, the router's static analysis of
 the final DEF with the instance power of the whole sign-off run of the release
-1.4 rebuild (168.5 mW). The pad column matches that sign-off run's own IR
+1.5 build (169.0 mW). The pad column matches that sign-off run's own IR
 figures to 0.01 mV. The drop of the chip's grid above the block comes on top
 and must be budgeted by the chip.
 
@@ -484,25 +493,26 @@ registers, since each stands in a chain like any other.
 ==========  ============  ========================  ============================
 Chains      Clock         Registers per chain       Polarity at ``scan_out``
 ==========  ============  ========================  ============================
-0 to 15     ``clk``       1,307 to 1,309 (20,919)   true for chains 3, 7, 9,
-                                                    11 and 14, inverted for the
-                                                    others
-16          ``ring_clk``  207                       inverted
+0 to 15     ``clk``       1,308 to 1,311 (20,936)   inverted for chains 3, 5,
+                                                    6, 9, 12 and 15, true for
+                                                    the others
+16          ``ring_clk``  259                       inverted
 ==========  ============  ========================  ============================
 
 ``scan_en`` reaches the flops and the clock gates' test enables through a
 buffer tree of 4, 64 and 1,024 ``BUFx4`` buffers, with at most 22 loads on a
-net where the stitch allows 24. The scan stitch report gives the tree 21,744
-loads, which are all 21,126 flops (spare flops included) and all 618 clock
-gates. No inverter lies in the tree, in the rebuild's placed or final layout
-(the check of ``make check-floorplan`` and ``make check-spares``, run on those
-DEFs, since the rebuild runs neither target; CI runs both on its own layouts).
-Release 1.3 still had 4 inverters on the net, put there by global placement
-and driving 1,133 flops and 16 clock gates, and the flow has since kept
-placement repair off ``scan_en`` until the stitch. ``scan_en`` is 0 in the
-functional mode and 1 in shift, when both clocks run at 100 MHz. The
-gate-level shift simulation of the final netlist (``make scan-shift``, in the
-``make signoff`` run of the release 1.4 rebuild) passed on all 17 chains.
+net where the stitch allows 24. The scan stitch report gives the tree 21,813
+loads, which are all 21,195 flops (spare flops included) and all 618 clock
+gates. No inverter lies in the tree, in the placed or final layout of the
+release 1.5 build (the check of ``make check-floorplan`` and ``make
+check-spares``, run by hand on those DEFs, since the build runs neither
+target; CI runs both on its own layouts). Release 1.3 still had 4 inverters
+on the net, put there by global placement and driving 1,133 flops and 16
+clock gates, and the flow has since kept placement repair off ``scan_en``
+until the stitch. ``scan_en`` is 0 in the functional mode and 1 in shift,
+when both clocks run at 100 MHz. The gate-level shift simulation of the final
+netlist (``make scan-shift``, in the ``make signoff`` run of the release 1.5
+build) passed on all 17 chains.
 
 Configuration ring
 ------------------
@@ -561,8 +571,8 @@ other register, so it is shifted and balanced by the clock tree. Its name
 follows ``spare_<column>_<row>_<function>_<n>``, and
 ``build/BLOCK/layout/spares.csv`` lists each spare with its place.
 
-The figures below come from the spares stage of the release 1.4 rebuild
-(its log and ``spares.csv``).
+The figures below come from the spares stage of the release 1.5 build (its
+log and ``spares.csv``).
 
 =====================================  =============  ================
 Spares                                 ``kedah_esh``  ``kedah_esh_b1``
@@ -570,11 +580,11 @@ Spares                                 ``kedah_esh``  ``kedah_esh_b1``
 Clusters                               69             59
 Cells                                  966            826
 Area (um2)                             106.6          91.2
-Utilization at the floorplan, without  61.65%         61.37%
-Utilization at the floorplan, with     61.92%         61.64%
+Utilization at the floorplan, without  62.06%         61.59%
+Utilization at the floorplan, with     62.33%         61.85%
 =====================================  =============  ================
 
-``ID`` bits 7:0 are the metal revision, 0x01 in the base of release 1.4. Each
+``ID`` bits 7:0 are the metal revision, 0x01 in the base of release 1.5. Each
 bit is driven by its own tie cell, with a tie of the other value abutting it,
 near the ``ID`` read logic. To raise the revision, a patch moves a bit's net
 to its other tie. Software reads the configuration from bits 15:8 (interface
@@ -631,7 +641,7 @@ half the grant rate. It contains ``kedah_esh`` with ``BANKS`` = 1 and has no
 ``bl1`` or ``fb1`` ports, so every tunnel uses ``bl0`` and ``fb0`` and the
 block grants one tunnel every two cycles. Everything above holds for it
 except the figures and the items below. Its ``ID`` register reads
-0x4B450101. Its figures come from the same release rebuild, with
+0x4B450101. Its figures come from the same release 1.5 build, with
 ``BLOCK=kedah_esh_b1`` on each make command, and its views are
 ``kedah_esh_b1*`` in ``build/kedah_esh_b1/views/``.
 
@@ -678,16 +688,20 @@ east   ``scan_out[0:16]``      M4     0.864       59.916     73.740
 =====  ======================  =====  ==========  =========  =======
 
 The port budgets are those of the two-bank block. The view check of the
-derivative (``make views BLOCK=kedah_esh_b1``, whose worst arc is 1.8 ps from
-the block against a tolerance of 3 ps) compares its Liberty arcs with the
-routed block at every corner in both modes, its abstract with the final DEF,
-and reads both of its mode constraints alone in a clean timer session.
+derivative (``make views BLOCK=kedah_esh_b1``) compares its Liberty arcs with
+the routed block at every corner in both modes, its abstract with the final
+DEF, and reads both of its mode constraints alone in a clean timer session.
+In the release 1.5 build it failed on one arc. The setup arc of
+``ring_in_valid`` in the typical view (rising, at the 30 ps input transition)
+is 10.9 ps against the block's 14.0 ps, a difference of 3.1 ps, over the
+tolerance of 3 ps. Every other point is within 2.8 ps, the abstract and both
+constraint files passed, and the check's table was kept only as
+``check.rst.new``.
 
-Its shift views differ from its functional views at three ports. The setup
-and hold arcs of ``scan_in[0]``, ``scan_in[13]`` and ``scan_in[14]`` are lower
-in the shift views, setup by up to 9.1 ps and hold by up to 0.8 ps. No arc is
-higher in the shift views, so as for the two-bank block the chip can time the
-derivative's shift mode with either set.
+As for the two-bank block, every port arc of its shift views equals that of
+its functional view at the same corner to 0.01 ps, as do the clock pins'
+limits and tree paths, and the shift views add the ``scan_en`` arcs against
+each clock.
 
 Both tunnel-state macros belong to the one bank, which keeps 4,096 words in
 them, split by the top index bit. They lie a quarter turn from their LEF as in
@@ -708,34 +722,35 @@ failed the drop check at 4.32% on VSS.
 =====  ============================  ============================  ==================
 Rail   Pad feed                      Single feed                   Limit
 =====  ============================  ============================  ==================
-VDD    12.2 mV, 1.74% (273 points)   23.5 mV, 3.36% (18 points)    21 mV, 3%
-VSS    17.8 mV, 2.54% (252 points)   27.2 mV, 3.88% (15 points)    21 mV, 3%
+VDD    12.9 mV, 1.85% (273 points)   23.5 mV, 3.35% (18 points)    21 mV, 3%
+VSS    17.8 mV, 2.55% (252 points)   27.2 mV, 3.88% (15 points)    21 mV, 3%
 =====  ============================  ============================  ==================
 
-(``make supply-drop BLOCK=kedah_esh_b1``, with the instance power of its
-whole sign-off run, 150.0 mW at the workload of its testbench.)
+(``make supply-drop BLOCK=kedah_esh_b1`` in the release 1.5 build, with the
+instance power of its whole sign-off run, 149.5 mW at the workload of its
+testbench.)
 
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
 Clock       Corner  Sinks       Count   Min    Max    Mean   Skew  Driver
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
-``clk``     slow    registers   17,760  277.0  304.3  287.0  27.4  25.2
-``clk``     slow    macros      33      276.1  289.9  280.6  13.8  25.2
-ring_clk    slow    registers   207     164.7  167.8  166.0  3.1   5.5
-``clk``     fast    registers   17,760  154.0  175.7  163.0  21.6  13.9
-``clk``     fast    macros      33      157.9  169.4  163.5  11.5  13.9
-ring_clk    fast    registers   207     99.3   102.1  100.5  2.8   2.9
+``clk``     slow    registers   17,769  253.4  281.4  264.9  28.0  13.1
+``clk``     slow    macros      33      253.2  269.2  257.2  16.0  13.1
+ring_clk    slow    registers   259     168.1  172.5  170.0  4.4   2.9
+``clk``     fast    registers   17,769  142.8  164.0  152.0  21.2  7.0
+``clk``     fast    macros      33      147.5  157.2  150.5  9.7   7.0
+ring_clk    fast    registers   259     103.9  107.8  105.5  4.0   1.6
 ==========  ======  ==========  ======  =====  =====  =====  ====  ======
 
 (``make clock-latency BLOCK=kedah_esh_b1``, in ps, as for the two-bank
-block.) Over all 17,793 sinks of ``clk`` the skew is 28.2 ps at the slow
+block.) Over all 17,802 sinks of ``clk`` the skew is 28.2 ps at the slow
 corner. The registers include the 59 spare flops. As for the two-bank block,
 the drop stays under 3% with the pad feed and exceeds it with a single feed
 point per bump.
 
 The derivative has 17 scan chains like the two-bank block: 16 on ``clk`` with
-1,109 to 1,111 registers each, the 59 spare flops among them, and one on
-``ring_clk`` with 207. Its ``scan_en`` tree has the same three levels of
-buffers and no inverter, and drives 17,967 flops and 1,079 clock gates with at
-most 19 loads on a net. The shift simulation of the final netlist passed on all
-17 (``make scan-shift BLOCK=kedah_esh_b1``, in the ``make signoff`` run of the
-release 1.4 rebuild).
+1,110 to 1,112 registers each, the 59 spare flops among them, and one on
+``ring_clk`` with 259. Its ``scan_en`` tree has the same three levels of
+buffers, one of the top four a ``BUFx12f``, and no inverter, and drives
+18,028 flops and 1,079 clock gates with at most 19 loads on a net. The shift
+simulation of the release 1.5 build's final netlist passed on all 17 (``make
+scan-shift BLOCK=kedah_esh_b1``, in its ``make signoff`` run).
