@@ -47,8 +47,11 @@ CI_PARTS := ci-function xcheck unit-tests place check-floorplan-selftest check-f
   check-clock-masters check-clock-masters-selftest endpoint-movement-selftest views-check-selftest \
   clock-latency-selftest supply-drop-selftest scan-shift scan-shift-selftest ci-layout ci-routing ci-equivalence \
   metal-eco-selftest
-CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources ci-early final gds \
-  check-spares check-guard-bands check-clock-masters scan-shift ci-layout ci-routing ci-equivalence metal-eco-selftest
+# The derivative shares the constraints and flow, and its sign-off command's
+# early, layout and routing checks are left to its whole sign-off, so that CI
+# ends within its 30 minutes since the shift mode times every path.
+CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources final gds \
+  check-spares check-guard-bands check-clock-masters scan-shift ci-equivalence metal-eco-selftest
 
 # The parts of both blocks run side by side in one job pool, each as soon as
 # the layout stage that it reads is done, after the files that both blocks
@@ -92,13 +95,14 @@ ci-early: $(LAYOUT_DIR)/place_repair.def
 # Layout checks of the sign-off command on the routed design: macros,
 # supplies, routing and router rules, and slack in both modes at every corner.
 # Unconstrained endpoints and constraints that match nothing are judged by the
-# early run on the placed design, which takes a tenth of the time.
-ci-layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+# early run on the placed design, which takes a tenth of the time. These
+# checks read the DEF only, so they start without waiting for the GDS merge.
+ci-layout: $(LAYOUT_DIR)/final.def
 	$(CI_SLACK_TURN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,antenna,slack \
 	  --out $(SIGNOFF_DIR)/layout
 
 # The routing check takes longest, so it starts as soon as the layout is done.
-ci-routing: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+ci-routing: $(LAYOUT_DIR)/final.def
 	$(CI_ROUTE_TURN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only routing --out $(SIGNOFF_DIR)/routing
 
 # The routed netlist against the RTL
