@@ -45,11 +45,13 @@ SIGNOFF ?= signoff
 CI_PARTS := ci-function xcheck unit-tests place check-floorplan-selftest check-floorplan check-power-sources \
   check-power-sources-selftest ci-early final gds check-spares check-guard-bands check-guard-bands-selftest \
   check-clock-masters check-clock-masters-selftest endpoint-movement-selftest views-check-selftest \
-  clock-latency-selftest supply-drop-selftest scan-shift scan-shift-selftest ci-layout ci-routing ci-equivalence \
+  clock-latency-selftest supply-drop-selftest scan-shift scan-shift-selftest ci-layout ci-equivalence \
   metal-eco-selftest
 # The derivative shares the constraints and flow, and its sign-off command's
 # early, layout and routing checks are left to its whole sign-off, so that CI
-# ends within its 30 minutes since the shift mode times every path.
+# ends within its 30 minutes since the shift mode times every path. For the
+# same reason the routing check of the two-bank block, which ran 3.7 minutes
+# past its slack check, is left to the whole sign-off too (make ci-routing).
 CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources final gds \
   check-spares check-guard-bands check-clock-masters scan-shift ci-equivalence metal-eco-selftest
 
