@@ -1,6 +1,146 @@
 KEDAH-ESH releases
 ==================
 
+Release 1.5
+-----------
+
+Release 1.5 of KEDAH-ESH is commit eb65492. It mends three defects of release
+1.4 against the interface specification, times the shift-mode budget of
+``scan_en``, and corrects the specification where it was false or silent, at
+release 1.4's ports, clocks, outline and targets. Both blocks were laid out
+again from synthesis in the working build, and their whole sign-off runs
+(``make signoff SIGNOFF_FLAGS=--record``) ran on files equal to those of
+commit c4febfa (two banks) and 07d14bc (one bank). The post-route repair of
+07d14bc builds the same two-bank layout byte for byte, and eb65492 changes
+only the CI recipe and a comment (runs record "Bounded waits, last FIFO
+place, ring reset and scan_en"). The release was
+not rebuilt from a clean clone, and ``--release`` was not run.
+
+Both blocks pass the sign-off command with their power goals, and exit
+criterion E3. Standard-cell power at the typical corner is 72.9% of release
+1.3's at two banks and 77.0% at one, against the 85% goal, and standard-cell
+leakage at the slow corner 44.0% and 42.9%, against 60%. Neither block is
+signed off as a design, because both parts of exit criterion E2 still fail
+for both.
+
+Changes from 1.4
+~~~~~~~~~~~~~~~~
+
+- *Bounded waits in slot B.* Backlog reads, configuration accesses and forced
+  idle checks each count their own waiting frames, so a read served in a
+  forced frame no longer restarts another's wait. In a forced frame a read at
+  the end of its wait comes first, backlog ahead of configuration ahead of
+  idle check. Such a read may take one of feedback's write places, and a
+  backlog read also feedback's insert place, which reinserting feedback could
+  hold for a whole burst. Feedback keeps to the lower limits only while the
+  read's tunnel has no job in flight, and a tunnel access or idle check gives
+  way to a waiting backlog event of its own tunnel (design review rows 39 and
+  40).
+- *Last FIFO place.* The other bank claims the last place whenever the root
+  it showed a cycle earlier is earlier, whether or not it was allowed then,
+  so at half rate the later bank no longer takes it (row 41).
+- *Ring crossing.* The agent echoes the request level that it has seen, and
+  the node changes the level only after the agent has seen the last change.
+  A ring reset keeps a request that the agent has not seen raised, cut short,
+  until the agent has seen or answered it, and sends no answer for it. A
+  request taken meanwhile waits in registers of the node's own (row 42).
+- *``scan_en`` budget.* The shift constraints give ``scan_en`` its 4 ns
+  budget against each clock instead of a constant, so its paths to every scan
+  flop and clock gate are timed, and the shift mode now reaches the
+  registers behind clock gates (row 43). The view check measures each clock's
+  arcs of such a port.
+- *Post-route repair.* The design rules are repaired on the extracted wires
+  with a 10% slew margin first, since hold buffers into the heap macros
+  crossed the slew limit after rerouting, and the stage stops if a slew or
+  load limit is still missed.
+- *Unit testbenches.* The bank, ring and root merge benches run at both bank
+  counts and carry the tests that fail on release 1.4: ``test_feedback_burst_backlog``,
+  ``test_config_beside_backlog``, ``test_all_kinds_waiting``,
+  ``test_half_rate_earlier_bank`` and the ring reset tests with the core clock
+  stopped or slow.
+- *Specification.* The interface specification, the design specification and
+  the integration notes state what the design does where they were false or
+  silent: the status of a removed root, requests answered during a core
+  reset, when a root stays, the data of a write response, the node's
+  forwarding latency and drop window, the response's wait for a gap, the
+  one-bank ports, bounds for a held event, a state write and an insert, when
+  an eligible root is granted, equal keys at the last place, the port's
+  ready after a dropped event, feedback offered late, and how the reset
+  cycles are counted.
+- *CI.* The rehearsal ECO ``r1`` left CI, since its netlist patches name
+  cells of the release 1.4 synthesis. It runs at release 1.4 (commit
+  b4c376c). The derivative's early, layout and routing sign-off checks and
+  the two-bank routing check are left to the whole sign-offs, and the layout
+  check starts from the DEF, since the shift mode's checks take longer
+  (commits 8e7e5a3 and ad0d83f, after the release commit; they change only
+  the ``ci`` recipe's parts).
+
+Figures
+~~~~~~~
+
+=====================================  ========================  ========================  ============================
+Figure                                 ``kedah_esh``             ``kedah_esh_b1``          Run
+=====================================  ========================  ========================  ============================
+Sign-off verdict                       SIGNOFF PASS, 28 checks   SIGNOFF PASS, 28 checks   sign-off
+Setup slack, SS                        +22.7 ps                  +28.4 ps                  sign-off
+Hold slack, FF                         +5.8 ps                   +6.2 ps                   sign-off
+Standard-cell power, TT                23.65 mW, 72.9% of 1.3    15.91 mW, 77.0% of 1.3    sign-off (goal
+                                                                                           ``cell_power_mw``)
+Standard-cell leakage, SS              0.652 mW, 44.0% of 1.3    0.520 mW, 42.9% of 1.3    ``make slow-power`` (goal
+                                                                                           ``cell_leakage_mw``)
+Block power, TT                        169.0 mW                  149.5 mW                  sign-off
+Static IR drop, VDD and VSS            2.50%, 2.27%              1.85%, 2.55%              sign-off, ``make
+                                                                                           supply-drop``
+Static IR drop, single feed per bump   3.67%, 3.34%              3.35%, 3.88%              ``make supply-drop``
+Guard bands (70, 45, 25 ps)            +89.1, +61.0, +25.1 ps    +89.0, +63.2, +25.1 ps    ``make check-guard-bands``
+SLVT share                             5.0%                      4.9%                      ``make check-vt-final``
+Cells synthesized, macros              73,703, 20                51,438, 18                sign-off
+Grants per 1,000 cycles                1,000                     500                       sign-off (bench figure)
+Testbench runs                         12 of 12, 73 s            12 of 12, 109 s           sign-off
+Mutants, all and control               29 of 30, 17 of 20        28 of 30, 20 of 20        sign-off
+Coverage, lines and branches           98.9%, 98.6%              96.7%, 97.8%              sign-off
+Router violations                      0                         0                         sign-off
+Scan shift                             17 chains                 17 chains                 ``make scan-shift``
+Nets over 20 um within 10% (E2)        66.1%                     66.3%                     ``make rc-correlation``
+Endpoints moving 25 ps or more (E2)    28, at most +47.2 ps      1, at most +25.3 ps       ``make endpoint-movement``
+Clock latency, mean and skew (slow)    310.1, 27.3 ps            264.9, 28.2 ps            ``make clock-latency``
+View check, worst arc                  1.1 ps                    3.1 ps (one arc over      ``make views``
+                                                                 the 3 ps tolerance)
+=====================================  ========================  ========================  ============================
+
+"Sign-off" is the whole run of ``make signoff SIGNOFF_FLAGS=--record`` in the
+working build. Release 1.4's figures are in its section below.
+
+Open items
+~~~~~~~~~~
+
+- E2, both parts, for both blocks (listed misses in ``signoff/pending``),
+  with the estimate and tables unchanged.
+- The final setup slack stays small after the leakage recovery (+22.7 and
+  +28.4 ps at sign-off), and some two-bank endpoints lose up to 8.9 ps from
+  global route to sign-off.
+- The testbench runs took 73 s (two banks) and 109 s (one bank) in the
+  sign-off runs, against the 40 s aim (pending rows ``bench_time`` and
+  ``bench_time_b1``).
+- Mutant survivors 27, 99, 100 and 102 of the two-bank draws and 1 and 29
+  of the derivative's, each explained in the README. The bank unit testbench
+  catches 99, 100 and 102.
+- The derivative's view check is 0.1 ps over its tolerance on one arc, and
+  the port paths of the hand-off constraints were not compared on the new
+  layouts.
+- At power-up with only the ring reset and ``clk`` stopped, the ring node's
+  request level stays unknown in four-state simulation (three listed misses
+  of the ring unit testbench).
+- The single-feed drop exceeds 3% for both blocks, while sign-off's pad feed
+  meets the limit.
+- The production tunnel-state memories must be compiled in the turned aspect
+  (design review row 22).
+- The rehearsal ECO ``r1`` runs on the release 1.4 base only.
+- The release was not rebuilt from a clean clone, and ``--release`` was not
+  run.
+- The data pipeline registers of the banks are still clocked in every cycle,
+  and the bounded waits are checked by testbench and reasoning, not proof.
+
 Release 1.4
 -----------
 

@@ -237,7 +237,52 @@ queue drain in the frame in which feedback takes its place.
 CI
 --
 
-CI_RESULT
+The shift mode now times every path, so its slack check and the early run's
+timing audits take longer, and the first CI configuration of the release ran
+over time. A clean clone of eb65492 with an empty HOME, run alone on this
+machine, was stopped at 26.4 minutes with the two-bank slack check still
+waiting behind the derivative's, at a peak of 33.3 GB so far. Its parts until
+then, in minutes from the start:
+
+===================================  ==========  ======  ======
+Part                                 Block       Start   End
+===================================  ==========  ======  ======
+Function checks (bench, mutants)     one bank    0.2     16.5
+Function checks (bench, mutants)     two banks   0.2     21.5
+Early sign-off run                   one bank    4.8     11.6
+Early sign-off run                   two banks   6.0     16.0
+GDS merge                            one bank    16.5    19.3
+GDS merge                            two banks   19.7    23.1
+Slack and routing checks             one bank    19.5    (running)
+Routing check                        two banks   23.3    (running)
+===================================  ==========  ======  ======
+
+Commit 8e7e5a3 leaves the derivative's early, layout and routing sign-off
+checks to its whole sign-off, since it shares the constraints and flow, and
+starts the layout and routing checks from the DEF without waiting for the GDS
+merge. A clean clone of it passed in 1,847 s (30.8 minutes) at a peak of
+30.5 GB, still over time:
+
+===================================  ==========  ======  ======
+Part                                 Block       Start   End
+===================================  ==========  ======  ======
+Function checks (bench, mutants)     one bank    0.2     13.8
+Function checks (bench, mutants)     two banks   0.2     19.4
+Early sign-off run                   two banks   4.4     13.2
+GDS merge                            one bank    14.2    16.6
+GDS merge                            two banks   17.0    20.2
+Slack check                          two banks   17.0    27.1
+Routing check                        two banks   17.0    30.8
+===================================  ==========  ======  ======
+
+The two-bank routing check ran 3.7 minutes past the slack check, so commit
+ad0d83f leaves it to the whole sign-off too, where both blocks' routing
+checks passed. A clean clone of ad0d83f with an empty HOME passed CI on this
+machine in 1,392 s (23.2 minutes) at a peak of 21.6 GB, with nothing else
+running. The two-bank function checks ended at 16.5 minutes, its early run
+at 11.7, and its slack check, the last part, ran from 14.4 to 23.1 minutes.
+Not run: CI on the documentation commits after ad0d83f, which change no
+file that CI reads.
 
 Not run
 -------
