@@ -61,18 +61,9 @@ CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources fina
 # its output, and the output of each part is shown when it ends.
 CI_JOBS ?= 12
 
-# The slack checks of both blocks take turns, since two slack checks beside a
-# routing check and both mutant runs used up the machine's 48 GB. A slack
-# check alone peaks at 18 GB at one bank and a routing check at 10 GB, so the
-# routing checks run side by side, without the frozen checks of the rehearsal
-# ECO that shared the machine before.
-CI_SLACK_TURN ?=
-CI_ROUTE_TURN ?=
-
 ci: tools-check
 	@$(MAKE) --no-print-directory tech build/sim/cell_models.v
-	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) --output-sync=target CI_SLACK_TURN="flock build/ci_slack.lock" \
-	  ci-kedah_esh ci-kedah_esh_b1
+	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) --output-sync=target ci-kedah_esh ci-kedah_esh_b1
 
 .PHONY: ci-kedah_esh ci-kedah_esh_b1 ci-block-parts ci-routing
 ci-kedah_esh ci-kedah_esh_b1: ci-%:
@@ -100,12 +91,12 @@ ci-early: $(LAYOUT_DIR)/place_repair.def
 # early run on the placed design, which takes a tenth of the time. These
 # checks read the DEF only, so they start without waiting for the GDS merge.
 ci-layout: $(LAYOUT_DIR)/final.def
-	$(CI_SLACK_TURN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,antenna,slack \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,antenna,slack \
 	  --out $(SIGNOFF_DIR)/layout
 
-# The routing check takes longest, so it starts as soon as the layout is done.
+# The routing check alone, which CI leaves to the whole sign-off.
 ci-routing: $(LAYOUT_DIR)/final.def
-	$(CI_ROUTE_TURN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only routing --out $(SIGNOFF_DIR)/routing
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only routing --out $(SIGNOFF_DIR)/routing
 
 # The routed netlist against the RTL
 ci-equivalence: $(LAYOUT_DIR)/final.odb
