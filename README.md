@@ -30,8 +30,11 @@ the release 1.4 netlists and runs at release 1.4 (commit b4c376c) only.
 ## Targets and results
 
 "Sign-off" is the whole `signoff run signoff/BLOCK.toml` of `make signoff
-SIGNOFF_FLAGS=--record` in the working build at the release commit, which
-wrote its main figures to `runs/signoff.csv`. "Flow" and a `make` target name
+SIGNOFF_FLAGS=--record` in the working build, on the files of commit c4febfa
+for `kedah_esh` and 07d14bc for `kedah_esh_b1`, which wrote its main figures
+to `runs/signoff.csv`. Up to the release commit eb65492, the later commits
+change no file that a layout reads but the post-route repair of 07d14bc,
+which builds the two-bank final DEF byte for byte the same. "Flow" and a `make` target name
 the other parts of that run, or the target of that name on the same layout.
 Release 1.4's figures, where they changed, are in brackets.
 
@@ -76,7 +79,8 @@ Release 1.4's figures, where they changed, are in brackets.
 | Clean rebuild and `--release` of release 1.5 | not run (open) | not run (open) |
 | CI within 30 minutes | closed (23.2 minutes on a clean clone of ad0d83f, both blocks; sign-off layout checks of the two-bank block only) | closed |
 
-Open items (the E2 and testbench-time rows also stand in `signoff/pending`):
+Open items (the E2, testbench-time, view check, port path and ring power-up rows also stand in
+`signoff/pending`):
 
 - E2 misses on both blocks. The estimate and tables are unchanged since
   release 1.0's fifth attempt.
