@@ -281,8 +281,10 @@ checks passed. A clean clone of ad0d83f with an empty HOME passed CI on this
 machine in 1,392 s (23.2 minutes) at a peak of 21.6 GB, with nothing else
 running. The two-bank function checks ended at 16.5 minutes, its early run
 at 11.7, and its slack check, the last part, ran from 14.4 to 23.1 minutes.
-Not run: CI on the documentation commits after ad0d83f, which change no
-file that CI reads.
+Commit b317dd5 then dropped the flock turns, which had nothing left to
+order, and a clean clone of it passed in 1,443 s (24.1 minutes) at a peak of
+20.2 GB. Not run: CI on the documentation commits after b317dd5, which change
+no file that CI reads.
 
 Not run
 -------

@@ -77,7 +77,7 @@ Release 1.4's figures, where they changed, are in brackets.
 | Clock latency, supply drop, baseline of the new layout | closed (clock at SS 310.1 ps mean, 27.3 ps skew; pad drop 2.50%) | closed for clock latency and supply drop (264.9 ps, 28.2 ps; 2.55%); baseline not run |
 | Port paths of the hand-off constraints at slow and fast | not compared on the new layout (open) | not compared (open) |
 | Clean rebuild and `--release` of release 1.5 | not run (open) | not run (open) |
-| CI within 30 minutes | closed (23.2 minutes on a clean clone of ad0d83f, both blocks; sign-off layout checks of the two-bank block only) | closed |
+| CI within 30 minutes | closed (24.1 minutes on a clean clone of b317dd5, both blocks; sign-off layout checks of the two-bank block only) | closed |
 
 Open items (the E2, testbench-time, view check, port path and ring power-up rows also stand in
 `signoff/pending`):
@@ -173,8 +173,8 @@ early, layout and timing checks for the two-bank block. The derivative shares
 its constraints and flow, and its sign-off checks and the routing checks of
 both blocks are left to the whole sign-offs, so that CI ends within 30
 minutes now that the shift mode times every path.
-A clean clone of commit ad0d83f with an empty HOME passed CI in 23.2 minutes
-at a memory peak of 21.6 GB on this machine (runs record "Bounded waits, last
+A clean clone of commit b317dd5 with an empty HOME passed CI in 24.1 minutes
+at a memory peak of 20.2 GB on this machine (runs record "Bounded waits, last
 FIFO place, ring reset and scan_en").
 
 ## Repository
