@@ -10,7 +10,7 @@ Release 1.5 of KEDAH-ESH is commit eb65492. It mends three defects of release
 release 1.4's ports, clocks, outline and targets. Both blocks were laid out
 again from synthesis in the working build, and their whole sign-off runs
 (``make signoff SIGNOFF_FLAGS=--record``) ran on files equal to those of
-commit c4febfa (two banks) and 07d14bc (one bank). The post-route repair of
+commit 6190126 (two banks) and 07d14bc (one bank). The post-route repair of
 07d14bc builds the same two-bank layout byte for byte, and eb65492 changes
 only the CI recipe and a comment (runs record "Bounded waits, last FIFO
 place, ring reset and scan_en"). The release was

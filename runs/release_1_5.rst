@@ -197,7 +197,7 @@ Sign-off
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran for each block in the working
-build, the two-bank block on the files of commit c4febfa and the derivative
+build, the two-bank block on the files of commit 6190126 and the derivative
 at 07d14bc (``runs/signoff_excerpt_release_1_5.txt``). Both whole runs gave
 SIGNOFF PASS with 28 checks and wrote their figures to ``runs/signoff.csv``.
 The first derivative run failed ``electrical`` on the ``scan_en`` tree and was
@@ -285,6 +285,17 @@ Commit b317dd5 then dropped the flock turns, which had nothing left to
 order, and a clean clone of it passed in 1,443 s (24.1 minutes) at a peak of
 20.2 GB. Not run: CI on the documentation commits after b317dd5, which change
 no file that CI reads.
+
+Commit of the two-bank sign-off
+-------------------------------
+
+This record, the README, the release note, the run table and the sign-off
+excerpt first named the two-bank sign-off's files as those of commit
+c4febfa, which is not in the history. The sign-off report of that run
+(``report.json``) lists the SHA-256 of each file that it read. All 34 of its
+committed inputs equal those of commit 6190126, and of 07d14bc, which changes
+only the post-route repair script, while 81a242b differs in
+``constraints/shift.sdc``. The documents now name 6190126.
 
 Not run
 -------

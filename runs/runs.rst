@@ -126,11 +126,11 @@ r1 1.4, metal ECO          b4c376c   ``make metal-eco ECO=r1``      metal ECO   
 r1 1.4, sign-off           b4c376c   ``make metal-eco-signoff``     sign-off         +26.8    0         +6.3   0         0      n/r
 r1 1.4, b1, ECO            b4c376c   same, ``BLOCK=kedah_esh_b1``   metal ECO        +10.1    0         +5.5   0         0      22,310
 r1 1.4, b1, sign-off       b4c376c   same                           sign-off         +26.8    0         +5.1   0         0      n/r
-1.5, placement             c4febfa   ``make signoff``               placement        +89.1    0         +22.1  n/a       n/a    25,244
-1.5, clock tree            c4febfa   same                           clock tree       +61.0    0         +3.7   n/a       n/a    25,680
-1.5, global route          c4febfa   same                           global route     +25.1    0         +7.1   0         n/a    25,840
-1.5, final                 c4febfa   same                           final            +4.1     0         +6.2   0         0      25,841
-1.5, sign-off              c4febfa   same                           sign-off         +22.7    0         +5.8   0         0      n/r
+1.5, placement             6190126   ``make signoff``               placement        +89.1    0         +22.1  n/a       n/a    25,244
+1.5, clock tree            6190126   same                           clock tree       +61.0    0         +3.7   n/a       n/a    25,680
+1.5, global route          6190126   same                           global route     +25.1    0         +7.1   0         n/a    25,840
+1.5, final                 6190126   same                           final            +4.1     0         +6.2   0         0      25,841
+1.5, sign-off              6190126   same                           sign-off         +22.7    0         +5.8   0         0      n/r
 b1 1.5, placement          07d14bc   same, ``BLOCK=kedah_esh_b1``   placement        +89.0    0         +20.9  n/a       n/a    22,049
 b1 1.5, clock tree         07d14bc   same                           clock tree       +63.2    0         +3.8   n/a       n/a    22,380
 b1 1.5, global route       07d14bc   same                           global route     +25.1    0         +6.5   0         n/a    22,468
@@ -199,7 +199,7 @@ the power rows, and its four record runs wrote the same figures to
 
 Release 1.5 (runs record "Bounded waits, last FIFO place, ring reset and
 scan_en") laid both blocks out again from synthesis in the working build. The
-two-bank rows ran on the files of commit c4febfa. The post-route repair of
+two-bank rows ran on the files of commit 6190126. The post-route repair of
 07d14bc, which came after, builds the same two-bank final DEF byte for byte
 (SHA-256 7ce8b5c0...58d2). The one-bank rows ran at 07d14bc.
 

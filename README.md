@@ -30,7 +30,7 @@ the release 1.4 netlists and runs at release 1.4 (commit b4c376c) only.
 ## Targets and results
 
 "Sign-off" is the whole `signoff run signoff/BLOCK.toml` of `make signoff
-SIGNOFF_FLAGS=--record` in the working build, on the files of commit c4febfa
+SIGNOFF_FLAGS=--record` in the working build, on the files of commit 6190126
 for `kedah_esh` and 07d14bc for `kedah_esh_b1`, which wrote its main figures
 to `runs/signoff.csv`. Up to the release commit eb65492, the later commits
 change no file that a layout reads but the post-route repair of 07d14bc,
