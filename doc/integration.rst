@@ -375,9 +375,13 @@ Resets
 Each is synchronized in its own domain and acts as a synchronous reset three
 clock edges after the pin changes, so the chip can assert and release either
 at any time, alone or together, with the other clock running or stopped. At
-power-up both must be asserted, and ``rst_n`` must see ``clk`` edges while
-``ring_rst_n`` is low, because the ring node withdraws a request level that
-comes up high only once the core in reset shows that it has seen it.
+power-up both must be asserted, and ``rst_n`` must see ``clk`` edges while it
+is low. ``ring_rst_n`` must also be low for at least 8 ``ring_clk`` cycles,
+with both clocks running, before the core's SRAM sweep ends. The ring node
+can come up with its request level high and random address and data, and it
+withdraws such a request only on ``ring_clk`` edges in its reset, once the
+core shows that it has seen the request, which the core does while in reset
+or sweeping. After the sweep the core performs any request that it sees.
 
 ==============  ===========================  ===========================================
 Reset           Minimum length               Alone, it

@@ -286,6 +286,37 @@ order, and a clean clone of it passed in 1,443 s (24.1 minutes) at a peak of
 20.2 GB. Not run: CI on the documentation commits after b317dd5, which change
 no file that CI reads.
 
+Power-up with ``ring_clk`` stopped
+----------------------------------
+
+The integration notes asked at power-up for both resets and for ``clk``
+edges while ``ring_rst_n`` is low. That is not enough when ``ring_clk`` is
+still stopped as the SRAM sweep ends. The ring node comes up with a random
+request level and held fields and can withdraw them only on ``ring_clk``
+edges, while the configuration agent takes any request that it sees once the
+sweep is over, so it performs an access at a random address that nobody sent.
+
+We ran the two-bank RTL at the top level in a scratch testbench (not
+committed) with the simulator's random two-state start values, no traffic,
+``rst_n`` rising after 16 ``clk`` cycles, and ``ring_clk`` starting a given
+number of ``clk`` cycles after that, with ``ring_rst_n`` rising a given
+number of ``ring_clk`` cycles later:
+
+======================================  =====  =====================================
+``ring_clk`` starts, ``ring_rst_n``     Seeds  Result
+======================================  =====  =====================================
+20,000 cycles later, 10 cycles low      1-4    write 0x9fde, read 0xc101,
+                                               write 0x636c, none
+1,000 cycles later, 8 cycles low        2-5    no access, request level low
+2,000 cycles later, 8 cycles low        2-5    no access, request level low
+======================================  =====  =====================================
+
+Seeds 2 and 3 come up with the request level high, so the same start values
+that perform an access in the first case are withdrawn in the others. The
+integration notes now ask for ``ring_rst_n`` low for at least 8 ``ring_clk``
+cycles, with both clocks running, before the sweep ends. The RTL, constraints
+and layouts are unchanged.
+
 Commit of the two-bank sign-off
 -------------------------------
 

@@ -116,8 +116,8 @@ Open items (the E2, testbench-time, view check, port path and ring power-up rows
   node's request level stays unknown in four-state simulation, so the three
   checks of `test_power_up_ring_reset_only` in the ring unit testbench are
   listed misses. With real power-up values the core reset withdraws the
-  request, which four-state simulation can't show. The chip must assert
-  both resets at power-up.
+  request, which four-state simulation can't show. The chip must keep the
+  power-up order given in the integration notes, section "Resets".
 - With a single feed point per bump, the static drop is over 3% on both
   blocks (3.67% and 3.88% on the worst rail, `make supply-drop`). The
   sign-off figure takes each bump as a 16 um pad.
