@@ -51,7 +51,7 @@ CI_PARTS := ci-function xcheck unit-tests place check-floorplan-selftest check-f
 # early, layout and routing checks are left to its whole sign-off, so that CI
 # ends within its 30 minutes since the shift mode times every path. For the
 # same reason the routing check of the two-bank block, which ran 3.7 minutes
-# past its slack check, is left to the whole sign-off too (make ci-routing).
+# past its slack check, is left to the whole sign-off too.
 CI_PARTS_B1 := ci-function xcheck place check-floorplan check-power-sources final gds \
   check-spares check-guard-bands check-clock-masters scan-shift ci-equivalence metal-eco-selftest
 
@@ -65,7 +65,7 @@ ci: tools-check
 	@$(MAKE) --no-print-directory tech build/sim/cell_models.v
 	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) --output-sync=target ci-kedah_esh ci-kedah_esh_b1
 
-.PHONY: ci-kedah_esh ci-kedah_esh_b1 ci-block-parts ci-routing
+.PHONY: ci-kedah_esh ci-kedah_esh_b1 ci-block-parts
 ci-kedah_esh ci-kedah_esh_b1: ci-%:
 	@$(MAKE) --no-print-directory -k BLOCK=$* ci-block-parts \
 	  && echo "ci $*: all parts passed" || { echo "ci $*: at least one part failed"; exit 1; }
@@ -93,10 +93,6 @@ ci-early: $(LAYOUT_DIR)/place_repair.def
 ci-layout: $(LAYOUT_DIR)/final.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,antenna,slack \
 	  --out $(SIGNOFF_DIR)/layout
-
-# The routing check alone, which CI leaves to the whole sign-off.
-ci-routing: $(LAYOUT_DIR)/final.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only routing --out $(SIGNOFF_DIR)/routing
 
 # The routed netlist against the RTL
 ci-equivalence: $(LAYOUT_DIR)/final.odb
